@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, from the requirements and the plan
+alone. Each row gives the failing case, its severity, the fix now in the plan
+or the reason for none, and the test or run that covers it. Bench runs are
+named by their plusargs (``tb/README.rst``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A frame with a late eighth beat delays every later full-rate frame by 16
+       cycles (53 against 40); a reset released in mid-frame shifts every later
+       frame by some beats.
+     - high
+     - A frame is eight consecutive valid beats after an idle cycle; a broken or
+       too-early frame is dropped whole and counted; after a reset the input
+       stage waits for an idle cycle.
+     - ``test=framing``, ``test=walk``, ``test=reset_clk``
+   * - DR-2
+     - Reading word 0 ahead either sweeps stale roads after a page change or
+       collides with a register write in every idle cycle, so ``cfg_ack``
+       never comes.
+     - high
+     - Nothing is read while idle; word 0 is addressed after ``map_last``; the
+       page is latched at each partition's word-0 read; a write that meets a
+       read waits one cycle.
+     - ``test=collide``, ``test=masks``
+   * - DR-3
+     - Stage 2 would take the hit mask of a later road than the one that
+       matched.
+     - medium
+     - Stage 2 registers, per lane and sector, the first matching seed with its
+       own hit mask; the sector loop only chooses between lanes.
+     - ``test=hitmask``, ``test=random``
+   * - DR-4
+     - The first floorplan sketch did not fit its quarter, its pin windows and
+       corridors were over 60% of their tracks, and the lane-1 memories faced
+       the wrong way.
+     - high
+     - Floorplan re-derived from the sizes (``floorplan.rst``): lane-1 memories
+       in the southwest quarter, pin windows of a pair facing one corridor,
+       corridors sized to at most 60% of their tracks.
+     - Top placement and global route, ``runs/``
+   * - DR-5
+     - With ``road_def`` at 70% the long lane-1 paths fail their budget while
+       the partition keeps time it does not need.
+     - medium
+     - First budgets by need (``road_def`` 85%, map inputs and outputs 70%),
+       repeater chains on long read-data wires, memory clocks balanced to the
+       partition registers.
+     - Partition placement; flat timing (not yet run)
+   * - DR-6
+     - An asynchronously reset memory control register can move ``csb0`` or
+       ``web0`` inside the setup window; a reset of one domain can clear held
+       crossing data that the other still uses.
+     - high
+     - Memory control registers reset synchronously; held crossing data have no
+       reset; the outcome of each handshake phase at either reset is
+       specified.
+     - ``test=reset_clk``, ``test=reset_cfg``, ``test=reset_min``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The memory's read data are valid only until the rising edge on which
+       the capture register samples. With that register clocked 0.3 ns after
+       the memory and 0.2 ns of wire, the data change 0.1 ns before the
+       sample, while static timing from the falling edge reports half a
+       period of margin.
+     - high
+     - Hold is also checked with read data invalid from the memory's rising
+       clock edge, and the memory clocks are built early to meet it.
+     - Not built yet: clock-tree stage
+   * - R2-2
+     - An asynchronously asserted reset changes ``road_word`` and the page
+       inside the address setup window while ``csb1`` is still low.
+     - high
+     - Each domain's reset is asserted and released on clock edges
+       (``trf_reset_sync``), so no memory pin changes between edges; the
+       memory-facing registers are also reset synchronously.
+     - ``test=reset_clk``, ``test=reset_min``
+   * - R2-3
+     - Swapping halves and taking the mask at ``map_last`` makes the last two
+       roads of frame A use frame B's map and mask at the minimum spacing.
+     - high
+     - Each word carries its frame's half and mask through the lane stages.
+     - ``test=masks``
+   * - R2-4
+     - A registered write decided against the current read reaches the memory
+       together with the next read of the same word.
+     - high
+     - The controller compares with the read presented in the next cycle; an
+       assertion at the memory pins checks every simulation.
+     - ``test=collide``, ``test=workload``

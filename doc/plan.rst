@@ -1,0 +1,293 @@
+Plan
+====
+
+kedougou-trf is the axial road finder of the drift-chamber Level-1 trigger. For
+every frame it receives the 1,280-bit segment map of the five axial
+superlayers (256 phi bins each), sweeps 48 curvature roads over it in four
+quadrant partitions, and sends the eight highest-momentum tracks to the link
+serializer. It is built in sky130 (sky130_fd_sc_hd) at 108 MHz as one
+partition, ``trf_quadrant``, hardened once and placed four times, and a top,
+``kedougou_trf``, that holds the eight road memories and the hub logic.
+
+This plan is the specification. What is visible at the pins, with every
+number that verification needs, is in the interface note (``interface.rst``);
+this note explains how the block is built and why.
+
+Sizes
+-----
+
+``LANES`` (``trf_pkg``) sets the size: each partition sweeps ``LANES`` roads
+per cycle, so a frame takes ``WORDS = 48 / LANES`` cycles and the chip holds
+``4 * LANES`` memories. We build ``LANES = 2``: 24 cycles per frame and eight
+memories. Trial synthesis at each value is recorded in ``runs/``.
+
+=========================  ==========  ========================================
+Quantity                   Value       Derivation
+=========================  ==========  ========================================
+Seeds per partition        64          256 bins / 4 quadrants
+Slice per partition        96 bins     64 seeds + 2 x 16 overlap
+Slice buffer               2 x 480     5 superlayers x 96 bins, double-buffered
+Sectors per partition      8           8 seeds each
+Candidates at the top      32          4 partitions x 8 sectors
+Words per lane and frame   24          48 roads / 2 lanes
+Latency                    38 cycles   limit 16 + 48/LANES = 40
+=========================  ==========  ========================================
+
+Data flow
+---------
+
+Cycle 0 is the cycle that holds a frame's last beat on ``seg_data``.
+
+========  =====================================================================
+Cycle     Step
+========  =====================================================================
+1         Input register at the west edge; the frame sequencer names the beat
+2         Branch registers: one 160-bit map register per partition pair
+          (quadrants 0 and 1, quadrants 2 and 3), ``map_valid`` and
+          ``map_slot`` per partition, ``map_last`` broadcast
+3         Partition input registers
+4         Sweep sequencer presents word 0 (``road_read``, ``road_word``); the
+          top adds the page and the memory latches the address at the end of
+          the cycle
+5         Memory read; ``road_def`` is valid after the falling edge and is
+          captured at the end of the cycle
+6 + w     Word w in the capture register; lane stage 1 (shift and window)
+7 + w     Stage 2 (majority, first seed per sector, hit mask)
+8 + w     Sector match updated
+32        Sector state final (w = 23 at cycle 31)
+33        Candidate port registers, ``cand_valid``
+34        Top capture of the 32 candidates
+35        Sector mask and duplicate removal
+36        Pairwise key comparisons (496 comparators)
+37        Ranks (population counts)
+38        Selection into the serializer: first track beat on ``trk_data``
+========  =====================================================================
+
+Input stage
+~~~~~~~~~~~
+
+The frame sequencer works on the registered beat. Its state graph:
+
+============  ==============================  ============  ====================
+State         Condition                       Next          Action
+============  ==============================  ============  ====================
+WAIT_IDLE     valid                           WAIT_IDLE     beat ignored
+WAIT_IDLE     idle                            READY
+READY         idle                            READY
+READY         valid, spacing met              LOAD          beat 0 forwarded
+READY         valid, too early                LOAD          dropped, counted
+LOAD          valid, beat 1 to 6              LOAD          beat forwarded
+LOAD          valid, beat 7                   WAIT_IDLE     ``map_last`` if kept,
+                                                            ``FRAMES`` + 1
+LOAD          idle                            READY         dropped, counted once
+============  ==============================  ============  ====================
+
+A reset leaves the sequencer in WAIT_IDLE, so a reset released in mid-frame
+never shifts the beat count (DR-1). After the eighth beat the sequencer also
+waits for an idle cycle, which discards a ninth consecutive beat. A frame that
+starts too early is not forwarded. Beats of a frame that breaks off have
+already been forwarded into the loading half; they do no harm, because
+``map_last`` is withheld and the next accepted frame writes every slot of that
+half again. A saturating counter measures the spacing from the last accepted
+start; it starts saturated after reset.
+
+Distribution
+~~~~~~~~~~~~
+
+Beat k goes to quadrant q in slot ``(k - 2q + 1) mod 8`` when that is 0 to 3.
+The two partitions of a pair share one map register, since the two beats in
+the middle of their range are common to both. ``map_valid`` and ``map_slot``
+are per partition, so all four partitions see the same interface and need no
+quadrant number: one netlist and one constraint set serve all four.
+
+Partition
+~~~~~~~~~
+
+The slice buffer holds two halves of 480 bits. Beats are written into the
+loading half by slot, and the loading pointer toggles after ``map_last``.
+Each half and slot has its own clock gate.
+
+The sweep sequencer starts on ``map_last`` and presents 24 consecutive words.
+A frame that follows at the minimum spacing continues the sweep without a
+gap. Each word carries a tag through the address, memory, capture and two lane
+stages: the slice half of its frame, its frame's superlayer mask, its word
+number and its first and last flags. The search therefore never needs to
+switch a half or a mask for the whole partition at one moment, and the last
+roads of one frame and the first roads of the next can be in the pipeline
+together (case 3 of the second review).
+
+Stage 1 of a road lane builds, per superlayer, the four widened copies of the
+96 slice bits (OR over 0 to 3 neighbours on each side), takes the one named by
+the half-width, and shifts it by the offset with a 16-way select, giving 5 x 64
+registered bits per lane. Stage 2 ORs in the mask, counts hits per seed,
+applies the threshold and, per sector, encodes the first matching seed with
+its hit mask (DR-3). The sector match keeps the first match of a frame: a
+sector without a match takes the result of the lowest lane that found one.
+This one-cycle loop only chooses between lanes.
+
+Merge
+~~~~~
+
+The top captures each partition's candidates on its ``cand_valid``. The
+captured registers stay unchanged for the four merge cycles, because frames
+come at least 24 cycles apart, so the later stages read them directly. Keys
+``{road, phi}`` are unique, since no two sectors share a phi bin, so one
+comparator serves each pair of candidates. The rank of a kept candidate is the
+number of kept candidates with a smaller key; slot k takes the candidate of
+rank k.
+
+Memories
+--------
+
+Each lane of each partition has its own memory, ``u_road_ram_q<q>_l<l>``, a
+``sky130_sram_1kbyte_1rw1r_32x256_8`` behind the wrapper ``trf_road_ram``. Port
+1 serves the sweep; port 0 serves the register port. Both are clocked by
+``clk``.
+
+Port 1 is addressed by the partition's ``road_word`` and the page. The page
+comes from ``PAGE`` at the word-0 read and from a per-partition copy latched
+there for the rest of the sweep, so a page change takes effect for a whole
+sweep (DR-2).
+
+Port 0 registers ``csb0``, ``web0``, address and data. A write must not meet a
+sweep read of the same word in one memory cycle. The write controller decides
+in cycle c and the memory performs the write at the end of c + 1, so it has to
+compare with the read that the partition will present in c + 1, not the one
+it presents now (case 4 of the second review): it holds the write when
+``road_read`` is high and ``road_word + 1`` is the target word, or when
+``map_last`` reached the partition in the previous cycle and the target is
+word 0. It compares the word number only, not the page, which can cost a
+cycle but never misses. The hold always clears in the next cycle, because a
+sweep reads each word once. An assertion in the wrapper checks the memory pins
+in every simulation.
+
+The memories' read data are valid from the falling edge until shortly after
+the next rising edge. Static timing launches them from the falling edge and so
+sees half a period of hold margin at the capture register. We also check hold
+with the data taken as invalid from the memory's rising clock edge (case 1 of
+the second review); the memory clocks are built early against the capture
+registers to meet it. This check belongs to the clock-tree stage and is not
+built yet.
+
+Register port
+-------------
+
+The register port has a side in each clock domain. The ``cfg_clk`` side
+registers the request and holds address, data and direction while its request
+level is high; the ``clk`` side synchronizes that level, carries out the
+access, holds the read data and raises its acknowledge level, which is
+synchronized back. Held data have no reset.
+
+``cfg_clk`` side:
+
+=====  ===================================  =====  ==============================
+State  Condition                            Next   Action
+=====  ===================================  =====  ==============================
+IDLE   ``cfg_req`` and acknowledge low      BUSY   hold request, raise level
+IDLE   otherwise                            IDLE
+BUSY   acknowledge high                     ACK    ``cfg_ack`` high, take data
+BUSY   acknowledge low                      BUSY
+ACK    ``cfg_req`` low                      DRAIN  ``cfg_ack`` low, level low
+ACK    ``cfg_req`` high                     ACK
+DRAIN  acknowledge low                      IDLE
+DRAIN  acknowledge high                     DRAIN
+=====  ===================================  =====  ==============================
+
+``clk`` side:
+
+======  ===========================  ======  =================================
+State   Condition                    Next    Action
+======  ===========================  ======  =================================
+IDLE    request high                 ACCESS  decode
+IDLE    request low                  IDLE
+ACCESS  access done                  ACKED   acknowledge high, hold read data
+ACCESS  memory write held            ACCESS
+ACKED   request low                  IDLE    acknowledge low
+ACKED   request high                 ACKED
+======  ===========================  ======  =================================
+
+Resets
+------
+
+Each domain has one ``trf_reset_sync``. Its first two flops take the pin
+asynchronously, so no pulse is missed, and release on the clock; its last two
+retime the assertion onto a clock edge. Every register and memory pin of the
+domain therefore changes only on clock edges, including when the reset
+arrives (DR-6, and case 2 of the second review, where an asynchronously reset
+address could change inside a memory's setup window while the memory was
+still selected). The memory control registers and the sweep sequencer are
+reset synchronously as well.
+
+Minimum lengths, derived from what each reset must clear:
+
+- ``rst_n``, 16 cycles of ``clk`` (148 ns). The domain itself needs one cycle
+  of internal reset. The remainder lets the request synchronizer settle on
+  the ``cfg_clk`` side's level when both resets start together: that side's
+  level falls within 3 edges of ``cfg_clk`` (75 ns) and reaches the ``clk``
+  side 3 edges later (28 ns).
+- ``cfg_rst_n``, 8 cycles of ``cfg_clk`` (200 ns). Within that time any access
+  that the ``clk`` side has begun ends (at most 10 cycles of ``clk``, 93 ns,
+  after the level falls, which is at most 75 + 28 ns after the reset starts)
+  and its acknowledge falls and passes back (3 edges of ``cfg_clk``). The
+  internal reset lasts 4 edges beyond the pin, so the ``cfg_clk`` side leaves
+  reset with its acknowledge synchronizer low and cannot overwrite held data
+  that the ``clk`` side still uses.
+
+The outcome for a transfer in each phase is tabled in the interface note.
+
+Clocks
+------
+
+``clk`` (108 MHz) and ``cfg_clk`` (40 MHz) are unrelated. The only crossings
+are the request and acknowledge levels, each through ``trf_sync``, with held,
+qualified data beside them. Clock gates (``trf_clock_gate``, the kit's
+``sdlclkp`` with its test enable on ``scan_en``) serve the slice-buffer halves
+and slots, each lane's pipeline, the sector match, the merge and the register
+file.
+
+Scan
+----
+
+Full scan with muxed flops, two chains per partition and four at the top,
+each in one clock domain. Flops are swapped for scan flops after the
+floorplan and stitched by location after global placement. Chains 0 to 3 are
+the top's own; chains ``4 + 2q`` and ``5 + 2q`` run through partition q. In
+``shift`` mode ``test_mode`` bypasses the reset synchronizers and ``scan_en``
+opens every clock gate.
+
+Timing budgets
+--------------
+
+The period is 9.259 ns at ss, 1.60 V, 100 C with 5% OCV, setup uncertainty
+0.27 ns and hold uncertainty 0.05 ns, and hold also at ff. The memories have a
+typical view only and carry 10% derate. Top-level port delays are the
+specification's and count from the mean clock arrival at the port registers.
+
+Every partition pin meets a register, so the first budget version follows
+what each side needs:
+
+==============  ========  ===========================================================
+Ports           Budget    Reason
+==============  ========  ===========================================================
+``road_def``    85% in    Data leave the memory after the falling edge and may travel
+                          2.2 mm at the top; the partition needs about 1 ns to its
+                          capture register
+``map_*``,      70% in    Register to register across a corridor of up to 3.2 mm
+``sl_mask``
+``cand_*``,     70% out   The partition drives from a register; the top's wire is long
+``road_*``
+==============  ========  ===========================================================
+
+Flat timing of the assembled layout sets the second version once; each change
+is recorded in ``runs/`` with its flat slack before and after.
+
+Power
+-----
+
+The static IR-drop limit of 2% per rail is shared out as 1.2% for the top and
+0.8% for a partition, counting 6 mW for each memory.
+
+Floorplan
+---------
+
+.. include:: floorplan.rst
