@@ -58,7 +58,8 @@ The input stage accepts a frame when both hold:
 A frame that breaks off before its eighth beat, or that starts too early, is
 dropped whole: it produces no tracks, and the ``DROPPED`` counter counts it. A
 ninth and later consecutive valid beat belongs to no frame and is ignored
-without being counted. After a reset of the ``clk`` domain ends, beats are
+without being counted. A dropped frame is counted once, at the latest in the
+cycle after its last beat. After a reset of the ``clk`` domain ends, beats are
 ignored until the first cycle with ``seg_valid`` low, so that a reset released
 in mid-frame cannot shift the beat count. Each accepted frame increments
 ``FRAMES``.
@@ -84,7 +85,9 @@ Bits       Field
 For seed bin p (global phi bin, p = 64q + k) and superlayer s with offset o and
 half-width w, the superlayer is hit when any map bit of superlayer s at phi bins
 p + o - w to p + o + w (modulo 256) is set, or when superlayer s is masked in
-``SL_MASK``. The road matches at seed p when the number of hit superlayers
+``SL_MASK``. Offset and half-width together reach at most 11 bins, so every
+bin that a seed needs lies within its partition's slice, 16 bins of overlap
+included. The road matches at seed p when the number of hit superlayers
 reaches the threshold. The five hit bits form the hit mask (bit s = superlayer
 s).
 
@@ -103,8 +106,8 @@ The top then applies, in this order:
 2. Duplicate removal: the candidate of sector g is dropped when sector
    g - 1 (sector 31 for g = 0) has a candidate of the same road, the candidate
    of g lies on seed 0 or 1 of its sector, and that of g - 1 on seed 6 or 7 of
-   its sector. The comparison uses the candidates before any removal, so
-   removals do not chain.
+   its sector. The comparison uses the candidates left by the sector mask, so
+   a masked sector removes nothing.
 3. Ranking: the remaining candidates are ordered by road number, then by phi
    bin, both ascending. The first eight become tracks 0 to 7; missing tracks
    are all zero.
@@ -134,8 +137,8 @@ Throughput and latency
 ----------------------
 
 With frames at the minimum spacing, one frame is output every 24 cycles. The
-first track beat of a frame is on ``trk_data`` in cycle 38 (at most 40, the
-specification's limit of 16 + 48/LANES cycles). Outputs of frames leave in the
+first track beat of a frame is on ``trk_data`` in cycle 38, within the limit
+of 16 + 48/LANES = 40 cycles. Outputs of frames leave in the
 order in which the frames were accepted.
 
 Register port
@@ -171,7 +174,7 @@ Address                Name              Access  Reset  Contents
 0x0000 + 0x100*m + a   ``ROAD``          RW      none   Word a (``page*64 + word``) of memory m,
                                                         m = ``q*LANES + lane``, m < 8
 0x1000 + 0x100*l + a   ``ROAD_LANE``     RW      none   Write: word a of all four memories of lane
-                                                        l. Read: word a of memory l (quadrant 0)
+                                                        l < 2. Read: word a of memory l (quadrant 0)
 0x2000                 ``PAGE``          RW      0      [1:0] active page
 0x2001                 ``SL_MASK``       RW      0      [4:0] superlayer s reads as hit when bit s is set
 0x2002                 ``SECTOR_MASK``   RW      0      [31:0] sector g has no candidate when bit g is set
