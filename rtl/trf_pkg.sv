@@ -2,7 +2,7 @@
 package trf_pkg;
 
   // SIZING
-  localparam int LANES = 2;                     // road lanes per partition
+  localparam int LANES = 3;                     // road lanes per partition
   localparam int ROADS = 48;
   localparam int WORDS = ROADS / LANES;         // definition words per lane and frame
   localparam int WORD_W = 6;                    // road_word width
