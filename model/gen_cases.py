@@ -2,9 +2,11 @@
 
 import argparse
 import filecmp
+import math
 import random
 import sys
 import tempfile
+from fractions import Fraction
 from pathlib import Path
 
 from trf_model import (BEATS, BINS, CANDS, LANES, MEMS, MEM_WORDS, OFF_WORD, PAGE_WORDS, PAGES,
@@ -12,10 +14,28 @@ from trf_model import (BEATS, BINS, CANDS, LANES, MEMS, MEM_WORDS, OFF_WORD, PAG
                        map_to_beats, road_word, set_bin)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-MIN_GAP = 16
+
+# FRAME SPACING
+MIN_GAP = WORDS - BEATS          # idle cycles after a full frame, WORDS cycles start to start
+TOO_CLOSE_GAP = MIN_GAP - 1
 FIRST_GAP = 2
-SHORT_CHANGE_GAP = 16
-LONG_CHANGE_GAP = 100
+
+# REGISTER WRITE TIMING, clk cycles after the previous frame's last beat
+CLK_PERIOD = Fraction(1000, 108)                   # ns
+CFG_PERIOD = Fraction(25)                          # ns
+REGISTERS = ("page", "sl_mask", "sector_mask")     # order of the bench's writes
+WRITE_START = {"page": 5, "sl_mask": 5, "sector_mask": 36}     # bench starts the write
+READ_CYCLE = {"page": 4, "sl_mask": 2, "sector_mask": 25}      # frame takes the value
+TAKE_DELAY = 2 * CFG_PERIOD / CLK_PERIOD           # raise on a cfg_clk edge, taken at the next
+PORT_BUSY = 18 * CFG_PERIOD / CLK_PERIOD           # 12 to cfg_ack, 2 to drop both, 4 with it low
+WRITE_DELAY = 8                                    # clk cycles from the taking edge
+
+# LEAST GAPS FOR REGISTER CHANGES, from the timing above with the port idle beforehand
+PAGE_GAP = MIN_GAP       # taken by 11.4, held from 19, read in gap + 12, so the spacing rules
+SL_MASK_GAP = 9          # taken by 11.4, held from 19, read in gap + 10
+SL_MASK_AGAIN_GAP = 41   # after SL_MASK at gap 9, taken by 43.0, held from 51, read in gap + 10
+SECTOR_MASK_GAP = 17     # taken by 42.4, held from 50, read in gap + 33
+SEVERAL_GAP = 83         # third write taken by 108.6, held from 116, read in gap + 33
 
 
 # CASE BUILDER
@@ -63,13 +83,14 @@ class Case:
         return len(self.frames) - 1
 
     def change_gap(self, page=None, sl_mask=None, sector_mask=None):
-        """Smallest gap, not below the frame spacing, that the register writes allow."""
-        changes = [page is not None and page != self.page,
-                   sl_mask is not None and sl_mask != self.sl_mask,
-                   sector_mask is not None and sector_mask != self.sector_mask]
-        if changes[2] or sum(changes) > 1:
-            return LONG_CHANGE_GAP
-        return SHORT_CHANGE_GAP
+        """Smallest gap, not below the rule for the changes, that the register writes allow."""
+        frame = {"beats": BEATS, "page": self.page if page is None else page,
+                 "sl_mask": self.sl_mask if sl_mask is None else sl_mask,
+                 "sector_mask": self.sector_mask if sector_mask is None else sector_mask}
+        gap = max(MIN_GAP, rule_gap(self.frames[-1], frame)) if self.frames else FIRST_GAP
+        while write_problems(self.frames + [dict(frame, gap=gap)]):
+            gap += 1
+        return gap
 
     # TRACK PLACEMENT
     def place(self, layers, phi, road, page=None, mask=0x1F, jitter=True):
@@ -133,23 +154,9 @@ class Case:
         return [(0x100 * m + a, words[(m, a)]) for m, a in sorted(words)]
 
     def check_schedule(self):
-        previous = {"page": 0, "sl_mask": 0, "sector_mask": 0}
-        for index, frame in enumerate(self.frames):
-            changed = [frame[key] != previous[key] for key in ("page", "sl_mask", "sector_mask")]
-            if index == 0:
-                needed = FIRST_GAP
-            elif changed[2] or sum(changed) > 1:
-                needed = LONG_CHANGE_GAP
-            elif any(changed):
-                needed = SHORT_CHANGE_GAP
-            else:
-                needed = 1
-            if frame["gap"] < needed:
-                raise ValueError(f"{self.name}: frame {index} gap {frame['gap']} is too short "
-                                 f"for its register changes (needs {needed})")
-            if not 1 <= frame["beats"] <= BEATS:
-                raise ValueError(f"{self.name}: frame {index} has {frame['beats']} beats")
-            previous = frame
+        errors = schedule_errors(self.frames)
+        if errors:
+            raise ValueError(f"{self.name}: {'; '.join(errors[:3])}")
         if len(self.frames) > 60:
             raise ValueError(f"{self.name}: {len(self.frames)} frames")
 
@@ -181,6 +188,68 @@ class Case:
                  for index in sorted(self.results)]
         lines.append(f"counts {self.model.frames} {self.model.dropped}")
         (folder / "expect.txt").write_text("\n".join(lines) + "\n")
+
+
+# SCHEDULE RULES
+def rule_gap(previous, frame):
+    changed = [name for name in REGISTERS if frame[name] != previous[name]]
+    if len(changed) > 1:
+        return SEVERAL_GAP
+    if changed == ["page"]:
+        return PAGE_GAP
+    if changed == ["sl_mask"]:
+        return SL_MASK_GAP
+    if changed == ["sector_mask"]:
+        return SECTOR_MASK_GAP
+    return 1
+
+
+def write_problems(frames):
+    """Register writes that may miss their frame, taking every bound at its worst."""
+    problems = []
+    previous = {"page": 0, "sl_mask": 0, "sector_mask": 0}
+    previous_last = None
+    port_free = None
+    last = -1
+    for index, frame in enumerate(frames):
+        last += frame["gap"] + frame["beats"]
+        for name in REGISTERS:
+            if index == 0 or frame[name] == previous[name]:
+                continue
+            if WRITE_START[name] <= READ_CYCLE[name]:
+                problems.append(f"frame {index}: {name} may be written before the frame "
+                                f"before it reads it")
+
+            # from the end of the cycle in which the bench starts the write
+            take = previous_last + WRITE_START[name] + 1 + TAKE_DELAY
+            if port_free is not None:
+                take = max(take, port_free)
+            port_free = take + PORT_BUSY
+            held = math.floor(take + WRITE_DELAY)
+            if held > last + READ_CYCLE[name]:
+                problems.append(f"frame {index}: {name} is held from cycle "
+                                f"{held - previous_last} after the last beat before it, "
+                                f"read in cycle {last + READ_CYCLE[name] - previous_last}")
+        previous = frame
+        previous_last = last
+    return problems
+
+
+def schedule_errors(frames):
+    """Gap rules and write timing of a schedule, as listed in the Test cases note."""
+    errors = []
+    previous = {"page": 0, "sl_mask": 0, "sector_mask": 0}
+    for index, frame in enumerate(frames):
+        needed = FIRST_GAP if index == 0 else rule_gap(previous, frame)
+        if index == 0 and any(frame[name] != previous[name] for name in REGISTERS):
+            errors.append("frame 0 does not run with the reset values")
+        if frame["gap"] < needed:
+            errors.append(f"frame {index} gap {frame['gap']} is too short for its register "
+                          f"changes (needs {needed})")
+        if not 1 <= frame["beats"] <= BEATS:
+            errors.append(f"frame {index} has {frame['beats']} beats")
+        previous = frame
+    return errors + write_problems(frames)
 
 
 # ROAD SETS
@@ -248,7 +317,8 @@ def case_random():
 
     for index in range(60):
         page = sl_mask = sector_mask = None
-        gap = case.random.choice([MIN_GAP] * 6 + [17, 20, 31, 45])
+        gap = case.random.choice([MIN_GAP] * 6 + [MIN_GAP + 1, MIN_GAP + 4, MIN_GAP + 15,
+                                                  MIN_GAP + 29])
         if index > 0:
             roll = case.random.random()
             if roll < 0.12:
@@ -264,7 +334,7 @@ def case_random():
                 sl_mask = case.random.choice((0, 2, 8))
                 sector_mask = case.random.choice((0, 0x0000FF00, 0x80000001))
             gap = max(gap, case.change_gap(page, sl_mask, sector_mask))
-            if gap >= LONG_CHANGE_GAP:
+            if gap >= SEVERAL_GAP:
                 gap += case.random.randrange(30)
         layers = empty_map()
         case.noise(layers, case.random.uniform(0.02, 0.10))
@@ -293,15 +363,16 @@ def case_workload():
 def case_framing():
     case = Case("framing", 303)
     case.set_page(0, [curvature_roads(case.random) for _ in range(QUADS)])
+    spaced, close = MIN_GAP, TOO_CLOSE_GAP
     schedule = [
-        (2, 8), (16, 8), (16, 8),
-        (16, 3), (16, 8), (16, 8),       # broken frame, then minimum spacing
-        (15, 8), (1, 8), (16, 8), (16, 8),   # spacing counts from the last accepted frame
-        (16, 1), (1, 8), (16, 8),        # a one-beat frame does not restart the spacing
-        (15, 8), (15, 8), (15, 8), (16, 8),
-        (16, 8), (5, 4), (2, 8), (16, 8),    # too close and broken, counted once
-        (1, 8), (1, 8), (1, 8), (16, 8),
-        (16, 7), (16, 8), (16, 8), (16, 8), (16, 8), (16, 8),
+        (2, 8), (spaced, 8), (spaced, 8),
+        (spaced, 3), (spaced, 8), (spaced, 8),      # broken frame, then minimum spacing
+        (close, 8), (1, 8), (spaced, 8), (spaced, 8),   # spacing counts from the last accepted
+        (spaced, 1), (1, 8), (spaced, 8),           # a one-beat frame does not restart the spacing
+        (close, 8), (close, 8), (close, 8), (spaced, 8),
+        (spaced, 8), (2, 4), (1, 8), (spaced, 8),   # too close and broken, counted once
+        (1, 8), (1, 8), (1, 8), (spaced, 8),
+        (spaced, 7), (spaced, 8), (spaced, 8), (spaced, 8), (spaced, 8), (spaced, 8),
     ]
     for gap, beats in schedule:
         layers = empty_map()
@@ -311,7 +382,7 @@ def case_framing():
     case.evaluate()
 
     accepted = sorted(case.results)
-    wanted = [0, 1, 2, 4, 5, 7, 8, 9, 11, 12, 14, 16, 17, 20, 23, 24, 26, 27, 28, 29, 30]
+    wanted = [0, 1, 2, 4, 5, 7, 8, 9, 11, 12, 14, 16, 17, 20, 22, 24, 26, 27, 28, 29, 30]
     if accepted != wanted:
         raise AssertionError(f"framing: accepted {accepted}")
     if case.model.dropped != len(schedule) - len(wanted):
@@ -468,8 +539,9 @@ def case_masks():
         ({"sl_mask": 0x1F}, "all"),
         ({"page": 1}, "all1"), ({"sl_mask": 0x00}, None), ({"page": 0}, None),
         ({"page": 3}, "none"), ({"page": 2}, None), ({"sl_mask": 0x1F}, "road47"),
-        ({"sl_mask": 0x10}, None), ({"page": 0}, None), ({"sl_mask": 0x01}, None),
-        ({"sl_mask": 0x02}, None), ({"page": 1}, None), ({"page": 0}, None),
+        ({"sl_mask": 0x10}, None), ({"page": 0}, None), ({}, None), ({}, None), ({}, None),
+        ({"sl_mask": 0x01}, "short"), ({"sl_mask": 0x02}, "back to back"),
+        ({"page": 1}, None), ({"page": 0}, None),
         ({"sector_mask": 0x0000FF00, "sl_mask": 0x00}, "quadrant1"), ({}, "quadrant1"),
         ({"sector_mask": 0x00000010}, "edge"),
         ({"sector_mask": 0xFFFFFFFF}, "none"),
@@ -491,6 +563,12 @@ def case_masks():
             layers = frame_map()
         frames.append((case.add_frame(layers, gap, **changes), tag))
     case.evaluate()
+
+    # two SL_MASK changes in a row, the first with the port idle
+    gaps = {tag: case.frames[index]["gap"] for index, tag in frames}
+    if (gaps["short"], gaps["back to back"]) != (SL_MASK_GAP, SL_MASK_AGAIN_GAP):
+        raise AssertionError(f"masks: SL_MASK changes in a row at gaps {gaps['short']} and "
+                             f"{gaps['back to back']}")
 
     for index, tag in frames:
         result = case.results[index]
@@ -642,18 +720,58 @@ Files
 File                Contents
 ==================  ==========================================================
 ``roads.hex``       Road memories, word a of memory m on line ``m*256 + a``
-``roads_used.txt``  ``ADDR DATA`` register writes that load every word the
-                    sweeps read, in hexadecimal
+``roads_used.txt``  ``ADDR DATA`` register writes in hexadecimal: words 0 to
+                    15 of every page that a frame uses, in all 12 memories,
+                    and every other word that the case sets
 ``frames.hex``      Eight ``seg_data`` beats per frame, dropped frames included
 ``sched.txt``       ``gap beats page sl_mask sector_mask`` per frame
 ``expect.txt``      ``frame beat0 beat1 beat2`` per accepted frame, then
                     ``counts FRAMES DROPPED``
 ==================  ==========================================================
 
+Schedule
+--------
+
+The gap of a frame is the number of idle cycles before its first beat. At the
+minimum spacing a full frame is followed by a gap of 8 cycles (16 cycles from
+first beat to first beat), and a gap of 7 makes the next frame one cycle too
+close.
+
 The first frame of every case runs with ``PAGE``, ``SL_MASK`` and
-``SECTOR_MASK`` at their reset values. A frame that changes ``PAGE`` or
-``SL_MASK`` alone follows a gap of at least 16 cycles, and one that changes
-``SECTOR_MASK`` or more than one register a gap of at least 100 cycles.
+``SECTOR_MASK`` at their reset values. For every later frame whose values
+differ from those of the frame before, the testbench writes a changed ``PAGE``
+and ``SL_MASK`` from cycle 5 after the last beat of the frame before, and a
+changed ``SECTOR_MASK`` from cycle 36, one write at a time and in that order.
+Each write must be performed after the cycle in which the frame before reads
+the register (cycle 4, 2 and 25 after its last beat) and by the cycle in which
+the next frame reads it. We take every bound of the register port at its
+worst:
+
+- the request is taken within two ``cfg_clk`` periods (5.4 cycles) after the
+  end of the cycle in which the write is started, one period to raise
+  ``cfg_req`` and one for the unknown phase of ``cfg_clk``,
+- a write that follows another is taken at most 18 ``cfg_clk`` periods (48.6
+  cycles) after it: 12 to ``cfg_ack``, one to lower ``cfg_req``, one to lower
+  ``cfg_ack`` and 4 with ``cfg_ack`` low,
+- the write is performed within 8 cycles after the edge that takes it.
+
+With the port idle when the writes start, this gives the following least
+gaps, with cycles counted from the last beat of the frame before:
+
+====================================  ===  ==========  ====  ========
+Change                                Gap  Last taken  Held  Read in
+====================================  ===  ==========  ====  ========
+``PAGE`` alone                        8    11.4        19    gap + 12
+``SL_MASK`` alone                     9    11.4        19    gap + 10
+``SL_MASK`` again in the next frame   41   43.0        51    gap + 10
+``SECTOR_MASK`` alone                 17   42.4        50    gap + 33
+More than one register                83   108.6       116   gap + 33
+====================================  ===  ==========  ====  ========
+
+A ``PAGE`` change alone needs no more than the frame spacing. The third row
+follows an ``SL_MASK`` change at a gap of 9, so its write waits for the port.
+The generator checks every schedule against this timing and lengthens a gap
+where writes for earlier frames still hold the port.
 
 Cases
 -----
@@ -668,8 +786,9 @@ Case            Contents
                 dropped one
 ``hitmask``     Neighbouring roads with different hit masks on the matching
                 seed
-``masks``       ``SL_MASK`` and ``PAGE`` changes at the minimum spacing, masked
-                sectors and roads switched off
+``masks``       ``SL_MASK`` and ``PAGE`` changes at the least gaps, two
+                ``SL_MASK`` changes in a row, masked sectors and roads
+                switched off
 ``duplicates``  Candidates on sector, quadrant and wrap edges, and more than
                 eight candidates
 ==============  ===============================================================

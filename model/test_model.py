@@ -8,6 +8,7 @@ import sys
 import tempfile
 from pathlib import Path
 
+import gen_cases
 import trf_model as model
 from trf_model import (BEATS, BINS, CANDS, DROPPED, FRAMES, MEMS, MEM_WORDS, OFF_WORD, PAGE,
                        QUADS, ROAD_LANE_BASE, ROADS, SECTOR_MASK, SECTOR_SEEDS, SEEDS, SL, SL_MASK,
@@ -137,7 +138,7 @@ def hand_frame_model():
         for lane in range(model.LANES):
             finder.write(ROAD_LANE_BASE + 0x100 * lane + address, OFF_WORD)
     finder.write(ROAD_LANE_BASE + 0x000, 0x40000000)    # road 0: straight, no window, 4 of 5
-    finder.write(ROAD_LANE_BASE + 0x100, 0x1141041F)    # road 1: -1 0 0 0 +1, window 1, 3 of 5
+    finder.write(ROAD_LANE_BASE + 0x201, 0x1141041F)    # road 5: -1 0 0 0 +1, window 1, 3 of 5
     return finder
 
 
@@ -147,10 +148,10 @@ def hand_frame_map():
         set_bin(layers, s, 100)             # road 0 at 100, all five
     for s in range(4):
         set_bin(layers, s, 130)             # road 0 at 130 without superlayer 4
-    set_bin(layers, 0, 255)                 # road 1 across the wrap
+    set_bin(layers, 0, 255)                 # road 5 across the wrap
     set_bin(layers, 1, 0)
     set_bin(layers, 2, 0)
-    set_bin(layers, 0, 63)                  # road 1 across the quadrant 0 to 1 edge
+    set_bin(layers, 0, 63)                  # road 5 across the quadrant 0 to 1 edge
     set_bin(layers, 1, 64)
     set_bin(layers, 2, 64)
     return layers
@@ -169,25 +170,31 @@ def hand_frame_errors(finder, layers, wanted):
 
 
 def check_hand_frame():
+    # Road 0 is word 0 of lane 0, road 5 word 1 of lane 2.
     # Sector 12 seed 4: road 0 hits all five superlayers (0xB201F0).
-    # Sector 16 seed 2: road 0 with four hits wins over road 1 at seed 1 (0xC100F0).
-    # Sector 7 seed 7 and sector 8 seed 0: road 1, 3 of 5, sector 8 removed (0x9F8270).
-    # Sector 31 seed 7 and sector 0 seed 0: road 1, 3 of 5, sector 0 removed (0xFF8270).
-    tracks = [0xB201F0, 0xC100F0, 0x9F8270, 0xFF8270]
+    # Sector 16 seed 2: road 0 with four hits wins over road 5 at seed 1 (0xC100F0).
+    # Sector 7 seed 7 and sector 8 seed 0: road 5, 3 of 5, sector 8 removed (0x9F8A70).
+    # Sector 31 seed 7 and sector 0 seed 0: road 5, 3 of 5, sector 0 removed (0xFF8A70).
+    tracks = [0xB201F0, 0xC100F0, 0x9F8A70, 0xFF8A70]
     vector = sum(track << (24 * i) for i, track in enumerate(tracks))
-    require(vector & ((1 << 64) - 1) == 0x8270C100F0B201F0, "hand packing of beat 0")
-    wanted = [0x8270C100F0B201F0, 0x00000000FF82709F, 0x0000000000000000]
+    require(vector & ((1 << 64) - 1) == 0x8A70C100F0B201F0, "hand packing of beat 0")
+    wanted = [0x8A70C100F0B201F0, 0x00000000FF8A709F, 0x0000000000000000]
     errors = hand_frame_errors(hand_frame_model(), hand_frame_map(), wanted)
     require(not errors, "; ".join(errors))
 
 
 def check_hand_frame_detects():
-    wanted = [0x8270C100F0B201F0, 0x00000000FF82709F, 0x0000000000000000]
+    wanted = [0x8A70C100F0B201F0, 0x00000000FF8A709F, 0x0000000000000000]
     layers = hand_frame_map()
     layers[4] |= 1 << 130                   # road 0 at 130 now has five hits
     errors = hand_frame_errors(hand_frame_model(), layers, wanted)
-    require(errors == ["beat 0: 8270c101f0b201f0 against 8270c100f0b201f0"],
+    require(errors == ["beat 0: 8a70c101f0b201f0 against 8a70c100f0b201f0"],
             f"wrong map gave {errors}")
+
+    finder = hand_frame_model()
+    finder.write(ROAD_LANE_BASE + 0x101, 0x1141041F)    # the same word in lane 1 is road 4
+    errors = hand_frame_errors(finder, hand_frame_map(), wanted)
+    require(errors and errors[0].startswith("beat 0: 8870"), f"road in lane 1 gave {errors}")
 
 
 # REGISTER MAP
@@ -196,12 +203,18 @@ def check_registers():
     require(finder.read(0x0305) is None, "memory starts unknown")
     finder.write(0x0305, 0x12345678)
     require(finder.read(0x0305) == 0x12345678 and finder.memory[3][5] == 0x12345678, "ROAD")
-    finder.write(ROAD_LANE_BASE + 0x100 + 0x47, 0xCAFEF00D)
-    require(all(finder.memory[q * model.LANES + 1][0x47] == 0xCAFEF00D for q in range(QUADS)),
-            "ROAD_LANE broadcast")
-    require(all(finder.memory[m][0x47] is None for m in range(0, MEMS, 2)), "other lane kept")
-    finder.write(0x0247, 0x11111111)
-    require(finder.read(ROAD_LANE_BASE + 0x47) is None, "ROAD_LANE read of quadrant 0")
+    finder.write(0x100 * (MEMS - 1) + 0xFF, 0x0BADCAFE)
+    require(finder.memory[MEMS - 1][0xFF] == 0x0BADCAFE, "ROAD of the last memory")
+    for lane in range(model.LANES):
+        finder.write(ROAD_LANE_BASE + 0x100 * lane + 0x47, 0xCAFEF000 + lane)
+        written = [m for m in range(MEMS) if finder.memory[m][0x47] == 0xCAFEF000 + lane]
+        require(written == [q * model.LANES + lane for q in range(QUADS)],
+                f"ROAD_LANE broadcast of lane {lane} reached memories {written}")
+    last_lane = ROAD_LANE_BASE + 0x100 * (model.LANES - 1) + 0x47
+    require(finder.read(last_lane) == 0xCAFEF000 + model.LANES - 1,
+            "ROAD_LANE read of the last lane")
+    finder.write(0x100 * model.LANES + 0x47, 0x11111111)    # quadrant 1, lane 0
+    require(finder.read(ROAD_LANE_BASE + 0x47) == 0xCAFEF000, "ROAD_LANE read of quadrant 0")
     finder.write(0x0047, 0x22222222)
     require(finder.read(ROAD_LANE_BASE + 0x47) == 0x22222222, "ROAD_LANE read of memory 0")
     finder.write(PAGE, 0xFFFFFFFF)
@@ -212,10 +225,11 @@ def check_registers():
     finder.write(FRAMES, 7)
     finder.write(DROPPED, 7)
     require(finder.read(FRAMES) == 0 and finder.read(DROPPED) == 0, "counters are read-only")
-    finder.write(0x0800, 1)
-    finder.write(0x1200, 1)
+    unmapped = (0x100 * MEMS, ROAD_LANE_BASE + 0x100 * model.LANES, 0x2005, 0xFFFF)
+    for address in unmapped:
+        finder.write(address, 1)
     require(all(finder.memory[m][0] is None for m in range(MEMS)), "unmapped writes ignored")
-    require(all(finder.read(a) == 0 for a in (0x0800, 0x1200, 0x2005, 0xFFFF)), "unmapped reads")
+    require(all(finder.read(a) == 0 for a in unmapped), "unmapped reads")
     finder.reset()
     require((finder.read(PAGE), finder.read(SL_MASK), finder.memory[3][5]) == (0, 0, 0x12345678),
             "reset keeps the memories")
@@ -240,13 +254,15 @@ def framing_model():
 
 
 def check_framing():
-    full = "v" * 8
+    full = "v" * BEATS
+    spaced = "." * (WORDS - BEATS)
+    close = "." * (WORDS - BEATS - 1)
     cases = [
-        ("." + full + "." * 16 + full + ".", 2, 0),
-        ("." + full + "." * 15 + full + ".", 1, 1),
-        ("." + full + "." * 16 + "vvv" + "." + full + ".", 2, 1),
-        ("." + full + "." * 15 + full + "." + full + ".", 2, 1),
-        ("." + full + "." * 16 + "v" + "." + full + ".", 2, 1),
+        ("." + full + spaced + full + ".", 2, 0),
+        ("." + full + close + full + ".", 1, 1),
+        ("." + full + spaced + "vvv" + "." + full + ".", 2, 1),
+        ("." + full + close + full + "." + full + ".", 2, 1),
+        ("." + full + spaced + "v" + "." + full + ".", 2, 1),
         ("." + "v" * 11 + ".", 1, 0),
         ("vvvv." + full + ".", 1, 0),
     ]
@@ -276,9 +292,53 @@ def check_off_roads():
     finder.write(SL_MASK, 0x1F)
     result = finder.evaluate(map_to_beats([(1 << BINS) - 1] * SL), 0)
     require(result.tracks == [], "threshold 3 never matches")
-    finder.memory[5][20] = road_word((0,) * SL, (0,) * SL, 2)
+    finder.memory[2 * model.LANES + 41 % model.LANES][41 // model.LANES] = \
+        road_word((0,) * SL, (0,) * SL, 2)
     result = finder.evaluate(map_to_beats([0] * SL), 0)
     require(result.tracks == [(41, 128 + 8 * t, 0x1F) for t in range(8)], f"{result.tracks}")
+
+
+# REGISTER CHANGES BETWEEN FRAMES
+def schedule(*frames):
+    """frames: (gap, changes) pairs after a first frame with the reset values."""
+    values = {"page": 0, "sl_mask": 0, "sector_mask": 0}
+    result = [dict(values, gap=gen_cases.FIRST_GAP, beats=BEATS)]
+    for gap, changes in frames:
+        values.update(changes)
+        result.append(dict(values, gap=gap, beats=BEATS))
+    return result
+
+
+def check_write_timing():
+    spacing = gen_cases.MIN_GAP
+    require(spacing + BEATS == WORDS and gen_cases.TOO_CLOSE_GAP == spacing - 1, "frame spacing")
+    several = {"page": 1, "sl_mask": 4, "sector_mask": 0x100}
+    least = [
+        ("PAGE", [], {"page": 1}, gen_cases.PAGE_GAP),
+        ("SL_MASK", [], {"sl_mask": 4}, gen_cases.SL_MASK_GAP),
+        ("SL_MASK again", [(gen_cases.SL_MASK_GAP, {"sl_mask": 4})], {"sl_mask": 8},
+         gen_cases.SL_MASK_AGAIN_GAP),
+        ("SECTOR_MASK", [], {"sector_mask": 0x100}, gen_cases.SECTOR_MASK_GAP),
+        ("three registers", [], several, gen_cases.SEVERAL_GAP),
+    ]
+    for name, before, changes, gap in least:
+        frames = [(spacing, {})] * 4 + before
+        require(not gen_cases.schedule_errors(schedule(*frames, (gap, changes))),
+                f"{name} at gap {gap} breaks the write timing")
+        require(gen_cases.schedule_errors(schedule(*frames, (gap - 1, changes))),
+                f"{name} at gap {gap - 1} passes the rules")
+        timely = not gen_cases.write_problems(schedule(*frames, (gap - 1, changes)))
+        require(timely == (gap == spacing), f"{name} at gap {gap - 1} "
+                f"{'passes' if timely else 'fails'} the write timing")
+
+    # a change needs the port, however long ago the frame before it ran
+    busy = schedule((gen_cases.SEVERAL_GAP, several), (spacing, {}), (spacing, {"sl_mask": 0}))
+    require(gen_cases.write_problems(busy), "a write queued behind three others passes")
+    require(gen_cases.schedule_errors(schedule((spacing, {"sector_mask": 1}))),
+            "SECTOR_MASK change at the frame spacing passes the gap rules")
+    first = schedule()
+    first[0]["page"] = 2
+    require(gen_cases.schedule_errors(first), "a first frame off the reset values passes")
 
 
 # GENERATED CASES
@@ -321,6 +381,9 @@ def case_errors(folder):
                          "data": [int(beat, 16) for beat in frames[8 * index:8 * index + 8]]})
     if errors:
         return errors
+    errors = gen_cases.schedule_errors(sequence)
+    if errors:
+        return errors
     try:
         outputs = finder.run_schedule(sequence)
     except ValueError as error:
@@ -341,8 +404,23 @@ def check_cases(root):
         require(not errors, f"{folder.name}: {'; '.join(errors[:3])}")
 
 
+def corrupt_copy(folder, name, corrupt):
+    scratch = tempfile.TemporaryDirectory()
+    copy = Path(scratch.name) / folder.name
+    shutil.copytree(folder, copy)
+    lines = (copy / name).read_text().splitlines()
+    (copy / name).write_text("\n".join(corrupt(lines)) + "\n")
+    return scratch, copy
+
+
+def first_change(lines):
+    """Index of the first schedule line whose register values differ from the line before."""
+    values = [line.split()[2:] for line in lines]
+    return next((i for i in range(1, len(lines)) if values[i] != values[i - 1]), None)
+
+
 def check_cases_detect(root):
-    folder = sorted(path.parent for path in Path(root).glob("*/expect.txt"))[0]
+    folders = sorted(path.parent for path in Path(root).glob("*/expect.txt"))
     corruptions = {
         "expect.txt": lambda lines: [lines[0][:-1] + ("1" if lines[0][-1] == "0" else "0")]
         + lines[1:],
@@ -350,12 +428,22 @@ def check_cases_detect(root):
         "roads_used.txt": lambda lines: [lines[0][:5] + f"{OFF_WORD:08x}"] + lines[1:],
     }
     for name, corrupt in corruptions.items():
-        with tempfile.TemporaryDirectory() as scratch:
-            copy = Path(scratch) / folder.name
-            shutil.copytree(folder, copy)
-            lines = (copy / name).read_text().splitlines()
-            (copy / name).write_text("\n".join(corrupt(lines)) + "\n")
+        scratch, copy = corrupt_copy(folders[0], name, corrupt)
+        with scratch:
             require(case_errors(copy), f"a changed {name} went unnoticed")
+
+    # a register change moved one cycle earlier leaves the tracks alone
+    def earlier(lines):
+        index = first_change(lines)
+        fields = lines[index].split()
+        fields[0] = str(int(fields[0]) - 1)
+        return lines[:index] + [" ".join(fields)] + lines[index + 1:]
+
+    folder = next(f for f in folders if first_change((f / "sched.txt").read_text().splitlines()))
+    scratch, copy = corrupt_copy(folder, "sched.txt", earlier)
+    with scratch:
+        errors = case_errors(copy)
+        require(errors and "gap" in errors[0], f"a register change one cycle early gave {errors}")
 
 
 def main():
@@ -364,7 +452,8 @@ def main():
     args = parser.parse_args()
     checks = [check_sizes, check_beats, check_road_word, check_slices, check_sector_order,
               check_merge, check_hand_frame, check_hand_frame_detects, check_registers,
-              check_framing, check_off_roads, check_cases, check_cases_detect]
+              check_framing, check_off_roads, check_write_timing, check_cases,
+              check_cases_detect]
     passed = failed = 0
     for check in checks:
         name = check.__name__

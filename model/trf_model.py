@@ -3,7 +3,7 @@
 from dataclasses import dataclass
 
 # SIZES
-LANES = 2
+LANES = 3
 ROADS = 48
 WORDS = ROADS // LANES
 SL = 5
