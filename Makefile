@@ -1,0 +1,50 @@
+BUILD ?= build
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+include tools/tools.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all ci bench model-check mutants early checks signoff clean
+
+# Where each level's flow stops in CI until it reaches detailed routing
+CI_STAGE_trf_quadrant ?= droute
+CI_STAGE_kedougou_trf ?= groute
+
+all: trf_quadrant kedougou_trf
+
+# REFERENCE MODEL
+model-check:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# BENCH
+# The bench on the RTL at both levels; the partition is tested where it stands.
+bench:
+	$(SIGNOFF) run signoff/trf_quadrant.toml --only lock,design,bench --out $(BUILD)/ci/bench_trf_quadrant
+	$(SIGNOFF) run signoff/kedougou_trf.toml --only lock,design,bench --out $(BUILD)/ci/bench_kedougou_trf
+
+mutants:
+	$(SIGNOFF) run signoff/kedougou_trf.toml --only mutants --out $(BUILD)/ci/mutants_kedougou_trf
+
+# EARLY CONSTRAINT CHECKS on each level's placed layout
+early: trf_quadrant-place kedougou_trf-place
+	$(SIGNOFF) run signoff/trf_quadrant.toml --early $(BUILD)/trf_quadrant/place.def --out $(BUILD)/ci/early_trf_quadrant
+	$(SIGNOFF) run signoff/kedougou_trf.toml --early $(BUILD)/kedougou_trf/place.def --out $(BUILD)/ci/early_kedougou_trf
+
+# FLOORPLAN AND SCAN TARGETS
+checks: trf_quadrant-$(CI_STAGE_trf_quadrant)
+	$(PYTHON) scripts/check_partition.py --def $(BUILD)/trf_quadrant/$(CI_STAGE_trf_quadrant).def \
+	  --floorplan $(BUILD)/trf_quadrant/reports/floorplan.rpt --chains $(BUILD)/trf_quadrant/reports/scan_chains.txt
+
+ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks \
+  trf_quadrant-equiv kedougou_trf-equiv
+
+# SIGN-OFF of every level, partition first
+signoff: all
+	$(SIGNOFF) run signoff/trf_quadrant.toml
+	$(SIGNOFF) run signoff/kedougou_trf.toml
+
+clean:
+	rm -rf $(BUILD)/trf_quadrant $(BUILD)/kedougou_trf $(BUILD)/sram $(BUILD)/ci

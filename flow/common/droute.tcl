@@ -1,0 +1,19 @@
+# DETAILED ROUTE
+source $::env(FLOW_COMMON)/setup.tcl
+open_stage groute
+read_constraints 1
+
+set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+detailed_route -output_drc $build/reports/droute_drc.rpt \
+  -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file $build/reports/droute_antennas.rpt
+
+save_stage droute
+extract_corners droute
+set violations 0
+if {[file exists $build/reports/droute_drc.rpt]} {
+  set report [open $build/reports/droute_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+report_stage droute [list drc $violations]

@@ -1,0 +1,64 @@
+"""Run-time copies of the road memory's Liberty and LEF for the layout flow."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+SLEW_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*$")
+GATE_AREA = "ANTENNAGATEAREA 0.06 ;"
+
+
+def liberty_without_pin_limit(text):
+    """Drop the 0.04 ns slew limit of the address and mask pins, which no cell meets."""
+    lines = text.splitlines(keepends=True)
+    kept = [line for line in lines if not SLEW_LIMIT.match(line)]
+    dropped = len(lines) - len(kept)
+    if dropped == 0:
+        sys.exit("the memory's Liberty has no 0.04 ns pin limit to drop")
+    if any("0.04;" in line and "max_transition" in line for line in kept):
+        sys.exit("a 0.04 ns pin limit is left in the memory's Liberty")
+    return "".join(kept), dropped
+
+
+def lef_with_gate_area(text):
+    """Give every input pin a gate area, so that the router repairs antennas at it."""
+    out = []
+    pin_inputs = 0
+    in_input_pin = False
+    for line in text.splitlines(keepends=True):
+        out.append(line)
+        stripped = line.strip()
+        if stripped.startswith("PIN "):
+            in_input_pin = False
+        elif stripped == "DIRECTION INPUT ;":
+            in_input_pin = True
+        elif stripped.startswith("PORT") and in_input_pin:
+            indent = line[: len(line) - len(line.lstrip())]
+            out.insert(len(out) - 1, f"{indent}{GATE_AREA}\n")
+            pin_inputs += 1
+            in_input_pin = False
+    if pin_inputs == 0:
+        sys.exit("the memory's LEF has no input pins")
+    return "".join(out), pin_inputs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lib", required=True)
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--out", required=True, help="folder for the copies")
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    liberty, dropped = liberty_without_pin_limit(Path(args.lib).read_text())
+    (out / Path(args.lib).name).write_text(liberty)
+    lef, pins = lef_with_gate_area(Path(args.lef).read_text())
+    (out / Path(args.lef).name).write_text(lef)
+    print(f"{out}: {dropped} pin limits dropped, gate area on {pins} input pins")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,172 @@
+BUILD ?= build
+LEVELS := trf_quadrant kedougou_trf
+STAGES := floorplan place cts groute droute final
+
+# KIT
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+KIT := $(PDK_ROOT)/sky130A
+CELL_LIBS := $(KIT)/libs.ref/sky130_fd_sc_hd/lib
+LIB_SLOW := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYPICAL := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
+KLAYOUT_TECH := $(PLATFORM)/sky130hd.lyt
+SET_RC := $(PLATFORM)/setRC.tcl
+RCX_RULES := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A
+RCX_SLOW := $(RCX_RULES).max.calibre
+RCX_TYPICAL := $(RCX_RULES).nom.calibre
+RCX_FAST := $(RCX_RULES).min.calibre
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# ROAD MEMORY
+# The flow reads copies of the memory's views: the Liberty without the
+# 0.04 ns slew limit of its address and mask pins, and the LEF with a gate
+# area on its inputs for antenna repair.
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT := $(KIT)/libs.ref/sky130_sram_macros
+SRAM_VIEWS := $(BUILD)/sram
+SRAM_LIB := $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(SRAM_VIEWS)/$(SRAM).lef
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+
+$(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) $(SRAM_KIT)/lef/$(SRAM).lef
+	$(PYTHON) flow/common/sram_views.py --lib $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) \
+	  --lef $(SRAM_KIT)/lef/$(SRAM).lef --out $(SRAM_VIEWS)
+
+# CELLS
+# The kit's probe and low-power cells are never used. Synthesis also leaves
+# out flops without a plain scan twin, latches, clock, delay and scan
+# cells, which the layout adds where it needs them.
+DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
+SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdl* sky130_fd_sc_hd__clk* \
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__df*bp_* sky130_fd_sc_hd__dfbbn_*
+
+# LEVELS
+design_json = $(if $(filter kedougou_trf,$(1)),design.json,designs/$(1).json)
+design_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
+
+RTL_trf_quadrant = $(call design_files,trf_quadrant)
+SDC_trf_quadrant := constraints/trf_quadrant.sdc
+VIEW_SDC_trf_quadrant := constraints/trf_quadrant_views.sdc
+CLOCKS_trf_quadrant := clk
+BLACKBOXES_trf_quadrant :=
+MACRO_LIBS_SLOW_trf_quadrant :=
+MACRO_LIBS_TYPICAL_trf_quadrant :=
+MACRO_LIBS_FAST_trf_quadrant :=
+MACRO_LEFS_trf_quadrant :=
+MACRO_GDS_trf_quadrant :=
+
+# The partitions are black boxes at the top, timed by their views.
+PART := $(BUILD)/trf_quadrant
+RTL_kedougou_trf = $(call design_files,kedougou_trf)
+SDC_kedougou_trf := constraints/kedougou_trf.sdc
+VIEW_SDC_kedougou_trf := constraints/kedougou_trf.sdc
+CLOCKS_kedougou_trf := clk cfg_clk
+BLACKBOXES_kedougou_trf := trf_quadrant
+MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_ss.lib
+MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_tt.lib
+MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_ff.lib
+MACRO_LEFS_kedougou_trf := $(SRAM_LEF) $(PART)/trf_quadrant.lef
+MACRO_GDS_kedougou_trf := $(SRAM_GDS) $(PART)/final.gds
+
+# Synthesis reads a partition's view once it has been written.
+synth_macro_libs = $(filter-out $(PART)/%,$(MACRO_LIBS_SLOW_$(1))) \
+  $(wildcard $(filter $(PART)/%,$(MACRO_LIBS_SLOW_$(1))))
+
+synth_env = SYNTH_TOP=$(1) SYNTH_RTL='$(RTL_$(1))' SYNTH_SDC=$(SDC_$(1)) \
+  SYNTH_CELL_LIB=$(LIB_SLOW) SYNTH_MACRO_LIBS='$(call synth_macro_libs,$(1))' \
+  SYNTH_LEF='$(TECH_LEF) $(CELL_LEF)' SYNTH_BLACKBOXES='$(BLACKBOXES_$(1))' \
+  SYNTH_DONT_USE='$(SYNTH_DONT_USE)'
+
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_COMMON=flow/common \
+  FLOW_SDC=$(SDC_$(1)) FLOW_VIEW_SDC=$(VIEW_SDC_$(1)) FLOW_CORNERS='slow fast' \
+  FLOW_LIB_SLOW=$(LIB_SLOW) FLOW_LIB_TYPICAL=$(LIB_TYPICAL) FLOW_LIB_FAST=$(LIB_FAST) \
+  FLOW_MACRO_LIBS_SLOW='$(MACRO_LIBS_SLOW_$(1))' FLOW_MACRO_LIBS_TYPICAL='$(MACRO_LIBS_TYPICAL_$(1))' \
+  FLOW_MACRO_LIBS_FAST='$(MACRO_LIBS_FAST_$(1))' \
+  FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS='$(MACRO_LEFS_$(1))' \
+  FLOW_SET_RC=$(SET_RC) FLOW_DONT_USE='$(DONT_USE)' \
+  FLOW_RCX_SLOW=$(RCX_SLOW) FLOW_RCX_TYPICAL=$(RCX_TYPICAL) FLOW_RCX_FAST=$(RCX_FAST)
+
+# STAMPS
+# A stage is rebuilt when its inputs change in content, not in date. Its
+# stamp holds a hash of the inputs and of the settings' text, and is
+# rewritten only when that hash differs (stamp FILE, INPUTS, SETTINGS).
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(sort $(2)) | cut -d' ' -f1; printf '%s\n' '$(subst ','\'',$(3))'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach corner,ss tt ff,$(BUILD)/$(level)/$(level)_$(corner).lib.sum))
+FORCE:
+
+stage_common = flow/common/setup.tcl flow/$(1)/settings.tcl
+
+# level, stage: the stage's own scripts beside the common ones
+stage_scripts = $(stage_common) $(wildcard flow/$(1)/$(2).tcl) \
+  $(if $(wildcard flow/$(1)/$(2).tcl),,flow/common/$(2).tcl)
+
+define level_rules
+$(BUILD)/$(1)/synth.sum: $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $$(call synth_macro_libs,$(1)) FORCE
+	$$(call stamp,$$@,$$(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $$(call synth_macro_libs,$(1)),$$(call synth_env,$(1)) $$(SYNTH_EFFORT))
+
+$(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(MACRO_LEFS_$(1)) FORCE
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_SLOW_$(1)) $(MACRO_LIBS_FAST_$(1)) \
+	  $$(call stage_scripts,$(1),floorplan) flow/common/scan_swap.tcl,$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),place) flow/common/scan_stitch.tcl,$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),cts),$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/groute.sum: $(BUILD)/$(1)/cts.odb FORCE
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),groute),$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/droute.sum: $(BUILD)/$(1)/groute.odb FORCE
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),droute),$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/droute.odb FORCE
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),finish),$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb
+
+# GDS
+$(BUILD)/$(1)/final.gds.sum: $(BUILD)/$(1)/final.def $(MACRO_GDS_$(1)) FORCE
+	$$(call stamp,$$@,$$< flow/common/gds_merge.py $(MACRO_GDS_$(1)) $(MACRO_LEFS_$(1)),)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.gds.sum
+	$(PYTHON) flow/common/gds_merge.py --def $(BUILD)/$(1)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_$(1))) \
+	  --gds $(abspath $(CELL_GDS) $(MACRO_GDS_$(1))) --top $(1) --out $$@
+
+# TIMING VIEWS
+$(BUILD)/$(1)/$(1)_%.lib.sum: $(BUILD)/$(1)/final.odb FORCE
+	$$(call stamp,$$@,$$< $(VIEW_SDC_$(1)) $(SDC_$(1)) flow/common/timing_view.tcl $(stage_common),$$(call flow_env,$(1)) $$*)
+
+.PHONY: $(1) $(1)-synth $(1)-equiv $(1)-gds $(1)-views $(addprefix $(1)-,$(filter-out final,$(STAGES))) $(1)-finish
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-equiv: $(BUILD)/$(1)/equiv.log
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-groute: $(BUILD)/$(1)/groute.odb
+$(1)-droute: $(BUILD)/$(1)/droute.odb
+$(1)-finish: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
+$(1)-views: $(BUILD)/$(1)/$(1).lef $(addprefix $(BUILD)/$(1)/$(1)_,ss.lib tt.lib ff.lib)
+$(1): $(1)-gds $(1)-views
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top's layout needs the memory's run-time views and the partition's.
+$(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) \
+  $(PART)/trf_quadrant.lef $(addprefix $(PART)/trf_quadrant_,ss.lib tt.lib ff.lib)
+
+.PHONY: sram-views
+sram-views: $(SRAM_LIB) $(SRAM_LEF)

@@ -1,0 +1,63 @@
+include = "signoff/kedougou_trf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/kedougou_trf/synth.v"
+def = "build/kedougou_trf/final.def"
+gds = "build/kedougou_trf/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kedougou_trf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kedougou_trf.sdc"]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "trf_quadrant"
+lef = "build/trf_quadrant/trf_quadrant.lef"
+gds = "build/trf_quadrant/final.gds"
+lib = { slow = "build/trf_quadrant/trf_quadrant_ss.lib", typical = "build/trf_quadrant/trf_quadrant_tt.lib", fast = "build/trf_quadrant/trf_quadrant_ff.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by its domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.u_req_sync.d", "u_cfg_port.u_ack_sync.d"]
+reason = "register-port request and acknowledge levels"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# MEMORY PINS
+[[timing.macro_pin]]
+name = ["u_road_ram_q*_l*.u_sram/addr0*", "u_road_ram_q*_l*.u_sram/addr1*", "u_road_ram_q*_l*.u_sram/wmask0*"]
+reason = "the memory's view asks 0.04 ns of input slew, which no kit cell gives; the SDC holds these pins to its own limit"
+
+# THROUGHPUT AND LATENCY AT THE BUILT SIZE
+# The locked goals follow the planned two lanes; at three lanes the
+# specification asks for 48/3 cycles per frame and 16 + 48/3 of latency.
+[[goal]]
+figure = "bench_frame_cycles"
+max = 16
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 32
