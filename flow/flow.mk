@@ -170,3 +170,12 @@ $(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) \
 
 .PHONY: sram-views
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
+
+# AUDIT
+# build/LEVEL/reports/STAGE.audit: what CI holds every stage to, besides
+# its slack (flow/common/audit.tcl, scripts/flow_gate.py)
+$(BUILD)/%.audit: FORCE
+	$(call flow_env,$(call level_of,$*)) FLOW_AUDIT_STAGE=$(notdir $*) \
+	  $(PNR) -log $(BUILD)/$(call level_of,$*)/logs/audit_$(notdir $*).log flow/common/audit.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(call level_of,$*)/logs/audit_$(notdir $*).log; exit 1; }
+	@mv $(BUILD)/$(call level_of,$*)/reports/$(notdir $*).audit $@

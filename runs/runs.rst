@@ -1,0 +1,61 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is the flow's
+own report at ss (setup) and ff (hold), in ns; area is standard-cell area in
+um2. A record of each run that decided something is linked from the first
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inputs
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`r01-lanes-trial`
+     - RTL of ``0b294c7``, package copies at 1, 2, 3 lanes
+     - partition
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 73,352 / 109,540 / 143,698
+   * - :doc:`r02-partition-two-lanes`
+     - RTL at two lanes, before ``0b294c7``
+     - partition
+     - final
+     - +0.009
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 132,973
+   * - :doc:`r03-top-floorplan-two-lanes`
+     - RTL at two lanes, before ``0b294c7``
+     - top
+     - global route
+     - -1.065
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - :doc:`r04-partition-three-lanes`
+     - ``b249b61``
+     - partition
+     - final
+     - +0.007
+     - 0
+     - -0.009
+     - 0
+     - 0
+     - 178,130
