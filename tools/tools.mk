@@ -48,11 +48,20 @@ $(BUILD)/%.lib: $(BUILD)/%.lib.sum
 	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(call level_of,$*)/logs/$(notdir $*).log; exit 1; }
 
 # SIMULATION
-# build/sim/NAME.log from the file list build/sim/NAME.f, whose first line
-# names the testbench's top as '// top NAME'
+# NAME.log from the file list NAME.f beside it, in build/sim or build/checks,
+# whose first line names the testbench's top as '// top NAME'. File lists
+# of netlists add SIM_NETLIST_OPTIONS. A failed run leaves its output in
+# NAME.log.run, so that no log exists to be taken for a pass.
+SIM_THREADS ?= 4
+SIM_NETLIST_OPTIONS := -nospecify
+sim_command = $(SIM) -f $(1) --top $$(sed -n 's|^// top ||p' $(1)) --seed $(SIM_SEED) --threads $(SIM_THREADS)
+sim_run = rm -f $(2) && $(call sim_command,$(1)) > $(2).run 2>&1 && mv $(2).run $(2) || { tail -20 $(2).run; exit 1; }
+
 $(BUILD)/sim/%.log: $(BUILD)/sim/%.f
-	$(SIM) -f $< --top $$(sed -n 's|^// top ||p' $<) --seed $(SIM_SEED) > $@ 2>&1 \
-	  || { tail -20 $@; exit 1; }
+	$(call sim_run,$<,$@)
+
+$(BUILD)/checks/%.log: $(BUILD)/checks/%.f
+	$(call sim_run,$<,$@)
 
 # EQUIVALENCE
 # The synthesized netlist against the level's RTL, guided by the stages of
