@@ -4,6 +4,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci bench model-check mutants early checks signoff clean
@@ -42,9 +43,9 @@ ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf
   trf_quadrant-equiv kedougou_trf-equiv
 
 # SIGN-OFF of every level, partition first
-signoff: all
+signoff: all scan-shift xcheck scan-shift-selftest xcheck-selftest
 	$(SIGNOFF) run signoff/trf_quadrant.toml
 	$(SIGNOFF) run signoff/kedougou_trf.toml
 
 clean:
-	rm -rf $(BUILD)/trf_quadrant $(BUILD)/kedougou_trf $(BUILD)/sram $(BUILD)/ci
+	rm -rf $(BUILD)/trf_quadrant $(BUILD)/kedougou_trf $(BUILD)/sram $(BUILD)/ci $(BUILD)/checks

@@ -122,10 +122,10 @@ module trf_merge
         tag_q <= tag_q + 1'b1;
       end
 
-      // internal rules
-      assert (cand_valid == '0 || cand_valid == '1)
+      // internal rules, judged once the partitions' outputs are known
+      assert ($isunknown(cand_valid) || cand_valid == '0 || cand_valid == '1)
         else $error("trf_merge: quadrants deliver candidates in different cycles");
-      assert (cand_valid == '0 || (stage_q == '0 && !trk_valid))
+      assert ($isunknown(cand_valid) || cand_valid == '0 || (stage_q == '0 && !trk_valid))
         else $error("trf_merge: candidates arrive while a merge is in progress");
       if (stage_q[3]) begin
         for (int k = 0; k < TRACKS; k++) begin

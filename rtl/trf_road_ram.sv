@@ -29,8 +29,9 @@ module trf_road_ram
 
   // COLLISION CHECK
   // A write and a read of the same word in one cycle give undefined read data.
+  // Before reset the selects are unknown, and only known ones are judged.
   always_ff @(posedge clk) begin
-    assert (csb0 || web0 || csb1 || (addr0 != addr1))
+    assert ($isunknown({csb0, web0, csb1}) || csb0 || web0 || csb1 || (addr0 != addr1))
       else $error("road memory: write and read of word %0d in the same cycle", addr1);
   end
 

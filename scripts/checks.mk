@@ -1,0 +1,115 @@
+CHECK_DIR := $(BUILD)/checks
+CELL_MODELS := $(KIT)/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODEL := $(SRAM_KIT)/verilog/$(SRAM).v
+MODEL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+MODEL_FILES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+.PHONY: scan-shift scan-shift-trf_quadrant scan-shift-kedougou_trf scan-shift-selftest \
+  xcheck xcheck-rtl xcheck-netlist xcheck-top-netlist xcheck-selftest
+
+# SIMULATION RESULTS
+# A run passes on its testbench's pass line alone (pass line, logs).
+pass_line = @for log in $(2); do grep -H "^$(1)" $$log || { echo "$$log: no '$(1)' line"; exit 1; }; done
+
+# SCAN SHIFT
+# Chains 4 + 2q and 5 + 2q of the top run through partition q.
+scan_shift_args = --top $(1) --design $(call design_json,$(1)) --hold test_mode=1 --hold scan_en=1 \
+  $(addprefix --define=,$(MODEL_DEFINES:-D%=%)) $(addprefix --model ,$(MODEL_FILES)) \
+  $(addprefix --option=,$(SIM_NETLIST_OPTIONS))
+
+SCAN_NETLISTS_trf_quadrant := --netlist $(PART)/final.v --chains $(PART)/reports/scan_chains.txt
+SCAN_NETLISTS_kedougou_trf := --netlist $(BUILD)/kedougou_trf/final.v \
+  --chains $(BUILD)/kedougou_trf/reports/scan_chains.txt \
+  --netlist $(PART)/final.v --chains $(PART)/reports/scan_chains.txt@4,6,8,10 --model $(SRAM_MODEL)
+
+$(CHECK_DIR)/scan_shift_trf_quadrant.f: scripts/scan_shift.py $(PART)/final.v
+	$(PYTHON) scripts/scan_shift.py $(call scan_shift_args,trf_quadrant) $(SCAN_NETLISTS_trf_quadrant) --out $@
+
+$(CHECK_DIR)/scan_shift_kedougou_trf.f: scripts/scan_shift.py $(BUILD)/kedougou_trf/final.v $(PART)/final.v
+	$(PYTHON) scripts/scan_shift.py $(call scan_shift_args,kedougou_trf) $(SCAN_NETLISTS_kedougou_trf) --out $@
+
+scan-shift: scan-shift-trf_quadrant scan-shift-kedougou_trf
+
+scan-shift-trf_quadrant scan-shift-kedougou_trf: scan-shift-%: $(CHECK_DIR)/scan_shift_%.log
+	$(call pass_line,SCAN SHIFT PASSED,$<)
+
+# The partition's netlist with two links of different chains swapped, and
+# with scan_in[0] cut. Both runs must fail on a wrong scan_out bit.
+$(CHECK_DIR)/scan_shift_fault_%.f: scripts/scan_shift.py $(PART)/final.v
+	$(PYTHON) scripts/scan_shift.py $(call scan_shift_args,trf_quadrant) $(SCAN_NETLISTS_trf_quadrant) \
+	  --fault $* --out $@
+
+scan-shift-selftest: $(CHECK_DIR)/scan_shift_fault_swap.f $(CHECK_DIR)/scan_shift_fault_cut.f
+	@for list in $^; do \
+	  log=$${list%.f}.log; \
+	  if $(call sim_command,$$list) > $$log 2>&1; then echo "$$log: a faulty netlist passed"; exit 1; fi; \
+	  grep -m 4 "scan_out is" $$log || { echo "$$log: failed without a wrong bit"; tail -5 $$log; exit 1; }; \
+	  grep -H "SCAN SHIFT FAILED" $$log || exit 1; \
+	done
+	@echo "scan shift self-test: both faults found"
+
+# FOUR-STATE SIMULATION
+XCHECK_TB_kedougou_trf := tests/xcheck/trf_xcheck_tb.sv
+XCHECK_TB_trf_quadrant := tests/xcheck/trf_quadrant_xcheck_tb.sv
+
+# file list: testbench, sources (written by a rule's recipe)
+xcheck_list = printf '%s\n' '// top $(basename $(notdir $(1)))' $(MODEL_DEFINES) $(MODEL_FILES) \
+  $(abspath $(2) $(1)) > $@
+
+$(CHECK_DIR)/xcheck_kedougou_trf_rtl.f: $(RTL_kedougou_trf) $(XCHECK_TB_kedougou_trf) scripts/checks.mk
+	@mkdir -p $(@D)
+	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) $(RTL_kedougou_trf))
+
+$(CHECK_DIR)/xcheck_trf_quadrant_rtl.f: $(RTL_trf_quadrant) $(XCHECK_TB_trf_quadrant) scripts/checks.mk
+	@mkdir -p $(@D)
+	$(call xcheck_list,$(XCHECK_TB_trf_quadrant),$(RTL_trf_quadrant))
+
+# The partition's netlists, with the package that the testbench imports
+$(CHECK_DIR)/xcheck_trf_quadrant_%.f: $(PART)/%.v $(XCHECK_TB_trf_quadrant) scripts/checks.mk
+	@mkdir -p $(@D)
+	$(call xcheck_list,$(XCHECK_TB_trf_quadrant),rtl/trf_pkg.sv $<)
+	printf '%s\n' $(SIM_NETLIST_OPTIONS) >> $@
+
+# The top's final netlist, with the partition's and the memory's model
+$(CHECK_DIR)/xcheck_kedougou_trf_final.f: $(BUILD)/kedougou_trf/final.v $(PART)/final.v \
+  $(XCHECK_TB_kedougou_trf) scripts/checks.mk
+	@mkdir -p $(@D)
+	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) rtl/trf_pkg.sv $(BUILD)/kedougou_trf/final.v $(PART)/final.v)
+	printf '%s\n' $(SIM_NETLIST_OPTIONS) >> $@
+
+XCHECK_RUNS_RTL := kedougou_trf_rtl trf_quadrant_rtl
+XCHECK_RUNS_NETLIST := trf_quadrant_synth trf_quadrant_final
+.SECONDARY: $(XCHECK_RUNS_NETLIST:%=$(CHECK_DIR)/xcheck_%.f)
+
+xcheck: xcheck-rtl xcheck-netlist xcheck-top-netlist
+
+xcheck-rtl: $(XCHECK_RUNS_RTL:%=$(CHECK_DIR)/xcheck_%.log)
+	$(call pass_line,XCHECK PASSED,$^)
+
+xcheck-netlist: $(XCHECK_RUNS_NETLIST:%=$(CHECK_DIR)/xcheck_%.log)
+	$(call pass_line,XCHECK PASSED,$^)
+
+xcheck-top-netlist: $(CHECK_DIR)/xcheck_kedougou_trf_final.log
+	$(call pass_line,XCHECK PASSED,$^)
+
+# The top's RTL with the reset of trk_valid taken out must fail on an
+# unknown trk_valid.
+XCHECK_FAULT := $(CHECK_DIR)/xcheck_fault
+
+$(XCHECK_FAULT)/trf_merge.sv: rtl/trf_merge.sv
+	@mkdir -p $(@D)
+	grep -v "^ *trk_valid <= 1'b0;" $< > $@.new
+	@test $$(diff $< $@.new | grep -c '^<') -eq 1 || { echo "$@: not exactly one line taken out"; exit 1; }
+	@mv $@.new $@
+
+$(XCHECK_FAULT)/xcheck.f: $(XCHECK_FAULT)/trf_merge.sv $(RTL_kedougou_trf) $(XCHECK_TB_kedougou_trf)
+	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) \
+	  $(patsubst rtl/trf_merge.sv,$(XCHECK_FAULT)/trf_merge.sv,$(RTL_kedougou_trf)))
+
+xcheck-selftest: $(XCHECK_FAULT)/xcheck.f
+	@if $(call sim_command,$<) > $(XCHECK_FAULT)/xcheck.log 2>&1; then \
+	  echo "$(XCHECK_FAULT)/xcheck.log: the RTL without the reset passed"; exit 1; fi
+	@grep -m 4 "trk_valid is [xz]" $(XCHECK_FAULT)/xcheck.log \
+	  || { echo "$(XCHECK_FAULT)/xcheck.log: failed without an unknown trk_valid"; tail -5 $(XCHECK_FAULT)/xcheck.log; exit 1; }
+	@grep -H "XCHECK FAILED" $(XCHECK_FAULT)/xcheck.log
+	@echo "four-state self-test: the missing reset was found"
