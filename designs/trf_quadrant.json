@@ -47,7 +47,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=model +case=random +seed=2",
+      "+test=model +case=hitmask +seed=3",
+      "+test=model +case=masks +seed=4",
+      "+test=model +case=duplicates +seed=5",
+      "+test=framing +seed=6",
+      "+test=walk +seed=7",
+      "+test=registers +seed=8",
+      "+test=collisions +seed=9",
+      "+test=resets +seed=10",
+      "+test=reset_sweep +seed=11",
+      "+test=resets +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
