@@ -33,13 +33,17 @@ set_timing_derate -late 1.10 -cell_delay $memory
 set_max_transition 0.75 [current_design]
 
 # TEST CONTROLS
-# Functional mode holds both scan controls low, shift holds them high.
+# Functional mode holds both scan controls low, shift holds them high. The
+# layout steps hold test_mode low as well: it is static in every mode, and
+# left free it would time the reset bypass as a functional path.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$shift} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # REGISTER PORT CROSSINGS
@@ -69,10 +73,16 @@ set_load 0.015 [all_outputs]
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set register [at_mean_arrival cfg_clk]
-set main_inputs [get_ports {seg_* test_mode scan_en scan_in*}]
-set main_outputs [get_ports {trk_* scan_out*}]
-set register_inputs [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
-set register_outputs [get_ports {cfg_ack cfg_rdata*}]
+# Scan chain 3 runs through the register port's cfg_clk flops, so its ports
+# count from that clock; the other chains are on clk.
+set main_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set register_scan_in [get_ports {scan_in[3]}]
+set register_scan_out [get_ports {scan_out[3]}]
+set main_inputs [concat [get_ports {seg_* test_mode scan_en}] $main_scan_in]
+set main_outputs [concat [get_ports {trk_*}] $main_scan_out]
+set register_inputs [concat [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}] $register_scan_in]
+set register_outputs [concat [get_ports {cfg_ack cfg_rdata*}] $register_scan_out]
 
 if {$shift} {
   set_input_delay {*}$main -max 10.0 $main_inputs
@@ -91,15 +101,20 @@ if {$shift} {
   set_output_delay {*}$main -min 0.0 [get_ports trk_*]
 
   # Test
-  set test_inputs [get_ports {test_mode scan_en scan_in*}]
+  set test_inputs [concat [get_ports {test_mode scan_en}] $main_scan_in]
   set_input_delay {*}$main -max 4.63 $test_inputs
   set_input_delay {*}$main -min 0.0 $test_inputs
-  set_output_delay {*}$main -max 4.63 [get_ports scan_out*]
-  set_output_delay {*}$main -min 0.0 [get_ports scan_out*]
+  set_output_delay {*}$main -max 4.63 $main_scan_out
+  set_output_delay {*}$main -min 0.0 $main_scan_out
+  set_input_delay {*}$register -max 4.63 $register_scan_in
+  set_input_delay {*}$register -min 0.0 $register_scan_in
+  set_output_delay {*}$register -max 4.63 $register_scan_out
+  set_output_delay {*}$register -min 0.0 $register_scan_out
 
   # Register port
-  set_input_delay {*}$register -max 12.5 $register_inputs
-  set_input_delay {*}$register -min 0.0 $register_inputs
-  set_output_delay {*}$register -max 12.5 $register_outputs
-  set_output_delay {*}$register -min 0.0 $register_outputs
+  set register_pins [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
+  set_input_delay {*}$register -max 12.5 $register_pins
+  set_input_delay {*}$register -min 0.0 $register_pins
+  set_output_delay {*}$register -max 12.5 [get_ports {cfg_ack cfg_rdata*}]
+  set_output_delay {*}$register -min 0.0 [get_ports {cfg_ack cfg_rdata*}]
 }
