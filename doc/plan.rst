@@ -7,7 +7,7 @@ superlayers (256 phi bins each), sweeps 48 curvature roads over it in four
 quadrant partitions, and sends the eight highest-momentum tracks to the link
 serializer. It is built in sky130 (sky130_fd_sc_hd) at 108 MHz as one
 partition, ``trf_quadrant``, hardened once and placed four times, and a top,
-``kedougou_trf``, that holds the eight road memories and the hub logic.
+``kedougou_trf``, that holds the twelve road memories and the hub logic.
 
 This plan is the specification. What is visible at the pins, with every
 number that verification needs, is in the interface note (``interface.rst``);
@@ -18,19 +18,22 @@ Sizes
 
 ``LANES`` (``trf_pkg``) sets the size: each partition sweeps ``LANES`` roads
 per cycle, so a frame takes ``WORDS = 48 / LANES`` cycles and the chip holds
-``4 * LANES`` memories. We build ``LANES = 2``: 24 cycles per frame and eight
-memories. Trial synthesis at each value is recorded in ``runs/``.
+``4 * LANES`` memories. Trial synthesis gave 7,449, 11,653 and 16,669 cells
+for the partition at ``LANES`` = 1, 2 and 3 (``runs/``). The partition is
+estimated at about 22,000 cells, so we build ``LANES = 3``, the nearest: 16
+cycles per frame and twelve memories.
 
 =========================  ==========  ========================================
 Quantity                   Value       Derivation
 =========================  ==========  ========================================
 Seeds per partition        64          256 bins / 4 quadrants
 Slice per partition        96 bins     64 seeds + 2 x 16 overlap
-Slice buffer               2 x 480     5 superlayers x 96 bins, double-buffered
+Slice buffer               2 x 425     85 reachable bins x 5 superlayers, two halves
 Sectors per partition      8           8 seeds each
 Candidates at the top      32          4 partitions x 8 sectors
-Words per lane and frame   24          48 roads / 2 lanes
-Latency                    38 cycles   limit 16 + 48/LANES = 40
+Words per lane and frame   16          48 roads / 3 lanes
+Road memories              12          4 partitions x 3 lanes
+Latency                    30 cycles   limit 16 + 48/LANES = 32
 =========================  ==========  ========================================
 
 Data flow
@@ -54,13 +57,13 @@ Cycle     Step
 6 + w     Word w in the capture register; lane stage 1 (shift and window)
 7 + w     Stage 2 (majority, first seed per sector, hit mask)
 8 + w     Sector match updated
-32        Sector state final (w = 23 at cycle 31)
-33        Candidate port registers, ``cand_valid``
-34        Top capture of the 32 candidates
-35        Sector mask and duplicate removal
-36        Pairwise key comparisons (496 comparators)
-37        Ranks (population counts)
-38        Selection into the serializer: first track beat on ``trk_data``
+24        Sector state final (w = 15 at cycle 23)
+25        Candidate port registers, ``cand_valid``
+26        Top capture of the 32 candidates, with the sector mask
+27        Duplicate removal
+28        Pairwise key comparisons (496 comparators), partial counts
+29        Ranks
+30        Selection into the serializer: first track beat on ``trk_data``
 ========  =====================================================================
 
 Input stage
@@ -103,11 +106,14 @@ quadrant number: one netlist and one constraint set serve all four.
 Partition
 ~~~~~~~~~
 
-The slice buffer holds two halves of 480 bits. Beats are written into the
-loading half by slot, and the loading pointer toggles after ``map_last``.
-Each half and slot has its own clock gate.
+The slice buffer holds two halves. Of the 96 bins of a slice it stores the
+85 that a road can reach (bins 5 to 89: seeds at 16 to 79, offset -8 to +7,
+half-width up to 3), 425 bits a half. Beats are written into the loading half
+by slot, and the loading pointer toggles after ``map_last``. Each half and
+slot has its own clock gate. The widened copies of the map (OR over 0 to 3
+neighbours) are built once on the read side and shared by the lanes.
 
-The sweep sequencer starts on ``map_last`` and presents 24 consecutive words.
+The sweep sequencer starts on ``map_last`` and presents 16 consecutive words.
 A frame that follows at the minimum spacing continues the sweep without a
 gap. Each word carries a tag through the address, memory, capture and two lane
 stages: the slice half of its frame, its frame's superlayer mask, its word
@@ -116,10 +122,9 @@ switch a half or a mask for the whole partition at one moment, and the last
 roads of one frame and the first roads of the next can be in the pipeline
 together (case 3 of the second review).
 
-Stage 1 of a road lane builds, per superlayer, the four widened copies of the
-96 slice bits (OR over 0 to 3 neighbours on each side), takes the one named by
-the half-width, and shifts it by the offset with a 16-way select, giving 5 x 64
-registered bits per lane. Stage 2 ORs in the mask, counts hits per seed,
+Stage 1 of a road lane takes, per superlayer, the widened copy named by the
+half-width and shifts it by the offset with a logarithmic shifter, giving
+5 x 64 registered bits per lane. Stage 2 ORs in the mask, counts hits per seed,
 applies the threshold and, per sector, encodes the first matching seed with
 its hit mask (DR-3). The sector match keeps the first match of a frame: a
 sector without a match takes the result of the lowest lane that found one.
@@ -130,7 +135,7 @@ Merge
 
 The top captures each partition's candidates on its ``cand_valid``. The
 captured registers stay unchanged for the four merge cycles, because frames
-come at least 24 cycles apart, so the later stages read them directly. Keys
+come at least 16 cycles apart, so the later stages read them directly. Keys
 ``{road, phi}`` are unique, since no two sectors share a phi bin, so one
 comparator serves each pair of candidates. The rank of a kept candidate is the
 number of kept candidates with a smaller key; slot k takes the candidate of
@@ -159,7 +164,10 @@ it presents now (case 4 of the second review): it holds the write when
 word 0. It compares the word number only, not the page, which can cost a
 cycle but never misses. The hold always clears in the next cycle, because a
 sweep reads each word once. An assertion in the wrapper checks the memory pins
-in every simulation.
+in every simulation. A register read takes the memory's word into a register
+of its controller, beside the memory, since the read data are valid only
+from the falling edge and some memories stand 3 mm from the register file;
+the word crosses the die in the following cycle.
 
 The memories' read data are valid from the falling edge until shortly after
 the next rising edge. Static timing launches them from the falling edge and so
@@ -180,18 +188,26 @@ synchronized back. Held data have no reset.
 
 ``cfg_clk`` side:
 
-=====  ===================================  =====  ==============================
-State  Condition                            Next   Action
-=====  ===================================  =====  ==============================
-IDLE   ``cfg_req`` and acknowledge low      BUSY   hold request, raise level
-IDLE   otherwise                            IDLE
-BUSY   acknowledge high                     ACK    ``cfg_ack`` high, take data
-BUSY   acknowledge low                      BUSY
-ACK    ``cfg_req`` low                      DRAIN  ``cfg_ack`` low, level low
-ACK    ``cfg_req`` high                     ACK
-DRAIN  acknowledge low                      IDLE
-DRAIN  acknowledge high                     DRAIN
-=====  ===================================  =====  ==============================
+======  ===================================  ======  ==============================
+State   Condition                            Next    Action
+======  ===================================  ======  ==============================
+IDLE    ``cfg_req`` and acknowledge low      BUSY    hold request, raise level
+IDLE    otherwise                            IDLE
+BUSY    acknowledge high                     ACK     ``cfg_ack`` high, take data
+BUSY    acknowledge low                      BUSY
+ACK     ``cfg_req`` low                      DRAIN   ``cfg_ack`` low, level low
+ACK     ``cfg_req`` high                     ACK
+DRAIN   acknowledge low                      SETTLE
+DRAIN   acknowledge high                     DRAIN
+SETTLE  acknowledge low                      IDLE
+SETTLE  acknowledge high                     DRAIN
+======  ===================================  ======  ==============================
+
+SETTLE makes the acknowledge read low in two cycles running before a new
+request is taken. After a ``clk`` reset the ``clk`` side may carry out an
+access once more, and its late acknowledge must not be taken for that of the
+next request. The ``cfg_clk`` side takes ``cfg_req`` without a register of its
+own, so that ``cfg_ack`` falls in the cycle after ``cfg_req``.
 
 ``clk`` side:
 
@@ -200,7 +216,8 @@ State   Condition                    Next    Action
 ======  ===========================  ======  =================================
 IDLE    request high                 ACCESS  decode
 IDLE    request low                  IDLE
-ACCESS  access done                  ACKED   acknowledge high, hold read data
+ACCESS  access done, request high    ACKED   acknowledge high, hold read data
+ACCESS  access done, request low     IDLE    no acknowledge
 ACCESS  memory write held            ACCESS
 ACKED   request low                  IDLE    acknowledge low
 ACKED   request high                 ACKED

@@ -117,6 +117,7 @@ module kedougou_trf
   logic [MEMS-1:0]       mem_busy;
   logic [MEMS-1:0]       mem_read_valid;
   logic [MEMS*DEF_W-1:0] mem_read_data;
+  logic [MEMS*DEF_W-1:0] mem_dout0;
   logic [PAGE_W-1:0]     page;
   logic [SL-1:0]         sl_mask;
   logic [CANDS-1:0]      sector_mask;
@@ -202,6 +203,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[0]),
     .read_valid    (mem_read_valid[0]),
+    .dout0         (mem_dout0[31:0]),
+    .read_word     (mem_read_data[31:0]),
     .csb0          (csb0[0]),
     .web0          (web0[0]),
     .addr0         (addr0[0]),
@@ -214,7 +217,7 @@ module kedougou_trf
     .web0  (web0[0]),
     .addr0 (addr0[0]),
     .din0  (din0[0]),
-    .dout0 (mem_read_data[31:0]),
+    .dout0 (mem_dout0[31:0]),
     .csb1  (csb1[0]),
     .addr1 (addr1[0]),
     .dout1 (road_def[0])
@@ -233,6 +236,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[1]),
     .read_valid    (mem_read_valid[1]),
+    .dout0         (mem_dout0[63:32]),
+    .read_word     (mem_read_data[63:32]),
     .csb0          (csb0[1]),
     .web0          (web0[1]),
     .addr0         (addr0[1]),
@@ -245,7 +250,7 @@ module kedougou_trf
     .web0  (web0[1]),
     .addr0 (addr0[1]),
     .din0  (din0[1]),
-    .dout0 (mem_read_data[63:32]),
+    .dout0 (mem_dout0[63:32]),
     .csb1  (csb1[0]),
     .addr1 (addr1[0]),
     .dout1 (road_def[1])
@@ -264,6 +269,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[2]),
     .read_valid    (mem_read_valid[2]),
+    .dout0         (mem_dout0[95:64]),
+    .read_word     (mem_read_data[95:64]),
     .csb0          (csb0[2]),
     .web0          (web0[2]),
     .addr0         (addr0[2]),
@@ -276,7 +283,7 @@ module kedougou_trf
     .web0  (web0[2]),
     .addr0 (addr0[2]),
     .din0  (din0[2]),
-    .dout0 (mem_read_data[95:64]),
+    .dout0 (mem_dout0[95:64]),
     .csb1  (csb1[0]),
     .addr1 (addr1[0]),
     .dout1 (road_def[2])
@@ -325,6 +332,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[3]),
     .read_valid    (mem_read_valid[3]),
+    .dout0         (mem_dout0[127:96]),
+    .read_word     (mem_read_data[127:96]),
     .csb0          (csb0[3]),
     .web0          (web0[3]),
     .addr0         (addr0[3]),
@@ -337,7 +346,7 @@ module kedougou_trf
     .web0  (web0[3]),
     .addr0 (addr0[3]),
     .din0  (din0[3]),
-    .dout0 (mem_read_data[127:96]),
+    .dout0 (mem_dout0[127:96]),
     .csb1  (csb1[1]),
     .addr1 (addr1[1]),
     .dout1 (road_def[3])
@@ -356,6 +365,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[4]),
     .read_valid    (mem_read_valid[4]),
+    .dout0         (mem_dout0[159:128]),
+    .read_word     (mem_read_data[159:128]),
     .csb0          (csb0[4]),
     .web0          (web0[4]),
     .addr0         (addr0[4]),
@@ -368,7 +379,7 @@ module kedougou_trf
     .web0  (web0[4]),
     .addr0 (addr0[4]),
     .din0  (din0[4]),
-    .dout0 (mem_read_data[159:128]),
+    .dout0 (mem_dout0[159:128]),
     .csb1  (csb1[1]),
     .addr1 (addr1[1]),
     .dout1 (road_def[4])
@@ -387,6 +398,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[5]),
     .read_valid    (mem_read_valid[5]),
+    .dout0         (mem_dout0[191:160]),
+    .read_word     (mem_read_data[191:160]),
     .csb0          (csb0[5]),
     .web0          (web0[5]),
     .addr0         (addr0[5]),
@@ -399,7 +412,7 @@ module kedougou_trf
     .web0  (web0[5]),
     .addr0 (addr0[5]),
     .din0  (din0[5]),
-    .dout0 (mem_read_data[191:160]),
+    .dout0 (mem_dout0[191:160]),
     .csb1  (csb1[1]),
     .addr1 (addr1[1]),
     .dout1 (road_def[5])
@@ -448,6 +461,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[6]),
     .read_valid    (mem_read_valid[6]),
+    .dout0         (mem_dout0[223:192]),
+    .read_word     (mem_read_data[223:192]),
     .csb0          (csb0[6]),
     .web0          (web0[6]),
     .addr0         (addr0[6]),
@@ -460,7 +475,7 @@ module kedougou_trf
     .web0  (web0[6]),
     .addr0 (addr0[6]),
     .din0  (din0[6]),
-    .dout0 (mem_read_data[223:192]),
+    .dout0 (mem_dout0[223:192]),
     .csb1  (csb1[2]),
     .addr1 (addr1[2]),
     .dout1 (road_def[6])
@@ -479,6 +494,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[7]),
     .read_valid    (mem_read_valid[7]),
+    .dout0         (mem_dout0[255:224]),
+    .read_word     (mem_read_data[255:224]),
     .csb0          (csb0[7]),
     .web0          (web0[7]),
     .addr0         (addr0[7]),
@@ -491,7 +508,7 @@ module kedougou_trf
     .web0  (web0[7]),
     .addr0 (addr0[7]),
     .din0  (din0[7]),
-    .dout0 (mem_read_data[255:224]),
+    .dout0 (mem_dout0[255:224]),
     .csb1  (csb1[2]),
     .addr1 (addr1[2]),
     .dout1 (road_def[7])
@@ -510,6 +527,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[8]),
     .read_valid    (mem_read_valid[8]),
+    .dout0         (mem_dout0[287:256]),
+    .read_word     (mem_read_data[287:256]),
     .csb0          (csb0[8]),
     .web0          (web0[8]),
     .addr0         (addr0[8]),
@@ -522,7 +541,7 @@ module kedougou_trf
     .web0  (web0[8]),
     .addr0 (addr0[8]),
     .din0  (din0[8]),
-    .dout0 (mem_read_data[287:256]),
+    .dout0 (mem_dout0[287:256]),
     .csb1  (csb1[2]),
     .addr1 (addr1[2]),
     .dout1 (road_def[8])
@@ -571,6 +590,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[9]),
     .read_valid    (mem_read_valid[9]),
+    .dout0         (mem_dout0[319:288]),
+    .read_word     (mem_read_data[319:288]),
     .csb0          (csb0[9]),
     .web0          (web0[9]),
     .addr0         (addr0[9]),
@@ -583,7 +604,7 @@ module kedougou_trf
     .web0  (web0[9]),
     .addr0 (addr0[9]),
     .din0  (din0[9]),
-    .dout0 (mem_read_data[319:288]),
+    .dout0 (mem_dout0[319:288]),
     .csb1  (csb1[3]),
     .addr1 (addr1[3]),
     .dout1 (road_def[9])
@@ -602,6 +623,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[10]),
     .read_valid    (mem_read_valid[10]),
+    .dout0         (mem_dout0[351:320]),
+    .read_word     (mem_read_data[351:320]),
     .csb0          (csb0[10]),
     .web0          (web0[10]),
     .addr0         (addr0[10]),
@@ -614,7 +637,7 @@ module kedougou_trf
     .web0  (web0[10]),
     .addr0 (addr0[10]),
     .din0  (din0[10]),
-    .dout0 (mem_read_data[351:320]),
+    .dout0 (mem_dout0[351:320]),
     .csb1  (csb1[3]),
     .addr1 (addr1[3]),
     .dout1 (road_def[10])
@@ -633,6 +656,8 @@ module kedougou_trf
     .map_last      (map_last),
     .busy          (mem_busy[11]),
     .read_valid    (mem_read_valid[11]),
+    .dout0         (mem_dout0[383:352]),
+    .read_word     (mem_read_data[383:352]),
     .csb0          (csb0[11]),
     .web0          (web0[11]),
     .addr0         (addr0[11]),
@@ -645,7 +670,7 @@ module kedougou_trf
     .web0  (web0[11]),
     .addr0 (addr0[11]),
     .din0  (din0[11]),
-    .dout0 (mem_read_data[383:352]),
+    .dout0 (mem_dout0[383:352]),
     .csb1  (csb1[3]),
     .addr1 (addr1[3]),
     .dout1 (road_def[11])

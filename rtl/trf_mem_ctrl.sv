@@ -13,7 +13,9 @@ module trf_mem_ctrl
   input  logic [WORD_W-1:0]          road_word,
   input  logic                       map_last,       // at the partition's pins
   output logic                       busy,           // the access ends in a later cycle
-  output logic                       read_valid,     // dout0 holds the read word
+  input  logic [DEF_W-1:0]           dout0,
+  output logic                       read_valid,     // read_word holds the read word
+  output logic [DEF_W-1:0]           read_word,
   output logic                       csb0,
   output logic                       web0,
   output logic [PAGE_W+WORD_W-1:0]   addr0,
@@ -42,12 +44,14 @@ module trf_mem_ctrl
   // The memory pins come from registers with a synchronous reset, so that a
   // reset never moves them between clock edges and an issued write completes.
   logic read_stage;
+  logic read_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       map_last_d <= 1'b0;
       pending <= 1'b0;
       read_stage <= 1'b0;
+      read_ready <= 1'b0;
       read_valid <= 1'b0;
       csb0 <= 1'b1;
       web0 <= 1'b1;
@@ -55,7 +59,8 @@ module trf_mem_ctrl
       map_last_d <= map_last;
       pending <= want & hold;
       read_stage <= read_request;
-      read_valid <= read_stage;
+      read_ready <= read_stage;
+      read_valid <= read_ready;
       csb0 <= !(issue | read_request);
       web0 <= !issue;
     end
@@ -70,6 +75,16 @@ module trf_mem_ctrl
     end
   end
 
-  assign busy = pending | read_stage;
+  // READ WORD
+  // dout0 is valid only from the falling edge, and some memories stand far
+  // from the register file, so the word is taken here, beside the memory,
+  // and crosses the die in the next cycle.
+  always_ff @(posedge clk) begin
+    if (read_ready) begin
+      read_word <= dout0;
+    end
+  end
+
+  assign busy = pending | read_stage | read_ready;
 
 endmodule

@@ -149,8 +149,8 @@ module trf_regfile
   end
 
   // READ DATA
-  // Registers are read in the first cycle of the access, memories when their
-  // port-0 data are valid. Only one memory is read at a time.
+  // Registers are read in the first cycle of the access, memories once their
+  // controllers hold the word. Only one memory is read at a time.
   logic [CFG_DATA_W-1:0] register_data;
   logic [CFG_DATA_W-1:0] memory_data;
 
