@@ -6,7 +6,7 @@ kedougou-trf takes one segment map per frame from the segment finder, searches
 link serializer. This note gives everything that can be seen at the pins of
 ``kedougou_trf`` and of its partition ``trf_quadrant``, and is the reference for
 the testbench and the reference model in ``model/``. Sizes are those of
-``rtl/trf_pkg.sv`` with ``LANES = 2``.
+``rtl/trf_pkg.sv`` with ``LANES = 3``.
 
 Cycle numbers below count rising edges of ``clk``. "Cycle 0" is the cycle in
 which the last beat of a frame is on ``seg_data``; a register loaded at the end
@@ -52,7 +52,7 @@ A frame starts with a valid beat that follows a cycle with ``seg_valid`` low.
 The input stage accepts a frame when both hold:
 
 - its eight beats are valid in consecutive cycles, and
-- its first beat comes at least 24 cycles (``WORDS``) after the first beat of the
+- its first beat comes at least 16 cycles (``WORDS``) after the first beat of the
   previous accepted frame. The first frame after a reset has no such bound.
 
 A frame that breaks off before its eighth beat, or that starts too early, is
@@ -72,7 +72,7 @@ to 64q + 63 and searches 48 roads for each of its 64 seeds. Road r of partition
 q is defined by word ``r / LANES`` of the active page in memory
 ``q*LANES + (r mod LANES)``: lane ``r mod LANES`` holds road r. Within a memory
 the word address is ``page*64 + word``, so a page holds 64 words of which words
-0 to 23 are used.
+0 to 15 are used.
 
 =========  =================================================================
 Bits       Field
@@ -136,9 +136,9 @@ An invalid track is all zero, and ``trk_data`` is zero when ``trk_valid`` is low
 Throughput and latency
 ----------------------
 
-With frames at the minimum spacing, one frame is output every 24 cycles. The
-first track beat of a frame is on ``trk_data`` in cycle 38, within the limit
-of 16 + 48/LANES = 40 cycles. Outputs of frames leave in the
+With frames at the minimum spacing, one frame is output every 16 cycles. The
+first track beat of a frame is on ``trk_data`` in cycle 30, within the limit
+of 16 + 48/LANES = 32 cycles. Outputs of frames leave in the
 order in which the frames were accepted.
 
 Register port
@@ -156,10 +156,13 @@ The port is a four-phase handshake, synchronous to ``cfg_clk`` at the pins:
    raise ``cfg_req`` for the next access once it has seen ``cfg_ack`` low; the
    port may wait a few cycles before it takes it.
 
-With both clocks at their nominal rates and neither domain in reset,
-``cfg_ack`` rises at most 12 ``cfg_clk`` cycles after the edge that first
-samples ``cfg_req`` high. A write is performed in the ``clk`` domain no earlier
-than that edge and no later than 8 ``clk`` cycles after it.
+The port takes a request at the first edge of ``cfg_clk`` that samples
+``cfg_req`` high once ``cfg_ack`` has been low for at least 4 cycles of
+``cfg_clk``; a request raised earlier waits until then. With both clocks at
+their nominal rates and neither domain in reset, ``cfg_ack`` rises at most 12
+``cfg_clk`` cycles after the edge that takes the request. A write is performed
+in the ``clk`` domain no earlier than that edge and no later than 8 ``clk``
+cycles after it.
 
 Register map
 ------------
@@ -172,9 +175,9 @@ addresses return 0. Every access is acknowledged.
 Address                Name              Access  Reset  Contents
 =====================  ================  ======  =====  ==========================================
 0x0000 + 0x100*m + a   ``ROAD``          RW      none   Word a (``page*64 + word``) of memory m,
-                                                        m = ``q*LANES + lane``, m < 8
+                                                        m = ``q*LANES + lane``, m < 12
 0x1000 + 0x100*l + a   ``ROAD_LANE``     RW      none   Write: word a of all four memories of lane
-                                                        l < 2. Read: word a of memory l (quadrant 0)
+                                                        l < 3. Read: word a of memory l (quadrant 0)
 0x2000                 ``PAGE``          RW      0      [1:0] active page
 0x2001                 ``SL_MASK``       RW      0      [4:0] superlayer s reads as hit when bit s is set
 0x2002                 ``SECTOR_MASK``   RW      0      [31:0] sector g has no candidate when bit g is set
@@ -208,7 +211,7 @@ Superlayer mask against a frame
    A frame uses the ``SL_MASK`` value held in cycle 2, for all of its roads.
 
 Sector mask against a frame
-   A frame uses the ``SECTOR_MASK`` value held in cycle 33.
+   A frame uses the ``SECTOR_MASK`` value held in cycle 25.
 
 Frame arriving too close
    Dropped whole and counted in ``DROPPED``; the frame before it and the next
@@ -259,8 +262,13 @@ A write carried out once more writes the same value again; a write to
 ``PAGE``, ``SL_MASK`` or ``SECTOR_MASK`` made before a reset of the ``clk``
 domain is lost unless it is carried out once more. No port accepts a transfer
 while the logic behind it is in reset: no frame is accepted and no track sent
-during a ``clk`` reset, and ``cfg_ack`` does not rise while either domain is in
-reset. A request raised during a ``clk`` reset is carried out after it.
+during a ``clk`` reset, and ``cfg_ack`` does not rise while the ``cfg_clk``
+domain is in reset. During a ``clk`` reset ``cfg_ack`` rises only for an access
+that was completed before ``rst_n`` fell, at most 3 cycles of ``cfg_clk``
+after it fell, since that acknowledge is already on its way through the
+synchronizer. A request raised during a ``clk`` reset is carried out after
+it. A master that keeps ``cfg_req`` high through a ``cfg_rst_n`` reset has its
+transfer carried out again after the reset.
 
 Test mode
 ---------
@@ -292,7 +300,7 @@ Port                        Dir    Function
 ``sl_mask[4:0]``            in     Superlayer mask, taken with ``map_last``
 ``road_read``               out    Read one definition word per lane in the next memory cycle
 ``road_word[5:0]``          out    Word to read (the top adds the page)
-``road_def[63:0]``          in     Lane l's word on bits ``32*l + 31 : 32*l``
+``road_def[95:0]``          in     Lane l's word on bits ``32*l + 31 : 32*l``
 ``cand_valid``              out    One-cycle pulse: ``cand_data`` holds the frame's candidates
 ``cand_data[119:0]``        out    Sector t on bits ``15*t + 14 : 15*t``
 ==========================  =====  ===========================================================
@@ -306,11 +314,11 @@ seed's place within its sector; it is all zero when ``found`` is 0.
 
 Timing at the partition pins, with ``map_last`` at the pin in cycle p:
 
-- ``road_read`` is high from cycle p + 2 for 24 consecutive cycles, with
-  ``road_word`` counting 0 to 23. ``map_last`` comes at least 24 cycles after
+- ``road_read`` is high from cycle p + 2 for 16 consecutive cycles, with
+  ``road_word`` counting 0 to 15. ``map_last`` comes at least 16 cycles after
   the previous one, and a sweep then follows the last one without a gap.
 - ``road_def`` carries the words of the address presented in cycle t from the
   falling edge in cycle t + 1 and is captured at the end of that cycle.
-- ``cand_valid`` is high in cycle p + 31, and ``cand_data`` holds until the
+- ``cand_valid`` is high in cycle p + 23, and ``cand_data`` holds until the
   next pulse (zero after reset).
 - Beats for the next frame may be written from cycle p + 2.
