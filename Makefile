@@ -7,11 +7,14 @@ include flow/flow.mk
 include scripts/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci bench model-check mutants early checks signoff clean
+.PHONY: all ci bench model-check mutants early checks gate signoff clean
 
-# Where each level's flow stops in CI until it reaches detailed routing
-CI_STAGE_trf_quadrant ?= droute
+# Where each level's flow stops in CI until it reaches detailed routing, and
+# the stages that the gate holds to their faults
+CI_STAGE_trf_quadrant ?= finish
 CI_STAGE_kedougou_trf ?= groute
+GATE_trf_quadrant ?= eco final
+GATE_kedougou_trf ?= place groute
 
 all: trf_quadrant kedougou_trf
 
@@ -36,10 +39,19 @@ early: trf_quadrant-place kedougou_trf-place
 
 # FLOORPLAN AND SCAN TARGETS
 checks: trf_quadrant-$(CI_STAGE_trf_quadrant)
-	$(PYTHON) scripts/check_partition.py --def $(BUILD)/trf_quadrant/$(CI_STAGE_trf_quadrant).def \
+	$(PYTHON) scripts/check_partition.py --def $(BUILD)/trf_quadrant/final.def \
 	  --floorplan $(BUILD)/trf_quadrant/reports/floorplan.rpt --chains $(BUILD)/trf_quadrant/reports/scan_chains.txt
 
-ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks \
+# FLOW GATE: negative slack, router DRC, unconstrained endpoints, illegal
+# macros, unconnected supplies and unrouted nets, unless signoff/pending
+# lists them
+gate: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) \
+  $(foreach stage,$(GATE_trf_quadrant),$(BUILD)/trf_quadrant/$(stage).audit) \
+  $(foreach stage,$(GATE_kedougou_trf),$(BUILD)/kedougou_trf/$(stage).audit)
+	$(PYTHON) scripts/flow_gate.py trf_quadrant $(GATE_trf_quadrant)
+	$(PYTHON) scripts/flow_gate.py kedougou_trf $(GATE_kedougou_trf)
+
+ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks gate \
   trf_quadrant-equiv kedougou_trf-equiv
 
 # SIGN-OFF of every level, partition first

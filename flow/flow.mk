@@ -1,6 +1,11 @@
 BUILD ?= build
 LEVELS := trf_quadrant kedougou_trf
-STAGES := floorplan place cts groute droute final
+STAGES := floorplan place cts groute droute eco final
+
+# The stage whose routed design the finish stage takes, the ECO's where a
+# level runs one
+ROUTED_trf_quadrant := eco
+ROUTED_kedougou_trf := droute
 
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
@@ -116,7 +121,8 @@ $(BUILD)/$(1)/synth.sum: $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $$(call synth_m
 
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(MACRO_LEFS_$(1)) FORCE
 	$$(call stamp,$$@,$$< $(SDC_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_SLOW_$(1)) $(MACRO_LIBS_FAST_$(1)) \
-	  $$(call stage_scripts,$(1),floorplan) flow/common/scan_swap.tcl,$$(call flow_env,$(1)))
+	  $$(call stage_scripts,$(1),floorplan) $(wildcard flow/$(1)/pins.tcl flow/$(1)/pdn.tcl) \
+	  flow/common/scan_swap.tcl,$$(call flow_env,$(1)))
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),place) flow/common/scan_stitch.tcl,$$(call flow_env,$(1)))
@@ -130,8 +136,13 @@ $(BUILD)/$(1)/groute.sum: $(BUILD)/$(1)/cts.odb FORCE
 $(BUILD)/$(1)/droute.sum: $(BUILD)/$(1)/groute.odb FORCE
 	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),droute),$$(call flow_env,$(1)))
 
-$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/droute.odb FORCE
+$(BUILD)/$(1)/eco.sum: $(BUILD)/$(1)/droute.odb FORCE
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),eco),$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/final.sum: $(BUILD)/$(1)/$(ROUTED_$(1)).odb FORCE
 	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),finish),$$(call flow_env,$(1)))
+
+$(BUILD)/$(1)/final.odb: export FLOW_ROUTED := $(ROUTED_$(1))
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb
 
@@ -156,6 +167,7 @@ $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-groute: $(BUILD)/$(1)/groute.odb
 $(1)-droute: $(BUILD)/$(1)/droute.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-finish: $(BUILD)/$(1)/final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds
 $(1)-views: $(BUILD)/$(1)/$(1).lef $(addprefix $(BUILD)/$(1)/$(1)_,ss.lib tt.lib ff.lib)
@@ -179,3 +191,35 @@ $(BUILD)/%.audit: FORCE
 	  $(PNR) -log $(BUILD)/$(call level_of,$*)/logs/audit_$(notdir $*).log flow/common/audit.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(BUILD)/$(call level_of,$*)/logs/audit_$(notdir $*).log; exit 1; }
 	@mv $(BUILD)/$(call level_of,$*)/reports/$(notdir $*).audit $@
+
+# FLAT TIMING
+# build/flat/MODE_CORNER.rpt: the assembly timed flat, each mode and corner
+# in a session of its own (flow/common/flat_timing.tcl)
+FLAT := $(BUILD)/flat
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+$(FLAT)/%.rpt: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
+	@mkdir -p $(FLAT)
+	$(call flow_env,kedougou_trf) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
+	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$@ \
+	  $(PNR) -log $(FLAT)/$*.log flow/common/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $(FLAT)/$*.log; exit 1; }
+	@cat $@
+
+.PHONY: flat-timing
+flat-timing: $(addprefix $(FLAT)/,$(addsuffix .rpt,$(FLAT_RUNS)))
+
+# MEMORY READ-DATA HOLD
+# build/kedougou_trf/sram_hold_CORNER.rpt: hold of the memories' read data
+# counted from the rising edge (flow/common/sram_hold.tcl)
+SRAM_HOLD_STAGE ?= final
+
+$(BUILD)/kedougou_trf/sram_hold_%.rpt: $(BUILD)/kedougou_trf/$(SRAM_HOLD_STAGE).odb flow/common/sram_hold.tcl
+	$(call flow_env,kedougou_trf) FLOW_CHECK_STAGE=$(SRAM_HOLD_STAGE) FLOW_CHECK_CORNER=$* FLOW_CHECK_OUT=$@ \
+	  FLOW_CHECK_SRAM_LIB=$(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) \
+	  $(PNR) -log $(BUILD)/kedougou_trf/logs/sram_hold_$*.log flow/common/sram_hold.tcl \
+	  > /dev/null 2>&1 || { tail -30 $(BUILD)/kedougou_trf/logs/sram_hold_$*.log; exit 1; }
+	@cat $@
+	@! grep -q "^miss\|^error" $@
+
+.PHONY: sram-hold
+sram-hold: $(BUILD)/kedougou_trf/sram_hold_fast.rpt $(BUILD)/kedougou_trf/sram_hold_slow.rpt

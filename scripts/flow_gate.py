@@ -52,14 +52,14 @@ def faults(build, level, stage):
             raise SystemExit(f"flow gate: {level} {stage} report has no {key}")
         if key in figures and float(figures[key]) < 0:
             found[item] = f"{figures[key]} ns"
-    if stage in ("droute", "final"):
+    if stage in ("droute", "eco", "final"):
         drc = figures.get("drc", "0" if stage == "final" else None)
         if drc is None:
             raise SystemExit(f"flow gate: {level} {stage} report has no drc count")
         if int(drc) > 0:
             found["drc"] = f"{drc} violations"
     audit = audit_figures(build / level / f"{stage}.audit")
-    needed = [item for item in AUDIT_ITEMS if item != "unrouted_nets" or stage in ("droute", "final")]
+    needed = [item for item in AUDIT_ITEMS if item != "unrouted_nets" or stage in ("droute", "eco", "final")]
     for item in needed:
         if item not in audit:
             raise SystemExit(f"flow gate: {level} {stage} audit has no {item}")

@@ -71,7 +71,7 @@ puts $audit "unconnected_supplies $unconnected"
 
 # ROUTES
 # After detailed routing every signal net with two or more pins has wires.
-if {$stage in {droute final}} {
+if {$stage in {droute eco final}} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

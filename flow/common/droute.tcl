@@ -1,7 +1,11 @@
 # DETAILED ROUTE
 source $::env(FLOW_COMMON)/setup.tcl
 open_stage groute
-read_constraints 1
+
+# The router times the tree as built. The port budgets wait for the
+# extracted wires, which place the mean clock arrival that they count from.
+read_constraints
+set_propagated_clock [all_clocks]
 
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 detailed_route -output_drc $build/reports/droute_drc.rpt \
@@ -10,6 +14,7 @@ check_antennas -report_file $build/reports/droute_antennas.rpt
 
 save_stage droute
 extract_corners droute
+read_constraints 1
 set violations 0
 if {[file exists $build/reports/droute_drc.rpt]} {
   set report [open $build/reports/droute_drc.rpt]

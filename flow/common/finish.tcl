@@ -1,7 +1,6 @@
 # FILL AND FINAL VIEWS
 source $::env(FLOW_COMMON)/setup.tcl
-open_stage droute
-read_constraints 1
+open_stage $::env(FLOW_ROUTED)
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
@@ -13,4 +12,5 @@ write_abstract_lef -bloat_occupied_layers $build/$level.lef
 
 # FINAL TIMING
 extract_corners final
+read_constraints 1
 report_stage final

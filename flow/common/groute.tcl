@@ -1,7 +1,8 @@
 # GLOBAL ROUTE
 source $::env(FLOW_COMMON)/setup.tcl
 open_stage cts
-read_constraints 1
+read_constraints
+set_propagated_clock [all_clocks]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
@@ -11,7 +12,10 @@ foreach {layer share} $layer_adjustments {
 global_route -congestion_report_file $build/reports/groute_congestion.rpt
 
 # TIMING REPAIR ON THE ROUTES
+# The port budgets count from the mean clock arrival at the registers, which
+# the wires of the routes settle.
 estimate_parasitics -global_routing
+read_constraints 1
 global_route -start_incremental
 repair_design
 repair_timing -setup

@@ -8,7 +8,10 @@ set name [string toupper $corner]
 
 read_libraries
 read_db $build/final.odb
+# The extraction reaches the timer only through a SPEF.
 extract_parasitics -ext_model_file $::env(FLOW_RCX_$name)
+write_spef $build/view_$corner.spef
+read_spef $build/view_$corner.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_VIEW_SDC)
 set_propagated_clock [all_clocks]
