@@ -21,6 +21,35 @@ def liberty_without_pin_limit(text):
     return "".join(kept), dropped
 
 
+def liberty_with_rising_release(text):
+    """Add a rising-edge arc of zero delay beside each read-data arc.
+
+    The memory drives its read data after the falling edge, but they stay
+    valid only until the next rising edge. A second arc from the rising edge
+    lets hold analysis and hold repair count from there, while setup still
+    takes the later, falling-edge arc.
+    """
+    arcs = re.compile(r"(timing\(\)\s*\{[^{}]*?timing_type\s*:\s*falling_edge\s*;(?:[^{}]*\{[^{}]*\})*[^{}]*\})")
+    out = []
+    added = 0
+    position = 0
+    for pin in re.finditer(r"pin\(dout[01]\[31:0\]\)\s*\{", text):
+        arc = arcs.search(text, pin.end())
+        if arc is None:
+            sys.exit("a read-data pin of the memory's Liberty has no falling-edge arc")
+        rising = arc.group(1).replace("falling_edge", "rising_edge")
+        rising = re.sub(r"(cell_(?:rise|fall)\(\w+\)\s*\{\s*values\()([^)]*)\)",
+                        lambda m: m.group(1) + re.sub(r"[0-9.]+", "0.000", m.group(2)) + ")", rising)
+        out.append(text[position:arc.end()])
+        out.append("\n        " + rising)
+        position = arc.end()
+        added += 1
+    out.append(text[position:])
+    if added != 2:
+        sys.exit(f"expected read-data arcs on dout0 and dout1, found {added}")
+    return "".join(out), added
+
+
 def lef_with_gate_area(text):
     """Give every input pin a gate area, so that the router repairs antennas at it."""
     out = []
@@ -54,10 +83,11 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     liberty, dropped = liberty_without_pin_limit(Path(args.lib).read_text())
+    liberty, released = liberty_with_rising_release(liberty)
     (out / Path(args.lib).name).write_text(liberty)
     lef, pins = lef_with_gate_area(Path(args.lef).read_text())
     (out / Path(args.lef).name).write_text(lef)
-    print(f"{out}: {dropped} pin limits dropped, gate area on {pins} input pins")
+    print(f"{out}: {dropped} pin limits dropped, {released} rising-edge release arcs, gate area on {pins} input pins")
 
 
 if __name__ == "__main__":
