@@ -113,3 +113,54 @@ Second review
      - The controller compares with the read presented in the next cycle; an
        assertion at the memory pins checks every simulation.
      - ``test=collide``, ``test=workload``
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IM-1
+     - After a ``cfg_clk`` reset the port could take a new request and
+       overwrite its held address and data while the ``clk`` side still
+       carried out the access begun before the reset.
+     - high
+     - No request is taken in reset; the reset's minimum length covers the
+       longest access and its acknowledge.
+     - ``test=resets``, ``test=reset_sweep``
+   * - IM-2
+     - After a ``clk`` reset the ``clk`` side repeats an access whose
+       request is still high; its late acknowledge could be taken for that of
+       the next request.
+     - high
+     - The ``cfg_clk`` side waits until the acknowledge reads low in two
+       cycles running (state SETTLE) before it takes a request.
+     - ``test=walk``, ``test=reset_sweep``
+   * - IM-3
+     - With twelve memories, a register read crossed up to 3 mm of the die in
+       the half cycle after the memory's falling edge (-2.1 ns at placement).
+     - medium
+     - The read word is registered beside each memory and crosses in the
+       next cycle.
+     - Top placement (``runs/``)
+   * - IM-4
+     - The road_def capture window at the partition is about 0.05 ns wide at
+       ff, narrower than one buffer at ss, so repair before routing cannot
+       settle it.
+     - medium
+     - A scripted ECO on the routed database resizes and inserts delay
+       cells; constraints are read after parasitics.
+     - Partition sign-off (R06)
+   * - IM-5
+     - Two lanes gave 11,653 cells per partition against an estimate of
+       22,000; the plan's floorplan and memory count assumed two lanes.
+     - medium
+     - Three lanes (16,970 cells), twelve memories, 16 cycles per frame and a
+       latency limit of 32; model, cases, bench and floorplan moved with it.
+     - R01, ``test=workload``

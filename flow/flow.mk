@@ -64,6 +64,10 @@ MACRO_LIBS_FAST_trf_quadrant :=
 MACRO_LEFS_trf_quadrant :=
 MACRO_GDS_trf_quadrant :=
 
+# The top's floorplan takes every coordinate from the budget script, which
+# reads the package and the views.
+FLOORPLAN_INPUTS_kedougou_trf := scripts/floorplan_budget.py rtl/trf_pkg.sv
+
 # The partitions are black boxes at the top, timed by their views.
 PART := $(BUILD)/trf_quadrant
 RTL_kedougou_trf = $(call design_files,kedougou_trf)
@@ -122,7 +126,7 @@ $(BUILD)/$(1)/synth.sum: $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $$(call synth_m
 $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(MACRO_LEFS_$(1)) FORCE
 	$$(call stamp,$$@,$$< $(SDC_$(1)) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_SLOW_$(1)) $(MACRO_LIBS_FAST_$(1)) \
 	  $$(call stage_scripts,$(1),floorplan) $(wildcard flow/$(1)/pins.tcl flow/$(1)/pdn.tcl) \
-	  flow/common/scan_swap.tcl,$$(call flow_env,$(1)))
+	  flow/common/scan_swap.tcl $(FLOORPLAN_INPUTS_$(1)),$$(call flow_env,$(1)))
 
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),place) flow/common/scan_stitch.tcl,$$(call flow_env,$(1)))

@@ -59,3 +59,33 @@ column.
      - 0
      - 0
      - 178,130
+   * - :doc:`r05-top-floorplan-three-lanes`
+     - ``1ac16f5`` constraints before their fix
+     - top
+     - global route
+     - -4.280
+     - -623.1
+     - +0.122
+     - 0
+     - --
+     - 267,165
+   * - :doc:`r06-partition-eco`
+     - ``f6fb578``
+     - partition
+     - final
+     - +0.014
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 178,888
+   * - :doc:`r07-top-floorplan-thirds`
+     - ``c24157a`` with this floorplan
+     - top
+     - global route
+     - -2.900 (func +0.10)
+     - -263
+     - +0.100
+     - 0
+     - --
+     - 292,593

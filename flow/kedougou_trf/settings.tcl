@@ -1,0 +1,21 @@
+# PLACEMENT
+# The hub gathers where the corridor's foot meets the southeast pair's
+# channel. A target of 0.30 spread it no better than 0.40 and left more
+# gcells over the router's adjusted capacity.
+set place_density 0.40
+
+# SCAN
+# Three chains on clk and one on cfg_clk. A chain never ends on the first
+# stage of a synchronizer, which would then load from two domains.
+set scan_chains {clk {0 1 2} cfg_clk {3}}
+set scan_never_last {*stage1* *capture1*}
+set scan_band 20.0
+
+# CLOCK TREE AND REPAIR
+set hold_margin 0.1
+
+# ROUTING
+# The top routes on met1 to met5. Over the partitions and memories only met5
+# is free.
+set top_layer met5
+set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.15}
