@@ -92,3 +92,28 @@ $(BUILD)/%/equiv.log: $(BUILD)/%/synth.v
 empty :=
 comma := ,
 quoted_list = $(subst $(empty) $(empty),$(comma) ,$(foreach item,$(1),'$(item)'))
+
+# EQUIVALENCE OF THE ROUTED NETLIST
+# build/LEVEL/equiv_final.log: the routed netlist against the RTL in
+# functional mode. Scan is compared with its enable and test_mode held low,
+# and the scan outputs, which the RTL ties low, are taken off both sides.
+$(BUILD)/%/equiv_final.log: $(BUILD)/%/final.v scripts/strip_scan_outputs.py
+	@rm -rf $(BUILD)/$*/equiv_final && mkdir -p $(BUILD)/$*/equiv_final/in
+	$(SYNTH) ref --top $* $(foreach lib,$(LIB_SLOW) $(call synth_macro_libs,$*),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) --remove-port scan_out \
+	  -o $(BUILD)/$*/equiv_final/in/reference.v $(RTL_$*) \
+	  > $(BUILD)/$*/equiv_final/reference.log 2>&1 || { tail -20 $(BUILD)/$*/equiv_final/reference.log; exit 1; }
+	$(PYTHON) scripts/strip_scan_outputs.py $< --top $* --out $(BUILD)/$*/equiv_final/in/netlist.v
+	cp -r $(BUILD)/$*/reports/stages $(BUILD)/$*/equiv_final/in/stages
+	{ echo "input_paths:"; echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(call quoted_list,$(abspath $(LIB_SLOW) $(call synth_macro_libs,$*)))]"; \
+	  echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
+	  echo "clock: [$(call quoted_list,$(CLOCKS_$*))]"; \
+	  $(if $(word 2,$(CLOCKS_$*)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0, test_mode: 0}"; \
+	  echo "hints: ['in/stages']"; echo "budget_wall_s: 3600"; } > $(BUILD)/$*/equiv_final/job.yaml
+	cd $$(readlink -f $(BUILD)/$*/equiv_final) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	  || { tail -20 equiv.log; exit 1; }
+	cp $(BUILD)/$*/equiv_final/equiv.log $@
