@@ -52,7 +52,7 @@ gate: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf
 	$(PYTHON) scripts/flow_gate.py kedougou_trf $(GATE_kedougou_trf)
 
 ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks gate \
-  trf_quadrant-equiv kedougou_trf-equiv
+  trf_quadrant-equiv-final kedougou_trf-equiv
 
 # SIGN-OFF of every level, partition first
 signoff: all scan-shift xcheck scan-shift-selftest xcheck-selftest

@@ -163,9 +163,10 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.gds.sum
 $(BUILD)/$(1)/$(1)_%.lib.sum: $(BUILD)/$(1)/final.odb FORCE
 	$$(call stamp,$$@,$$< $(VIEW_SDC_$(1)) $(SDC_$(1)) flow/common/timing_view.tcl $(stage_common),$$(call flow_env,$(1)) $$*)
 
-.PHONY: $(1) $(1)-synth $(1)-equiv $(1)-gds $(1)-views $(addprefix $(1)-,$(filter-out final,$(STAGES))) $(1)-finish
+.PHONY: $(1) $(1)-synth $(1)-equiv $(1)-equiv-final $(1)-gds $(1)-views $(addprefix $(1)-,$(filter-out final,$(STAGES))) $(1)-finish
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-equiv: $(BUILD)/$(1)/equiv.log
+$(1)-equiv-final: $(BUILD)/$(1)/equiv_final.log
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/place.odb
 $(1)-cts: $(BUILD)/$(1)/cts.odb
