@@ -20,6 +20,7 @@ sdc = ["constraints/kedougou_trf.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/sram_model.v"]
 
 [[macro]]
 name = "trf_quadrant"

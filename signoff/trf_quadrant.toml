@@ -69,3 +69,4 @@ reason = "the partition's interface carries test_mode, but its reset comes alrea
 # The bench runs the whole top around the partition, with its road memories.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/sram_model.v"]
