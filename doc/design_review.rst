@@ -164,3 +164,72 @@ Found during implementation
      - Three lanes (16,970 cells), twelve memories, 16 cycles per frame and a
        latency limit of 32; model, cases, bench and floorplan moved with it.
      - R01, ``test=workload``
+
+Review of the three-lane plan
+-----------------------------
+
+The plan was reviewed again after the move to three lanes, from the
+requirements and the revised plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV2-1
+     - The interface took a request 4 cycles after ``cfg_ack`` fell, but the
+       acknowledge needs 5 or 6 edges to read low twice, so the write bound,
+       counted from the stated edge, failed by up to 2 cycles of ``clk``.
+     - medium
+     - The interface states the taking edge as the state graph gives it (the
+       fifth or sixth edge, the fifth after ``cfg_rst_n``); the write bound
+       counts from it.
+     - ``test=collisions`` (aimed writes check the taking edge)
+   * - RV2-2
+     - A domain runs for up to 3 edges after its reset pin falls, so an access
+       completed there is acknowledged, and a register write so completed is
+       then cleared; the interface promised no acknowledge after the pin fell.
+     - medium
+     - The interface defines "in reset" from the third edge after the pin
+       falls and states both outcomes.
+     - ``test=reset_sweep``
+   * - RV2-3
+     - From a random power-up state the memory-control registers hold random
+       values until the reset reaches them, and can write the memories; a
+       track beat due in the first edges after ``rst_n`` falls still leaves.
+     - low
+     - Memory contents are undefined after power-up; the interface states the
+       edges in which outputs still run.
+     - ``test=resets`` (random start, own runs)
+   * - RV2-4
+     - The plan built memory clocks early to meet read-data hold from the
+       rising edge, which loses that hold; the new register-read capture
+       beside each memory has almost no wire to cover it.
+     - medium
+     - The layout's memory view carries a zero-delay rising-edge arc, so hold
+       repair counts from there; ``flow/common/sram_hold.tcl`` checks both
+       capture points on the kit's view.
+     - ``make sram-hold`` (found 0.248 ns misses on the first tree)
+   * - RV2-5
+     - The northwest east column beside ``q1_l0`` carries 33 track nets and 9
+       port-0 nets on about 41 tracks (102%).
+     - medium
+     - None yet: listed; the routed top's congestion decides the fix.
+     - Top detailed route
+   * - RV2-6
+     - Rows beyond the port-0 edges are 65 to 72 um, not the 80 um the plan
+       said.
+     - low
+     - The floorplan note states 80 um of space, of which rows fill all but
+       10 um.
+     - ``scripts/floorplan_budget.py``
+   * - RV2-7
+     - Each memory's read word runs apart to the register file, so the bottom
+       port-0 band carries about 149 nets (84% of its tracks), not 85.
+     - low
+     - None yet: listed; the routed count of that band (61%) is in R07.
+     - ``scripts/corridor_nets.tcl``

@@ -155,9 +155,10 @@ u_road_ram_q3_l2  R180    southwest top, east       1,630.24  907.40
   Corridors takes the crossing.
 - Every top edge lies 0.8 um above a multiple of 6.9 um, an offset at which
   this kit's memories are known to route, while 2.5 and 3.6 um overflowed.
-- Memories are at least 60 um apart and have at least 80 um of rows beyond
-  their port-0 edge for the controller, which takes the read word beside
-  the memory.
+- Memories are at least 60 um apart and have at least 80 um of space beyond
+  their port-0 edge, of which rows fill all but 10 um (65 to 72 um of rows
+  in the southwest and southeast bands), for the controller, which takes
+  the read word beside the memory.
 
 Road words
 ~~~~~~~~~~

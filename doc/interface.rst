@@ -157,8 +157,9 @@ The port is a four-phase handshake, synchronous to ``cfg_clk`` at the pins:
    port may wait a few cycles before it takes it.
 
 The port takes a request at the first edge of ``cfg_clk`` that samples
-``cfg_req`` high once ``cfg_ack`` has been low for at least 4 cycles of
-``cfg_clk``; a request raised earlier waits until then. With both clocks at
+``cfg_req`` high and comes at least 6 edges after the edge at which
+``cfg_ack`` fell (it may take it at the fifth), or at least 5 edges after
+``cfg_rst_n`` rises; a request raised earlier waits until then. With both clocks at
 their nominal rates and neither domain in reset, ``cfg_ack`` rises at most 12
 ``cfg_clk`` cycles after the edge that takes the request. A write is performed
 in the ``clk`` domain no earlier than that edge and no later than 8 ``clk``
@@ -223,7 +224,9 @@ Resets
 Both resets are asserted asynchronously. Each domain's internal reset is
 asserted and released on edges of its own clock, so the clock must run: the
 internal reset follows the pin within 3 edges of assertion and is released 4
-edges after the pin rises.
+edges after the pin rises. A domain is in reset from that third edge until
+that fourth edge; in the edges before, it runs on, and an access or an
+output beat due in them still happens.
 
 ==============  =========================  ======================================================
 Reset           Minimum length             Effect
@@ -231,8 +234,8 @@ Reset           Minimum length             Effect
 ``rst_n``       16 cycles of ``clk``       Frames being loaded, swept, merged or sent are lost.
                                            ``trk_valid`` is low within 3 cycles. ``PAGE``, the
                                            masks and the counters return to 0. Memory contents
-                                           are kept; a memory write already issued completes
-                                           whole.
+                                           are kept, a memory write already issued completes
+                                           whole; after power-up they are undefined.
 ``cfg_rst_n``   8 cycles of ``cfg_clk``    ``cfg_ack`` is low and ``cfg_rdata`` zero within 3
                                            cycles. Registers and memories are kept.
 ==============  =========================  ======================================================
@@ -264,9 +267,10 @@ domain is lost unless it is carried out once more. No port accepts a transfer
 while the logic behind it is in reset: no frame is accepted and no track sent
 during a ``clk`` reset, and ``cfg_ack`` does not rise while the ``cfg_clk``
 domain is in reset. During a ``clk`` reset ``cfg_ack`` rises only for an access
-that was completed before ``rst_n`` fell, at most 3 cycles of ``cfg_clk``
-after it fell, since that acknowledge is already on its way through the
-synchronizer. A request raised during a ``clk`` reset is carried out after
+that was completed before the ``clk`` domain entered reset, at most 3 cycles
+of ``cfg_clk`` after it did, since that acknowledge is already on its way
+through the synchronizer. A register write completed so is acknowledged and
+then cleared by the reset. A request raised during a ``clk`` reset is carried out after
 it. A master that keeps ``cfg_req`` high through a ``cfg_rst_n`` reset has its
 transfer carried out again after the reset.
 

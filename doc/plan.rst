@@ -173,9 +173,15 @@ The memories' read data are valid from the falling edge until shortly after
 the next rising edge. Static timing launches them from the falling edge and so
 sees half a period of hold margin at the capture register. We also check hold
 with the data taken as invalid from the memory's rising clock edge (case 1 of
-the second review); the memory clocks are built early against the capture
-registers to meet it. This check belongs to the clock-tree stage and is not
-built yet.
+the second review). The slack of that check is the memory's clock arrival
+plus the wire from its pin, less the capture register's clock arrival and
+hold, so a memory clocked early loses hold here while it gains setup on its
+read data. The layout reads the memory's view with a zero-delay arc from the
+rising edge beside each read arc, so hold repair adds delay where the wire
+does not cover it, and ``flow/common/sram_hold.tcl`` holds every read-data
+path to this launch on the kit's own view. Both capture points count: the
+partitions' ``road_def`` registers and the register-read word beside each
+memory.
 
 Register port
 -------------
