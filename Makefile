@@ -38,9 +38,10 @@ early: trf_quadrant-place kedougou_trf-place
 	$(SIGNOFF) run signoff/kedougou_trf.toml --early $(BUILD)/kedougou_trf/place.def --out $(BUILD)/ci/early_kedougou_trf
 
 # FLOORPLAN AND SCAN TARGETS
-checks: trf_quadrant-$(CI_STAGE_trf_quadrant)
+checks: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-floorplan
 	$(PYTHON) scripts/check_partition.py --def $(BUILD)/trf_quadrant/final.def \
 	  --floorplan $(BUILD)/trf_quadrant/reports/floorplan.rpt --chains $(BUILD)/trf_quadrant/reports/scan_chains.txt
+	$(PYTHON) scripts/floorplan_budget.py --def $(BUILD)/kedougou_trf/floorplan.def --pending signoff/pending
 
 # FLOW GATE: negative slack, router DRC, unconstrained endpoints, illegal
 # macros, unconnected supplies and unrouted nets, unless signoff/pending

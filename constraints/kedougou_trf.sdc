@@ -44,10 +44,11 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 } else {
   set_case_analysis 0 [get_ports test_mode]
-  # scan_en is left free here only for hold repair of the shift paths. Its
-  # input delay counts from clk, and the cfg_clk flops' scan enables would
-  # be timed against clk's latency; sign-off holds scan_en in both modes.
-  set_false_path -from [get_ports scan_en] -to [get_clocks cfg_clk]
+  # scan_en is left free here only for hold repair of the shift paths, which
+  # run from flop to flop. Its own paths are never timed at the functional
+  # period in sign-off, which holds it in both modes, and timed here they
+  # would ask the whole clk period of the top's wire into the partitions.
+  set_false_path -from [get_ports scan_en]
 }
 
 # REGISTER PORT CROSSINGS

@@ -60,7 +60,9 @@ def expected_order(names):
     for bits in by_base.values():
         bits.sort()
     road = [name for index, name in by_base.get("road_def", [])]
-    order = [n for n in road if bit_key(n)[1] >= 32] + [n for n in road if bit_key(n)[1] < 32]
+    # outer lanes first, lane 0 next to the clock
+    lanes = (max((bit_key(n)[1] for n in road), default=-1) + 32) // 32
+    order = [n for lane in reversed(range(lanes)) for n in road if bit_key(n)[1] // 32 == lane]
     order.append("clk")
     for base in WINDOW:
         order += [name for index, name in by_base.get(base, [])]

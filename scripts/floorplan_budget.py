@@ -830,6 +830,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="a placed floorplan to compare")
     parser.add_argument("--write-cuts", metavar="FILE", help="write the cut lines for the router's count")
     parser.add_argument("--measured", metavar="FILE", help="nets that global routing took across each cut")
+    parser.add_argument("--pending", help="the pending list, whose listed corridor faults do not fail the run")
     args = parser.parse_args()
 
     settings = read_settings(args.floorplan)
@@ -976,11 +977,18 @@ def main():
         faults += def_faults(args.def_file, g)
         print("\nCompared with %s" % args.def_file)
 
+    # A corridor over its share stays listed in the pending file, under the
+    # key floorplan/kedougou_trf/corridors with the cut's name in its reason.
+    listed = []
+    if args.pending and os.path.exists(args.pending):
+        rows = [line.split(None, 1) for line in open(args.pending) if line.strip() and not line.startswith("#")]
+        reasons = " ".join(row[1] for row in rows if row[0] == "floorplan/kedougou_trf/corridors" and len(row) > 1)
+        listed = [fault for fault in faults if fault.split(":")[0] in reasons]
     if faults:
         print()
         for fault in faults:
-            print(("over budget: " if args.tcl else "FAIL: ") + fault)
-        return 0 if args.tcl else 1
+            print(("listed: " if fault in listed else "over budget: " if args.tcl else "FAIL: ") + fault)
+        return 0 if args.tcl or len(listed) == len(faults) else 1
     print("\nAll rules hold.")
     return 0
 
