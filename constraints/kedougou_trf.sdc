@@ -44,11 +44,6 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
 } else {
   set_case_analysis 0 [get_ports test_mode]
-  # scan_en is left free here only for hold repair of the shift paths, which
-  # run from flop to flop. Its own paths are never timed at the functional
-  # period in sign-off, which holds it in both modes, and timed here they
-  # would ask the whole clk period of the top's wire into the partitions.
-  set_false_path -from [get_ports scan_en]
 }
 
 # REGISTER PORT CROSSINGS
@@ -106,7 +101,18 @@ if {$shift} {
   set_output_delay {*}$main -min 0.0 [get_ports trk_*]
 
   # Test
-  set test_inputs [concat [get_ports {test_mode scan_en}] $main_scan_in]
+  # The layout steps leave scan_en free only so that the shift paths, from
+  # flop to flop, get hold repair. Sign-off holds it in both modes, so its
+  # own paths are never timed at the functional period there; here they
+  # would ask the whole period of the top's wire into the partitions, whose
+  # pin budget is half of it, and it arrives with no delay instead.
+  if {$mode eq "layout"} {
+    set test_inputs [concat [get_ports test_mode] $main_scan_in]
+    set_input_delay {*}$main -max 0.0 [get_ports scan_en]
+    set_input_delay {*}$main -min 0.0 [get_ports scan_en]
+  } else {
+    set test_inputs [concat [get_ports {test_mode scan_en}] $main_scan_in]
+  }
   set_input_delay {*}$main -max 4.63 $test_inputs
   set_input_delay {*}$main -min 0.0 $test_inputs
   set_output_delay {*}$main -max 4.63 $main_scan_out
