@@ -12,9 +12,9 @@ include scripts/checks.mk
 # Where each level's flow stops in CI until it reaches detailed routing, and
 # the stages that the gate holds to their faults
 CI_STAGE_trf_quadrant ?= finish
-CI_STAGE_kedougou_trf ?= groute
+CI_STAGE_kedougou_trf ?= finish
 GATE_trf_quadrant ?= eco final
-GATE_kedougou_trf ?= place groute
+GATE_kedougou_trf ?= eco final
 
 all: trf_quadrant kedougou_trf
 
@@ -53,7 +53,7 @@ gate: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf
 	$(PYTHON) scripts/flow_gate.py kedougou_trf $(GATE_kedougou_trf)
 
 ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks gate \
-  trf_quadrant-equiv-final kedougou_trf-equiv
+  trf_quadrant-equiv-final kedougou_trf-equiv-final
 
 # SIGN-OFF of every level, partition first
 signoff: all scan-shift xcheck scan-shift-selftest xcheck-selftest

@@ -268,6 +268,57 @@ qualified data beside them. Clock gates (``trf_clock_gate``, the kit's
 and slots, each lane's pipeline, the sector match, the merge and the register
 file.
 
+Clock tree of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the south edge, under the hub, and one tree carries it to
+the top's registers, the four partitions and the 24 memory clock pins. All
+three kinds of sink are clocked at the same time at ss, so a path across a
+boundary sees no skew of the tree's making:
+
+- A partition's registers are clocked its insertion delay after its clock
+  pin. The tree builder reads that delay from the partition's timing view
+  (its shortest and longest clock tree paths, 2.05 and 2.24 ns at ss), and
+  so clocks the pin about 2.2 ns ahead of the top's registers. Where the
+  mean of those two paths then lies more than 30 ps ahead of the top's
+  registers, a delay cell in front of the pin takes up the difference.
+- Each memory clock pin is aimed at the mean arrival of its partition's
+  registers, which the ``road_def`` budget assumes, and no later than the
+  top's registers, which take the register-read word beside the memory. A
+  pin more than 30 ps off its aim is fed by a buffer of its own from the
+  point of the tree, and with the size, that come nearest.
+- The builder works to a skew limit of 0.15 ns, so that it does not spend
+  skew on timing, and the repairs that follow keep the tree as built.
+
+``cfg_clk`` has a tree of its own (92 registers, three levels). ``scan_en``
+reaches the scan enables through a buffer tree of its own, built by the
+repair of design rules.
+
+The figures below are those of run R08 after the ECO stage, from extracted
+wires. They are late arrivals at each corner in ns. A partition's registers
+are taken at its pin plus the mean of its two clock tree paths.
+
+==========================================  ===============  ===============
+Branch                                      ss               ff
+==========================================  ===============  ===============
+Top registers (2,738)                       5.88 to 6.68     2.15 to 2.35
+Top registers, mean                         6.40             2.28
+Partition clock pins                        4.10 to 4.17     1.46 to 1.50
+Partition registers, to the top's mean      -0.09 to 0.00    -0.03 to +0.01
+Memory clock pins, to partition registers   -0.52 to +0.26   -0.14 to +0.04
+``cfg_clk`` registers                       1.02 to 1.03     0.39 to 0.40
+==========================================  ===============  ===============
+
+The tree is balanced on wires estimated from placement, which price clock
+wires as met3. Routed on met3 to met5, the long branches to the memories
+come out faster than estimated, so most memories are clocked early at ss
+once extracted (23 of 24 pins, by up to 0.52 ns). This costs hold margin on
+the read data, which hold repair takes up: the rising-edge check passes
+with 0.37 ns at ff and 0.52 ns at ss. Estimating the clock as met4 instead
+moved the top's registers 0.44 ns later than the partitions once routed,
+which is worse, so balancing the memory branches on the extracted wires is
+left to a later run.
+
 Scan
 ----
 

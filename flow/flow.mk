@@ -5,7 +5,7 @@ STAGES := floorplan place cts groute droute eco final
 # The stage whose routed design the finish stage takes, the ECO's where a
 # level runs one
 ROUTED_trf_quadrant := eco
-ROUTED_kedougou_trf := droute
+ROUTED_kedougou_trf := eco
 
 # KIT
 PLATFORM := $(FLOW_HOME)/platforms/sky130hd
@@ -68,8 +68,15 @@ MACRO_GDS_trf_quadrant :=
 # reads the package and the views.
 FLOORPLAN_INPUTS_kedougou_trf := scripts/floorplan_budget.py rtl/trf_pkg.sv
 
-# The partitions are black boxes at the top, timed by their views.
+# The partitions are black boxes at the top, timed by their views. The
+# layout reads a copy of the partition's LEF whose input gate areas count
+# from every layer, as the merged layout is judged, so that antennas at its
+# inputs are repaired at the top.
 PART := $(BUILD)/trf_quadrant
+PART_LEF := $(BUILD)/top_views/trf_quadrant.lef
+
+$(PART_LEF): flow/common/block_lef.py $(PART)/trf_quadrant.lef
+	$(PYTHON) flow/common/block_lef.py --lef $(PART)/trf_quadrant.lef --out $@
 RTL_kedougou_trf = $(call design_files,kedougou_trf)
 SDC_kedougou_trf := constraints/kedougou_trf.sdc
 VIEW_SDC_kedougou_trf := constraints/kedougou_trf.sdc
@@ -78,7 +85,7 @@ BLACKBOXES_kedougou_trf := trf_quadrant
 MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_ss.lib
 MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_tt.lib
 MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_ff.lib
-MACRO_LEFS_kedougou_trf := $(SRAM_LEF) $(PART)/trf_quadrant.lef
+MACRO_LEFS_kedougou_trf := $(SRAM_LEF) $(PART_LEF)
 MACRO_GDS_kedougou_trf := $(SRAM_GDS) $(PART)/final.gds
 
 # Synthesis reads a partition's view once it has been written.
@@ -183,7 +190,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # The top's layout needs the memory's run-time views and the partition's.
 $(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) \
-  $(PART)/trf_quadrant.lef $(addprefix $(PART)/trf_quadrant_,ss.lib tt.lib ff.lib)
+  $(PART_LEF) $(addprefix $(PART)/trf_quadrant_,ss.lib tt.lib ff.lib)
 
 .PHONY: sram-views
 sram-views: $(SRAM_LIB) $(SRAM_LEF)

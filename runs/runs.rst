@@ -89,3 +89,13 @@ column.
      - 0
      - --
      - 292,593
+   * - :doc:`r08-top-clock-tree`
+     - ``07583a6`` with the planned clock tree
+     - top
+     - final
+     - +0.462
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 294,018

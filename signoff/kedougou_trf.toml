@@ -37,8 +37,19 @@ reason = "asynchronous reset pins, each taken by its domain's reset synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.u_req_sync.d", "u_cfg_port.u_ack_sync.d"]
-reason = "register-port request and acknowledge levels"
+from = ["u_cfg_port.req_out", "u_regfile.ack_out"]
+reason = "register-port request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.held_addr", "u_cfg_port.held_we", "u_cfg_port.held_wdata"]
+reason = "the request's address, direction and data are held while the request level is high, and read in clk only once that level has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data"]
+to = ["u_cfg_port.cfg_rdata"]
+reason = "the read data are held while the acknowledge level is high, and taken in cfg_clk only once that level has crossed"
 
 # SCAN
 [[inserted]]

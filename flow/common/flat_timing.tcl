@@ -20,7 +20,7 @@ link_design kedougou_trf
 
 # PARASITICS
 read_spef $top_build/final_$corner.spef
-set partitions [get_cells u_quadrant*]
+set partitions [get_cells -filter "ref_name == trf_quadrant" *]
 foreach instance $partitions {
   read_spef -path [get_full_name $instance] $part_build/final_$corner.spef
 }

@@ -12,6 +12,12 @@ set scan_never_last {*stage1* *capture1*}
 set scan_band 20.0
 
 # CLOCK TREE AND REPAIR
+# Limits of the builder's skew, of a partition's registers against the
+# top's, and of a memory clock against its aim, in ns
+set clock_max_skew 0.15
+set partition_tolerance 0.03
+set memory_tolerance 0.03
+set memory_max_slew 0.30
 set hold_margin 0.1
 
 # ROUTING
