@@ -6,6 +6,10 @@ own report at ss (setup) and ff (hold), in ns; area is standard-cell area in
 um2. A record of each run that decided something is linked from the first
 column.
 
+RTL freeze: the RTL of commit ``252bb25`` is frozen. The partition was
+signed off on it (R06), the top was routed and timed flat on it (R08), and
+its coverage and mutants are at their bars.
+
 .. list-table::
    :header-rows: 1
 
