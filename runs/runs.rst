@@ -103,3 +103,13 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 294,018
+   * - :doc:`r08-top-clock-tree` and :doc:`r09-signoff`
+     - ``07583a6``; sign-off of the partition at ``2f05571``
+     - partition, top
+     - sign-off (partition PASS); top final
+     - +0.462 (top flow)
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 294,018
