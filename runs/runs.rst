@@ -103,13 +103,13 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 294,018
-   * - :doc:`r08-top-clock-tree` and :doc:`r09-signoff`
-     - ``07583a6``; sign-off of the partition at ``2f05571``
-     - partition, top
-     - sign-off (partition PASS); top final
-     - +0.462 (top flow)
+   * - :doc:`r09-signoff`
+     - layout of R06, bench of ``2f05571``
+     - partition
+     - sign-off: PASS
+     - +0.014
      - 0
-     - +0.081
+     - +0.009
      - 0
      - 0
-     - 294,018
+     - 178,888
