@@ -10,8 +10,8 @@ from fractions import Fraction
 from pathlib import Path
 
 from trf_model import (BEATS, BINS, CANDS, LANES, MEMS, MEM_WORDS, OFF_WORD, PAGE_WORDS, PAGES,
-                       QUADS, ROADS, SECTOR_SEEDS, SEEDS, SL, WORDS, Candidate, Road, RoadFinder,
-                       map_to_beats, road_word, set_bin)
+                       QUADS, ROADS, SECTOR_SEEDS, SEEDS, SECTORS, SL, TRACKS, WORDS, Candidate,
+                       Road, RoadFinder, direct_masks, map_to_beats, merge, road_word, set_bin)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -498,7 +498,11 @@ def case_hitmask():
         layers = empty_map()
         fill(layers, frame)
         placed.append(case.add_frame(layers, MIN_GAP))
+    patterns = pattern_frames(case)
     case.evaluate()
+    for index, tracks in patterns:
+        if case.results[index].tracks != tracks:
+            raise AssertionError(f"hitmask: frame {index} differs from its trial")
     for index, frame in zip(placed, frames):
         tracks = case.results[index].tracks
         for sector, _, (road, seed, mask) in frame:
@@ -506,6 +510,143 @@ def case_hitmask():
             if (road, sector * SECTOR_SEEDS + seed, mask) not in tracks:
                 raise AssertionError(f"hitmask: frame {index} sector {sector} is not a track")
     return case
+
+
+def pattern_frames(case):
+    """Every hit pattern at every threshold in every lane and partition, then each SL_MASK bit.
+
+    Page 1 holds zero-width roads, road r with threshold (r // LANES) % 3, and page 2 only
+    those of roads 0 to 17 that need four or five hits. A probe is a seed
+    of one road whose hit mask is exactly the chosen subset. At most 7 probes of a frame
+    match, each alone in its sector, so every candidate is a track and a probe that
+    matched wrongly would add a track or move one.
+    """
+    rng = random.Random(4042)
+    words = [road_word(Road.decode(word).offsets, (0,) * SL, (road // LANES) % 3)
+             for road, word in enumerate(pattern_roads(rng))]
+    case.set_page(1, words)
+    sparse = [OFF_WORD] * ROADS
+    for road in range(6 * LANES):
+        if Road.decode(words[road]).threshold:
+            sparse[road] = words[road]
+    case.set_page(2, sparse)
+    most = TRACKS - 1
+    roads, by_kind, page = [], {}, 1
+
+    def use_page(number, page_words):
+        nonlocal page
+        page = number
+        roads[:] = [Road.decode(word) for word in page_words]
+        by_kind.clear()
+        for road in range(ROADS):
+            if roads[road].needed is not None:
+                by_kind.setdefault((road % LANES, roads[road].threshold), []).append(road)
+
+    def build(probes, sl_mask):
+        layers = empty_map()
+        for road, phi, subset, _ in probes:
+            for s in range(SL):
+                if (subset >> s) & 1:
+                    set_bin(layers, s, phi + roads[road].offsets[s])
+        return layers
+
+    def trial(probes, sl_mask):
+        """Tracks of the frame, or None when a probe is disturbed or could go unseen."""
+        layers = build(probes, sl_mask)
+        result = case.trial(layers, page=page, sl_mask=sl_mask)
+        wanted = [None] * CANDS
+        for road, phi, subset, match in probes:
+            if direct_masks(layers, roads[road], sl_mask, phi) != subset | sl_mask:
+                return None
+            if match:
+                wanted[phi // SECTOR_SEEDS] = Candidate(road, phi % SECTOR_SEEDS, subset | sl_mask)
+        if result.candidates != wanted or len(result.ranked) > most:
+            return None
+        for road, phi, subset, match in probes:
+            if match:
+                continue
+            flipped = list(result.candidates)
+            flipped[phi // SECTOR_SEEDS] = Candidate(road, phi % SECTOR_SEEDS, subset | sl_mask)
+            if merge(flipped, 0)[1][:TRACKS] == result.tracks:
+                return None
+        return layers, result.tracks
+
+    def try_add(probes, item, sl_mask, tries):
+        """Place item (quadrant, lane, threshold, subset, match) in a free seed of its quadrant."""
+        q, lane, threshold, subset, match = item
+        matched = {phi // SECTOR_SEEDS for _, phi, _, m in probes if m}
+        used = {phi // SECTOR_SEEDS if m else phi for _, phi, _, m in probes}
+        for _ in range(tries):
+            sector = q * SECTORS + rng.randrange(SECTORS)
+            phi = sector * SECTOR_SEEDS + rng.randrange(SECTOR_SEEDS)
+            if sector in matched or phi in used or (match and sector in
+                                                     {p // SECTOR_SEEDS for p in used}):
+                continue
+            road = rng.choice(by_kind[(lane, threshold)])
+            candidate = probes + [(road, phi, subset, match)]
+            if trial(candidate, sl_mask) is not None:
+                return candidate
+        return None
+
+    def fill(matches, others, sl_mask, budget):
+        probes = []
+        for item in list(matches[:most]):
+            placed = try_add(probes, item, sl_mask, 40)
+            if placed is None:
+                raise AssertionError(f"hitmask: no room for {item}")
+            probes = placed
+            matches.remove(item)
+        for item in list(others[:budget]):
+            placed = try_add(probes, item, sl_mask, 3)
+            if placed is not None:
+                probes = placed
+                others.remove(item)
+        return probes
+
+    # majority rule, SL_MASK clear
+    use_page(1, words)
+    matches, others = [], []
+    for q in range(QUADS):
+        for lane in range(LANES):
+            for threshold in range(3):
+                for subset in range(1 << SL):
+                    match = bin(subset).count("1") >= 3 + threshold
+                    (matches if match else others).append((q, lane, threshold, subset, match))
+    rng.shuffle(matches)
+    rng.shuffle(others)
+    frames = []
+    while matches or others:
+        probes = fill(matches, others, 0, 48)
+        layers, tracks = trial(probes, 0)
+        gap = case.change_gap(page=1) if not frames else MIN_GAP
+        frames.append((case.add_frame(layers, gap, page=1), tracks))
+
+    # each SL_MASK bit alone, deciding the match of roads of every lane in partition 0
+    # Page 2 leaves only roads needing four or five hits on, because a masked superlayer
+    # gives every road a hit and two chance hits would then match a road needing three.
+    use_page(2, sparse)
+    for bit in range(SL):
+        sl_mask = 1 << bit
+        free = [s for s in range(SL) if s != bit]
+        matches, others = [], []
+        for lane in range(LANES):
+            for threshold in (1, 2):
+                needed = 3 + threshold
+                hits = rng.sample(free, needed - 1)
+                item = (0, lane, threshold, sum(1 << s for s in hits), True)
+                matches.append(item)
+                for q in range(QUADS):
+                    hits = rng.sample(free, needed - 2)
+                    others.append((q, lane, threshold, sum(1 << s for s in hits), False))
+        rng.shuffle(others)
+        probes = fill(matches, others, sl_mask, len(others))
+        if matches:
+            raise AssertionError(f"hitmask: SL_MASK bit {bit} probes left over")
+        layers, tracks = trial(probes, sl_mask)
+        page_change = 2 if bit == 0 else None
+        gap = case.change_gap(page=page_change, sl_mask=sl_mask)
+        frames.append((case.add_frame(layers, gap, page=page_change, sl_mask=sl_mask), tracks))
+    return frames
 
 
 def case_masks():
@@ -785,7 +926,9 @@ Case            Contents
 ``framing``     Broken frames, frames one cycle too close and frames after a
                 dropped one
 ``hitmask``     Neighbouring roads with different hit masks on the matching
-                seed
+                seed, every subset of hit superlayers at every threshold in
+                every lane and partition, and each ``SL_MASK`` bit alone
+                deciding the match of roads of every lane
 ``masks``       ``SL_MASK`` and ``PAGE`` changes at the least gaps, two
                 ``SL_MASK`` changes in a row, masked sectors and roads
                 switched off
