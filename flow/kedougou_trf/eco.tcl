@@ -1,0 +1,355 @@
+# TIMING ECO ON THE ROUTED DESIGN
+source $::env(FLOW_COMMON)/setup.tcl
+open_stage droute
+set block [ord::get_db_block]
+
+# TARGETS
+# Setup and hold are aimed 10 ps past zero, which covers the difference
+# between this extraction and sign-off's. New cells' wires are known only
+# once routed, so each round ends with routing and extraction.
+set setup_target 0.01
+set hold_target 0.01
+set rounds 3
+set delay_cell sky130_fd_sc_hd__buf_1
+
+# Buffers that may be resized among each other. Wider ones are left out:
+# with the other cells locked, they can land far from their nets.
+set buffer_cells {}
+foreach name {buf_1 buf_2 buf_4 clkbuf_1 clkbuf_2 clkbuf_4 dlygate4sd1_1 dlygate4sd2_1 dlygate4sd3_1} {
+  lappend buffer_cells sky130_fd_sc_hd__$name
+}
+
+proc slack_at {pin side} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+  if {$path eq ""} { return 1e9 }
+  return [get_property $path slack]
+}
+
+proc score {pin} {
+  expr {min([slack_at $pin max] - $::setup_target, [slack_at $pin min] - $::hold_target)}
+}
+
+proc endpoints_below {side target} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $side -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  return [lsort -unique $ends]
+}
+
+# Buffers on the worst setup and hold paths into a pin
+proc path_buffers {pin} {
+  set cells {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $side] 0]
+    if {$path eq ""} continue
+    foreach point [get_property $path points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst ne "" && [get_property $inst ref_name] in $::buffer_cells} {
+        lappend cells $inst
+      }
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Resizes the buffers into a pin, one at a time, while that raises the
+# lesser of its setup and hold slack over the targets and no other end
+# falls below them. Returns the changes as {cell old_master}.
+proc balance {pin} {
+  set changes {}
+  for {set step 0} {$step < 6} {incr step} {
+    set best [score $pin]
+    set setup_floor [expr {min([sta::worst_slack -max], $::setup_target)}]
+    set hold_floor [expr {min([sta::worst_slack -min], $::hold_target)}]
+    set move {}
+    foreach cell [path_buffers $pin] {
+      set original [get_property $cell ref_name]
+      foreach master $::buffer_cells {
+        if {$master eq $original} continue
+        replace_cell $cell $master
+        set value [score $pin]
+        if {$value > $best + 0.0005 && [sta::worst_slack -max] >= $setup_floor &&
+            [sta::worst_slack -min] >= $hold_floor} {
+          set best $value
+          set move [list $cell $master $original]
+        }
+      }
+      replace_cell $cell $original
+    }
+    if {![llength $move]} break
+    lassign $move cell master original
+    replace_cell $cell $master
+    lappend changes [list $cell $original]
+  }
+  return $changes
+}
+
+# A delay cell in front of a pin that misses hold, with the buffers around it
+# resized; taken out again if that does not raise the pin's slack.
+proc add_delay_cell {pin name} {
+  set start [score $pin]
+  set cell [insert_buffer -buffer_cell $::delay_cell -load_pins $pin \
+    -buffer_name $name -net_name $name]
+  set changes [balance $pin]
+  if {[score $pin] > $start} {
+    puts [format "ECO: %s setup %.3f hold %.3f with %s" [get_full_name $pin] [slack_at $pin max] \
+      [slack_at $pin min] [get_full_name $cell]]
+    return
+  }
+  foreach change [lreverse $changes] {
+    replace_cell {*}$change
+  }
+  set inst [$::block findInst [get_full_name $cell]]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  puts [format "ECO: %s left at setup %.3f hold %.3f" [get_full_name $pin] [slack_at $pin max] [slack_at $pin min]]
+}
+
+# A net's pins, with their cells' masters and places
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+# Masters of the cells and pins of the nets, before an edit
+proc take_snapshot {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] [pin_list $net]
+    }
+  }
+  return [list $masters $nets]
+}
+
+# Only new and resized cells may move.
+proc legalize_changed {snapshot} {
+  set masters [lindex $snapshot 0]
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Wires of the nets whose pins changed or moved are taken out; returns
+# their count.
+proc release_changed_nets {snapshot} {
+  set before [lindex $snapshot 1]
+  set touched 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [pin_list $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  return $touched
+}
+
+proc route_again {} {
+  global_route -end_incremental -congestion_report_file $::build/reports/eco_congestion.rpt
+  detailed_route -output_drc $::build/reports/eco_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer $::top_layer -verbose 1
+}
+
+# The port budgets count from the mean clock arrival at the registers, which
+# the extracted wires place.
+extract_corners eco
+read_constraints 1
+
+set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file delete $build/reports/eco_drc.rpt
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup_ends [endpoints_below max $setup_target]
+  set hold_ends [endpoints_below min $hold_target]
+  puts [format "ECO round %d: %d setup and %d hold endpoints below target, setup %.3f hold %.3f" $round \
+    [llength $setup_ends] [llength $hold_ends] [sta::worst_slack -max] [sta::worst_slack -min]]
+  # The first round routes even with nothing to mend, which checks the
+  # routes as they came.
+  if {$round > 1 && ![llength $setup_ends] && ![llength $hold_ends]} break
+
+  set snapshot [take_snapshot]
+  global_route -start_incremental
+
+  # REPAIR
+  if {[llength $setup_ends]} {
+    repair_timing -setup -setup_margin $setup_target
+  }
+  if {[llength $hold_ends]} {
+    repair_timing -hold -hold_margin $hold_target
+  }
+  foreach pin [lsort -unique [concat [endpoints_below max $setup_target] [endpoints_below min $hold_target]]] {
+    balance $pin
+  }
+  set count 0
+  foreach pin [endpoints_below min $hold_target] {
+    add_delay_cell $pin eco${round}_hold$count
+    incr count
+  }
+
+  legalize_changed $snapshot
+  puts "ECO round $round: [release_changed_nets $snapshot] nets to route again"
+
+  route_again
+  extract_corners eco
+}
+
+# SLEW AND MEMORY ANTENNAS
+# The buffers that timing repair adds after the design rules are repaired,
+# and the antenna repeaters, can pass the slew limit once their wires are
+# extracted.
+#
+# A memory input counts a gate area of 0.06, so one via4 cut over the met4
+# piece that reaches it already breaks the cut ratio of 6 (10.67), and a
+# diode on the long wire can't cure it. Each such pin gets a buffer right
+# beside it instead: the short net to the pin stays below met4, and the
+# long wire ends at the buffer's input, which the antenna repair guards.
+set antenna_buffer sky130_fd_sc_hd__buf_4
+set antenna_offset 2.0
+
+proc violating_block_pins {report_file} {
+  set pins {}
+  set pin ""
+  set report [open $report_file]
+  foreach line [split [read $report] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+      set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $report
+  return [lsort -unique $pins]
+}
+
+# Place just outside the block's edge nearest to the pin, in microns
+proc beside_pin {pin} {
+  set slash [string last / $pin]
+  set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set dbu [$::block getDbUnitsPerMicron]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  set box [$inst getBBox]
+  set edges [list \
+    [list [expr {$x - [$box xMin] / double($dbu)}] [expr {[$box xMin] / double($dbu) - $::antenna_offset - 3.0}] $y] \
+    [list [expr {[$box xMax] / double($dbu) - $x}] [expr {[$box xMax] / double($dbu) + $::antenna_offset}] $y] \
+    [list [expr {$y - [$box yMin] / double($dbu)}] $x [expr {[$box yMin] / double($dbu) - $::antenna_offset - 2.72}]] \
+    [list [expr {[$box yMax] / double($dbu) - $y}] $x [expr {[$box yMax] / double($dbu) + $::antenna_offset}]]]
+  return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
+check_antennas -report_file $build/reports/eco_antennas_timing.rpt
+set memory_pins [violating_block_pins $build/reports/eco_antennas_timing.rpt]
+puts "ECO: [llength $memory_pins] block pins over the antenna limits: $memory_pins"
+
+puts "ECO: [sta::max_slew_violation_count] pins over the slew limit"
+set snapshot [take_snapshot]
+global_route -start_incremental
+repair_design
+set count 0
+foreach pin $memory_pins {
+  set load [get_pins [string map {[ \\[ ] \\]} $pin]]
+  set cell [insert_buffer -buffer_cell $antenna_buffer -load_pins $load -location [beside_pin $pin] \
+    -buffer_name eco_antenna$count -net_name eco_antenna$count]
+  puts "ECO: [get_full_name $cell] drives $pin"
+  incr count
+}
+legalize_changed $snapshot
+puts "ECO slew and antennas: [release_changed_nets $snapshot] nets to route again"
+route_again
+
+# The new routes are checked for antennas once more.
+if {[check_antennas] > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  detailed_route -output_drc $build/reports/eco_drc.rpt \
+    -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
+}
+extract_corners eco
+
+# REMAINING SLEW
+# Buffers that the repair places beside the memories can land some rows
+# away. The buffers and inverters that drive the pins still over the limit
+# are widened in place instead.
+report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
+set report [open $build/reports/eco_slew.rpt]
+set drivers {}
+foreach line [split [read $report] \n] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[get_property $pin direction] ne "output"} {
+    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} continue
+  if {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
+    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_8
+  } elseif {[regexp {__(clk)?inv_[124]$} [get_property $cell ref_name]]} {
+    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_8
+  } elseif {[regexp {__(clk)?buf_[68]$} [get_property $cell ref_name]]} {
+    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_12
+  } elseif {[regexp {__(clk)?inv_[68]$} [get_property $cell ref_name]]} {
+    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_12
+  }
+}
+close $report
+if {[llength $drivers]} {
+  set snapshot [take_snapshot]
+  global_route -start_incremental
+  dict for {name master} $drivers {
+    puts "ECO: $name widened to $master"
+    replace_cell [get_cells $name] $master
+  }
+  legalize_changed $snapshot
+  puts "ECO slew: [release_changed_nets $snapshot] nets to route again"
+  route_again
+  extract_corners eco
+}
+report_check_types -max_slew -violators
+
+# CHECKS
+set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
+save_stage eco
+set report [open $build/reports/eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+report_stage eco [list drc $violations antennas $antennas]
