@@ -90,8 +90,9 @@ Second review
        period of margin.
      - high
      - Hold is also checked with read data invalid from the memory's rising
-       clock edge, and the memory clocks are built early to meet it.
-     - Not built yet: clock-tree stage
+       clock edge; the layout's view of the memory carries that edge, so
+       hold repair meets it.
+     - ``make sram-hold`` (+0.370 ns at ff on the routed top, R08)
    * - R2-2
      - An asynchronously asserted reset changes ``road_word`` and the page
        inside the address setup window while ``csb1`` is still low.
@@ -213,7 +214,8 @@ requirements and the revised plan alone.
      - The layout's memory view carries a zero-delay rising-edge arc, so hold
        repair counts from there; ``flow/common/sram_hold.tcl`` checks both
        capture points on the kit's view.
-     - ``make sram-hold`` (found 0.248 ns misses on the first tree)
+     - ``make sram-hold`` (found 0.248 ns misses on the first tree; passes
+       with 0.370 ns on the routed top)
    * - RV2-5
      - The northwest east column beside ``q1_l0`` carries 33 track nets and 9
        port-0 nets on about 41 tracks (102%).

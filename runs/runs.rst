@@ -23,7 +23,7 @@ its coverage and mutants are at their bars.
      - Overflow
      - DRC
      - Area
-   * - :doc:`r01-lanes-trial`
+   * - `R01 <r01-lanes-trial.rst>`_
      - RTL of ``0b294c7``, package copies at 1, 2, 3 lanes
      - partition
      - synthesis
@@ -33,7 +33,7 @@ its coverage and mutants are at their bars.
      - --
      - --
      - 73,352 / 109,540 / 143,698
-   * - :doc:`r02-partition-two-lanes`
+   * - `R02 <r02-partition-two-lanes.rst>`_
      - RTL at two lanes, before ``0b294c7``
      - partition
      - final
@@ -43,7 +43,7 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 132,973
-   * - :doc:`r03-top-floorplan-two-lanes`
+   * - `R03 <r03-top-floorplan-two-lanes.rst>`_
      - RTL at two lanes, before ``0b294c7``
      - top
      - global route
@@ -53,7 +53,7 @@ its coverage and mutants are at their bars.
      - 0
      - --
      - --
-   * - :doc:`r04-partition-three-lanes`
+   * - `R04 <r04-partition-three-lanes.rst>`_
      - ``b249b61``
      - partition
      - final
@@ -63,7 +63,7 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 178,130
-   * - :doc:`r05-top-floorplan-three-lanes`
+   * - `R05 <r05-top-floorplan-three-lanes.rst>`_
      - ``1ac16f5`` constraints before their fix
      - top
      - global route
@@ -73,7 +73,7 @@ its coverage and mutants are at their bars.
      - 0
      - --
      - 267,165
-   * - :doc:`r06-partition-eco`
+   * - `R06 <r06-partition-eco.rst>`_
      - ``f6fb578``
      - partition
      - final
@@ -83,7 +83,7 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 178,888
-   * - :doc:`r07-top-floorplan-thirds`
+   * - `R07 <r07-top-floorplan-thirds.rst>`_
      - ``c24157a`` with this floorplan
      - top
      - global route
@@ -93,7 +93,7 @@ its coverage and mutants are at their bars.
      - 0
      - --
      - 292,593
-   * - :doc:`r08-top-clock-tree`
+   * - `R08 <r08-top-clock-tree.rst>`_
      - ``07583a6`` with the planned clock tree
      - top
      - final
@@ -103,7 +103,7 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 294,018
-   * - :doc:`r09-signoff`
+   * - `R09 <r09-signoff.rst>`_
      - layout of R06, bench of ``2f05571``
      - partition
      - sign-off: PASS
@@ -113,3 +113,13 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 178,888
+   * - `R10 <r10-top-eco.rst>`_
+     - ``b1c488a``
+     - top
+     - final
+     - +0.483
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 294,153
