@@ -24,6 +24,11 @@ def main():
     lefdef.lef_files = args.lef
     lefdef.read_lef_with_def = False
     lefdef.macro_layout_files = args.gds
+    # Every macro comes from its drawn layout. By default the reader draws a
+    # macro from its LEF unless the LEF names a FOREIGN cell, which the
+    # memories' and the partition's LEF do not, and the GDS then held only
+    # their pins.
+    lefdef.macro_resolution_mode = 2
     lefdef.paths_relative_to_cwd = True
 
     layout = db.Layout()
