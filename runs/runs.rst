@@ -123,3 +123,13 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 294,153
+   * - `R11 <r11-top-signoff.rst>`_
+     - layout of R10 (``b1c488a``)
+     - top
+     - sign-off: FAIL on lvs
+     - +0.540
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 294,153

@@ -1,4 +1,19 @@
 name,figure,value
+kedougou_trf,bench_frame_cycles,16
+kedougou_trf,bench_latency_cycles,30
+kedougou_trf,cell_area_um2,294153
+kedougou_trf,core_area_um2,7.70965e+06
+kedougou_trf,die_area_um2,7.82867e+06
+kedougou_trf,excepted_endpoints,3296
+kedougou_trf,exceptions,10
+kedougou_trf,hold_slack_ns,0.113395
+kedougou_trf,max_delays_ns,9.259
+kedougou_trf,period_ns,9.259
+kedougou_trf,power_mw,168.153
+kedougou_trf,setup_slack_ns,0.540456
+kedougou_trf,synth_cells,15440
+kedougou_trf,timed_endpoints,15360
+kedougou_trf,wire_length_um,4.62052e+06
 trf_quadrant,bench_frame_cycles,16
 trf_quadrant,bench_latency_cycles,30
 trf_quadrant,cell_area_um2,178888
