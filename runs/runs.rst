@@ -133,3 +133,13 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 294,153
+   * - `R12 <r12-flat-timing.rst>`_
+     - layouts of R10 and R06
+     - assembly, flat
+     - flat timing, 4 contexts
+     - +0.201
+     - 0
+     - +0.081
+     - --
+     - --
+     - --
