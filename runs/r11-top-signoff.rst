@@ -34,5 +34,6 @@ that GDS, which therefore lacked the memories' own metal; it does not stand
 for the GDS with the memories drawn. ``flow/common/gds_merge.py`` now takes
 every macro from its drawn layout (``f818224``). The partition, whose GDS
 was streamed again with it, passed its whole run once more (R09's figures
-unchanged). The top's GDS is streamed again; its decks are still to be run
-on it.
+unchanged). On the top's GDS streamed again, ``signoff run ... --only lvs``
+passes every item (the memories now compared as the kit's black boxes);
+DRC has not been run on that GDS yet.
