@@ -19,6 +19,7 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MIN_GAP = WORDS - BEATS          # idle cycles after a full frame, WORDS cycles start to start
 TOO_CLOSE_GAP = MIN_GAP - 1
 FIRST_GAP = 2
+MOST_FRAMES = 120        # in one case, to keep its run short
 
 # REGISTER WRITE TIMING, clk cycles after the previous frame's last beat
 CLK_PERIOD = Fraction(1000, 108)                   # ns
@@ -157,7 +158,7 @@ class Case:
         errors = schedule_errors(self.frames)
         if errors:
             raise ValueError(f"{self.name}: {'; '.join(errors[:3])}")
-        if len(self.frames) > 60:
+        if len(self.frames) > MOST_FRAMES:
             raise ValueError(f"{self.name}: {len(self.frames)} frames")
 
     def write(self, root):
@@ -498,7 +499,7 @@ def case_hitmask():
         layers = empty_map()
         fill(layers, frame)
         placed.append(case.add_frame(layers, MIN_GAP))
-    patterns = pattern_frames(case)
+    patterns = pattern_frames(case) + mask_frames(case)
     case.evaluate()
     for index, tracks in patterns:
         if case.results[index].tracks != tracks:
@@ -646,6 +647,69 @@ def pattern_frames(case):
         page_change = 2 if bit == 0 else None
         gap = case.change_gap(page=page_change, sl_mask=sl_mask)
         frames.append((case.add_frame(layers, gap, page=page_change, sl_mask=sl_mask), tracks))
+    return frames
+
+
+def mask_frames(case):
+    """Each SL_MASK bit forcing the hit at every seed of every lane in partition 0.
+
+    Page 3 holds one zero-width road of each lane that needs all five hits, and every other
+    road is off. A frame places one of them at the same seed in the eight sectors of
+    partition 0, with bins only in the superlayers that SL_MASK leaves open, so each probe
+    matches only while every masked superlayer gives its hit at that seed. The lane forms
+    this hit separately for every seed and superlayer, so no seed can stand in for another.
+    Two masks cover every bit: superlayers 2 to 4, then 0 and 1.
+    """
+    rng = random.Random(4043)
+    masks = (0b11100, 0b00011)
+    probe_seeds = [[t * SECTOR_SEEDS + seed for t in range(SECTORS)]
+                   for seed in range(SECTOR_SEEDS)]
+
+    def build(road, seeds, sl_mask):
+        layers = empty_map()
+        for phi in seeds:
+            for s in range(SL):
+                if not (sl_mask >> s) & 1:
+                    set_bin(layers, s, phi + road.offsets[s])
+        return layers
+
+    def trial(road, number, seeds, sl_mask):
+        """Tracks of the frame, or None when a probe is disturbed or needs no forced hit."""
+        layers = build(road, seeds, sl_mask)
+        open_layers = ((1 << SL) - 1) & ~sl_mask
+        if any(direct_masks(layers, road, 0, phi) != open_layers for phi in seeds):
+            return None
+        result = case.trial(layers, page=3, sl_mask=sl_mask)
+        wanted = [None] * CANDS
+        for phi in seeds:
+            wanted[phi // SECTOR_SEEDS] = Candidate(number, phi % SECTOR_SEEDS, 0x1F)
+        if result.candidates != wanted or len(result.ranked) != SECTORS:
+            return None
+        return layers, result.tracks
+
+    # first draw of roads on which every frame is undisturbed
+    for attempt in range(100):
+        numbers = [rng.randrange(WORDS) * LANES + lane for lane in range(LANES)]
+        words = [OFF_WORD] * ROADS
+        for number in numbers:
+            words[number] = road_word(tuple(rng.randint(-8, 7) for _ in range(SL)), (0,) * SL, 2)
+        case.set_page(3, words)
+        planned = [(number, seeds, sl_mask) for sl_mask in masks for number in numbers
+                   for seeds in probe_seeds]
+        trials = [trial(Road.decode(words[number]), number, seeds, sl_mask)
+                  for number, seeds, sl_mask in planned]
+        if all(trials):
+            break
+    else:
+        raise AssertionError("hitmask: no clean road set for the SL_MASK sweep")
+
+    frames = []
+    for (_, _, sl_mask), (layers, tracks) in zip(planned, trials):
+        if sl_mask != case.sl_mask:
+            gap = case.change_gap(page=3, sl_mask=sl_mask)
+            frames.append((case.add_frame(layers, gap, page=3, sl_mask=sl_mask), tracks))
+        else:
+            frames.append((case.add_frame(layers, MIN_GAP), tracks))
     return frames
 
 
@@ -927,8 +991,9 @@ Case            Contents
                 dropped one
 ``hitmask``     Neighbouring roads with different hit masks on the matching
                 seed, every subset of hit superlayers at every threshold in
-                every lane and partition, and each ``SL_MASK`` bit alone
-                deciding the match of roads of every lane
+                every lane and partition, each ``SL_MASK`` bit alone deciding
+                the match of roads of every lane, and every ``SL_MASK`` bit
+                forcing the hit at every seed of every lane in partition 0
 ``masks``       ``SL_MASK`` and ``PAGE`` changes at the least gaps, two
                 ``SL_MASK`` changes in a row, masked sectors and roads
                 switched off
