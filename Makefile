@@ -4,10 +4,11 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/port_clocks.mk
 include scripts/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci bench model-check mutants early checks gate signoff clean
+.PHONY: all ci bench model-check mutants early checks gate signoff pictures clean
 
 # Where each level's flow stops in CI until it reaches detailed routing, and
 # the stages that the gate holds to their faults
@@ -56,9 +57,15 @@ ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf
   trf_quadrant-equiv-final kedougou_trf-equiv-final
 
 # SIGN-OFF of every level, partition first
-signoff: all scan-shift xcheck scan-shift-selftest xcheck-selftest
+signoff: all scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest flat-budgets flat-budgets-selftest sram-hold \
+  port-clocks port-clocks-selftest
 	$(SIGNOFF) run signoff/trf_quadrant.toml
 	$(SIGNOFF) run signoff/kedougou_trf.toml
+
+# LAYOUT PICTURES in doc/images, which are committed as this rule makes them
+pictures: trf_quadrant-gds kedougou_trf-gds
+	$(PYTHON) scripts/layout_picture.py $(PART)/final.gds --out doc/images/trf_quadrant.png --width 600
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/kedougou_trf/final.gds --out doc/images/kedougou_trf.png --width 800
 
 clean:
 	rm -rf $(BUILD)/trf_quadrant $(BUILD)/kedougou_trf $(BUILD)/sram $(BUILD)/ci $(BUILD)/checks

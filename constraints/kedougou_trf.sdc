@@ -59,10 +59,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 
 # ASYNCHRONOUS RESETS
 # Both reset pins are taken by their domain's reset synchronizer, and in test
-# mode pass straight to the registers. They are bounded, not timed to a
-# clock, and have no hold check.
+# mode pass straight to the registers, the partitions' included. They are
+# bounded by one period of clk in each mode, not timed to a clock, and have
+# no hold check.
 set resets [get_ports {rst_n cfg_rst_n}]
-set_max_delay 9.259 -ignore_clock_latency -from $resets
+set_max_delay $clk_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # PORT ELECTRICALS

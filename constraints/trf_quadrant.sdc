@@ -40,38 +40,64 @@ if {![info exists ::timing_view] || !$::timing_view} {
 set_load 0.015 [all_outputs]
 
 # PORT BUDGETS
+# Fractions of the mode's period, counted from the mean clock arrival at the
+# registers: for an input its latest and earliest arrival, for an output the
+# delay outside. The first version was set by need in the plan; the second
+# follows flat timing of the assembly in all four places.
+set budget_version 2
+set budgets {
+  1 func  road_def input   0.85  0.00
+  1 func  map      input   0.70  0.00
+  1 func  reset    input   0.50  0.00
+  1 func  test     input   0.50  0.00
+  1 func  scan_in  input   0.50  0.00
+  1 func  results  output  0.70  0.00
+  1 func  scan_out output  0.50  0.00
+  1 shift road_def input   0.25  0.00
+  1 shift map      input   0.25  0.00
+  1 shift reset    input   0.25  0.00
+  1 shift test     input   0.25  0.00
+  1 shift scan_in  input   0.25  0.00
+  1 shift results  output  0.25  0.00
+  1 shift scan_out output  0.25  0.00
+  2 func  road_def input    0.80  0.00
+  2 func  map      input    0.58  0.00
+  2 func  reset    input    0.34  0.00
+  2 func  test     input    0.50  0.00
+  2 func  scan_in  input    0.75  0.00
+  2 func  results  output   0.76  0.00
+  2 func  scan_out output   0.75  0.00
+  2 shift road_def input    0.57  0.00
+  2 shift map      input    0.14  0.00
+  2 shift reset    input    0.25  0.00
+  2 shift test     input    0.25  0.00
+  2 shift scan_in  input    0.31  0.00
+  2 shift results  output   0.18  0.00
+  2 shift scan_out output   0.31  0.00
+}
+set groups {
+  road_def {road_def*}
+  map      {map_* sl_mask*}
+  reset    {rst_n}
+  test     {test_mode scan_en}
+  scan_in  {scan_in*}
+  results  {cand_* road_read road_word*}
+  scan_out {scan_out*}
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-if {$shift} {
-  set inputs [all_inputs -no_clocks]
-  set outputs [all_outputs]
-  set_input_delay {*}$outside -max 10.0 $inputs
-  set_input_delay {*}$outside -min 0.0 $inputs
-  set_output_delay {*}$outside -max 10.0 $outputs
-  set_output_delay {*}$outside -min 0.0 $outputs
-} else {
-  # Road memory: the words come after the falling edge and may travel far.
-  set road [get_ports road_def*]
-  set_input_delay {*}$outside -max [expr {0.85 * $period}] $road
-  set_input_delay {*}$outside -min 0.0 $road
-
-  # Map and mask
-  set map [get_ports {map_* sl_mask*}]
-  set_input_delay {*}$outside -max [expr {0.70 * $period}] $map
-  set_input_delay {*}$outside -min 0.0 $map
-
-  # Reset and test inputs, which fan out over the whole partition
-  set control [get_ports {rst_n test_mode scan_en scan_in*}]
-  set_input_delay {*}$outside -max [expr {0.50 * $period}] $control
-  set_input_delay {*}$outside -min 0.0 $control
-
-  # Candidates and memory address
-  set results [get_ports {cand_* road_read road_word*}]
-  set_output_delay {*}$outside -max [expr {0.70 * $period}] $results
-  set_output_delay {*}$outside -min 0.0 $results
-
-  # Scan outputs
-  set scan [get_ports scan_out*]
-  set_output_delay {*}$outside -max [expr {0.50 * $period}] $scan
-  set_output_delay {*}$outside -min 0.0 $scan
+set budget_mode [expr {$shift ? "shift" : "func"}]
+foreach {version mode_name group direction late early} $budgets {
+  if {$version != $budget_version || $mode_name ne $budget_mode} {
+    continue
+  }
+  set ports [get_ports [dict get $groups $group]]
+  if {$direction eq "input"} {
+    set_input_delay {*}$outside -max [expr {$late * $period}] $ports
+    set_input_delay {*}$outside -min [expr {$early * $period}] $ports
+  } else {
+    set_output_delay {*}$outside -max [expr {$late * $period}] $ports
+    set_output_delay {*}$outside -min [expr {$early * $period}] $ports
+  }
 }

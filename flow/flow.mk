@@ -77,20 +77,28 @@ PART_LEF := $(BUILD)/top_views/trf_quadrant.lef
 
 $(PART_LEF): flow/common/block_lef.py $(PART)/trf_quadrant.lef
 	$(PYTHON) flow/common/block_lef.py --lef $(PART)/trf_quadrant.lef --out $@
+
+# The top reads copies of the partition's timing views whose input setup
+# arcs ask for no less than the port budgets, so that the top meets the
+# budgets that the partition was closed to, not only its real paths.
+$(BUILD)/top_views/trf_quadrant_%.lib: flow/common/view_budgets.py $(PART)/trf_quadrant_%.lib $(SDC_trf_quadrant)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/common/view_budgets.py --lib $(PART)/trf_quadrant_$*.lib --sdc $(SDC_trf_quadrant) --out $@
 RTL_kedougou_trf = $(call design_files,kedougou_trf)
 SDC_kedougou_trf := constraints/kedougou_trf.sdc
 VIEW_SDC_kedougou_trf := constraints/kedougou_trf.sdc
 CLOCKS_kedougou_trf := clk cfg_clk
 BLACKBOXES_kedougou_trf := trf_quadrant
-MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_ss.lib
-MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_tt.lib
-MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB) $(PART)/trf_quadrant_ff.lib
+MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_ss.lib
+MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_tt.lib
+MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_ff.lib
 MACRO_LEFS_kedougou_trf := $(SRAM_LEF) $(PART_LEF)
 MACRO_GDS_kedougou_trf := $(SRAM_GDS) $(PART)/final.gds
 
-# Synthesis reads a partition's view once it has been written.
-synth_macro_libs = $(filter-out $(PART)/%,$(MACRO_LIBS_SLOW_$(1))) \
-  $(wildcard $(filter $(PART)/%,$(MACRO_LIBS_SLOW_$(1))))
+# Synthesis reads the partition's view, so the top waits for it. Taking the
+# view only where it already existed made a second make run synthesize the
+# top again.
+synth_macro_libs = $(MACRO_LIBS_SLOW_$(1))
 
 synth_env = SYNTH_TOP=$(1) SYNTH_RTL='$(RTL_$(1))' SYNTH_SDC=$(SDC_$(1)) \
   SYNTH_CELL_LIB=$(LIB_SLOW) SYNTH_MACRO_LIBS='$(call synth_macro_libs,$(1))' \
@@ -124,7 +132,11 @@ stage_common = flow/common/setup.tcl flow/$(1)/settings.tcl
 
 # level, stage: the stage's own scripts beside the common ones
 stage_scripts = $(stage_common) $(wildcard flow/$(1)/$(2).tcl) \
-  $(if $(wildcard flow/$(1)/$(2).tcl),,flow/common/$(2).tcl)
+  $(if $(wildcard flow/$(1)/$(2).tcl),,flow/common/$(2).tcl) $(STAGE_SOURCES_$(1)_$(2))
+
+# Files that a level's stage sources beside its own script
+STAGE_SOURCES_kedougou_trf_cts := flow/kedougou_trf/clock_branches.tcl
+STAGE_SOURCES_kedougou_trf_eco := flow/kedougou_trf/clock_branches.tcl
 
 define level_rules
 $(BUILD)/$(1)/synth.sum: $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $$(call synth_macro_libs,$(1)) FORCE
@@ -190,7 +202,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # The top's layout needs the memory's run-time views and the partition's.
 $(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) \
-  $(PART_LEF) $(addprefix $(PART)/trf_quadrant_,ss.lib tt.lib ff.lib)
+  $(PART_LEF) $(addprefix $(BUILD)/top_views/trf_quadrant_,ss.lib tt.lib ff.lib)
 
 .PHONY: sram-views
 sram-views: $(SRAM_LIB) $(SRAM_LEF)
@@ -210,15 +222,38 @@ $(BUILD)/%.audit: FORCE
 FLAT := $(BUILD)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 
-$(FLAT)/%.rpt: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
+$(FLAT)/%.rpt: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
 	@mkdir -p $(FLAT)
 	$(call flow_env,kedougou_trf) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$@ \
 	  $(PNR) -log $(FLAT)/$*.log flow/common/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $(FLAT)/$*.log; exit 1; }
 	@cat $@
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-selftest flat-budgets flat-budgets-selftest
 flat-timing: $(addprefix $(FLAT)/,$(addsuffix .rpt,$(FLAT_RUNS)))
+
+# A hold uncertainty of 1 ns at ff must fail the run on negative hold.
+flat-timing-selftest: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl flow/common/flat_load.tcl
+	@mkdir -p $(FLAT)/fault
+	@echo 'set_clock_uncertainty -hold 1.0 [get_clocks clk]' > $(FLAT)/fault/hold.sdc
+	@if $(call flow_env,kedougou_trf) FLAT_MODE=func FLAT_CORNER=fast \
+	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) \
+	  FLAT_OUT=$(FLAT)/fault/func_fast.rpt FLAT_EXTRA_SDC=$(FLAT)/fault/hold.sdc \
+	  $(PNR) -log $(FLAT)/fault/func_fast.log flow/common/flat_timing.tcl > /dev/null 2>&1; then \
+	  echo "flat timing passed with 1 ns of hold uncertainty"; exit 1; fi
+	@grep "flat func fast: setup .*, hold -" $(FLAT)/fault/func_fast.log
+
+# The partition's budgets of the version in force must hold in every context.
+BUDGET_VERSION = $(shell sed -n 's/^set budget_version \([0-9]*\)$$/\1/p' $(SDC_trf_quadrant))
+
+flat-budgets: flat-timing
+	$(PYTHON) scripts/flat_budgets.py --flat $(FLAT) --sdc $(SDC_trf_quadrant) --version $(BUDGET_VERSION)
+
+# The first version does not hold on this layout, so the check must fail.
+flat-budgets-selftest: flat-timing
+	@if $(PYTHON) scripts/flat_budgets.py --flat $(FLAT) --sdc $(SDC_trf_quadrant) --version 1 \
+	  > $(FLAT)/budgets_selftest.txt; then echo "the first budget version passed"; exit 1; fi
+	@grep "^MISS\|^BUDGETS FAIL" $(FLAT)/budgets_selftest.txt
 
 # MEMORY READ-DATA HOLD
 # build/kedougou_trf/sram_hold_CORNER.rpt: hold of the memories' read data

@@ -26,7 +26,7 @@ model = ["tb/sram_model.v"]
 name = "trf_quadrant"
 lef = "build/trf_quadrant/trf_quadrant.lef"
 gds = "build/trf_quadrant/final.gds"
-lib = { slow = "build/trf_quadrant/trf_quadrant_ss.lib", typical = "build/trf_quadrant/trf_quadrant_tt.lib", fast = "build/trf_quadrant/trf_quadrant_ff.lib" }
+lib = { slow = "build/top_views/trf_quadrant_ss.lib", typical = "build/top_views/trf_quadrant_tt.lib", fast = "build/top_views/trf_quadrant_ff.lib" }
 
 # CROSSINGS
 [[crossing]]

@@ -15,37 +15,77 @@ sdc = ["constraints/trf_quadrant.sdc"]
 name = "shift"
 sdc = ["constraints/trf_quadrant.sdc"]
 
-# PORT BUDGETS, FIRST VERSION
+# PORT BUDGETS, SECOND VERSION
+# As set in the partition's constraints, from flat timing of the assembly
 [[timing.port]]
 name = ["road_def*"]
 modes = ["func"]
-input_pct = [0, 85]
+input_pct = [0, 80]
 
 [[timing.port]]
 name = ["map_*", "sl_mask*"]
 modes = ["func"]
-input_pct = [0, 70]
+input_pct = [0, 58]
 
 [[timing.port]]
-name = ["cand_*", "road_read", "road_word*"]
+name = ["rst_n"]
 modes = ["func"]
-output_pct = [0, 70]
+input_pct = [0, 34]
 
 [[timing.port]]
-name = ["rst_n", "test_mode", "scan_en", "scan_in*"]
+name = ["test_mode", "scan_en"]
 modes = ["func"]
 input_pct = [0, 50]
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-output_pct = [0, 50]
+input_pct = [0, 75]
 
 [[timing.port]]
-name = ["*"]
+name = ["cand_*", "road_read", "road_word*"]
+modes = ["func"]
+output_pct = [0, 76]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["road_def*"]
 modes = ["shift"]
-input_ns = [0, 10]
-output_ns = [0, 10]
+input_pct = [0, 57]
+
+[[timing.port]]
+name = ["map_*", "sl_mask*"]
+modes = ["shift"]
+input_pct = [0, 14]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = ["test_mode", "scan_en"]
+modes = ["shift"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_pct = [0, 31]
+
+[[timing.port]]
+name = ["cand_*", "road_read", "road_word*"]
+modes = ["shift"]
+output_pct = [0, 18]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_pct = [0, 31]
 
 [[timing.port]]
 name = ["*"]

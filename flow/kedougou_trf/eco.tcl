@@ -194,14 +194,211 @@ foreach {layer share} $layer_adjustments {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete $build/reports/eco_drc.rpt
 
-for {set round 1} {$round <= $rounds} {incr round} {
+# CLOCKS AT THE PARTITIONS' BOUNDARIES
+# The port budgets of a partition count from the mean clock arrival at its
+# registers. The tree was balanced on estimated wires, which price the clock
+# as met3. Routed on met3 to met5, the long branches to the memories come
+# out faster, so most memory clock pins are early, and a few of the top's
+# leaves near the root clock their registers early as well. A memory clock
+# pin early by more than its tolerance, or a top register on a partition's
+# port path early by more than its own, gets a delay cell in front of its
+# clock pin. The cell is chosen by the delay that it adds on estimated
+# wires, against the gap on the extracted ones.
+source [file join [file dirname [info script]] clock_branches.tcl]
+set top_clock_pins [register_clock_pins]
+set target [register_arrival]
+set clock_delay_cells {}
+foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1 clkdlybuf4s18_2
+              clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2} {
+  lappend clock_delay_cells sky130_fd_sc_hd__$name
+}
+set memories {}
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_sram_* $master]} {
+    lappend memories [$inst getName]
+  } elseif {$master eq "trf_quadrant"} {
+    lappend partitions [$inst getName]
+  }
+}
+set memories [lsort $memories]
+set partitions [lsort $partitions]
+
+# Each entry: name, clock pins, gap to its aim in ns, place for the cell
+set clock_gaps {}
+
+# A partition whose registers come more than its tolerance ahead of the
+# top's is delayed as a whole; its memories and port registers are then
+# aimed at the top's registers.
+set partition_aims {}
+foreach partition $partitions {
+  set gap [expr {$target - [partition_arrival $partition]}]
+  puts [format "Partition %s: registers %.3f ns before the top's" $partition $gap]
+  if {$gap > $partition_tolerance} {
+    lappend clock_gaps [list $partition/clk [get_pins $partition/clk] $gap [beside $partition clk]]
+    dict set partition_aims $partition $target
+  } else {
+    dict set partition_aims $partition [partition_arrival $partition]
+  }
+}
+
+proc memory_aim {memory} {
+  regexp {_q([0-9]+)_} $memory -> quadrant
+  expr {min($::target, [dict get $::partition_aims u_quadrant$quadrant])}
+}
+
+foreach memory $memories {
+  set aim [memory_aim $memory]
+  foreach pin {clk0 clk1} {
+    set gap [expr {$aim - [arrival $memory/$pin]}]
+    puts [format "Memory %s/%s: %.3f ns before its aim of %.3f" $memory $pin $gap $aim]
+    if {$gap > $memory_tolerance} {
+      lappend clock_gaps [list $memory/$pin [get_pins $memory/$pin] $gap [beside $memory $pin]]
+    }
+  }
+}
+
+# A top register that launches into a partition or captures from it, with
+# the least gap over the partitions that it meets
+set top_clock_names {}
+foreach name $top_clock_pins {
+  dict set top_clock_names $name 1
+}
+set register_gaps {}
+foreach partition $partitions {
+  set aim [dict get $partition_aims $partition]
+  set inputs {}
+  foreach pin [get_pins -filter "direction == input" $partition/*] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -filter "direction == output" $partition/*]
+  set ends [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]]
+  foreach end $ends {
+    set cell [get_cells -of_objects $end]
+    if {$cell eq ""} continue
+    set name [get_full_name $cell]/CLK
+    if {![dict exists $top_clock_names $name]} continue
+    set clock_pin [lindex [get_pins -of_objects $cell -filter "direction == input"] \
+      [lsearch [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_property $pin lib_pin_name }] CLK]]
+    set gap [expr {$aim - [get_property $clock_pin arrival_max_rise]}]
+    if {![dict exists $register_gaps $name] || $gap < [lindex [dict get $register_gaps $name] 1]} {
+      dict set register_gaps $name [list $clock_pin $gap $partition]
+    }
+  }
+}
+# Early registers on one leaf share a delay cell, placed at their middle and
+# sized for the least of their gaps.
+set leaves {}
+dict for {name entry} $register_gaps {
+  lassign $entry clock_pin gap partition
+  if {$gap > $register_tolerance} {
+    puts [format "Register %s: %.3f ns before %s's registers" $name $gap $partition]
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] [list $name $clock_pin $gap]
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {leaf registers} $leaves {
+  set pins {}
+  set gaps {}
+  set xs {}
+  set ys {}
+  foreach register $registers {
+    lassign $register name clock_pin gap
+    lappend pins $clock_pin
+    lappend gaps $gap
+    lassign [[$block findInst [string range $name 0 end-4]] getLocation] x y
+    lappend xs [expr {double($x) / $dbu}]
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  lappend clock_gaps [list "$leaf ([llength $pins] registers)" $pins [tcl::mathfunc::min {*}$gaps] \
+    [list [mean $xs] [mean $ys]]]
+}
+puts "Clocks at the boundaries: [llength $clock_gaps] pins to delay"
+
+if {[llength $clock_gaps]} {
+  set snapshot [take_snapshot]
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set count 0
+  foreach entry $clock_gaps {
+    lassign $entry label loads gap location
+    set load [lindex $loads 0]
+    set before [get_property $load arrival_max_rise]
+    set name eco_clock_delay$count
+    incr count
+    set cell [insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins $loads \
+      -buffer_name $name -net_name $name -location $location]
+    set best {}
+    foreach master $clock_delay_cells {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set added [expr {[get_property $load arrival_max_rise] - $before}]
+      set slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max_rise }]]
+      # Early breaks the earliest arrival that the budgets allow, late
+      # only costs some of the slack of the paths that the pin launches.
+      set error [expr {$added < $gap ? 2.0 * ($gap - $added) : $added - $gap}]
+      if {$slew <= $memory_max_slew && ($best eq "" || $error < [lindex $best 1])} {
+        set best [list $master $error $added]
+      }
+    }
+    if {$best eq "" || [lindex $best 1] >= 2.0 * $gap} {
+      set buffer [$block findInst [get_full_name $cell]]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      puts [format "Clock %s: left %.3f ns early" $label $gap]
+      continue
+    }
+    replace_cell $cell [lindex $best 0]
+    puts [format "Clock %s: %s adds %.3f ns for a gap of %.3f" $label [lindex $best 0] [lindex $best 2] $gap]
+  }
+  estimate_parasitics -placement
+  legalize_changed $snapshot
+  puts "ECO boundary clocks: [release_changed_nets $snapshot] nets to route again"
+  route_again
+  extract_corners eco
+  read_constraints 1
+  foreach partition $partitions {
+    puts [format "Partition %s: registers %.3f ns before the top's once routed" $partition \
+      [expr {$target - [partition_arrival $partition]}]]
+  }
+  foreach memory $memories {
+    foreach pin {clk0 clk1} {
+      puts [format "Memory %s/%s: %.3f ns before its aim once routed" $memory $pin \
+        [expr {[memory_aim $memory] - [arrival $memory/$pin]}]]
+    }
+  }
+  dict for {name entry} $register_gaps {
+    lassign $entry clock_pin gap partition
+    if {$gap > $register_tolerance} {
+      puts [format "Register %s: %.3f ns before %s's registers once routed" $name \
+        [expr {[partition_arrival $partition] - [get_property $clock_pin arrival_max_rise]}] $partition]
+    }
+  }
+}
+
+proc below_targets {} {
+  global setup_target hold_target
+  expr {[llength [endpoints_below max $setup_target]] + [llength [endpoints_below min $hold_target]]}
+}
+
+# A round of timing repair, with the routing and extraction that follow it
+proc timing_round {round} {
+  global setup_target hold_target
   set setup_ends [endpoints_below max $setup_target]
   set hold_ends [endpoints_below min $hold_target]
-  puts [format "ECO round %d: %d setup and %d hold endpoints below target, setup %.3f hold %.3f" $round \
+  puts [format "ECO round %s: %d setup and %d hold endpoints below target, setup %.3f hold %.3f" $round \
     [llength $setup_ends] [llength $hold_ends] [sta::worst_slack -max] [sta::worst_slack -min]]
-  # The first round routes even with nothing to mend, which checks the
-  # routes as they came.
-  if {$round > 1 && ![llength $setup_ends] && ![llength $hold_ends]} break
 
   set snapshot [take_snapshot]
   global_route -start_incremental
@@ -227,6 +424,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   route_again
   extract_corners eco
+}
+
+# The first round routes even with nothing to mend, which checks the
+# routes as they came.
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1 && ![below_targets]} break
+  timing_round $round
 }
 
 # SLEW AND MEMORY ANTENNAS
@@ -345,6 +549,14 @@ if {[llength $drivers]} {
   extract_corners eco
 }
 report_check_types -max_slew -violators
+
+# CLOSING ROUNDS
+# The slew and antenna repairs resize and add buffers on timed paths, so the
+# timing is mended once more where they cost it.
+for {set round 1} {$round <= 2} {incr round} {
+  if {![below_targets]} break
+  timing_round closing$round
+}
 
 # CHECKS
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]

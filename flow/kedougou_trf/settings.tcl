@@ -13,10 +13,12 @@ set scan_band 20.0
 
 # CLOCK TREE AND REPAIR
 # Limits of the builder's skew, of a partition's registers against the
-# top's, and of a memory clock against its aim, in ns
+# top's, of a memory clock against its aim and of a top register on a
+# partition's port path against the partition's registers, in ns
 set clock_max_skew 0.15
 set partition_tolerance 0.03
 set memory_tolerance 0.03
+set register_tolerance 0.10
 set memory_max_slew 0.30
 set hold_margin 0.1
 

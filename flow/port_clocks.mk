@@ -1,0 +1,57 @@
+# PORT CLOCKS
+# build/flat/port_clocks_CORNER.rpt: the clock arrival at every register and
+# memory clock pin on a path across a partition's boundary, against the mean
+# arrival at the partition's own registers, in the assembly timed flat
+# (flow/common/port_clocks.tcl). A run that fails leaves its report as
+# NAME.rpt.run, so that no report is left to be taken for a pass.
+PORT_CLOCKS_TOP ?= $(BUILD)/kedougou_trf
+PORT_CLOCKS_PART ?= $(PART)
+PORT_CLOCKS_INPUTS = $(PORT_CLOCKS_TOP)/final.odb $(PORT_CLOCKS_PART)/final.odb flow/common/port_clocks.tcl \
+  flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
+
+# corner, report, log, further constraint file
+port_clocks_run = $(call flow_env,kedougou_trf) FLAT_CORNER=$(1) FLAT_TOP_BUILD=$(PORT_CLOCKS_TOP) \
+  FLAT_PART_BUILD=$(PORT_CLOCKS_PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$(2) PORT_CLOCKS_SDC=$(4) \
+  $(PNR) -log $(3) flow/common/port_clocks.tcl > /dev/null 2>&1
+
+$(FLAT)/port_clocks_%.rpt: $(PORT_CLOCKS_INPUTS)
+	@mkdir -p $(FLAT)
+	@rm -f $@ $@.run
+	@$(call port_clocks_run,$*,$@.run,$(FLAT)/port_clocks_$*.log,); status=$$?; \
+	  if [ -f $@.run ]; then cat $@.run; else tail -30 $(FLAT)/port_clocks_$*.log; fi; \
+	  [ $$status -eq 0 ] && tail -1 $@.run | grep -q "^PASS"
+	@mv $@.run $@
+
+.PHONY: port-clocks port-clocks-selftest
+port-clocks: $(FLAT)/port_clocks_slow.rpt $(FLAT)/port_clocks_fast.rpt
+
+# SELF-TEST
+# The wire into u_quadrant1's clock pin is given 0.4 ns, so that the
+# partition is clocked that much late at the fast corner, where the
+# assembly passes. The check must fail on that partition's boundary.
+PORT_CLOCKS_FAULT := $(FLAT)/port_clocks_fault
+
+$(PORT_CLOCKS_FAULT)/clock.sdc: flow/port_clocks.mk
+	@mkdir -p $(@D)
+	printf '%s\n' 'set clock_pin [get_pins u_quadrant1/clk]' \
+	  'set drivers {}' \
+	  'foreach pin [get_fanin -to $$clock_pin -pin_levels 1] {' \
+	  '  if {[get_property $$pin direction] eq "output"} { lappend drivers $$pin }' \
+	  '}' \
+	  'set loads {}' \
+	  'foreach pin [get_fanout -from $$clock_pin -pin_levels 1] {' \
+	  '  if {[get_property $$pin direction] eq "input"} { lappend loads $$pin }' \
+	  '}' \
+	  'set_assigned_delay -net -from $$drivers -to $$loads 0.4' > $@
+
+port-clocks-selftest: $(PORT_CLOCKS_INPUTS) $(PORT_CLOCKS_FAULT)/clock.sdc
+	@rm -f $(PORT_CLOCKS_FAULT)/fast.rpt
+	@if $(call port_clocks_run,fast,$(PORT_CLOCKS_FAULT)/fast.rpt,$(PORT_CLOCKS_FAULT)/fast.log,$(PORT_CLOCKS_FAULT)/clock.sdc); then \
+	  echo "$(PORT_CLOCKS_FAULT)/fast.rpt: passed with u_quadrant1 clocked 0.4 ns late"; exit 1; fi
+	@test -f $(PORT_CLOCKS_FAULT)/fast.rpt || { tail -30 $(PORT_CLOCKS_FAULT)/fast.log; exit 1; }
+	@! grep "^error" $(PORT_CLOCKS_FAULT)/fast.rpt
+	@grep "^u_quadrant1 .* miss$$" $(PORT_CLOCKS_FAULT)/fast.rpt \
+	  || { echo "$(PORT_CLOCKS_FAULT)/fast.rpt: failed without a miss at u_quadrant1"; exit 1; }
+	@tail -1 $(PORT_CLOCKS_FAULT)/fast.rpt | grep "^FAIL .* of u_quadrant1," \
+	  || { echo "$(PORT_CLOCKS_FAULT)/fast.rpt: the worst pin is not on u_quadrant1's boundary"; exit 1; }
+	@echo "port clocks self-test: the late partition clock was found"
