@@ -56,11 +56,12 @@ gate: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf
 ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks gate \
   trf_quadrant-equiv-final kedougou_trf-equiv-final
 
-# SIGN-OFF of every level, partition first
+# SIGN-OFF of every level, partition first. SIGNOFF_ARGS=--record writes
+# the runs' figures to runs/signoff.csv instead of comparing them.
 signoff: all scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest flat-budgets flat-budgets-selftest sram-hold \
   port-clocks port-clocks-selftest
-	$(SIGNOFF) run signoff/trf_quadrant.toml
-	$(SIGNOFF) run signoff/kedougou_trf.toml
+	$(SIGNOFF) run signoff/trf_quadrant.toml $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/kedougou_trf.toml $(SIGNOFF_ARGS)
 
 # LAYOUT PICTURES in doc/images, which are committed as this rule makes them
 pictures: trf_quadrant-gds kedougou_trf-gds

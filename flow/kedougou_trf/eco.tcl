@@ -4,11 +4,12 @@ open_stage droute
 set block [ord::get_db_block]
 
 # TARGETS
-# Setup and hold are aimed 10 ps past zero, which covers the difference
-# between this extraction and sign-off's. New cells' wires are known only
-# once routed, so each round ends with routing and extraction.
+# Setup is aimed 10 ps past zero and hold 50 ps. Sign-off's extraction read
+# hold 30 ps lower than this one on the memory address pins behind the
+# clock delay cells. New cells' wires are known only once routed, so each
+# round ends with routing and extraction.
 set setup_target 0.01
-set hold_target 0.01
+set hold_target 0.05
 set rounds 3
 set delay_cell sky130_fd_sc_hd__buf_1
 
@@ -208,8 +209,8 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 set top_clock_pins [register_clock_pins]
 set target [register_arrival]
 set clock_delay_cells {}
-foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1 clkdlybuf4s18_2
-              clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2} {
+foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1
+              clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2} {
   lappend clock_delay_cells sky130_fd_sc_hd__$name
 }
 set memories {}
@@ -340,7 +341,7 @@ if {[llength $clock_gaps]} {
       # Early breaks the earliest arrival that the budgets allow, late
       # only costs some of the slack of the paths that the pin launches.
       set error [expr {$added < $gap ? 2.0 * ($gap - $added) : $added - $gap}]
-      if {$slew <= $memory_max_slew && ($best eq "" || $error < [lindex $best 1])} {
+      if {$slew <= $clock_delay_max_slew && ($best eq "" || $error < [lindex $best 1])} {
         set best [list $master $error $added]
       }
     }
@@ -514,6 +515,8 @@ extract_corners eco
 # Buffers that the repair places beside the memories can land some rows
 # away. The buffers and inverters that drive the pins still over the limit
 # are widened in place instead.
+# The SDC's limit of 0.75 ns, less the margin
+set_max_transition [expr {0.75 * (1.0 - $eco_slew_margin)}] [current_design]
 report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
 set report [open $build/reports/eco_slew.rpt]
 set drivers {}

@@ -20,6 +20,15 @@ set partition_tolerance 0.03
 set memory_tolerance 0.03
 set register_tolerance 0.10
 set memory_max_slew 0.30
+
+# Slew of a clock pin behind a delay cell that the ECO adds, at ss, so that
+# it stays within 150 ps at the typical corner
+set clock_delay_max_slew 0.20
+
+# The ECO widens the drivers of pins within this share of the slew limit,
+# since sign-off's extraction read up to 8% more slew on long nets. Buffers
+# added for such a margin cost the memory address paths 0.3 ns.
+set eco_slew_margin 0.10
 set hold_margin 0.1
 
 # ROUTING
