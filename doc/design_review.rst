@@ -165,6 +165,25 @@ Found during implementation
      - Three lanes (16,970 cells), twelve memories, 16 cycles per frame and a
        latency limit of 32; model, cases, bench and floorplan moved with it.
      - R01, ``test=workload``
+   * - IM-6
+     - Routed on met3 to met5, the top's long clock branches came out faster
+       than their estimate: memory clock pins up to 0.59 ns and two
+       ``map_slot`` registers 0.53 ns ahead of their partition's registers
+       at ss, against 0.50 and 0.30 ns. Data into ``road_def`` then change
+       before the budget's earliest arrival.
+     - medium
+     - The top's ECO stage delays each such clock pin by a cell chosen on
+       the extracted gap; worst 0.14 and 0.28 ns after routing.
+     - R13, ``make port-clocks``
+   * - IM-7
+     - Flat timing of the first budget version: the partition's scan ports
+       and results are needed outside later than their budgets allowed
+       (up to 75% against 50% and 70%), and in shift mode ``road_def``
+       arrives at 56% against 25%. Slack stayed positive only because the
+       paths inside were short.
+     - medium
+     - Second budget version from the flat figures of R13.
+     - R13, R14, ``make flat-budgets``
 
 Review of the three-lane plan
 -----------------------------

@@ -278,7 +278,7 @@ boundary sees no skew of the tree's making:
 
 - A partition's registers are clocked its insertion delay after its clock
   pin. The tree builder reads that delay from the partition's timing view
-  (its shortest and longest clock tree paths, 2.05 and 2.24 ns at ss), and
+  (its shortest and longest clock tree paths, about 2.0 and 2.2 ns at ss), and
   so clocks the pin about 2.2 ns ahead of the top's registers. Where the
   mean of those two paths then lies more than 30 ps ahead of the top's
   registers, a delay cell in front of the pin takes up the difference.
@@ -294,30 +294,73 @@ boundary sees no skew of the tree's making:
 reaches the scan enables through a buffer tree of its own, built by the
 repair of design rules.
 
-The figures below are those of run R08 after the ECO stage, from extracted
-wires. They are late arrivals at each corner in ns. A partition's registers
-are taken at its pin plus the mean of its two clock tree paths.
-
-==========================================  ===============  ===============
-Branch                                      ss               ff
-==========================================  ===============  ===============
-Top registers (2,738)                       5.88 to 6.68     2.15 to 2.35
-Top registers, mean                         6.40             2.28
-Partition clock pins                        4.10 to 4.17     1.46 to 1.50
-Partition registers, to the top's mean      -0.09 to 0.00    -0.03 to +0.01
-Memory clock pins, to partition registers   -0.52 to +0.26   -0.14 to +0.04
-``cfg_clk`` registers                       1.02 to 1.03     0.39 to 0.40
-==========================================  ===============  ===============
-
 The tree is balanced on wires estimated from placement, which price clock
 wires as met3. Routed on met3 to met5, the long branches to the memories
-come out faster than estimated, so most memories are clocked early at ss
-once extracted (23 of 24 pins, by up to 0.52 ns). This costs hold margin on
-the read data, which hold repair takes up: the rising-edge check passes
-with 0.37 ns at ff and 0.52 ns at ss. Estimating the clock as met4 instead
-moved the top's registers 0.44 ns later than the partitions once routed,
-which is worse, so balancing the memory branches on the extracted wires is
-left to a later run.
+come out faster than estimated, so most memories were clocked early once
+extracted (up to 0.52 ns in R08), and a few leaves near the root clocked
+top registers on the partitions' port paths early as well. The ECO stage
+therefore measures, on the extracted wires, every partition, every memory
+clock pin and every top register on a partition's port path. A partition
+whose registers lie more than 0.03 ns ahead of the top's, a memory pin more
+than 0.03 ns ahead of its aim, or a register more than 0.10 ns ahead of its
+partition's registers gets a delay cell in front of its clock pin (one cell
+for the early registers of a leaf). The cell is the one whose added delay
+on estimated wires comes nearest the gap, counting an early result twice,
+because early data break the earliest arrival of the budgets while late
+ones only use setup slack. Its clock pins must stay within 0.20 ns of slew
+at ss, which keeps them under sign-off's 150 ps at the typical corner (R13,
+R15, R16).
+
+The reset from ``clk``'s synchronizer reaches the top's registers through
+a buffer tree built for slew, more than ten stages deep across the die. The
+four partitions' ``rst_n`` pins get a branch of their own from the root of
+that tree at the clock tree stage, which the repairs then buffer for delay,
+since their budget asks for the reset within 34% of the period (R15).
+
+Clock arrival across the partition boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's budgets count from the mean clock arrival at its own
+registers. Sign-off holds the registers on port paths to the mean within
+each level, and we hold the far ends of the paths across a boundary to the
+partition's mean as well: at every corner, every register at either end of
+a path through a partition's pins within 0.30 ns of it, and every memory
+clock pin on such a path within 0.50 ns. ``make port-clocks`` checks this
+on the assembly timed flat, in functional mode, one corner per session
+(``flow/common/port_clocks.tcl``):
+
+- The boundary is every pin of each instance except its clock. The timing
+  graph is walked to the start and end points of every path through those
+  pins, and an end point is taken at the clock pin of its setup or recovery
+  check.
+- A clock pin's arrival is taken midway between the early and late arrival
+  of the rising edge of ``clk``, as the budgets count it. The reference is
+  the mean over the instance's own rising-edge registers, without clock
+  gates and memories.
+- Clock gates and registers of another clock are listed but not held to a
+  limit. The merge's clock gate, whose enable each partition's
+  ``cand_valid`` drives, lies about 2.2 ns ahead of the partitions at ss by
+  its place in the tree, and its path meets setup with 0.4 ns or more.
+- The check fails on a miss, on a pin without an arrival of ``clk`` and on
+  an instance without a register on its boundary. ``make
+  port-clocks-selftest`` delays ``u_quadrant1``'s clock pin by 0.4 ns at ff,
+  where the assembly passes, and must see the check fail on that instance.
+
+Figures of the current layout (R16), largest deviation from the
+partition's mean in ns:
+
+============  ======  =========  ==============  =============  ===========
+Instance      Corner  Reference  Port registers  Top registers  Memory pins
+============  ======  =========  ==============  =============  ===========
+u_quadrant0   ss      4.899      -0.087          +0.238         -0.073
+u_quadrant1   ss      4.932      -0.087          +0.205         -0.118
+u_quadrant2   ss      4.951      -0.087          -0.200         -0.115
+u_quadrant3   ss      4.926      -0.087          -0.219         -0.127
+u_quadrant0   ff      1.791      -0.025          -0.070         -0.044
+u_quadrant1   ff      1.809      -0.025          -0.088         -0.055
+u_quadrant2   ff      1.802      -0.025          -0.085         -0.044
+u_quadrant3   ff      1.796      -0.025          -0.099         -0.054
+============  ======  =========  ==============  =============  ===========
 
 Scan
 ----
@@ -337,23 +380,72 @@ The period is 9.259 ns at ss, 1.60 V, 100 C with 5% OCV, setup uncertainty
 typical view only and carry 10% derate. Top-level port delays are the
 specification's and count from the mean clock arrival at the port registers.
 
-Every partition pin meets a register, so the first budget version follows
-what each side needs:
+A partition's port budgets are fractions of the mode's period, counted from
+the mean clock arrival at the partition's registers: an input's latest and
+earliest arrival, and an output's delay outside. One table in the
+partition's constraints holds both versions, and ``budget_version`` selects
+the one in force. The project's sign-off configuration of the partition
+states the same maxima.
 
-==============  ========  ===========================================================
-Ports           Budget    Reason
-==============  ========  ===========================================================
-``road_def``    85% in    Data leave the memory after the falling edge and may travel
-                          2.2 mm at the top; the partition needs about 1 ns to its
-                          capture register
-``map_*``,      70% in    Register to register across a corridor of up to 3.2 mm
-``sl_mask``
-``cand_*``,     70% out   The partition drives from a register; the top's wire is long
-``road_*``
-==============  ========  ===========================================================
+Every partition pin meets a register, so the first version followed what
+each side needs. The memory's data leave after the falling edge and may
+travel 2.2 mm at the top, while the partition needs about 1 ns to its
+capture register, so ``road_def`` got 85%. The map and mask cross a
+corridor of up to 3.2 mm from register to register and got 70%, as did the
+partition's registered outputs. Reset, test and scan ports got 50%, and in
+shift mode every port got 10 ns. Every earliest arrival was the clock edge.
 
-Flat timing of the assembled layout sets the second version once; each change
-is recorded in ``runs/`` with its flat slack before and after.
+Second version
+~~~~~~~~~~~~~~
+
+Flat timing of the assembly (``make flat-timing``) reads, for each port
+group of each of the four instances, the latest and earliest arrival at the
+first cell inside the partition and the required time at the last cell
+inside. It counts them from the mean early or late clock arrival at that
+instance's registers, as the partition's own timing does. The second
+version takes, over all four contexts and both corners, the latest figure
+plus 0.3 ns, rounded up to a whole percent, and the earliest minus 0.05 ns,
+rounded down, and never after the clock edge. The 0.3 ns covers the top's
+next layout, which is built on the partition's new views. The two versions,
+with the figures of run R13 that set the second:
+
+============  ======  =========  ==========  ==========  ==========
+Group         Mode    First      Seen (R13)  Second      Change
+============  ======  =========  ==========  ==========  ==========
+``road_def``  func    85%, 0%    76.3%       80%, 0%     more time inside
+map, mask     func    70%, 0%    54.4%       58%, 0%     more time inside
+``rst_n``     func    50%, 0%    30.7%       34%, 0%     more time inside
+``scan_in``   func    50%, 0%    71.7%       75%, 0%     less time inside
+results       func    70%, 0%    72.8%       76%, 0%     less time inside
+``scan_out``  func    50%, 0%    70.9%       75%, 0%     less time inside
+``road_def``  shift   25%, 0%    56.1%       57%, 0%     less time inside
+map, mask     shift   25%, 0%    12.6%       14%, 0%     more time inside
+``scan_in``   shift   25%, 0%    30.0%       31%, 0%     less time inside
+results       shift   25%, 0%    16.8%       18%, 0%     more time inside
+``scan_out``  shift   25%, 0%    29.8%       31%, 0%     less time inside
+============  ======  =========  ==========  ==========  ==========
+
+Results are ``cand_*``, ``road_read`` and ``road_word``. ``test_mode`` and
+``scan_en`` are held by case analysis in both modes, and ``rst_n`` in shift
+mode, so they have no timed path and keep the first version's figures. In
+the first version, the scan ports and the results in functional mode, and
+``road_def`` and the scan ports in shift mode, were met in the assembly
+only because the partition's own paths behind them were short. The earliest
+arrivals all stay at the clock edge, since the earliest data of R13 came
+0.08 ns (``road_def``) or more after it.
+
+``make flat-budgets`` holds the version in force to the flat figures of the
+current layouts and fails where a context lies outside it. The flat slack
+of each group, before and after, is in run R14.
+
+The top reads copies of the partition's timing views in which the setup
+arcs of the timed input groups (``road_def``, map and mask, ``rst_n``,
+``scan_in``) ask for no less than the budget
+(``flow/common/view_budgets.py``). Without them the top is held only to the
+partition's real paths, and in R14 the rebuilt top's reset tree reached the
+partitions at 51% against a budget of 34%, with flat slack still positive.
+Hold arcs and output arcs stay as written, since raising them would make
+the top's hold checks optimistic.
 
 Power
 -----

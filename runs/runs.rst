@@ -143,3 +143,33 @@ its coverage and mutants are at their bars.
      - --
      - --
      - --
+   * - `R13 <r13-boundary-clocks.rst>`_
+     - top of R10 from detailed routing, boundary clock ECO; partition of R06
+     - top, and assembly flat
+     - final, flat timing
+     - +0.255 (flat +0.201)
+     - 0
+     - +0.080 (flat +0.080)
+     - 0
+     - 0
+     - 294,848
+   * - `R14 <r14-second-budget.rst>`_
+     - second budget version, both levels from synthesis
+     - partition, top, flat
+     - sign-off (both pass), flat timing
+     - partition +0.056, top +0.043 (flat +0.042)
+     - 0
+     - partition +0.070, top +0.040 (flat +0.053)
+     - 0
+     - 0
+     - 176,367 / 290,038
+   * - `R15 <r15-budget-bound-top.rst>`_
+     - partition of R14; top on budget-bound views, reset branch
+     - top, and assembly flat
+     - sign-off, fails clock and data slew
+     - +0.355 (flat +0.250)
+     - 0
+     - +0.041 (flat +0.041)
+     - 0
+     - 0
+     - 288,622
