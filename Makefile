@@ -58,8 +58,8 @@ ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf
 
 # SIGN-OFF of every level, partition first. SIGNOFF_ARGS=--record writes
 # the runs' figures to runs/signoff.csv instead of comparing them.
-signoff: all scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest flat-budgets flat-budgets-selftest sram-hold \
-  port-clocks port-clocks-selftest
+signoff: all checks scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest flat-budgets \
+  flat-budgets-selftest sram-hold port-clocks port-clocks-selftest
 	$(SIGNOFF) run signoff/trf_quadrant.toml $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/kedougou_trf.toml $(SIGNOFF_ARGS)
 

@@ -514,21 +514,30 @@ extract_corners eco
 # REMAINING SLEW
 # Buffers that the repair places beside the memories can land some rows
 # away. The buffers and inverters that drive the pins still over the limit
-# are widened in place instead.
-# The SDC's limit of 0.75 ns, less the margin
+# are widened in place instead. Where the driver is already among the
+# widest, the slew comes from the wire, and a repeater halfway to the pin
+# takes it.
+# The SDC's limit of 0.75 ns, less the margin. test_mode is held low by case
+# analysis, which leaves its nets without a slew, while sign-off checks their
+# slew all the same (0.77 ns at two partition pins in R16).
 set_max_transition [expr {0.75 * (1.0 - $eco_slew_margin)}] [current_design]
+unset_case_analysis [get_ports test_mode]
 report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
 set report [open $build/reports/eco_slew.rpt]
 set drivers {}
+set far_pins {}
 foreach line [split [read $report] \n] {
   if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  set load [get_pins [string map {[ \\[ ] \\]} $name]]
+  set pin $load
   if {[get_property $pin direction] ne "output"} {
     set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
   }
   set cell [get_cells -quiet -of_objects $pin]
   if {$cell eq ""} continue
-  if {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
+  if {[regexp {__(clk)?(buf|inv)_1[26]$} [get_property $cell ref_name]] && $load ne $pin} {
+    dict set far_pins $name [list $load [get_full_name $cell]]
+  } elseif {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
     dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_8
   } elseif {[regexp {__(clk)?inv_[124]$} [get_property $cell ref_name]]} {
     dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_8
@@ -539,12 +548,26 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
-if {[llength $drivers]} {
+if {[llength $drivers] || [dict size $far_pins]} {
   set snapshot [take_snapshot]
   global_route -start_incremental
   dict for {name master} $drivers {
     puts "ECO: $name widened to $master"
     replace_cell [get_cells $name] $master
+  }
+  set count 0
+  dict for {name entry} $far_pins {
+    lassign $entry load driver
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    lassign [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getAvgXY] found x y
+    lassign [[$block findInst $driver] getLocation] driver_x driver_y
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load -location $location \
+      -buffer_name eco_repeater$count -net_name eco_repeater$count]
+    puts "ECO: [get_full_name $cell] halfway from $driver to $name"
+    incr count
   }
   legalize_changed $snapshot
   puts "ECO slew: [release_changed_nets $snapshot] nets to route again"
@@ -552,6 +575,7 @@ if {[llength $drivers]} {
   extract_corners eco
 }
 report_check_types -max_slew -violators
+set_case_analysis 0 [get_ports test_mode]
 
 # CLOSING ROUNDS
 # The slew and antenna repairs resize and add buffers on timed paths, so the
