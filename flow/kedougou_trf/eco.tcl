@@ -572,6 +572,14 @@ if {[llength $drivers] || [dict size $far_pins]} {
   legalize_changed $snapshot
   puts "ECO slew: [release_changed_nets $snapshot] nets to route again"
   route_again
+  # A repeater's new wire to a partition pin broke the met4 antenna ratio
+  # by 1% at sign-off while the flow's check passed, so such wires are
+  # repaired with the margin of global routing.
+  if {[dict size $far_pins]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc $build/reports/eco_drc.rpt \
+      -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
+  }
   extract_corners eco
 }
 report_check_types -max_slew -violators
