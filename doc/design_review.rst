@@ -184,6 +184,15 @@ Found during implementation
      - medium
      - Second budget version from the flat figures of R13.
      - R13, R14, ``make flat-budgets``
+   * - IM-8
+     - The layout steps hold ``test_mode`` low by case analysis, so its nets
+       carry no slew in the flow, while sign-off checks them: 0.767 ns
+       against 0.75 at two partition pins behind a buf_12 and 1.4 mm of
+       wire.
+     - low
+     - The ECO's last slew step lifts the case analysis while it looks and
+       puts repeaters halfway on such wires.
+     - R16, the top's sign-off
 
 Review of the three-lane plan
 -----------------------------

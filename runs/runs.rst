@@ -173,3 +173,23 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 288,622
+   * - `R16 <r16-top-slew-hold.rst>`_
+     - ``db9b998``, both levels from a clean checkout (``make signoff``)
+     - partition, top, flat
+     - sign-off: partition passes, top fails antenna on one net by 1%
+     - partition +0.056, top +0.374 (flat +0.250)
+     - 0
+     - partition +0.070, top +0.096 (flat +0.103)
+     - 0
+     - 0
+     - 176,367 / 290,973
+   * - `R17 <r17-antenna-after-repeaters.rst>`_
+     - ``bb2a1fa``, top of R16 from its ECO stage
+     - top, and assembly flat
+     - ECO and finish; whole sign-off run started
+     - +0.430 (flat +0.250)
+     - 0
+     - +0.103 (flat +0.103)
+     - 0
+     - 0
+     - 291,004
