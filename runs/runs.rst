@@ -186,7 +186,7 @@ its coverage and mutants are at their bars.
    * - `R17 <r17-antenna-after-repeaters.rst>`_
      - ``bb2a1fa``, top of R16 from its ECO stage
      - top, and assembly flat
-     - ECO and finish; whole sign-off run started
+     - top sign-off: 28 pass, LVS and level fail on a copied partition run
      - +0.430 (flat +0.250)
      - 0
      - +0.103 (flat +0.103)
