@@ -62,14 +62,3 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 [[timing.macro_pin]]
 name = ["u_road_ram_q*_l*.u_sram/addr0*", "u_road_ram_q*_l*.u_sram/addr1*", "u_road_ram_q*_l*.u_sram/wmask0*"]
 reason = "the memory's view asks 0.04 ns of input slew, which no kit cell gives; the SDC holds these pins to its own limit"
-
-# THROUGHPUT AND LATENCY AT THE BUILT SIZE
-# The locked goals follow the planned two lanes; at three lanes the
-# specification asks for 48/3 cycles per frame and 16 + 48/3 of latency.
-[[goal]]
-figure = "bench_frame_cycles"
-max = 16
-
-[[goal]]
-figure = "bench_latency_cycles"
-max = 32
