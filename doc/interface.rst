@@ -245,6 +245,12 @@ The minimum lengths cover the register-port handshake: within 8 cycles of
 acknowledge has passed back; within 16 cycles of ``clk``, the request level
 seen by the ``clk`` domain settles.
 
+A reset pulse shorter than its minimum length is outside this specification,
+in functional and in test mode. After such a pulse the state of the design and
+every output are undefined until the same reset has been applied again for at
+least its minimum length. A road word that a register-port write may have
+reached in the meantime stays undefined until it is written again.
+
 A register-port transfer that meets a reset of one domain alone is either
 carried out whole or not at all, never in part:
 
