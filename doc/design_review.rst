@@ -263,3 +263,83 @@ requirements and the revised plan alone.
      - low
      - None yet: listed; the routed count of that band (61%) is in R07.
      - ``scripts/corridor_nets.tcl``
+
+Review of the quarter notch
+---------------------------
+
+The top floorplan was drawn again so that the notch is the box's northeast
+quarter (``doc/floorplan.rst``). It was reviewed from the requirements, the
+new floorplan section and the plan's budget section alone, before the
+layout that followed (R19). Every figure of the box, the notch, the
+quarters, the spacings, the word lengths and the track rates was
+recomputed and reproduced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - The northwest candidate buses run about 1 mm further; at 0.4 to
+       0.5 ns/mm the results group would reach 77 to 78% of the period
+       against the second version's 76%, if its worst context were a
+       northwest one. The same holds for ``rst_n``, ``scan_in`` and
+       ``scan_out``, each set 0.3 ns above its R13 figure.
+     - high
+     - None needed: on the routed layout the worst results context is
+       ``u_quadrant1`` at 68.2%, ``rst_n`` reaches 27.3% (34%), ``scan_in``
+       65.0% (75%) and ``scan_out`` 69.8% (75%), so every functional window
+       group is inside the second version in all four contexts.
+     - R19, ``make flat-budgets``
+   * - FP-2
+     - The band under the notch is counted only inside the pin-channel cut.
+       On its own, at 84.7 um, it has 114 tracks for 81 or more port-0 nets
+       of the southeast row (71%).
+     - medium
+     - The band has a cut of its own and a height of its own
+       (``southeast_band``, 200 um); the pin channel keeps at least 360 um.
+     - ``make corridors`` (R19)
+   * - FP-3
+     - The model counts one read word for any number of memories, but each
+       controller registers its own word and the OR is in the hub, so the
+       corridor at the southwest top row carries 651 nets (64%), and the
+       bottom band 113 (72%).
+     - medium
+     - The model counts a read word and a status group for each memory. The
+       corridor is 540 um and the bottom band 140 um. This also closes RV2-7.
+     - ``make corridors`` (R19)
+   * - FP-4
+     - The cut across the northwest arm was moved off the notch's line in
+       candidate A instead of the traffic being fixed.
+     - low
+     - The line at the notch's line counts the port-0 pins of the lower row,
+       whose guides start in the gcells on it. In R19 it is crossed by 896
+       nets on 1,455 tracks (62%), of which 166 end at a lower-row memory;
+       the other 730 take 50%. The cut through the middle of the lower row
+       measures the same traffic without those pins (684, 47%).
+     - R19, count at the notch's line
+   * - FP-5
+     - The drop estimate assumes a uniform load. With the partitions' load
+       where they stand, the northwest straps fed from the west drop about
+       12.5 mV and the southeast ones 9.7 mV, twice the note's figures.
+     - low
+     - None in the plan: both stay under the top's 21.6 mV. Sign-off measures
+       the drop on the routed layout.
+     - Sign-off ``ir``
+   * - FP-6
+     - The note said that the memories take about as much area as the
+       partitions; they take 2.29 mm2 against 1.12.
+     - low
+     - Corrected.
+     - ``doc/floorplan.rst``
+   * - FP-7
+     - By its own rule (R13 figure 72.8% plus 0.3 ns, rounded up) the results
+       budget should be 77%, not 76%.
+     - low
+     - None: the R13 figure was 6.736 ns (72.75%), and 7.036 ns is 75.99% of
+       the period, so 76% follows. The budget table rounds the figure.
+     - R13 record

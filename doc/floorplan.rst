@@ -1,24 +1,28 @@
-The top is an L in a box of 3,248.52 x 2,409.92 um. The serializer's notch
-takes the northeast part of the box, above y = 1,387.20 um and east of
-x = 2,060.34 um, so the die's L is 6.61 mm2 (the core's 6.52 mm2). The
-twelve memories take about as much area as the four partitions, and each
-of the three quarters of the L gets about a third of the hard objects:
+The top is an L in a box of 3,374.56 x 3,013.76 um. The serializer's notch
+is the box's northeast quarter, above y = 1,506.88 um and east of
+x = 1,687.28 um, so the die's L is 7.63 mm2 (the core's 7.53 mm2). The
+twelve memories take 2.29 mm2, twice the four partitions' 1.12 mm2, and each
+quarter of the L gets a share of the hard objects:
 
 ==========  ==========  ========  =====================================
 Quarter     Partitions  Memories  Hard objects (mm2)
 ==========  ==========  ========  =====================================
 Northwest   2           4         1.324
-Southeast   2           2         0.942
-Southwest   0           6         1.144, with the hub logic (0.29 mm2
+Southeast   2           4         1.324
+Southwest   0           4         0.763, with the hub logic (0.29 mm2
                                   of cells after global routing)
 ==========  ==========  ========  =====================================
 
-Each outer quarter holds its partition pair with the lane-0 memories
-against the pair's pin edge. The northwest arm also holds u_quadrant0's
-lane-1 and lane-2 memories at its west end, where that partition's road
-pins are. The southwest quarter holds the other six memories in two rows
-at its west end and the hub at its east end, between the foot of the
-northwest corridor and the southeast pair's channel.
+Every memory stands where its partition's pins for that lane are. In the
+northwest quarter the pair sits on the core's top edge, its pins facing
+south, over two rows of memories: u_quadrant0's lane-0 and lane-1 memories
+at the west, u_quadrant1's at the east, and the pair's corridor between
+them. The lane-2 memory of each stands under its column in the southwest
+quarter. In the southeast quarter the pair sits on the core's bottom edge,
+its pins facing north, under a row of three memories, with its fourth
+memory beside u_quadrant3. The southwest quarter holds the two other
+memories of u_quadrant2, whose outer end is at the quarter's east edge,
+and the hub.
 
 Every coordinate below is printed by ``scripts/floorplan_budget.py``. It
 reads ``LANES`` and the bus widths from ``rtl/trf_pkg.sv``, the margins
@@ -26,9 +30,11 @@ from ``flow/kedougou_trf/floorplan.tcl``, the straps from
 ``flow/kedougou_trf/pdn.tcl``, and the sizes and pins of the memory and the
 partition from their LEF views (528.54 x 530.40 um, 401 signal pins). The
 floorplan stage runs the script, places what it prints and stops on any
-geometry fault (overlap, grid, spacing, quarter). The wire and drop budgets
-further down fail the script's own run. A new partition abstract moves
-every figure, so the script is rerun after each one.
+geometry fault (overlap, grid, spacing, quarter, a notch that is not the
+box's quarter). The wire, word and drop budgets further down fail the
+script's own run, and ``make corridors`` holds the router's net counts to
+the corridors' share. A new partition abstract moves every figure, so the
+script is rerun after each one.
 
 Box and notch
 ~~~~~~~~~~~~~
@@ -36,50 +42,58 @@ Box and notch
 =========  ========  ========  ========  ========
 Item       x0        y0        x1        y1
 =========  ========  ========  ========  ========
-Die        0         0         3,248.52  2,409.92
-Core       10.12     10.88     3,238.40  2,399.04
-Notch      2,060.34  1,387.20  3,248.52  2,409.92
+Die        0         0         3,374.56  3,013.76
+Core       10.12     10.88     3,364.44  3,002.88
+Notch      1,687.28  1,506.88  3,374.56  3,013.76
 =========  ========  ========  ========  ========
 
-Widths are summed west to east and heights south to north, each stretch
-rounded to whole sites or rows, a partition's origin to 0.92 um and each
-memory's top edge to the 6.9 um grid described under Road memories.
+The notch's corner is the middle of the box, so each outer quarter is as
+wide and as high as the notch, and the corner is set by whichever outer
+quarter needs more. Widths are summed west to east and heights south to
+north, each stretch rounded to whole sites or rows, a partition's origin to
+0.92 um and each memory's top edge to the 6.9 um grid described under Road
+memories.
 
-==============================  ======  =================================================
-Stretch                         um      Reason
-==============================  ======  =================================================
-**Notch x = 2,060.34**
-West column                     20      port-1 side pins of the outer memory
-Outer memory ``q0_l2``          479.78
-Gap                             100     port 0 of the memory beside u_quadrant0
-Lane-0 memory ``q0_l0``         479.78
-Northwest corridor              470     522 nets at 55% (see Corridors)
-Lane-0 memory ``q1_l0``         479.78
-East column                     20      port-0 side pins
-**Die x = 3,248.52**
-West column                     20
-Bottom row and its gaps         1,600   three memories, gaps of 60 and 100 um
-Top-east memory ``q3_l2``       479.78  starts where the bottom row ends
-Corner column                   80      track pins into the hub
-Southeast pair                  1,048   from its lane-0 memory's west edge, which
-                                        stands 28.52 um east of u_quadrant2's, to
-                                        u_quadrant3 on the core's east edge
-**Notch y = 1,387.20**
-Southeast partitions            530.40  on the core's bottom edge
-Southeast pin channel           366.12  the pair's shared corridor, 587 nets at 54%
-Southeast memory row            397.50
-Port-0 band                     82.30   controllers of the memories that face it
-**Die y = 2,409.92**
-Northwest memory row            397.50  bottom edge 3.2 um above the notch's line
-Northwest pin channel           80.74   window pins jog into the corridor
-Northwest partitions            530.40  on the core's top edge
-==============================  ======  =================================================
+==============================  ========  ===========================================
+Stretch                         um        Reason
+==============================  ========  ===========================================
+**Southeast, x = 1,687.28 on**
+Gap to u_quadrant2              10.12     the corner's line, on the 0.92 um grid
+u_quadrant2, channel,           1,076.40  the pair
+u_quadrant3
+Beside gap                      100.28    port 0 of the beside memory, up to the
+                                          pin channel (53% routed)
+Beside memory ``q3_l1``         479.78
+East edge                       10.58     to the core's edge
+**Northwest, needs 1,669.76**
+West column                     80.04     words of u_quadrant0's lower memories
+u_quadrant0's memories          479.78
+Corridor                        540.04    the pair's window nets, 651 modelled at 59%
+u_quadrant1's memories          479.78
+East column                     80 of     words of u_quadrant1's lower memories and
+                                97.52     half the track pins
+**Northwest, y = 1,506.88 on**
+Lower row                       0.82 +    bottom edge on the notch's line
+                                397.50
+Band                            85.50     port 0 of the upper row
+Upper row                       397.50
+Pin channel                     84.28     lane-0 words straight up, other words along
+u_quadrant0 and 1               530.40    on the core's top edge
+Margin                          10.88
+**Southeast, up to 1,506.88**
+u_quadrant2 and 3               530.40    on the core's bottom edge
+Pin channel                     366.12    the pair's corridor to the hub, at least
+                                          360 (627 nets at 51% in the model)
+Memory row                      397.50
+Port-0 band                     201.98    controllers of the row and its port 0 on
+                                          the way west, under the notch
+==============================  ========  ===========================================
 
-The bottom row of the southwest quarter stands on an 80 um port-0 band at
-the core's bottom edge, so its top edge is 50 um below the southeast pin
-edge and the channel between the southwest rows is 416.70 um high. The
-partitions' row of the northwest arm, with the memory beside u_quadrant0,
-is 1,595 um wide and fits inside the memory row under it.
+The southeast quarter sets the width (1,687.28 against the 1,669.76 that
+the northwest needs), and the northwest quarter sets the height (1,496.00
+against the 1,456 that the southeast needs with its 360 um channel and
+200 um band), so the northwest east column and the southeast pin channel
+take the difference.
 
 Partitions
 ~~~~~~~~~~
@@ -95,19 +109,20 @@ corridor.
 =============  ======  ========  ========  =========================================
 Instance       Orient  x         y         Pin edge and reason
 =============  ======  ========  ========  =========================================
-u_quadrant0    MX      787.52    1,868.64  south, window at its east end
-u_quadrant1    R180    1,334.46  1,868.64  south, window at its west end
-u_quadrant2    R0      2,162.00  10.88     north, window at its east end
-u_quadrant3    MY      2,709.86  10.88     north, window at its west end
+u_quadrant0    MX      301.76    2,472.48  south, window at its east end
+u_quadrant1    R180    849.62    2,472.48  south, window at its west end
+u_quadrant2    R0      1,697.40  10.88     north, window at its east end
+u_quadrant3    MY      2,245.26  10.88     north, window at its west end
 =============  ======  ========  ========  =========================================
 
 - The northwest pair is centred on its corridor and the southeast pair on
   the gap between its lane-0 memories. The plain channel between the
-  partitions of a pair is 18.40 um (northwest) and 19.32 um (southeast).
+  partitions of a pair is 19.32 um in both pairs.
 - A partition's origin (R0, MX) or far edge (R180, MY) lies on a multiple of
   0.92 um, so its met2 pins and met4 straps stay on the top's tracks.
-- The northwest partitions sit on the core's top edge, the southeast ones on
-  its bottom edge, and u_quadrant3 on its east edge.
+- Quadrant order runs along the L: u_quadrant0 at the northwest arm's end,
+  u_quadrant3 at the southeast arm's end. The 255-to-0 wrap is made in the
+  hub, which cuts the map for both pairs.
 
 Road memories
 ~~~~~~~~~~~~~
@@ -116,76 +131,83 @@ The memory (479.78 x 397.5 um in R0) has dout1 on its top edge (met4, x
 140.8 to 334.9 um) and port 0 on its bottom edge, with ``addr0[7:1]``,
 ``csb0`` and ``web0`` on its west edge and ``addr1[3:1]`` and ``csb1`` on its
 east edge (met3). The slot fixes which way dout1 faces, and the mirror is
-chosen so that neighbours show each other the side pins of the same port.
+chosen so that neighbours show each other the side pins of the same port
+and the stacked memories show their port-0 side pins to the outer columns.
 
-================  ======  ========================  ========  ========
-Instance          Orient  Slot                      x         y
-================  ======  ========================  ========  ========
-u_road_ram_q0_l0  R0      northwest row, west       610.42    1,390.40
-u_road_ram_q0_l1  MX      beside u_quadrant0        267.72    1,873.40
-u_road_ram_q0_l2  MY      northwest row, outer      30.36     1,390.40
-u_road_ram_q1_l0  MY      northwest row, east       1,560.32  1,390.40
-u_road_ram_q1_l1  MY      southwest top, middle     610.42    907.40
-u_road_ram_q1_l2  R0      southwest top, west       30.36     907.40
-u_road_ram_q2_l0  MX      southeast row, west       2,190.52  907.40
-u_road_ram_q2_l1  MY      southwest bottom, middle  570.40    93.20
-u_road_ram_q2_l2  R0      southwest bottom, west    30.36     93.20
-u_road_ram_q3_l0  R180    southeast row, east       2,730.56  907.40
-u_road_ram_q3_l1  R0      southwest bottom, east    1,150.46  93.20
-u_road_ram_q3_l2  R180    southwest top, east       1,630.24  907.40
-================  ======  ========================  ========  ========
+================  ======  =========================  ========  ========
+Instance          Orient  Slot                       x         y
+================  ======  =========================  ========  ========
+u_road_ram_q0_l0  R0      northwest upper row, west  90.16     1,990.70
+u_road_ram_q0_l1  R0      northwest lower row, west  90.16     1,507.70
+u_road_ram_q0_l2  R0      southwest top, west        90.16     1,024.70
+u_road_ram_q1_l0  MY      northwest upper row, east  1,109.98  1,990.70
+u_road_ram_q1_l1  MY      northwest lower row, east  1,109.98  1,507.70
+u_road_ram_q1_l2  MY      southwest top, east        1,109.98  1,024.70
+u_road_ram_q2_l0  MX      southeast row, west        1,725.92  907.40
+u_road_ram_q2_l1  MY      southwest bottom, east     570.40    155.30
+u_road_ram_q2_l2  R0      southwest bottom, west     30.36     155.30
+u_road_ram_q3_l0  R180    southeast row, middle      2,265.96  907.40
+u_road_ram_q3_l1  R0      beside u_quadrant3         2,874.08  148.40
+u_road_ram_q3_l2  MX      southeast row, east        2,806.00  907.40
+================  ======  =========================  ========  ========
 
 - The four lane-0 memories face their partition's lane-0 pins across the
-  pin channel. The southeast pair needs no corridor between them, because
-  its window nets leave along the pin channel.
-- The memory beside u_quadrant0 has its dout1 edge level with the pin edge,
-  and the outer memory faces the pin channel from the row under it. Both
-  words run east along the channel to the partition's outer end.
-- The southwest bottom row faces the channel between the southwest rows
-  from below, and ``q3_l2`` faces it from above. Their words run east along
-  it into the southeast pin channel.
-- The two memories of u_quadrant1 in the southwest face the port-0 band,
-  since the northwest row stands over them. Their words run 140 to 920 um
-  along the band into the corridor and up it. That path is no longer than
-  the straight one, but it adds 64 nets to the corridor, which are
-  counted there.
-- ``q3_l2`` starts where the bottom row ends, so that one of the two
-  southwest rows is open at every point between the corridor's foot and the
-  southeast pair. Where the rows hand over, the lane described under
-  Corridors takes the crossing.
+  pin channel.
+- The lower and southwest memories of the northwest pair face up into the
+  band of the memory above them. Their words run along the band to the
+  outer column, up it and along the pin channel to the partition's outer
+  end.
+- The southeast row faces the pin channel from above. The memory beside
+  u_quadrant3 has its dout1 edge level with the pin edge, so its words run
+  along the channel, and its port 0 comes up the beside gap.
+- The southwest bottom row faces the hub band. Its words run east along
+  the band into the southeast pin channel and to u_quadrant2's outer end,
+  which stands 10 um east of the corner's line.
 - Every top edge lies 0.8 um above a multiple of 6.9 um, an offset at which
   this kit's memories are known to route, while 2.5 and 3.6 um overflowed.
 - Memories are at least 60 um apart and have at least 80 um of space beyond
-  their port-0 edge, of which rows fill all but 10 um (65 to 72 um of rows
-  in the southwest and southeast bands), for the controller, which takes
-  the read word beside the memory.
+  their port-0 edge (85 um in the northwest bands, 144 um under the bottom
+  row, 202 um under the notch), for the controller, which takes the read
+  word beside the memory.
 
-Road words
-~~~~~~~~~~
+Road words and the second budget version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lengths follow the planned path, from the middle of the dout1 span to the
-middle of the lane's pins.
+The second budget version stays as it is, so every path that it times must
+fit what it leaves the top. Lengths follow the planned path, from the
+middle of the dout1 span to the middle of the lane's pins.
 
-================  =====  ==========  ==========  ==================  ======
-Memory            Lane   dout1 (x)   Pins (x)    Route               Length
-================  =====  ==========  ==========  ==================  ======
-u_road_ram_q0_l0  0      751-945     910-967     straight            171
-u_road_ram_q0_l1  1      408-603     851-908     along the channel   379
-u_road_ram_q0_l2  2      175-369     792-849     along the channel   629
-u_road_ram_q1_l0  0      1705-1899   1683-1740   straight            171
-u_road_ram_q1_l1  1      755-949     1742-1799   band and corridor   1,482
-u_road_ram_q1_l2  2      171-365     1801-1858   band and corridor   2,125
-u_road_ram_q2_l0  0      2331-2525   2285-2342   straight            481
-u_road_ram_q2_l1  1      715-909     2226-2283   along the channel   1,492
-u_road_ram_q2_l2  2      171-365     2167-2224   along the channel   1,978
-u_road_ram_q3_l0  0      2875-3070   3059-3116   straight            481
-u_road_ram_q3_l1  1      1291-1485   3118-3175   along the channel   1,808
-u_road_ram_q3_l2  2      1775-1969   3177-3234   along the channel   1,699
-================  =====  ==========  ==========  ==================  ======
+================  =====  ==========  ==========  ===================  ======
+Memory            Lane   dout1 (x)   Pins (x)    Route                Length
+================  =====  ==========  ==========  ===================  ======
+u_road_ram_q0_l0  0      231-425     424-481     straight             209
+u_road_ram_q0_l1  1      231-425     365-423     up the outer column  1,189
+u_road_ram_q0_l2  2      231-425     307-364     up the outer column  1,613
+u_road_ram_q1_l0  0      1255-1449   1199-1256   straight             209
+u_road_ram_q1_l1  1      1255-1449   1257-1314   up the outer column  1,206
+u_road_ram_q1_l2  2      1255-1449   1316-1373   up the outer column  1,631
+u_road_ram_q2_l0  0      1867-2061   1820-1877   straight             481
+u_road_ram_q2_l1  1      715-909     1761-1818   along the channel    989
+u_road_ram_q2_l2  2      171-365     1702-1759   along the channel    1,474
+u_road_ram_q3_l0  0      2411-2605   2594-2651   straight             481
+u_road_ram_q3_l1  1      3015-3209   2653-2710   along the channel    435
+u_road_ram_q3_l2  2      2947-3141   2712-2769   along the channel    670
+================  =====  ==========  ==========  ===================  ======
 
-The longest word runs 2,125 um, inside the 2.2 mm for which the 85%
-``road_def`` budget was set. After global routing the worst ``road_def``
-path in functional timing has 0.63 ns of slack.
+- The longest word runs 1,631 um. The script fails on any word over
+  2,125 um, the longest word on which the second version was measured: in
+  R16 it arrived at 70.7% of the period against the version's 80%.
+- The map buses and candidate buses of the northwest pair now run about
+  1 mm further, down the corridor into the hub (the pins stand 1,530 um
+  above the hub band instead of about 560 um above the corridor's foot). In R16 the map group arrived at
+  44.3% against 58% (1.27 ns to spare) and the top's side of the candidate
+  group had 0.90 ns of flat slack. A repeated wire on met3 and met4 costs
+  about 0.4 ns a millimetre at ss, so both keep about half their margin.
+  The southeast pair comes about 0.5 mm nearer the hub.
+- Flat timing and ``make flat-budgets`` check every group on the routed
+  layout. In R19 the worst results context is ``u_quadrant1`` at 68.2%,
+  the worst map context 45.7%, and the longest word arrives at 73.3% of
+  the period, all inside the second version.
 
 Corridors
 ~~~~~~~~~
@@ -196,31 +218,33 @@ tracks left after the router's layer adjustments (0.6, 0.45, 0.2, 0.15 and
 only met5 counts, and only for level wires. In rows of the hub the cells
 take met1 and met2. The model takes each group of nets from the partition
 abstract, the memory's LEF and ``trf_pkg`` along its planned path. A
-register-port access is counted as a 41-net write bus, one 32-bit read word
-for any number of memories, since the register file ORs them, and four
-request and status nets for each memory. The routed count is the number of
+register-port access is counted as a 41-net write bus, and a 32-bit read
+word and four request and status nets for each memory, since each
+controller registers its own word and the register file in the hub ORs
+them. The routed count is the number of
 nets whose global-route guides cross the same line, measured by
-``scripts/corridor_nets.tcl`` after the flow's global routing.
+``make corridors`` on the flow's global routing. Figures are from run R19.
 
-===========================================  ======  =====  ====  ======  ====
-Cut                                          Tracks  Model  Use   Routed  Use
-===========================================  ======  =====  ====  ======  ====
-Northwest corridor                           953     522    55%   528     55%
-Northwest arm into the hub                   1,238   630    51%   624     50%
-Northwest pin channel, under u_quadrant0     334     150    45%   114     34%
-Northwest pin channel, east of the corridor  334     127    38%   155     46%
-Northwest memory gap                         203     95     47%   96      47%
-Northwest west column                        41      4      10%   0       0%
-Northwest east column                        41      9      22%   0       0%
-Southeast pin channel, over u_quadrant2      1,080   587    54%   647     60%
-Southeast pair into the hub                  1,898   699    37%   738     39%
-Southwest lane, under the notch's corner     1,281   783    61%   1,009   79%
-Southwest corner column                      163     74     45%   36      22%
-Southwest top gap                            203     8      4%    41      20%
-Southwest bottom gap, west                   122     8      7%    45      37%
-Southwest bottom gap, east                   203     99     49%   121     60%
-Bottom port-0 band, into the hub             177     85     48%   107     61%
-===========================================  ======  =====  ====  ======  ====
+================================================  ======  =====  ====  ======  ====
+Cut                                               Tracks  Model  Use   Routed  Use
+================================================  ======  =====  ====  ======  ====
+Northwest corridor, upper row                     1,095   458    42%   528     48%
+Northwest corridor, lower row                     1,095   571    52%   554     51%
+Northwest corridor, southwest top row             1,095   651    59%   534     49%
+Northwest west column                             162     73     45%   27      17%
+Northwest east column                             198     106    54%   33      17%
+Northwest pin channel, under u_quadrant0          276     64     23%   39      14%
+Northwest pin channel, under u_quadrant1          276     64     23%   44      16%
+Northwest arm, lower row                          1,455   704    48%   684     47%
+Southeast pin channel, over u_quadrant2           1,241   627    51%   674     54%
+Southeast pair into the hub                       2,800   739    26%   978     35%
+Southeast port-0 band, between lane-0 memories    271     113    42%   139     51%
+Beside gap                                        203     86     42%   91      45%
+Southeast memory gap, west                        122     8      7%    32      26%
+Southeast memory gap, east                        122     18     15%   32      26%
+Southwest bottom gap                              122     8      7%    46      38%
+Bottom port-0 band, into the hub                  194     113    58%   68      35%
+================================================  ======  =====  ====  ======  ====
 
 =======  =======  ================  =========
 Wires    Over     Layers            Tracks/um
@@ -232,35 +256,36 @@ Level    hub      met3, met5        1.343
 Level    macro    met5              0.167
 =======  =======  ================  =========
 
-- The northwest pair's window nets, its port-1 addresses and the words of
-  u_quadrant1's southwest memories run down the corridor into the hub at
-  its foot. The corridor's foot has rows, so the hub starts right under it.
-- The port 0 of the memory beside u_quadrant0 comes down the 100 um gap west
-  of the lane-0 memory. At 60 um the router put 65% of the gap's tracks
-  there.
-- The southeast pair's window nets run west along its pin channel, under
-  the words of four southwest memories on their way east.
-- The lane under the notch's corner is a plain channel, 400 um wide, over
-  the point where the two southwest rows hand over. Its line runs through
-  hub rows on both sides, so the routed count also holds the hub's own nets
-  that cross it.
-- Two lines stand over 60%: the lane (61% in the model, 79% routed) and the
-  bottom row's port-0 band (61% routed). These are the open points of this
-  floorplan.
+- The northwest pair's window nets, its port-1 addresses and the port 0
+  of its upper row run down the corridor. Below the lower row the corridor
+  runs on between the two southwest top memories into the hub band.
+- The southeast pair's window nets run west along its pin channel into
+  the hub, under the words of u_quadrant2's southwest memories on their
+  way east. The row's port 0 and the track pins of the notch's south edge
+  run west in the band under the notch.
+- The outer columns carry fewer nets than the model gives them, because
+  the router takes part of the lower memories' words over the corridor.
+- The band under the notch and the band under the bottom row hold the
+  controllers of their memories with the hub's own cells around them, so
+  their routed counts include nets that never leave the band.
+- A line at the notch's line itself crosses the port-0 pins of the lower
+  row, whose guides start in the gcells on it: 896 nets in R19, of which
+  166 end at a lower-row memory. The cut through the middle of the lower
+  row measures the traffic without them.
 
 Channels, halos and blockages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Rows end 10 um from every macro, and rows shorter than 14 um are removed,
   so no cell sits where it would lack a tap.
-- The corridor, the pin channels, the memory gaps, the columns, the pair
-  channels, the pockets beside the northwest partitions, the lane and the
-  column at the notch's corner carry soft blockages, which take the router's
-  buffers but no logic.
-- The hub has the rest: the corridor's foot, the channel between the
-  southwest rows with the input stage at its west end, the rows between
-  the bottom row and u_quadrant2 with the register port, and the port-0
-  bands with the memory controllers.
+- The corridor, the outer columns, the pin channels, the pair channels, the
+  pockets beside the northwest partitions, the beside gap, the memory gaps
+  and the columns at the ends of the memory rows carry soft blockages,
+  which take the router's buffers but no logic.
+- The hub has the rest: the band between the southwest rows with the input
+  stage at its west end, the rows between the bottom row and u_quadrant2
+  with the register port, and the port-0 bands with the memory
+  controllers.
 
 Pins
 ~~~~
@@ -268,14 +293,14 @@ Pins
 ======================  ====================================================  =====  ==================
 Group                   Edge                                                  Layer  Spacing
 ======================  ====================================================  =====  ==================
-Segment bus             west, y 536.2 to 862.6, centred on the channel        met3   3 tracks (2.04 um)
-                        between the southwest rows
+Segment bus             west, centred on the hub band between the bottom      met3   3 tracks (2.04 um)
+                        row and the top row's port-0 band
 Track valid, data 31:0  notch's west edge, upwards from 40 um above its       met3   3 tracks (2.04 um)
                         corner
 Track data 63:32        notch's south edge, eastwards from 40 um east of its  met2   3 tracks (1.38 um)
                         corner
-South group             south, x 1,741.3 to 2,050.5, centred between the      met2   6 tracks (2.76 um)
-                        bottom row and u_quadrant2
+South group             south, centred between the bottom row and             met2   6 tracks (2.76 um)
+                        u_quadrant2
 ======================  ====================================================  =====  ==================
 
 The south group runs from ``scan_in``, ``scan_out``, ``scan_en`` and
@@ -300,88 +325,83 @@ met5   10.0    102.0      level straps over the whole L, partitions and memories
 - The supply enters where the chip's ring meets the met5 straps at the die's
   west edge and, below the notch, its east edge, so the drop is measured
   from the outer edges of the L only.
-- The northwest arm is fed from the west alone. For a uniform load of 76 mW
-  there (two partitions at 25 mW, four memories at 6 mW and a tenth of the
-  hub), its met5 straps drop 12.4 mV over 2,060 um. South of the notch,
-  116 mW over straps fed from both ends of 3,249 um drop 5.5 mV. The top's
-  share is 21.6 mV for each rail. The partition and hub figures are
-  estimates until their power is measured.
+- The northwest quarter is fed from the west alone. For a uniform load of
+  76 mW there (two partitions at 25 mW, four memories at 6 mW and a tenth
+  of the hub), its met5 straps drop 6.9 mV over 1,687 um. South of the
+  notch, 116 mW over straps fed from both ends of 3,375 um drop 5.2 mV.
+  The top's share is 21.6 mV for each rail. With the partitions' load
+  where they stand instead of spread evenly, the northwest straps drop
+  about 12.5 mV and the southeast ones 9.7 mV, still inside the share.
+  The partition and hub figures are estimates, and sign-off measures the
+  drop on the routed layout.
 - Where a met5 strap only grazes the end of a memory's supply bar, no via
   fits. The grid reports those crossings, and every bar keeps its other
   joined crossings.
 
-Trial layout
-~~~~~~~~~~~~
+Trial layouts
+~~~~~~~~~~~~~
 
-The top was placed, given its clock tree and globally routed five times on
-the synthesized netlist (15,478 cells before placement) and the partition's
-abstract. Figures are the flow's own (slow corner, all paths of the layout
-mode), functional timing is the same database read with ``test_mode`` and
-``scan_en`` held low, and the gcell count is the router's count of edges
-over the adjusted capacity. No gcell edge in any run had more wires than
-tracks.
+Each candidate was taken through placement, clock tree and global routing
+on the synthesized netlist (15,597 cells) and the partition's abstract,
+then routed, and the last through the ECO and every project check (R18 and
+R19). Figures are the flow's own (slow corner for setup, fast for
+hold), and the gcell count is the router's count of edges over the
+adjusted capacity, all of which had free tracks.
 
-===  ============================================  ===============  ===========  ===============  ===========  ===============
-Run  Change                                        Placed WNS/TNS   Functional   Routed WNS/TNS   Functional   Gcell edges over
-===  ============================================  ===============  ===========  ===============  ===========  ===============
-1    first L, memories of u_quadrant1 in the       -1.69 / -4.5     -1.69        -2.98 / -273     not read     25,758, peak 173%
-     northwest arm
-2    memories of u_quadrant0 in the arm instead,   -1.29 / -44.9    0.00         -2.10 / -188     -1.27        15,084
-     corridor's foot opened to the hub
-3    placement density 0.30                        -1.02 / -8.1     not read     -3.17 / -284     not read     16,429
-4    top-east memory east of the bottom row,       -0.64 / -2.9     -0.37        -2.86 / -257     -0.11        10,421, peak 170%
-     bottom row lowered, density back to 0.40
-5    lane under the notch's corner, 100 um gaps    -0.44 / -3.0     -0.34        -2.90 / -263     +0.10        14,321
-     under the beside memory and in the bottom
-     row, pin channel 80 um
-===  ============================================  ===============  ===========  ===============  ===========  ===============
+===  ===============================  =========  ==========  ===========  ==============  ==========
+Run  Change                           Placed     Routed      Gcell edges  Corridor cuts   After ECO
+                                      WNS        WNS / hold  over         over 60%
+===  ===============================  =========  ==========  ===========  ==============  ==========
+R17  previous floorplan, notch        -1.149     +0.448 /    13,136       2 (79%, 61%)    +0.430 /
+     15.5% of the box                            +0.112                                   +0.103
+A    notch the box's quarter,         -0.720     +0.362 /    10,844       3 (60%, 63%,    +0.048 /
+     corridor 470, beside gap 80                 -0.053                   65%)            +0.103
+B    corridor 500, beside gap 100     -0.262     +0.098 /    10,200       none            +0.160 /
+                                                 +0.107                                   +0.098
+C    review: read word per memory,    -0.350     +0.368 /    11,939       none            +0.191 /
+     corridor 540, bands 200 and 140             +0.100                                   +0.108
+===  ===============================  =========  ==========  ===========  ==============  ==========
 
-- In run 1 a memory stood under u_quadrant1's lane-0 memory, over the
-  bottom row, between the corridor's foot and the hub, so the pair's 600
-  nets had only the channel between the southwest rows and the port-0 band.
-- In runs 2 and 3 the top-east memory and the bottom row overlapped by
-  101 um in x, and the hub gathered at the mouth of the southeast pin
-  channel. A lower placement density spread it, but left more gcells over
-  capacity, so the density went back to 0.40.
-- In run 4 the top-east memory starts where the bottom row ends, and all
-  traffic between the corridor's foot and the southeast pair changed rows
-  at that point. Global routing reported 170% of the detailed router's
-  capacity there. Run 5 adds the lane at that point and keeps every region
-  under the router's warning, at the cost of more, milder gcells at the
-  corridor's foot.
-- The placed worst paths of run 5 are ``scan_en`` to the pins of
-  u_quadrant0 and u_quadrant1 (-0.44 ns) and the ranking registers of the
-  merge (-0.34 ns in functional timing).
-- From the clock tree on, the layout mode's worst path runs from the
-  ``scan_en`` port to the scan enables of the register port's ``cfg_clk``
-  flops (-2.90 ns in the flow's report) through 0.67 ns of buffers. The
-  port's input delay counts from the mean ``clk`` arrival, 6.36 ns after the
-  tree, while the crossing's maximum delay ignores clock latency.
-  ``scan_en`` is held in every mode of sign-off, so this path is an artefact
-  of the layout mode's constraints.
-- The clock tree spans 3.48 to 5.80 ns at the registers, with the memories'
-  ``clk1`` up to 2.9 ns after u_quadrant1's clock pin. The memory clocks are
-  not yet balanced to their partitions.
-- After global routing, run 5 has 30,899 cells with 292,593 um2, which fill
-  49% of the core rectangle together with the macros. Hold slack is
-  +0.10 ns, and 9 nets with 10 pins keep antenna violations after repair.
+- In candidate A the corridor at the southwest top row took 574 nets
+  (60.2%) and the beside gap 105 (65%). The third cut, across the whole
+  northwest arm just above the notch's line, counted the port-0 pins of
+  the lower row, whose guides start in the gcells on that line. The cut
+  now runs through the middle of the lower row, where only the corridor
+  and the columns are crossed.
+- Candidate B widened the corridor by 30 um and the beside gap by 20 um.
+  The gap sets the box's width, which grew by 40.48 um. Its ECO aimed setup
+  at 10 ps and ended at +0.021 ns, on memory read data behind a hold delay
+  that the later clock delay had made needless, so the ECO now aims at
+  150 ps (+0.160 ns).
+- Candidate C takes the review's findings (see the design review): a read
+  word for each memory in the model, the corridor at 540 um, the bands
+  under the notch and under the bottom row at 200 and 140 um. The band
+  under the notch took 122 and then 130 nets at 140 and 160 um (62%,
+  60.2%), with the hub's own cells spreading into it, and 139 (51%) at
+  200 um. Its ECO aims clk1 of each memory at its partition, since the
+  word may change no earlier than the partition's registers are clocked,
+  and sizes a delay cell for each band of gaps on a clock leaf (run R19).
 
-Against the first sketch
-~~~~~~~~~~~~~~~~~~~~~~~~
+Against the earlier floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first sketch had a box of about 2,700 x 2,900 um for eight memories and
-partitions of 640 x 620 um. At three lanes there are twelve memories, and
-the partition's abstract is 528.54 x 530.40 um.
+Up to R17 the notch was 1,188.18 x 1,022.72 um, 15.5% of a box of
+3,248.52 x 2,409.92 um. It took less than the quarter that the
+specification gives the serializer, because the northwest arm held both
+lane-0 memories in one row with a memory at each side of it, which made
+the arm 2,060 um wide. With the notch a quarter, each outer quarter is as
+wide and as high as the notch, so we weighed these arrangements before
+placing one:
 
-- A row of two lane-0 memories and a corridor is 1,430 um wide, wider than
-  the pair (1,076 um), so the west arm is at least that wide, and the
-  southwest quarter fits six memories only in two rows at its west end.
-  The northwest arm takes the remaining two memories in its own rows.
-- The southeast pair needs no corridor between its lane-0 memories, since
-  its window nets leave along its pin channel, which is the pair's corridor.
-- The hub sits at the southwest quarter's east end, where the corridor's
-  foot and the southeast channel meet, and not at the notch's corner,
-  which the top-east memory and the track pins' column take.
-- A memory beside each partition of the northwest pair, as in an earlier
-  layout of 9.2 mm2, would make the arm 2.2 mm wide and leave the southwest
-  quarter with the hub alone.
+- The old northwest arm as the quarter (2,060 x 1,100 um): the southeast
+  pair then needs a pin channel of about 380 um to take its window nets
+  west, so the south half is 1,400 um high and the box 4,120 x 2,800 um,
+  an L of 8.6 mm2.
+- Both pairs stacked over each other with the hub between them: the outer
+  ends of u_quadrant0 and u_quadrant2 then face the die's west edge, where
+  no memory fits, and their lane-1 and lane-2 words run 2.3 to 3.5 mm,
+  over the 2,125 um that the second budget version was measured on.
+- The arrangement above: both outer quarters hold a pair and four
+  memories, which is 1.324 of 2.542 mm2 each, and every word is shorter
+  than before. Its L of 7.63 mm2 is 15% larger than the earlier one of
+  6.61 mm2, the cost of a notch that is 25% of the box instead of 15.5%.

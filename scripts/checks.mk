@@ -113,3 +113,24 @@ xcheck-selftest: $(XCHECK_FAULT)/xcheck.f
 	  || { echo "$(XCHECK_FAULT)/xcheck.log: failed without an unknown trk_valid"; tail -5 $(XCHECK_FAULT)/xcheck.log; exit 1; }
 	@grep -H "XCHECK FAILED" $(XCHECK_FAULT)/xcheck.log
 	@echo "four-state self-test: the missing reset was found"
+
+# CORRIDORS
+# The nets that the top's global routing took across each cut of the
+# floorplan, held to the plan's share of the tracks
+CORRIDOR_DIR := $(BUILD)/kedougou_trf/reports/corridors
+FLOORPLAN_BUDGET = $(PYTHON) scripts/floorplan_budget.py --partition $(PART_LEF) --sram-lef $(SRAM_LEF)
+
+$(CORRIDOR_DIR)/measured.txt: $(BUILD)/kedougou_trf/groute.odb scripts/corridor_nets.tcl scripts/floorplan_budget.py \
+  flow/kedougou_trf/floorplan.tcl flow/kedougou_trf/pdn.tcl
+	@mkdir -p $(@D)
+	$(FLOORPLAN_BUDGET) --write-cuts $(CORRIDOR_DIR)/cuts.txt > /dev/null
+	$(call flow_env,kedougou_trf) CORRIDOR_DB=$< CORRIDOR_CUTS=$(CORRIDOR_DIR)/cuts.txt CORRIDOR_OUT=$@.new \
+	  $(PNR) -log $(CORRIDOR_DIR)/count.log scripts/corridor_nets.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(CORRIDOR_DIR)/count.log; exit 1; }
+	@mv $@.new $@
+
+corridors: $(CORRIDOR_DIR)/measured.txt
+	$(FLOORPLAN_BUDGET) --measured $< --pending signoff/pending > $(CORRIDOR_DIR)/budget.txt \
+	  || { grep "FAIL\|listed" $(CORRIDOR_DIR)/budget.txt; exit 1; }
+	@grep -A 20 "^Corridors" $(CORRIDOR_DIR)/budget.txt | head -22
+	@grep "listed\|All rules hold" $(CORRIDOR_DIR)/budget.txt

@@ -43,6 +43,12 @@ LAYERS = {
 SHEET_MET5 = 0.0285       # ohm per square
 USE_LIMIT = 0.60          # nets over tracks left after the adjustments
 
+# ROAD WORDS
+# The longest word that the second budget version was measured on (R16:
+# 2,125 um arrived at 70.7% of the period against 80%). A longer one needs
+# a flat timing run before it can be placed.
+WORD_LIMIT = 2125.0
+
 # POWER ESTIMATE
 # Planning figures, replaced by the measured ones once the layouts exist
 SRAM_MW = 6.0
@@ -50,48 +56,53 @@ PARTITION_MW = 25.0
 HUB_MW = 20.0
 
 # MEMORY SLOTS
-# Lane l of partition q takes one slot. The northwest arm holds both lane-0
-# memories across the pin channel and the other two of u_quadrant0 at its
-# west end, the southeast quarter its two lane-0 memories, and the
-# southwest quarter the other six: two rows at its west end that face the
-# channel between them, and one memory under the notch's corner. The
-# corridor's foot and the rest of the quarter's east end are the hub.
+# Lane l of partition q takes one slot. Each memory sits where its
+# partition's pins for that lane are: the lane-0 memories face the lane-0
+# pins across the pin channel, and the others stand near the outer end of
+# their partition. The northwest quarter holds its pair over two rows of
+# memories, u_quadrant0's at the west and u_quadrant1's at the east, with
+# the pair's corridor between them. The third memory of each stands under
+# them in the southwest quarter. The southeast quarter holds its pair, a
+# row of three memories over its pin channel and one memory beside
+# u_quadrant3. The southwest quarter holds the two other memories of
+# u_quadrant2, whose outer end is at the quarter's east edge, and the hub.
 SLOT = {
-    (0, 0): "northwest row, west",
-    (1, 0): "northwest row, east",
-    (0, 2): "northwest row, outer",
-    (0, 1): "beside u_quadrant0",
+    (0, 0): "northwest upper row, west",
+    (1, 0): "northwest upper row, east",
+    (0, 1): "northwest lower row, west",
+    (1, 1): "northwest lower row, east",
+    (0, 2): "southwest top, west",
+    (1, 2): "southwest top, east",
     (2, 0): "southeast row, west",
-    (3, 0): "southeast row, east",
-    (1, 2): "southwest top, west",
-    (1, 1): "southwest top, middle",
-    (3, 2): "southwest top, east",
+    (3, 0): "southeast row, middle",
+    (3, 2): "southeast row, east",
+    (3, 1): "beside u_quadrant3",
     (2, 2): "southwest bottom, west",
-    (2, 1): "southwest bottom, middle",
-    (3, 1): "southwest bottom, east",
+    (2, 1): "southwest bottom, east",
 }
 SLOT_LANES = 3
 
 # Every dout1 edge faces the channel that leads to its partition's road
-# pins. The two memories of u_quadrant1 in the southwest face the port-0
-# band and reach the corridor along it. Side pins of the same port face
-# each other across a gap.
+# pins: north in the west columns of the L, south over the southeast pin
+# channel. Side pins of the same port face each other across a gap, and
+# the port-0 side pins of the stacked memories face the outer columns.
 ORIENT = {
-    "northwest row, outer": "MY",
-    "northwest row, west": "R0",
-    "northwest row, east": "MY",
-    "beside u_quadrant0": "MX",
-    "southeast row, west": "MX",
-    "southeast row, east": "R180",
+    "northwest upper row, west": "R0",
+    "northwest upper row, east": "MY",
+    "northwest lower row, west": "R0",
+    "northwest lower row, east": "MY",
     "southwest top, west": "R0",
-    "southwest top, middle": "MY",
-    "southwest top, east": "R180",
+    "southwest top, east": "MY",
+    "southeast row, west": "MX",
+    "southeast row, middle": "R180",
+    "southeast row, east": "MX",
+    "beside u_quadrant3": "R0",
     "southwest bottom, west": "R0",
-    "southwest bottom, middle": "MY",
-    "southwest bottom, east": "R0",
+    "southwest bottom, east": "MY",
 }
 PARTITION_ORIENT = {0: "MX", 1: "R180", 2: "R0", 3: "MY"}
-VIA_CORRIDOR = ("southwest top, west", "southwest top, middle")
+# Words that climb an outer column past the memories above them
+VIA_COLUMN = ("northwest lower row, west", "northwest lower row, east", "southwest top, west", "southwest top, east")
 
 
 def fail(message):
@@ -265,76 +276,108 @@ def partition_x(centre, channel, width, side):
 
 
 def derive(s, sram, partition, lanes):
-    """Every macro, region and pin anchor of the top, west to east and south
-    to north."""
+    """Every macro, region and pin anchor of the top. The notch is the box's
+    northeast quarter, so the die is twice the notch's corner in each
+    direction, and the corner is the smallest one at which both outer
+    quarters hold what they must."""
     if lanes != SLOT_LANES:
         fail("the slot table covers LANES = %d, the package sets %d" % (SLOT_LANES, lanes))
     sram_width, sram_height = sram
     part_width, part_height = partition
     x0, y0 = s["margin_x"], s["margin_y"]
-    slot_x, slot_top = {}, {}
 
-    # WIDTHS
-    # The northwest row sets the west arm: the outer memory of u_quadrant0,
-    # its lane-0 memory, the corridor and the lane-0 memory of u_quadrant1.
-    # The southwest rows stand under it.
-    row_x = up(x0 + s["west_column"], SITE_WIDTH)
-    slot_x["northwest row, outer"] = row_x
-    slot_x["northwest row, west"] = up(row_x + sram_width + s["north_gap"], SITE_WIDTH)
-    slot_x["northwest row, east"] = up(slot_x["northwest row, west"] + sram_width + s["corridor"], SITE_WIDTH)
-    notch_x = up(slot_x["northwest row, east"] + sram_width + s["east_column"], SITE_WIDTH)
-    centre_north = (slot_x["northwest row, west"] + sram_width + slot_x["northwest row, east"]) / 2
-    q0_x = partition_x(centre_north, s["pair_channel"], part_width, "west")
-    q1_x = partition_x(centre_north, s["pair_channel"], part_width, "east")
-    slot_x["beside u_quadrant0"] = down(q0_x - s["beside_gap"] - sram_width, SITE_WIDTH)
-    slot_x["southwest top, west"] = slot_x["northwest row, outer"]
-    slot_x["southwest top, middle"] = slot_x["northwest row, west"]
-    slot_x["southwest bottom, west"] = row_x
-    slot_x["southwest bottom, middle"] = up(row_x + sram_width + s["memory_gap"], SITE_WIDTH)
-    slot_x["southwest bottom, east"] = up(slot_x["southwest bottom, middle"] + sram_width + s["bottom_gap"], SITE_WIDTH)
+    # NORTHWEST COLUMNS
+    # u_quadrant0's memories, the corridor and u_quadrant1's memories, west
+    # to east, with an outer column on either side for the words of the
+    # lower memories
+    west_x = up(x0 + s["west_column"], SITE_WIDTH)
+    east_x = up(west_x + sram_width + s["corridor"], SITE_WIDTH)
+    centre_north = (west_x + sram_width + east_x) / 2
+    north_need = east_x + sram_width + s["east_column"]
 
-    # The memory under the notch's corner stands east of the bottom row, so
-    # that one of the two rows is open at every point of the way from the
-    # corridor's foot to the southeast pair. The southeast pair starts at the
-    # notch's edge, or further east, so that its lane-0 memories leave a
-    # column beside that memory for the track pins.
-    slot_x["southwest top, east"] = up(slot_x["southwest bottom, east"] + sram_width, SITE_WIDTH)
-    offset = part_width + s["pair_channel"] / 2 - s["memory_gap"] / 2 - sram_width    # u_quadrant2 to its memory
-    q2_x = up(max(notch_x, slot_x["southwest top, east"] + sram_width + s["corner_column"] - offset), PIN_GRID)
-    centre_south = q2_x + part_width + s["pair_channel"] / 2
-    q3_x = partition_x(centre_south, s["pair_channel"], part_width, "east")
-    slot_x["southeast row, west"] = down(centre_south - s["memory_gap"] / 2 - sram_width, SITE_WIDTH)
-    slot_x["southeast row, east"] = up(centre_south + s["memory_gap"] / 2, SITE_WIDTH)
-    core_x1 = up(q3_x + part_width + s["east_edge"], SITE_WIDTH)
+    # SOUTHEAST WIDTH
+    # The pair starts just east of the notch's corner line, with the memory
+    # beside u_quadrant3 at the quarter's east end. The row over the pin
+    # channel is narrower than that.
+    def southeast(notch_x):
+        q2_x = up(notch_x + s["southeast_west_gap"], PIN_GRID)
+        centre = q2_x + part_width + s["pair_channel"] / 2
+        q3_x = partition_x(centre, s["pair_channel"], part_width, "east")
+        beside_x = up(q3_x + part_width + s["beside_gap"], SITE_WIDTH)
+        row_west = down(centre - s["memory_gap"] / 2 - sram_width, SITE_WIDTH)
+        row_middle = up(centre + s["memory_gap"] / 2, SITE_WIDTH)
+        row_east = up(row_middle + sram_width + s["memory_gap"], SITE_WIDTH)
+        right = max(beside_x + sram_width + s["east_edge"], row_east + sram_width + s["east_edge"])
+        return dict(q2_x=q2_x, q3_x=q3_x, centre=centre, beside_x=beside_x, row_west=row_west,
+                    row_middle=row_middle, row_east=row_east, right=right)
+
+    # The die is 2 x the corner, less the margin on the far side.
+    notch_x = up(max(north_need, x0), SITE_WIDTH)
+    while True:
+        se = southeast(notch_x)
+        if round(2 * notch_x - x0, 4) >= se["right"] - 1e-6:
+            break
+        notch_x = round(notch_x + SITE_WIDTH, 4)
+    core_x1 = round(2 * notch_x - x0, 4)
 
     # HEIGHTS
     # South of the notch: the southeast pair on the core's edge, its pin
-    # channel, the row over it and the port-0 band under the notch's line.
-    # The southwest bottom row stands as low as its own port-0 band allows,
-    # which widens the channel above it.
-    part_top = y0 + part_height
+    # channel, which is the pair's corridor to the hub, the row over it and
+    # the port-0 band under the notch's line. North of it: the lower row on
+    # the notch's line, the band of the upper row, the upper row, the pin
+    # channel and the pair on the core's edge. The corner is the lowest row
+    # boundary at which both fit.
+    south_top = y0 + part_height
+    south_row_top = sram_top(south_top + s["south_pin_channel"] + sram_height)
+    notch_y = round(y0 + up(south_row_top + s["southeast_band"] - y0, ROW_HEIGHT), 4)
+    while True:
+        lower_top = sram_top(notch_y + sram_height)
+        upper_top = sram_top(lower_top + s["row_band"] + sram_height)
+        north_y = round(y0 + up(upper_top + s["north_pin_channel"] - y0, ROW_HEIGHT), 4)
+        if north_y + part_height + y0 <= 2 * notch_y + 1e-6:
+            break
+        notch_y = round(notch_y + ROW_HEIGHT, 4)
+    core_y1 = round(2 * notch_y - y0, 4)
+    north_y = round(core_y1 - part_height, 4)
+    south_row_top = sram_top_below(notch_y - s["southeast_band"])
+    southwest_top = sram_top_below(lower_top - sram_height - s["port0_band"])
     bottom_top = sram_top(y0 + s["bottom_band"] + sram_height)
-    row_top = sram_top(part_top + s["south_pin_channel"] + sram_height)
-    notch_y = round(y0 + up(row_top + s["port0_band"] - y0, ROW_HEIGHT), 4)
-    # Northwest arm: its row on the notch's line, the pin channel, the
-    # partitions on the core's edge
-    north_top = sram_top(notch_y + sram_height)
-    north_y = round(y0 + up(north_top + s["north_pin_channel"] - y0, ROW_HEIGHT), 4)
-    core_y1 = round(north_y + part_height, 4)
-    beside_top = sram_top(north_y + sram_height)
+    beside_top = sram_top(south_top)
+
+    slot_x = {
+        "northwest upper row, west": west_x,
+        "northwest upper row, east": east_x,
+        "northwest lower row, west": west_x,
+        "northwest lower row, east": east_x,
+        "southwest top, west": west_x,
+        "southwest top, east": east_x,
+        "southeast row, west": se["row_west"],
+        "southeast row, middle": se["row_middle"],
+        "southeast row, east": se["row_east"],
+        "beside u_quadrant3": se["beside_x"],
+        "southwest bottom, west": up(x0 + s["bottom_west_column"], SITE_WIDTH),
+    }
+    slot_x["southwest bottom, east"] = up(slot_x["southwest bottom, west"] + sram_width + s["memory_gap"], SITE_WIDTH)
+    slot_top = {}
     for slot in SLOT.values():
-        if slot.startswith("northwest row"):
-            slot_top[slot] = north_top
+        if slot.startswith("northwest upper"):
+            slot_top[slot] = upper_top
+        elif slot.startswith("northwest lower"):
+            slot_top[slot] = lower_top
+        elif slot.startswith("southwest top"):
+            slot_top[slot] = southwest_top
         elif slot.startswith("southwest bottom"):
             slot_top[slot] = bottom_top
         elif slot.startswith("beside"):
             slot_top[slot] = beside_top
         else:
-            slot_top[slot] = row_top
+            slot_top[slot] = south_row_top
 
     g = {"lanes": lanes}
+    q0_x = partition_x(centre_north, s["pair_channel"], part_width, "west")
+    q1_x = partition_x(centre_north, s["pair_channel"], part_width, "east")
     partitions = []
-    for quadrant, x, y in ((0, q0_x, north_y), (1, q1_x, north_y), (2, q2_x, y0), (3, q3_x, y0)):
+    for quadrant, x, y in ((0, q0_x, north_y), (1, q1_x, north_y), (2, se["q2_x"], y0), (3, se["q3_x"], y0)):
         box = Box("u_quadrant%d" % quadrant, x, y, part_width, part_height, PARTITION_ORIENT[quadrant])
         box.quadrant = quadrant
         partitions.append(box)
@@ -350,7 +393,7 @@ def derive(s, sram, partition, lanes):
     g["die"] = (0.0, 0.0, round(core_x1 + x0, 4), round(core_y1 + y0, 4))
     g["core"] = (x0, y0, core_x1, core_y1)
     g["notch"] = (notch_x, notch_y)
-    g["centre"] = {"north": centre_north, "south": centre_south}
+    g["centre"] = {"north": centre_north, "south": se["centre"]}
     g["channels"] = channels(g, s)
     return g
 
@@ -364,33 +407,30 @@ def channels(g, s):
     core_x0, core_y0, core_x1, core_y1 = g["core"]
     notch_x, notch_y = g["notch"]
     q0, q1, q2, q3 = (p["u_quadrant%d" % q] for q in range(4))
-    nw_o, nw_w, nw_e = m["northwest row, outer"], m["northwest row, west"], m["northwest row, east"]
-    beside = m["beside u_quadrant0"]
-    top_w, top_m, top_e = m["southwest top, west"], m["southwest top, middle"], m["southwest top, east"]
-    bot_w, bot_m, bot_e = m["southwest bottom, west"], m["southwest bottom, middle"], m["southwest bottom, east"]
-    se_w, se_e = m["southeast row, west"], m["southeast row, east"]
+    up_w, up_e = m["northwest upper row, west"], m["northwest upper row, east"]
+    lo_w, lo_e = m["northwest lower row, west"], m["northwest lower row, east"]
+    sw_w, sw_e = m["southwest top, west"], m["southwest top, east"]
+    bot_w, bot_e = m["southwest bottom, west"], m["southwest bottom, east"]
+    se_w, se_m, se_e = m["southeast row, west"], m["southeast row, middle"], m["southeast row, east"]
+    beside = m["beside u_quadrant3"]
     boxes = [
         ("northwest pair channel", q0.right, q0.y, q1.x, core_y1),
-        ("west of the beside memory", core_x0, q0.y, beside.x, core_y1),
-        ("beside gap", beside.right, q0.y, q0.x, core_y1),
+        ("west of u_quadrant0", core_x0, q0.y, q0.x, core_y1),
         ("east of u_quadrant1", q1.right, q1.y, notch_x, core_y1),
-        ("northwest pin channel", core_x0, nw_w.top, notch_x, q0.y),
-        ("northwest corridor", nw_w.right, nw_w.y, nw_e.x, nw_w.top),
-        ("northwest west column", core_x0, nw_o.y, nw_o.x, nw_o.top),
-        ("northwest memory gap", nw_o.right, nw_o.y, nw_w.x, nw_w.top),
-        ("northwest east column", nw_e.right, nw_e.y, notch_x, nw_e.top),
-        ("southwest west column", core_x0, top_w.y, top_w.x, top_w.top),
-        ("southwest top gap", top_w.right, top_w.y, top_m.x, top_m.top),
-        ("southwest corner column", top_e.right, top_e.y, se_w.x, top_e.top),
-        ("southwest lane", bot_e.right - s["lane"] / 2, bot_e.top, top_e.x + s["lane"] / 2, top_e.y),
-        ("southwest bottom gap, west", bot_w.right, bot_w.y, bot_m.x, bot_w.top),
-        ("southwest bottom gap, east", bot_m.right, bot_m.y, bot_e.x, bot_m.top),
-        ("southwest bottom column", core_x0, bot_w.y, bot_w.x, bot_w.top),
+        ("northwest pin channel", core_x0, up_w.top, notch_x, q0.y),
+        ("northwest corridor", up_w.right, sw_w.y, up_e.x, up_w.top),
+        ("northwest west column", core_x0, sw_w.y, up_w.x, up_w.top),
+        ("northwest east column", up_e.right, lo_e.y, notch_x, up_e.top),
         ("southeast pair channel", q2.right, core_y0, q3.x, q2.top),
-        ("southeast pin channel", q2.x, q2.top, core_x1, se_w.y),
-        ("southeast memory gap", se_w.right, se_w.y, se_e.x, se_e.top),
+        ("southeast pin channel", notch_x, q2.top, core_x1, se_w.y),
+        ("west of u_quadrant2", notch_x, core_y0, q2.x, q2.top),
+        ("beside gap", q3.right, core_y0, beside.x, q3.top),
+        ("east of the beside memory", beside.right, core_y0, core_x1, q3.top),
+        ("southeast memory gap, west", se_w.right, se_w.y, se_m.x, se_m.top),
+        ("southeast memory gap, east", se_m.right, se_m.y, se_e.x, se_e.top),
         ("southeast east column", se_e.right, se_e.y, core_x1, se_e.top),
-        ("east of u_quadrant3", q3.right, core_y0, core_x1, q3.top),
+        ("southwest bottom column", core_x0, bot_w.y, bot_w.x, bot_w.top),
+        ("southwest bottom gap", bot_w.right, bot_w.y, bot_e.x, bot_e.top),
     ]
     return [(name, round(a, 4), round(b, 4), round(c, 4), round(d, 4))
             for name, a, b, c, d in boxes if c - a > 1.0 and d - b > 1.0]
@@ -401,12 +441,14 @@ def pin_anchors(g):
     m = g["by_slot"]
     p = g["by_name"]
     bot_e = m["southwest bottom, east"]
-    top_w = m["southwest top, west"]
+    sw_w = m["southwest top, west"]
+    low = m["southwest bottom, west"].top
+    high = sw_w.y - 80.0
     return {
-        # The segment bus enters the channel between the southwest rows,
-        # where the input stage sits.
-        "segment_y": (m["southwest bottom, west"].top + top_w.y) / 2,
-        "segment_span": (m["southwest bottom, west"].top, top_w.y),
+        # The segment bus enters the hub band between the bottom row and
+        # the port-0 band of the top row, where the input stage sits.
+        "segment_y": (low + high) / 2,
+        "segment_span": (low, high),
         # Clocks, register port and scan come up into the hub between the
         # bottom row and u_quadrant2.
         "south_x": (bot_e.right + p["u_quadrant2"].x) / 2,
@@ -480,6 +522,12 @@ def geometry_faults(g):
     for name in ("u_quadrant2", "u_quadrant3"):
         if p[name].x < notch_x - 1e-6 or p[name].top > notch_y + 1e-6:
             faults.append("%s lies outside the southeast quarter" % name)
+    # The notch is the box's northeast quarter: its corner halves the die
+    # in both directions, within one site and one row.
+    die_x1, die_y1 = g["die"][2], g["die"][3]
+    if abs(notch_x - die_x1 / 2) > SITE_WIDTH / 2 or abs(notch_y - die_y1 / 2) > ROW_HEIGHT / 2:
+        faults.append("the notch's corner (%.2f, %.2f) is not the middle of the %.2f x %.2f box"
+                      % (notch_x, notch_y, die_x1, die_y1))
     return faults
 
 
@@ -597,18 +645,20 @@ def cuts(g, settings, groups, counts, sram_pins, package):
     tracks = 1 + package["TRK_W"]
     register_port = 3 + 2 * package["CFG_DATA_W"] + package["CFG_ADDR_W"]   # held request, read data
     q0, q1, q2, q3 = (p["u_quadrant%d" % q] for q in range(4))
-    nw_o, nw_w, nw_e = m["northwest row, outer"], m["northwest row, west"], m["northwest row, east"]
-    top_w, top_m, top_e = m["southwest top, west"], m["southwest top, middle"], m["southwest top, east"]
-    bot_w, bot_m, bot_e = m["southwest bottom, west"], m["southwest bottom, middle"], m["southwest bottom, east"]
-    se_w = m["southeast row, west"]
-    southwest_for = lambda quadrant: [b for b in g["memories"] if b.quadrant == quadrant and b.slot.startswith("southwest")]
+    up_w, up_e = m["northwest upper row, west"], m["northwest upper row, east"]
+    lo_w, lo_e = m["northwest lower row, west"], m["northwest lower row, east"]
+    sw_w, sw_e = m["southwest top, west"], m["southwest top, east"]
+    bot_w, bot_e = m["southwest bottom, west"], m["southwest bottom, east"]
+    se_w, se_m, se_e = m["southeast row, west"], m["southeast row, middle"], m["southeast row, east"]
+    beside = m["beside u_quadrant3"]
     result = []
 
     # The register port's memory traffic beyond a cut: the write bus once,
-    # the read word once, since the register file ORs the words of all
-    # memories, and a request and status group for each memory
+    # and the read word and a request and status group for each memory,
+    # since each controller registers its own word and the register file
+    # in the hub ORs them
     def port0(count):
-        return write_bus + word + status * count if count else 0
+        return write_bus + (word + status) * count if count else 0
 
     def add(name, line, demand):
         axis, value, low, high = line
@@ -619,70 +669,60 @@ def cuts(g, settings, groups, counts, sram_pins, package):
         result.append(dict(name=name, line=line, segments=segments, demand=demand, nets=nets,
                            tracks=capacity_, use=nets / capacity_ if capacity_ else float("inf")))
 
+    half_tracks = tracks - tracks // 2 + 0      # valid and the lower half on the notch's west edge
     # NORTHWEST
-    # The pair's window nets run down the corridor into the hub at its foot,
-    # with the port-1 addresses and the words of u_quadrant1's southwest
-    # memories. The port 0 of the memory beside u_quadrant0 comes down the
-    # gap west of the lane-0 memory.
-    nw_mid = (nw_w.y + nw_w.top) / 2
-    q1_southwest = southwest_for(1)
-    to_hub = [("window nets of the pair", pair_nets), ("port-1 addresses", 2 * road_port),
-              ("road_def of u_quadrant1's southwest memories", word * len(q1_southwest))]
-    add("northwest corridor", ("y", nw_mid, nw_w.right, nw_e.x), to_hub)
-    add("northwest arm into the hub", ("y", nw_mid, core_x0, notch_x),
-        to_hub + [("port 0 of the memory beside u_quadrant0", port0(1)),
-                  ("port-0 side pins", 3 * side0), ("port-1 side pins", side1)])
-    add("northwest pin channel, under u_quadrant0", ("x", q0.x + 2.0, nw_w.y, core_y1),
-        [("road_def of the beside and outer memories", 2 * word), ("port 0 of the beside memory", port0(1)),
-         ("port-1 address of the beside and outer memories", road_port)])
-    window_east = sum(1 for v in groups["window"] if q1.place_x(v) > nw_e.x)
-    add("northwest pin channel, east of the corridor", ("x", nw_e.x, nw_e.y, core_y1),
-        [("road_def of u_quadrant1's southwest memories", word * len(q1_southwest)),
-         ("u_quadrant1's window pins east of the corridor", window_east)])
-    add("northwest memory gap", ("y", nw_mid, nw_o.right, nw_w.x),
-        [("port-0 side pins", 2 * side0), ("port 0 of the beside memory", port0(1))])
-    add("northwest west column", ("y", nw_mid, core_x0, nw_o.x), [("port-1 side pins", side1)])
-    add("northwest east column", ("y", nw_mid, nw_e.right, notch_x), [("port-0 side pins", side0)])
+    # The pair's window nets and its port-1 addresses run down the corridor
+    # into the hub. The upper row's port 0 joins them from its band. The
+    # words of the lower and southwest memories climb the outer columns,
+    # and the track pins on the notch's west edge the east one.
+    upper_mid = (up_w.y + up_w.top) / 2
+    lower_mid = (lo_w.y + lo_w.top) / 2
+    window = [("window nets of the pair", pair_nets), ("port-1 addresses", 2 * road_port)]
+    add("northwest corridor, upper row", ("y", upper_mid, up_w.right, up_e.x), window)
+    add("northwest corridor, lower row", ("y", lower_mid, lo_w.right, lo_e.x),
+        window + [("port 0 of the upper row", port0(2))])
+    add("northwest corridor, southwest top row", ("y", (sw_w.y + sw_w.top) / 2, sw_w.right, sw_e.x),
+        window + [("port 0 of both northwest rows", port0(4)), ("port-1 side pins", 2 * side1)])
+    add("northwest west column", ("y", upper_mid, core_x0, up_w.x),
+        [("road_def of the lower and southwest memories", 2 * word), ("port-0 side pins", side0)])
+    add("northwest east column", ("y", upper_mid, up_e.right, notch_x),
+        [("road_def of the lower and southwest memories", 2 * word), ("port-0 side pins", side0),
+         ("track pins on the notch's west edge", half_tracks)])
+    add("northwest pin channel, under u_quadrant0", ("x", q0.x + 2.0, up_w.top, core_y1),
+        [("road_def of u_quadrant0's lower and southwest memories", 2 * word)])
+    add("northwest pin channel, under u_quadrant1", ("x", q1.right - 2.0, up_e.top, core_y1),
+        [("road_def of u_quadrant1's lower and southwest memories", 2 * word)])
+    add("northwest arm, lower row", ("y", lower_mid, core_x0, notch_x),
+        window + [("port 0 of the upper row", port0(2)), ("road_def of the southwest top row", 2 * word),
+                  ("port-0 side pins", 4 * side0), ("track pins on the notch's west edge", half_tracks)])
 
     # SOUTHEAST
     # The pin channel is the pair's shared corridor: the window nets run
-    # west along it into the hub, under the words of the southwest
-    # memories on their way east.
-    line_x = se_w.middle
-    own_east = sum(1 for v in groups["own"] if q2.place_x(v) > line_x)
-    q3_southwest = southwest_for(3)
-    add("southeast pin channel, over u_quadrant2", ("x", line_x, core_y0, notch_y),
+    # west along it into the hub, with the words of u_quadrant2's southwest
+    # memories on their way east. The row's port 0 runs west in the band
+    # under the notch, with the track pins of the notch's south edge.
+    own_east = sum(1 for v in groups["own"] if q2.place_x(v) > se_w.middle)
+    add("southeast pin channel, over u_quadrant2", ("x", se_w.middle, core_y0, notch_y),
         [("shared window nets", counts["shared"]), ("u_quadrant3's own window nets", counts["own"]),
          ("u_quadrant2's own window pins east of the line", own_east),
-         ("road_def of u_quadrant3's southwest memories", word * len(q3_southwest)),
-         ("port-1 address of u_quadrant3", road_port), ("port 0 of its lane-0 memory", port0(1))])
-    southeast_words = southwest_for(2) + q3_southwest
-    add("southeast pair into the hub", ("x", q2.x + 1.0, core_y0, notch_y),
+         ("port-1 address of u_quadrant3", road_port), ("port 0 of u_quadrant3's memories", port0(3)),
+         ("track pins on the notch's south edge", tracks // 2)])
+    add("southeast pair into the hub", ("x", q2.x - 1.0, core_y0, notch_y),
         [("window nets of the pair", pair_nets),
-         ("road_def of the southwest memories", word * len(southeast_words)),
-         ("port-1 addresses", 2 * road_port), ("port 0 of the southeast row", port0(2)),
-         ("track pins on the notch's south edge", package["TRK_W"] - package["TRK_W"] // 2)])
-
-    # The register port's pins and logic sit in the hub beside u_quadrant2,
-    # east of the lane, and the register file west of it.
-    add("southwest lane, under the notch's corner", ("x", bot_e.right, core_y0, notch_y),
-        [("window nets of the pair", pair_nets),
-         ("road_def of the southwest memories", word * (len(southeast_words) - 1)),
-         ("port-1 addresses", 2 * road_port), ("port 0 of the southeast row", port0(2)),
-         ("track pins", tracks), ("register port to the register file", register_port)])
+         ("road_def of u_quadrant2's southwest memories", 2 * word),
+         ("port-1 addresses", 2 * road_port), ("port 0 of the southeast memories", port0(4)),
+         ("track pins on the notch's south edge", tracks // 2)])
+    add("southeast port-0 band, between the lane-0 memories", ("x", (se_w.right + se_m.x) / 2, se_m.top, notch_y),
+        [("port 0 of the middle and east memories", port0(2))])
+    add("beside gap", ("y", (beside.y + beside.top) / 2, q3.right, beside.x),
+        [("port 0 of the beside memory", port0(1)), ("port-0 side pins", side0)])
+    add("southeast memory gap, west", ("y", (se_w.y + se_w.top) / 2, se_w.right, se_m.x), [("port-1 side pins", 2 * side1)])
+    add("southeast memory gap, east", ("y", (se_m.y + se_m.top) / 2, se_m.right, se_e.x), [("port-0 side pins", 2 * side0)])
 
     # SOUTHWEST
-    top_mid = (top_w.y + top_w.top) / 2
-    bottom_mid = (bot_w.y + bot_w.top) / 2
-    add("southwest corner column", ("y", top_mid, top_e.right, se_w.x),
-        [("track pins", tracks), ("port-0 side pins", side0)])
-    add("southwest top gap", ("y", top_mid, top_w.right, top_m.x), [("port-1 side pins", 2 * side1)])
-    add("southwest bottom gap, west", ("y", bottom_mid, bot_w.right, bot_m.x), [("port-1 side pins", 2 * side1)])
-    add("southwest bottom gap, east", ("y", bottom_mid, bot_m.right, bot_e.x),
-        [("port-0 side pins", 2 * side0), ("port 0 of the two west memories", port0(2))])
-    bottom = [b for b in g["memories"] if b.slot.startswith("southwest bottom")]
-    add("bottom port-0 band, into the hub", ("x", bot_e.middle, core_y0, bot_e.top),
-        [("port 0 of the bottom row", port0(len(bottom)))])
+    add("southwest bottom gap", ("y", (bot_w.y + bot_w.top) / 2, bot_w.right, bot_e.x), [("port-1 side pins", 2 * side1)])
+    add("bottom port-0 band, into the hub", ("x", bot_e.middle, core_y0, bot_e.y),
+        [("port 0 of the bottom row", port0(2))])
     return result
 
 
@@ -691,12 +731,14 @@ def cuts(g, settings, groups, counts, sram_pins, package):
 def road_lengths(g, groups, sram_pins):
     """Length of each memory's road words, from the middle of its dout1
     span to the middle of its lane's pins. Most run straight along the
-    channel that both face. The southwest memories of u_quadrant0 go
-    through the band to the nearer side of the corridor and up it."""
+    channel that both face. The lower and southwest memories of the
+    northwest pair climb the outer column on their partition's side."""
     p = g["by_name"]
-    m = g["by_slot"]
     dout1 = [x for n, pin in sram_pins.items() if n.startswith("dout1") for r in pin["rects"] for x in (r[1], r[3])]
-    corridor = (m["northwest row, west"].right, m["northwest row, east"].x)
+    core_x0, core_y0, core_x1, core_y1 = g["core"]
+    m = g["by_slot"]
+    columns = {0: (core_x0 + m["northwest upper row, west"].x) / 2,
+               1: (m["northwest upper row, east"].right + g["notch"][0]) / 2}
     rows = []
     for memory in g["memories"]:
         part = p["u_quadrant%d" % memory.quadrant]
@@ -707,10 +749,10 @@ def road_lengths(g, groups, sram_pins):
         source_y = memory.top if memory.orient in ("R0", "MY") else memory.y
         sink_y = part.y if part.orient in ("MX", "R180") else part.top
         direct = abs(source_x - sink_x) + abs(sink_y - source_y)
-        if memory.slot in VIA_CORRIDOR:
-            via = min(corridor, key=lambda x: abs(x - source_x))
-            length = abs(source_x - via) + abs(sink_y - source_y) + abs(via - sink_x)
-            route = "band and corridor"
+        if memory.slot in VIA_COLUMN:
+            column = columns[memory.quadrant]
+            length = abs(source_x - column) + abs(sink_y - source_y) + abs(column - sink_x)
+            route = "up the outer column"
         else:
             length = direct
             route = "straight" if max(spots[0] - pins[-1], pins[0] - spots[-1]) <= 0 else "along the channel"
@@ -723,8 +765,8 @@ def road_lengths(g, groups, sram_pins):
 
 def ir_estimate(g, settings):
     """Static drop on met5 alone, for a uniform load in each region. The
-    northwest arm is fed from the die's west edge only. South of the notch
-    the straps run the die's width, fed at both ends."""
+    northwest quarter is fed from the die's west edge only. South of the
+    notch the straps run the die's width, fed at both ends."""
     width5, pitch5 = settings["straps"]["met5"]
     die_x1, die_y1 = g["die"][2], g["die"][3]
     notch_x, notch_y = g["notch"]
@@ -735,7 +777,7 @@ def ir_estimate(g, settings):
     south_mw = 2 * PARTITION_MW + south_memories * SRAM_MW + 0.9 * HUB_MW
     rows = []
     strap_current = north_mw / 1000 / SUPPLY_V * pitch5 / (die_y1 - notch_y)
-    rows.append(("northwest arm, fed from the west", north_mw, notch_x,
+    rows.append(("northwest quarter, fed from the west", north_mw, notch_x,
                  strap_current * resistance * notch_x / 2))
     strap_current = south_mw / 1000 / SUPPLY_V * pitch5 / notch_y
     rows.append(("south of the notch, fed from both ends", south_mw, die_x1,
@@ -837,9 +879,9 @@ def main():
     for item in args.set:
         name, _, value = item.partition("=")
         settings[name] = float(value)
-    need(settings, ["margin_x", "margin_y", "west_column", "east_column", "east_edge", "corridor", "memory_gap", "beside_gap",
-                    "pair_channel", "north_pin_channel", "south_pin_channel", "port0_band", "corner_column", "bottom_band",
-                    "north_gap", "bottom_gap", "lane"],
+    need(settings, ["margin_x", "margin_y", "west_column", "east_column", "east_edge", "corridor", "memory_gap",
+                    "beside_gap", "pair_channel", "north_pin_channel", "south_pin_channel", "port0_band", "row_band",
+                    "bottom_band", "bottom_west_column", "southeast_west_gap"],
          args.floorplan)
     power = read_settings(args.pdn)
     width4, pitch4, width5, pitch5 = need(power, ["strap4_width", "strap4_pitch", "strap5_width", "strap5_pitch"], args.pdn)
@@ -904,20 +946,27 @@ def main():
                   "%.0f-%.0f" % r["pins"], r["route"], "%.0f" % r["detour"], "%.0f" % r["length"]]
                  for r in lengths]))
     longest = max(lengths, key=lambda r: r["length"])
-    print("\nLongest road_def: %.0f um (%s)" % (longest["length"], longest["memory"].name))
+    print("\nLongest road_def: %.0f um (%s), limit %.0f um" % (longest["length"], longest["memory"].name, WORD_LIMIT))
+    if longest["length"] > WORD_LIMIT:
+        faults.append("%s: road_def of %.0f um, over %.0f um" % (longest["memory"].name, longest["length"], WORD_LIMIT))
 
     p = g["by_name"]
     m = g["by_slot"]
     widths = [
         ["northwest pair channel", "%.2f" % (p["u_quadrant1"].x - p["u_quadrant0"].right)],
         ["southeast pair channel", "%.2f" % (p["u_quadrant3"].x - p["u_quadrant2"].right)],
-        ["northwest corridor", "%.2f" % (m["northwest row, east"].x - m["northwest row, west"].right)],
-        ["northwest pin channel", "%.2f" % (p["u_quadrant0"].y - m["northwest row, west"].top)],
+        ["northwest corridor", "%.2f" % (m["northwest upper row, east"].x - m["northwest upper row, west"].right)],
+        ["northwest west column", "%.2f" % (m["northwest upper row, west"].x - core[0])],
+        ["northwest east column", "%.2f" % (notch_x - m["northwest upper row, east"].right)],
+        ["northwest pin channel", "%.2f" % (p["u_quadrant0"].y - m["northwest upper row, west"].top)],
+        ["band between the northwest rows", "%.2f" % (m["northwest upper row, west"].y - m["northwest lower row, west"].top)],
+        ["lower row's port-0 band", "%.2f" % (m["northwest lower row, west"].y - m["southwest top, west"].top)],
         ["southeast pin channel", "%.2f" % (m["southeast row, west"].y - p["u_quadrant2"].top)],
-        ["port-0 band", "%.2f" % (m["northwest row, west"].y - m["southwest top, west"].top)],
-        ["channel between the southwest rows", "%.2f" % (m["southwest top, west"].y - m["southwest bottom, west"].top)],
+        ["southeast port-0 band", "%.2f" % (notch_y - m["southeast row, west"].top)],
+        ["hub band, bottom row to the top row's port-0 band",
+         "%.2f" % (m["southwest top, west"].y - m["southwest bottom, west"].top)],
         ["hub beside u_quadrant2", "%.2f" % (p["u_quadrant2"].x - m["southwest bottom, east"].right)],
-        ["northwest arm height", "%.2f" % (core[3] - notch_y)],
+        ["northwest quarter height", "%.2f" % (core[3] - notch_y)],
     ]
     print("\nChannels (um)\n")
     print(table(["channel", "width"], widths))

@@ -4,11 +4,12 @@ open_stage droute
 set block [ord::get_db_block]
 
 # TARGETS
-# Setup is aimed 10 ps past zero and hold 50 ps. Sign-off's extraction read
+# Setup is aimed 150 ps past zero and hold 50 ps. Sign-off's extraction read
 # hold 30 ps lower than this one on the memory address pins behind the
-# clock delay cells. New cells' wires are known only once routed, so each
-# round ends with routing and extraction.
-set setup_target 0.01
+# clock delay cells, and setup up to 60 ps lower on the top's own paths.
+# New cells' wires are known only once routed, so each round ends with
+# routing and extraction.
+set setup_target 0.15
 set hold_target 0.05
 set rounds 3
 set delay_cell sky130_fd_sc_hd__buf_1
@@ -244,14 +245,22 @@ foreach partition $partitions {
   }
 }
 
-proc memory_aim {memory} {
+# Port 1 reads for the partition, and its word may change no earlier than
+# the partition's registers are clocked, so clk1 is aimed at the partition.
+# Port 0 serves the top's controller beside the memory and is aimed no later
+# than the top's registers, since its read data have half a cycle.
+proc memory_aim {memory pin} {
   regexp {_q([0-9]+)_} $memory -> quadrant
-  expr {min($::target, [dict get $::partition_aims u_quadrant$quadrant])}
+  set partition [dict get $::partition_aims u_quadrant$quadrant]
+  if {$pin eq "clk1"} {
+    return $partition
+  }
+  expr {min($::target, $partition)}
 }
 
 foreach memory $memories {
-  set aim [memory_aim $memory]
   foreach pin {clk0 clk1} {
+    set aim [memory_aim $memory $pin]
     set gap [expr {$aim - [arrival $memory/$pin]}]
     puts [format "Memory %s/%s: %.3f ns before its aim of %.3f" $memory $pin $gap $aim]
     if {$gap > $memory_tolerance} {
@@ -285,13 +294,30 @@ foreach partition $partitions {
     set clock_pin [lindex [get_pins -of_objects $cell -filter "direction == input"] \
       [lsearch [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_property $pin lib_pin_name }] CLK]]
     set gap [expr {$aim - [get_property $clock_pin arrival_max_rise]}]
-    if {![dict exists $register_gaps $name] || $gap < [lindex [dict get $register_gaps $name] 1]} {
-      dict set register_gaps $name [list $clock_pin $gap $partition]
+    if {![dict exists $register_gaps $name]} {
+      dict set register_gaps $name [list $clock_pin $gap $partition $gap]
+    } else {
+      lassign [dict get $register_gaps $name] pin least nearest greatest
+      if {$gap < $least} {
+        set least $gap
+        set nearest $partition
+      }
+      dict set register_gaps $name [list $clock_pin $least $nearest [expr {max($greatest, $gap)}]]
     }
   }
 }
+
+# A register that meets partitions with different aims, such as map_last,
+# is aimed midway between the nearest and the furthest, so that it stands
+# within the tolerance of both where it can.
+dict for {name entry} $register_gaps {
+  lassign $entry clock_pin least nearest greatest
+  dict set register_gaps $name [list $clock_pin [expr {($least + $greatest) / 2.0}] $nearest]
+}
 # Early registers on one leaf share a delay cell, placed at their middle and
-# sized for the least of their gaps.
+# sized for the least of their gaps. Registers whose gaps spread wider than
+# the tolerance get a cell for each band of gaps, since one cell sized for
+# the least would leave the others early.
 set leaves {}
 dict for {name entry} $register_gaps {
   lassign $entry clock_pin gap partition
@@ -302,20 +328,29 @@ dict for {name entry} $register_gaps {
 }
 set dbu [$block getDbUnitsPerMicron]
 dict for {leaf registers} $leaves {
-  set pins {}
-  set gaps {}
-  set xs {}
-  set ys {}
-  foreach register $registers {
-    lassign $register name clock_pin gap
-    lappend pins $clock_pin
-    lappend gaps $gap
-    lassign [[$block findInst [string range $name 0 end-4]] getLocation] x y
-    lappend xs [expr {double($x) / $dbu}]
-    lappend ys [expr {double($y) / $dbu}]
+  set bands {}
+  foreach register [lsort -real -index 2 $registers] {
+    if {![llength $bands] || [lindex $register 2] - [lindex $bands end 0 2] > $register_tolerance} {
+      lappend bands {}
+    }
+    lset bands end [concat [lindex $bands end] [list $register]]
   }
-  lappend clock_gaps [list "$leaf ([llength $pins] registers)" $pins [tcl::mathfunc::min {*}$gaps] \
-    [list [mean $xs] [mean $ys]]]
+  foreach band $bands {
+    set pins {}
+    set gaps {}
+    set xs {}
+    set ys {}
+    foreach register $band {
+      lassign $register name clock_pin gap
+      lappend pins $clock_pin
+      lappend gaps $gap
+      lassign [[$block findInst [string range $name 0 end-4]] getLocation] x y
+      lappend xs [expr {double($x) / $dbu}]
+      lappend ys [expr {double($y) / $dbu}]
+    }
+    lappend clock_gaps [list "$leaf ([llength $pins] registers)" $pins [tcl::mathfunc::min {*}$gaps] \
+      [list [mean $xs] [mean $ys]]]
+  }
 }
 puts "Clocks at the boundaries: [llength $clock_gaps] pins to delay"
 
@@ -376,7 +411,7 @@ if {[llength $clock_gaps]} {
   foreach memory $memories {
     foreach pin {clk0 clk1} {
       puts [format "Memory %s/%s: %.3f ns before its aim once routed" $memory $pin \
-        [expr {[memory_aim $memory] - [arrival $memory/$pin]}]]
+        [expr {[memory_aim $memory $pin] - [arrival $memory/$pin]}]]
     }
   }
   dict for {name entry} $register_gaps {

@@ -13,21 +13,21 @@ set_dont_use $::env(FLOW_DONT_USE)
 # the package's lane count and the views of the memory and the partition.
 set margin_x 10.12          ;# die edge to core, for the pins
 set margin_y 10.88
-set west_column 20.0        ;# port-0 side pins of the west memories
-set east_column 20.0        ;# at the notch's edge
-set east_edge 0.0           ;# u_quadrant3 to the core's east edge
-set corridor 470.0          ;# the northwest pair's window nets, down to the hub
-set memory_gap 60.0
-set north_gap 100.0         ;# port 0 of the memory beside u_quadrant0
-set bottom_gap 100.0        ;# port 0 of the bottom row, up into the hub
-set beside_gap 40.0
-set pair_channel 20.0
+set west_column 80.0        ;# words of u_quadrant0's lower memories, up to its pins
+set east_column 80.0        ;# the same for u_quadrant1, and half the track pins
+set corridor 540.0          ;# the northwest pair's window nets, down to the hub
 set north_pin_channel 80.0
-set south_pin_channel 360.0 ;# the southeast pair's shared corridor
+set row_band 80.0           ;# port 0 of the upper row, between the northwest rows
+set south_pin_channel 360.0 ;# the southeast pair's shared corridor, west to the hub
 set port0_band 80.0         ;# controllers of the memories that face it
-set bottom_band 80.0        ;# the same under the bottom row
-set corner_column 80.0      ;# track pins under the notch's corner
-set lane 400.0              ;# plain channel where the two southwest rows hand over
+set southeast_band 200.0    ;# the same under the notch, with the row's port 0 on its way west
+set bottom_band 140.0       ;# the same under the bottom row
+set bottom_west_column 20.0 ;# port-0 side pins of the bottom row
+set southeast_west_gap 10.0 ;# notch's corner line to u_quadrant2
+set memory_gap 60.0
+set beside_gap 100.0        ;# port 0 of the memory beside u_quadrant3, up to the pin channel
+set east_edge 10.0
+set pair_channel 20.0
 
 # PLAN
 set macro_lefs $::env(FLOW_MACRO_LEFS)

@@ -60,13 +60,13 @@ proc place_level {names x y step {inner 0}} {
 }
 
 # SEGMENT BUS
-# West edge, centred on the channel between the southwest rows, where the
-# input stage sits and both map buses leave it
+# West edge, centred on the hub band between the bottom row and the port-0
+# band of the top row, where the input stage sits and both map buses leave it
 set segment [bits {seg_valid seg_data*}]
 set span [expr {([llength $segment] - 1) * $pin_step * $met3_pitch}]
 lassign $plan_segment_span low high
 if {$span > $high - $low} {
-  error "the segment pins need [format %.0f $span] um of the west edge, the channel has [format %.0f [expr {$high - $low}]]"
+  error "the segment pins need [format %.0f $span] um of the west edge, the hub band has [format %.0f [expr {$high - $low}]]"
 }
 place_upright $segment 0 [expr {$plan_segment_y - $span / 2}]
 
