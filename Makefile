@@ -5,10 +5,11 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/port_clocks.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all ci bench model-check mutants early checks gate signoff pictures clean
+.PHONY: all ci bench model-check mutants early checks corridors gate signoff pictures handoff clean
 
 # Where each level's flow stops in CI until it reaches detailed routing, and
 # the stages that the gate holds to their faults
@@ -24,11 +25,12 @@ model-check:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/gen_cases.py --check
 
-# BENCH
-# The bench on the RTL at both levels; the partition is tested where it stands.
+# BENCH AND COVERAGE
+# The bench on the RTL at both levels, with the line and branch coverage of its
+# runs; the partition is tested where it stands.
 bench:
-	$(SIGNOFF) run signoff/trf_quadrant.toml --only lock,design,bench --out $(BUILD)/ci/bench_trf_quadrant
-	$(SIGNOFF) run signoff/kedougou_trf.toml --only lock,design,bench --out $(BUILD)/ci/bench_kedougou_trf
+	$(SIGNOFF) run signoff/trf_quadrant.toml --only lock,design,bench,coverage --out $(BUILD)/ci/bench_trf_quadrant
+	$(SIGNOFF) run signoff/kedougou_trf.toml --only lock,design,bench,coverage --out $(BUILD)/ci/bench_kedougou_trf
 
 mutants:
 	$(SIGNOFF) run signoff/kedougou_trf.toml --only mutants --out $(BUILD)/ci/mutants_kedougou_trf
@@ -39,7 +41,7 @@ early: trf_quadrant-place kedougou_trf-place
 	$(SIGNOFF) run signoff/kedougou_trf.toml --early $(BUILD)/kedougou_trf/place.def --out $(BUILD)/ci/early_kedougou_trf
 
 # FLOORPLAN AND SCAN TARGETS
-checks: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-floorplan
+checks: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-floorplan corridors
 	$(PYTHON) scripts/check_partition.py --def $(BUILD)/trf_quadrant/final.def \
 	  --floorplan $(BUILD)/trf_quadrant/reports/floorplan.rpt --chains $(BUILD)/trf_quadrant/reports/scan_chains.txt
 	$(PYTHON) scripts/floorplan_budget.py --def $(BUILD)/kedougou_trf/floorplan.def --pending signoff/pending
@@ -63,10 +65,13 @@ signoff: all checks scan-shift xcheck scan-shift-selftest xcheck-selftest flat-t
 	$(SIGNOFF) run signoff/trf_quadrant.toml $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/kedougou_trf.toml $(SIGNOFF_ARGS)
 
-# LAYOUT PICTURES in doc/images, which are committed as this rule makes them
+# LAYOUT PICTURES in doc/images, which are committed as this rule makes them.
+# The partition's met4 pins are its supply straps. The top's blocks and notch
+# are found by name and blockage in its DEF.
 pictures: trf_quadrant-gds kedougou_trf-gds
-	$(PYTHON) scripts/layout_picture.py $(PART)/final.gds --out doc/images/trf_quadrant.png --width 600
-	$(PYTHON) scripts/layout_picture.py $(BUILD)/kedougou_trf/final.gds --out doc/images/kedougou_trf.png --width 800
+	$(PYTHON) scripts/layout_picture.py $(PART)/final.gds --straps 71/16 --out doc/images/trf_quadrant.png --width 600
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/kedougou_trf/final.gds --def $(BUILD)/kedougou_trf/final.def \
+	  --outline 'u_quadrant[0-3]' 'u_road_ram_q[0-3]_l[0-2]' --notch --out doc/images/kedougou_trf.png --width 800
 
 clean:
 	rm -rf $(BUILD)/trf_quadrant $(BUILD)/kedougou_trf $(BUILD)/sram $(BUILD)/ci $(BUILD)/checks
