@@ -354,9 +354,14 @@ dict for {leaf registers} $leaves {
 }
 puts "Clocks at the boundaries: [llength $clock_gaps] pins to delay"
 
+# The router takes the short nets behind these cells on met1 and met2,
+# whose resistance is nearly six times that of met3, on which the estimates
+# price clock wires. A cell chosen on met3 wires read 157 ps of slew at the
+# typical corner once routed, so the cells are chosen on met1 wires.
 if {[llength $clock_gaps]} {
   set snapshot [take_snapshot]
   global_route -start_incremental
+  set_wire_rc -clock -layer met1
   estimate_parasitics -placement
   set count 0
   foreach entry $clock_gaps {
@@ -398,6 +403,7 @@ if {[llength $clock_gaps]} {
     replace_cell $cell [lindex $best 0]
     puts [format "Clock %s: %s adds %.3f ns for a gap of %.3f" $label [lindex $best 0] [lindex $best 2] $gap]
   }
+  set_wire_rc -clock -layer met3
   estimate_parasitics -placement
   legalize_changed $snapshot
   puts "ECO boundary clocks: [release_changed_nets $snapshot] nets to route again"
