@@ -12,8 +12,9 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_TOP := $(BUILD)/kedougou_trf
 STA ?= sta
 
-HANDOFF_LAYOUTS := $(foreach level,$(PART) $(HANDOFF_TOP),$(level)/final.odb $(level)/final.v $(level)/final.gds) \
-  $(PART)/trf_quadrant.lef $(addprefix $(PART)/trf_quadrant_,ss.lib tt.lib ff.lib) $(SRAM_LIB)
+HANDOFF_LAYOUTS := $(foreach level,$(PART) $(HANDOFF_TOP),$(level)/final.odb $(level)/final.v $(level)/final.gds \
+  $(level)/reports/scan_chains.txt) $(PART)/trf_quadrant.lef $(addprefix $(PART)/trf_quadrant_,ss.lib tt.lib ff.lib) \
+  $(HANDOFF_TOP)/kedougou_trf.lef $(HANDOFF_TOP)/final.def $(SRAM_LIB)
 
 .PHONY: handoff-layouts
 handoff-layouts:
@@ -27,16 +28,24 @@ handoff_view = $(eval HANDOFF_VIEWS += $(HANDOFF)/$(1))$(eval HANDOFF_MANIFEST +
 # A failed copy must not leave a file that make takes as made.
 handoff_copy = @mkdir -p $(@D) && cp $(1) $@ || { rm -f $@; exit 1; }
 
-# LAYOUT, NETLIST AND PARASITICS OF EACH LEVEL
+# LAYOUT, NETLIST, PARASITICS AND SCAN ORDER OF EACH LEVEL
 # The flow's SPEF at maximum and minimum RC are copied. No stage writes one
 # at nominal RC, so it is extracted here from the final database.
+# The place stage stitches the scan chains and writes their order. The
+# report is taken with the final database, which follows it.
 define handoff_level
 $(call handoff_view,$(1)/$(1).v,$(2)/final.v)
 $(call handoff_view,$(1)/$(1)_max.spef,$(2)/final_slow.spef)
 $(call handoff_view,$(1)/$(1)_nom.spef,$(2)/final.odb extracted at nominal RC)
 $(call handoff_view,$(1)/$(1)_min.spef,$(2)/final_fast.spef)
+$(call handoff_view,$(1)/$(1)_scan_chains.txt,$(2)/reports/scan_chains.txt)
 
 $(HANDOFF)/$(1)/$(1).v: $(2)/final.v
+	$$(call handoff_copy,$$<)
+
+$(2)/reports/scan_chains.txt: $(2)/final.odb
+
+$(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(2)/reports/scan_chains.txt
 	$$(call handoff_copy,$$<)
 
 $(HANDOFF)/$(1)/$(1)_max.spef: $(2)/final_slow.spef
@@ -90,6 +99,27 @@ $(HANDOFF)/kedougou_trf/kedougou_trf.gds: $(HANDOFF_TOP)/final.gds $(PART)/final
 	$(PYTHON) scripts/handoff.py gds --gds $< --top kedougou_trf $(addprefix --macro ,$(HANDOFF_MACROS)) \
 	  > $(HANDOFF_WORK)/kedougou_trf_gds.txt || { cat $(HANDOFF_WORK)/kedougou_trf_gds.txt; exit 1; }
 	$(call handoff_copy,$<)
+
+# TOP ABSTRACT
+# The finish stage's abstract obstructs the whole box. The hand-off's copy
+# has every obstruction cut back to outside the notch, found in the DEF as
+# the hard placement blockage at the die's northeast corner, so that the
+# chip can place the link serializer there. The top's own wiring keeps off
+# the notch only from 1 um inside its inner edges (the rail along its south
+# edge, strap vias), so that strip stays obstructed.
+HANDOFF_TOP_LEF := $(HANDOFF_WORK)/kedougou_trf.lef
+NOTCH_EDGE := 1.0
+
+$(call handoff_view,kedougou_trf/kedougou_trf.lef,$(HANDOFF_TOP)/kedougou_trf.lef with the notch open in $(HANDOFF_TOP)/final.def)
+
+$(HANDOFF)/kedougou_trf/kedougou_trf.lef: $(HANDOFF_TOP)/kedougou_trf.lef $(HANDOFF_TOP)/final.def \
+  scripts/notch_lef.py scripts/handoff.py
+	@mkdir -p $(HANDOFF_WORK)
+	$(PYTHON) scripts/notch_lef.py --lef $< --def $(HANDOFF_TOP)/final.def --edge $(NOTCH_EDGE) --out $(HANDOFF_TOP_LEF)
+	$(PYTHON) scripts/handoff.py lef --lef $(HANDOFF_TOP_LEF) --source $< --def $(HANDOFF_TOP)/final.def --edge $(NOTCH_EDGE) \
+	  > $(HANDOFF_WORK)/kedougou_trf_lef.txt || { cat $(HANDOFF_WORK)/kedougou_trf_lef.txt; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/kedougou_trf_lef.txt
+	$(call handoff_copy,$(HANDOFF_TOP_LEF))
 
 # CONSTRAINTS
 # Each mode of each level, and for the partition each version of its port
@@ -197,13 +227,15 @@ handoff: $(HANDOFF_VIEWS) handoff-selftest
 # SELF-TEST
 # Each check of the hand-off must fail on a bad input: an empty and a missing
 # view, the partition's constraints read as they are in the source, one
-# budget changed in the generated file, and a GDS without the macros.
+# budget changed in the generated file, a GDS without the macros, and the
+# top's abstract with its notch obstructed.
 HANDOFF_FAULT := $(HANDOFF_WORK)/fault
 HANDOFF_FAULT_SDC := trf_quadrant_func_v$(BUDGET_VERSION)
 
 .PHONY: handoff-selftest
 handoff-selftest: scripts/handoff.py scripts/sdc_read.tcl $(HANDOFF_SDC)/$(HANDOFF_FAULT_SDC).sdc \
-  $(HANDOFF_SDC)/$(HANDOFF_FAULT_SDC).source.sdc $(PART)/final.v $(PART)/final.gds
+  $(HANDOFF_SDC)/$(HANDOFF_FAULT_SDC).source.sdc $(PART)/final.v $(PART)/final.gds \
+  $(HANDOFF_TOP)/kedougou_trf.lef $(HANDOFF_TOP)/final.def
 	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/views
 	@touch $(HANDOFF_FAULT)/views/trf_quadrant_tt.lib
 	@if $(PYTHON) scripts/handoff.py manifest --root $(HANDOFF_FAULT)/views --out $(HANDOFF_FAULT)/views/MANIFEST.txt \
@@ -223,4 +255,7 @@ handoff-selftest: scripts/handoff.py scripts/sdc_read.tcl $(HANDOFF_SDC)/$(HANDO
 	@if $(PYTHON) scripts/handoff.py gds --gds $(PART)/final.gds --top trf_quadrant \
 	  --macro $(SRAM)=$(SRAM_GDS) > $(HANDOFF_FAULT)/gds.txt; then echo "a GDS without memories passed"; exit 1; fi
 	@grep "^FAIL" $(HANDOFF_FAULT)/gds.txt
+	@if $(PYTHON) scripts/handoff.py lef --lef $(HANDOFF_TOP)/kedougou_trf.lef --source $(HANDOFF_TOP)/kedougou_trf.lef \
+	  --def $(HANDOFF_TOP)/final.def --edge $(NOTCH_EDGE) > $(HANDOFF_FAULT)/lef.txt; then echo "an abstract over the notch passed"; exit 1; fi
+	@grep -m 3 "^FAIL" $(HANDOFF_FAULT)/lef.txt
 	@echo "hand-off self-test: every fault found"

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import datetime
+import decimal
 import hashlib
 import os
 import re
@@ -194,6 +195,151 @@ def check_gds(args):
     return 1 if failures else 0
 
 
+# TOP ABSTRACT
+def layout_notch(path):
+    """The die and the notch in database units: the notch is the hard
+    placement blockage at the die's northeast corner."""
+    units = die = None
+    corner = []
+    blockages = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                die = [int(value) for value in re.findall(r"-?\d+", line)]
+            elif line.startswith("BLOCKAGES"):
+                blockages = True
+            elif line.startswith("END BLOCKAGES"):
+                break
+            elif blockages and re.match(r"\s*- PLACEMENT RECT ", line):
+                box = [int(value) for value in re.findall(r"-?\d+", line)]
+                if die and len(die) == 4 and box[2:] == die[2:]:
+                    corner.append(box)
+    if units is None or die is None or len(die) != 4:
+        sys.exit(f"LEF FAIL {path}: no units or no rectangular die")
+    if len(corner) != 1:
+        sys.exit(f"LEF FAIL {path}: {len(corner)} hard placement blockages at the die's northeast corner, not one")
+    return units, die, corner[0]
+
+
+def read_abstract(path):
+    """SIZE, the shapes of each pin and the obstructions of one macro, in
+    database units. Geometry other than layers and rectangles is reported
+    as unread."""
+    units = None
+    size = None
+    pins = collections.defaultdict(set)
+    obstructions = collections.defaultdict(list)
+    unread = []
+    pin = None
+    port = obs = False
+    layer = None
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[:2] == ["DATABASE", "MICRONS"]:
+                units = int(float(words[2]))
+            elif words[0] == "SIZE" and not pin and not obs:
+                size = (words[1], words[3])
+            elif words[0] == "ORIGIN" and words[1:3] != ["0", "0"]:
+                unread.append(f"{path}:{number}: an origin of its own")
+            elif words[0] == "PIN" and not pin:
+                pin = words[1]
+            elif pin and words == ["END", pin]:
+                pin = None
+            elif pin and words[0] == "PORT":
+                port, layer = True, None
+            elif words[0] == "OBS":
+                obs, layer = True, None
+            elif (port or obs) and words == ["END"]:
+                port = obs = False
+            elif (port or obs) and words[0] == "LAYER":
+                layer = words[1]
+            elif (port or obs) and words[0] == "RECT" and layer and len(words) == 6 and units:
+                rect = tuple(round(float(word) * units) for word in words[1:5])
+                if obs:
+                    obstructions[layer].append(rect)
+                else:
+                    pins[pin].add((layer, rect))
+            elif port and words[0] == "CLASS":
+                continue
+            elif port or obs:
+                unread.append(f"{path}:{number}: unread geometry '{line.strip()}'")
+    if units is None or size is None:
+        unread.append(f"{path}: no database units or no SIZE")
+    else:
+        size = tuple(round(float(value) * units) for value in size)
+    return units, size, pins, obstructions, unread
+
+
+def inside(rect, box):
+    return rect[0] < box[2] and rect[2] > box[0] and rect[1] < box[3] and rect[3] > box[1]
+
+
+def in_microns(rect, units):
+    return " ".join(str(decimal.Decimal(value) / units) for value in rect)
+
+
+def check_lef(args):
+    import klayout.db as db
+
+    units, die, notch = layout_notch(args.def_file)
+    edge = round(args.edge * units)
+    notch = (notch[0] - die[0] + edge, notch[1] - die[1] + edge, notch[2] - die[0], notch[3] - die[1])
+    lef_units, size, pins, obstructions, failures = read_abstract(args.lef)
+    source_units, _, source_pins, source_obstructions, source_unread = read_abstract(args.source)
+    failures += source_unread
+    if lef_units != units or source_units != units:
+        failures.append(f"database units differ: {args.lef} {lef_units}, {args.source} {source_units}, "
+                        f"{args.def_file} {units}")
+    if size != (die[2] - die[0], die[3] - die[1]):
+        failures.append(f"{args.lef}: SIZE {size} is not the die {die}")
+
+    # NOTCH
+    shapes = 0
+    for name, port in sorted(pins.items()):
+        for layer, rect in sorted(port):
+            shapes += 1
+            if inside(rect, notch):
+                failures.append(f"{args.lef}: pin {name} on {layer} at {in_microns(rect, units)} inside the notch")
+    for layer, rects in sorted(obstructions.items()):
+        for rect in rects:
+            shapes += 1
+            if inside(rect, notch):
+                failures.append(f"{args.lef}: obstruction on {layer} at {in_microns(rect, units)} inside the notch")
+
+    # AGAINST THE LAYOUT'S ABSTRACT
+    for name in sorted(set(pins) | set(source_pins)):
+        if pins.get(name) != source_pins.get(name):
+            failures.append(f"{args.lef}: pin {name} differs from {args.source}")
+    hole = db.Region(db.Box(*notch))
+    for layer in sorted(set(obstructions) | set(source_obstructions)):
+        region = db.Region()
+        for rect in obstructions.get(layer, []):
+            region.insert(db.Box(*rect))
+        expected = db.Region()
+        for rect in source_obstructions.get(layer, []):
+            expected.insert(db.Box(*rect))
+        expected -= hole
+        if not ((region - hole) ^ expected).is_empty():
+            failures.append(f"{args.lef}: obstructions on {layer} are not those of {args.source} outside the notch")
+    if not obstructions:
+        failures.append(f"{args.lef}: no obstructions")
+
+    for failure in failures:
+        print("FAIL " + failure)
+    notch_text = in_microns(notch, units)
+    if failures:
+        print(f"LEF FAIL {args.lef}: {len(failures)} fault(s), notch {notch_text}")
+        return 1
+    print(f"LEF PASS {args.lef}: {len(pins)} pins and {len(obstructions)} obstructed layers as in {args.source} "
+          f"outside the notch {notch_text}, none of {shapes} shapes inside it")
+    return 0
+
+
 # MANIFEST
 def inspect(path):
     """Size, checksum and whether the file holds what its kind must hold."""
@@ -298,6 +444,12 @@ def main():
     gds.add_argument("--top", required=True)
     gds.add_argument("--macro", action="append", required=True, help="NAME=GDS of its own layout")
 
+    lef = commands.add_parser("lef", help="the top's abstract leaves the notch open and keeps the rest")
+    lef.add_argument("--lef", required=True, help="the abstract to check")
+    lef.add_argument("--source", required=True, help="the abstract of the layout")
+    lef.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for the die and the notch")
+    lef.add_argument("--edge", type=float, default=0.0, help="um along the notch's inner edges that may stay obstructed")
+
     manifest = commands.add_parser("manifest", help="every view is there and not empty; write the manifest")
     manifest.add_argument("--root", required=True)
     manifest.add_argument("--out", required=True)
@@ -312,6 +464,8 @@ def main():
         return check_sdc(args)
     if args.command == "gds":
         return check_gds(args)
+    if args.command == "lef":
+        return check_lef(args)
     return write_manifest(args)
 
 

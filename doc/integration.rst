@@ -1,0 +1,380 @@
+Integration notes
+=================
+
+kedougou-trf reaches the chip as one hard block, ``kedougou_trf``. It takes
+the segment map from the segment finder on its west edge and sends tracks
+to the link serializer, which sits in a notch cut out of the block's
+northeast quarter. Inside, the partition ``trf_quadrant`` is placed four
+times, with twelve road memories (``sky130_sram_1kbyte_1rw1r_32x256_8``)
+and the hub logic around them. The block runs on ``clk`` at 108 MHz, with
+a register port on ``cfg_clk`` at 40 MHz. These notes give what the chip
+team needs to place, power, clock, test and time it. Coordinates and
+measured figures are from the routed layout of run R19.
+
+Outline and notch
+-----------------
+
+The die is drawn as the whole box, and the notch is its northeast quarter.
+The notch holds no rows and carries a placement blockage, and routing
+obstructions on li1 to met5 start 1 um inside its west and south edges, so
+that the met1 rail along its south edge stays whole. The flow places no
+cell in the notch, and its wiring reaches at most 1 um into it.
+
+=========  ========  ========  ========  ========
+Item       x0        y0        x1        y1
+=========  ========  ========  ========  ========
+Die        0         0         3,374.56  3,013.76
+Core       10.12     10.88     3,364.44  3,002.88
+Notch      1,687.28  1,506.88  3,374.56  3,013.76
+=========  ========  ========  ========  ========
+
+The L covers 7.63 mm2. The plan derives each stretch of the box from the
+memories, partitions and corridors (Plan, section Box and notch).
+
+The top's LEF abstract in the hand-off keeps the whole box as its size and
+obstructs the L and a 1 um strip along the notch's west and south edges on
+every layer. The strip covers the block's own wiring that reaches into the
+notch (the met1 rail along the south edge by 0.24 um, strap vias and a few
+signal wires) and the track pins. It is cut from the abstract that the
+layout writes, which covers the whole box, and the hand-off fails if any
+obstruction or pin shape lies inside the notch beyond that strip.
+
+Pins
+----
+
+Signal pins stand 1 um into the block from their edge, on every third
+routing track (every sixth along the south edge). Pins on upright edges
+are met3, 1.0 x 0.30 um, and pins on level edges are met2,
+0.28 x 1.0 um. Bits rise northwards and eastwards. Positions are pin
+centres in the block's coordinates.
+
+=================  ============================  ===========  =====  =========================  =====
+Interface          Ports                         Edge         Layer  Position (um)              Pitch
+=================  ============================  ===========  =====  =========================  =====
+Clock              ``clk``                       south        met2   x 1,528.35                 --
+Reset              ``rst_n``                     south        met2   x 1,525.59                 --
+Clock              ``cfg_clk``                   south        met2   x 1,293.75                 --
+Reset              ``cfg_rst_n``                 south        met2   x 1,290.99                 --
+Segment bus        ``seg_valid``                 west         met3   y 585.82                   2.04
+Segment bus        ``seg_data[159:0]``           west         met3   y 587.86 to 912.22         2.04
+Track bus          ``trk_valid``                 notch west   met3   y 1,546.66                 2.04
+Track bus          ``trk_data[31:0]``            notch west   met3   y 1,548.70 to 1,611.94     2.04
+Track bus          ``trk_data[63:32]``           notch south  met2   x 1,727.07 to 1,769.85     1.38
+Register port      ``cfg_req``, ``cfg_we``       south        met2   x 1,296.51 and 1,299.27    2.76
+Register port      ``cfg_addr[15:0]``            south        met2   x 1,302.03 to 1,343.43     2.76
+Register port      ``cfg_wdata[31:0]``           south        met2   x 1,346.19 to 1,431.75     2.76
+Register port      ``cfg_ack``                   south        met2   x 1,434.51                 2.76
+Register port      ``cfg_rdata[31:0]``           south        met2   x 1,437.27 to 1,522.83     2.76
+Test               ``scan_in[11:0]``             south        met2   x 1,219.23 to 1,249.59     2.76
+Test               ``scan_out[11:0]``            south        met2   x 1,252.35 to 1,282.71     2.76
+Test               ``scan_en``, ``test_mode``    south        met2   x 1,285.47 and 1,288.23    2.76
+=================  ============================  ===========  =====  =========================  =====
+
+- The south pins lie on y = 0 under the hub, between the bottom row of
+  memories and ``u_quadrant2``. From west to east they run from the scan
+  ports through the register port, with its own clock and reset, to
+  ``rst_n`` and ``clk``.
+- The segment pins lie on x = 0, centred on the hub band where the input
+  stage sits.
+- The track pins lie on the notch's west edge (x = 1,687.28) and south
+  edge (y = 1,506.88), each group starting 40 um from the corner. They
+  stand on the block's side of the edge, just outside the notch's
+  obstructions, so the serializer reaches them from inside the notch.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+``trf_quadrant`` is 528.54 x 530.40 um with all 401 signal pins on its north
+edge, on met2 (0.28 x 1.0 um). In its own frame, from west to east:
+
+=====================  ==============================================  ==================  =====
+Group                  Ports                                           x (um)              Pitch
+=====================  ==============================================  ==================  =====
+Road words, lane 2     ``road_def[95:64]``                             4.83 to 61.87       1.84
+Road words, lane 1     ``road_def[63:32]``                             63.71 to 120.75     1.84
+Road words, lane 0     ``road_def[31:0]``                              122.59 to 179.63    1.84
+Clock                  ``clk``                                         213.21              --
+Map and mask           ``map_valid``, ``map_slot[1:0]``,               244.95 to 399.51    0.92
+                       ``map_last``, ``map_data[159:0]``,
+                       ``sl_mask[4:0]``
+Candidates             ``cand_valid``, ``cand_data[119:0]``            400.43 to 510.83    0.92
+Read address           ``road_read``, ``road_word[5:0]``               511.75 to 517.27    0.92
+Reset and test         ``rst_n``, ``test_mode``, ``scan_en``,          518.19 to 523.71    0.92
+                       ``scan_in[1:0]``, ``scan_out[1:0]``
+=====================  ==============================================  ==================  =====
+
+The lane-0 words stand next to the clock, and the window of map, candidate,
+address, reset and test pins takes the east end. In the top the groups keep
+this order along the pin edge, reversed in R180 and MY. The northwest pair
+(``u_quadrant0`` MX, ``u_quadrant1`` R180) faces south and the southeast
+pair (``u_quadrant2`` R0, ``u_quadrant3`` MY) faces north, so the two
+windows of each pair meet over its corridor (Plan, section Partitions).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, on two grids:
+
+=========  =====  =====  =========  ========================================================
+Level      Layer  Width  Pitch      Use
+=========  =====  =====  =========  ========================================================
+Top        met1   0.48   row        rails
+Top        met4   1.6    55.2       upright straps over the top's rows, cut at the macros
+Top        met5   10.0   102.0      level straps across the whole L, over partitions and
+                                    memories, with the block's supply pins at their ends
+Partition  met1   0.48   row        rails
+Partition  met4   1.6    27.6       upright straps from y 5.2 to 525.2, the partition's
+                                    supply pins
+=========  =====  =====  =========  ========================================================
+
+Pitches are per net, and straps of ``VDD`` and ``VSS`` alternate at half
+the pitch. The chip connects only to the met5 strap ends. On the west edge
+(x = 0) there are 29 ``VDD`` and 30 ``VSS`` ends over the whole height. On
+the east edge (x = 3,374.56), below the notch, there are 14 ``VDD`` and 15
+``VSS`` ends. ``VSS`` straps are centred at y = 36.38 + 102k um and ``VDD``
+straps at y = 87.38 + 102k um. The highest ends are ``VSS`` at 2,994.38 um
+on the west edge and 1,464.38 um on the east edge. The top's met4 straps
+are not pins and need no connection from outside.
+
+Inside the block the met5 straps are joined to the partitions' met4 straps
+and to the memories' met4 supply bars where they cross them. The
+northwest arm is therefore fed from the west edge alone, and the south half
+from both edges.
+
+The static IR-drop limit is 2% per rail, shared as 1.2% for the top and
+0.8% for a partition. Each level is analysed fed at its own pins, the top
+at the met5 strap ends and the partition at its met4 straps. The top's
+analysis counts 6 mW for each memory, a figure we set rather than one from
+the memory's views. The measured drop of each level comes from the sign-off
+run and is not repeated here.
+
+Clocks
+------
+
+===========  ====================  ===================  ===============
+Clock        Pin                   Functional           Scan shift
+===========  ====================  ===================  ===============
+``clk``      south, x 1,528.35     9.259 ns (108 MHz)   40 ns (25 MHz)
+``cfg_clk``  south, x 1,293.75     25 ns (40 MHz)       40 ns (25 MHz)
+===========  ====================  ===================  ===============
+
+Both modes time with 0.27 ns of setup and 0.05 ns of hold uncertainty and
+5% on-chip variation on cells and nets. The two clocks are unrelated. Every
+path between them is bounded to one period of ``clk`` without clock
+latency and has no hold check, because request and acknowledge cross
+through synchronizers with held data beside them. The chip may therefore
+take them from unrelated sources.
+
+We measured the clock arrival on the routed layout of R19, timed flat with
+both levels' netlists and extracted wires in functional mode. Times are in
+ns after the edge at the block's pin, midway between the early and late
+arrival, as the port budgets count them.
+
+==========================================  ==========================  ==========================
+Sinks of ``clk``                            ss                          ff
+==========================================  ==========================  ==========================
+Input registers of ``seg_*`` (161)          4.742 to 4.890, mean 4.811  1.736 to 1.791, mean 1.763
+Output registers of ``trk_*`` (65)          4.946 to 5.126, mean 5.098  1.792 to 1.855, mean 1.845
+All top registers (2,738)                   4.598 to 5.369, mean 5.065  1.683 to 1.953, mean 1.835
+Partition clock pins (4)                    2.942 to 3.194              1.079 to 1.160
+Partition registers, mean of each (4)       5.081 to 5.356              1.856 to 1.943
+Partition registers, spread within one      0.195                       0.080
+Memory clock pins (24)                      4.969 to 5.330              1.784 to 1.936
+==========================================  ==========================  ==========================
+
+``cfg_clk`` reaches its 92 registers at 0.804 to 0.813 ns at ss and 0.306
+to 0.311 ns at ff. Inside a partition the registers are clocked on
+average 2.13 to 2.16 ns after its clock pin at ss (0.77 to 0.78 ns at ff).
+Across the block, ``clk`` reaches its sinks within 0.86 ns at ss (4.598 to
+5.460) and 0.29 ns at ff.
+
+A path across a partition's boundary sees far less of that spread. The
+partition's budgets count from the mean clock arrival at its own
+registers, so the clock tree and its ECO aim each partition pin, each
+memory clock pin and the top registers on the partition's port paths at
+that mean. ``make port-clocks`` holds both ends of those paths to it,
+registers within 0.30 ns and memory clock pins within 0.50 ns. In R19 the
+worst is 0.246 ns at ss and 0.097 ns at ff, both at top registers on
+``u_quadrant2``'s port paths.
+
+The top's port delays count from the mean clock arrival at the block's own
+port registers, not from the pin. The budgets therefore assume that the
+chip's registers at the far end of each port path are clocked at the same
+moment as those port registers, about 4.8 ns (``seg_*``) and 5.1 ns
+(``trk_*``) after the edge at ``clk`` at ss. A chip clock that lags them
+costs setup on ``seg_*`` and hold on ``trk_*``, and one that leads them
+costs hold on ``seg_*`` and setup on ``trk_*``.
+
+======================================  =================  ===================
+Ports                                   Functional         Shift
+======================================  =================  ===================
+``seg_*`` in                            3.6 ns, 0 ns       10 ns, 0 ns
+``trk_*`` out                           3.3 ns, 0 ns       10 ns, 0 ns
+``cfg_*`` in and out (``cfg_clk``)      12.5 ns, 0 ns      10 ns, 0 ns
+``test_mode``, ``scan_en``, scan ports  4.63 ns, 0 ns      10 ns, 0 ns
+======================================  =================  ===================
+
+The figures are the latest and earliest delay outside the block. Chain 3's
+scan ports count from ``cfg_clk`` and the others from ``clk``. Inputs are
+driven by ``sky130_fd_sc_hd__buf_2`` and outputs load 15 fF.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is taken by
+its domain's reset synchronizer, so its clock must run. The internal
+reset follows the pin within 3 edges and is released 4 edges after the
+pin rises.
+
+==============  ========================  =====================================================
+Reset           Minimum length            Alone
+==============  ========================  =====================================================
+``rst_n``       16 cycles of ``clk``      frames in flight are lost, ``trk_valid`` is low within
+                                          3 cycles, ``PAGE``, the masks and the counters return
+                                          to 0, memory contents are kept
+``cfg_rst_n``   8 cycles of ``cfg_clk``   ``cfg_ack`` is low and ``cfg_rdata`` zero within 3
+                                          cycles, registers and memories are kept
+==============  ========================  =====================================================
+
+A pulse shorter than its minimum is outside the specification. What
+happens to a register-port transfer that meets one reset alone is tabled in
+the interface note (Interface, section Resets). The constraints bound both
+reset pins to one period of ``clk`` in each mode, without clock latency and
+without a hold check. With ``test_mode`` high, both synchronizers pass their
+pins straight to the registers.
+
+Scan
+----
+
+The block has twelve chains of muxed scan flops, each in one clock domain.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``:
+
+======  ===========  ======  ==============================================
+Chain   Clock        Length  Runs through
+======  ===========  ======  ==============================================
+0       ``clk``      912     the top's registers
+1       ``clk``      913     the top's registers
+2       ``clk``      913     the top's registers
+3       ``cfg_clk``  92      the register port's ``cfg_clk`` side
+4 + 2q  ``clk``      1,299   chain 0 of partition q (``u_quadrant<q>``)
+5 + 2q  ``clk``      1,299   chain 1 of partition q
+======  ===========  ======  ==============================================
+
+======================  ===============  ============  ===========================
+Mode                    ``test_mode``    ``scan_en``   Clocks
+======================  ===============  ============  ===========================
+Functional              0                0             ``clk`` 9.259 ns,
+                                                       ``cfg_clk`` 25 ns
+Scan shift              1                1             both 40 ns
+======================  ===============  ============  ===========================
+
+``test_mode`` is static in every mode. With ``scan_en`` high every clock
+gate is open. The flops are chained by placement after global placement,
+so the order of flops in each chain belongs to the layout. The layout's
+chain report of each level gives it and is part of the hand-off
+(``kedougou_trf_scan_chains.txt`` and ``trf_quadrant_scan_chains.txt``).
+``make scan-shift`` shifts patterns through all 12 chains of the routed
+netlists.
+
+Constraints and budgets
+-----------------------
+
+Each level has one constraint file with two modes, functional and shift,
+chosen by the mode name that sign-off gives it. The partition's port
+budgets are fractions of the mode's period, counted from the mean clock
+arrival at the partition's own registers. They give an input's latest and
+earliest arrival and an output's delay outside. One table holds both
+versions, and ``budget_version`` selects the one in force, the second. All
+earliest arrivals are the clock edge.
+
+============  ==========  ==========  ==========  ==========  ================
+Group         Func, v1    Func, v2    Shift, v1   Shift, v2   Seen (R19)
+============  ==========  ==========  ==========  ==========  ================
+``road_def``  85%         80%         25%         57%         73.3%, 55.4%
+map, mask     70%         58%         25%         14%         45.7%, 10.6%
+``rst_n``     50%         34%         25%         25%         27.3%, --
+test          50%         50%         25%         25%         --, --
+``scan_in``   50%         75%         25%         31%         65.0%, 28.5%
+results       70%         76%         25%         18%         68.2%, 15.8%
+``scan_out``  50%         75%         25%         31%         69.8%, 29.6%
+============  ==========  ==========  ==========  ==========  ================
+
+Results are ``cand_*``, ``road_read`` and ``road_word``. The last column
+gives the latest arrival seen in flat timing, worst of the four contexts
+and both corners, in functional mode and then in shift mode. Groups held
+by case analysis have no timed path. The first version was set by need,
+and the second follows flat timing of the assembled layout (Plan, section
+Second version).
+
+The top holds the partition to its budgets in two ways:
+
+- The top reads copies of the partition's timing views whose input setup
+  and recovery arcs for ``road_def``, map and mask, ``rst_n`` and
+  ``scan_in`` ask for no less than the budget. Hold arcs and output arcs
+  stay as written, since raising them would make the top's hold checks
+  optimistic.
+- ``make flat-timing`` times the assembly with the partitions' routed
+  netlists and parasitics, both modes at ss and ff, and
+  ``make flat-budgets`` holds every group in all four contexts to the
+  version in force. It fails where one context lies outside.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the hand-off from the routed databases of both
+levels, with a manifest of sizes, checksums and sources::
+
+   make handoff                              # remakes stale layouts first
+   make handoff $(make -s handoff-layouts)   # the layouts as they stand
+
+It holds each level's netlist, GDS, LEF, scan chain order and parasitics
+at maximum, nominal and minimum RC, the partition's own ss, tt and ff
+timing views (not the copies with raised arcs), plain SDC for each mode of
+each level, and for the partition each budget version. The flat timing
+reports and the budget verdict of each version come with them.
+
+Each SDC file is made in three steps. The routed layout is read with the
+constraints in the flow's timer, which names the register clock pin that
+stands for the mean arrival. The constraint file is then evaluated with
+its mode fixed into plain SDC commands, with the budgets written against
+that pin as ``-reference_pin``. Last, the result is read on the netlist and
+libraries alone in OpenSTA and in the router's timer, and both must read it
+without a warning and hold exactly the source's constraints. Because the
+reference pins come from one layout, the files must be made again with
+every new layout. The top's files are read in that check with the kit's
+own memory view and the partition's hand-off view.
+
+Estimates
+---------
+
+Two parts of the timing rest on figures that we set rather than measured:
+
+- The memory has a typical view only (tt, 1.8 V, 25 C), which is used at
+  ss and ff with twice the on-chip variation, 10% on its cell delays. Every
+  read-data, address and clock figure of the memories is an estimate of
+  that kind. The flow's copy of the view also drops the 0.04 ns input-slew
+  limit of the address and mask pins, which no kit cell meets, and holds
+  them to the 0.75 ns that every other pin has.
+- The read data are valid from the falling edge until shortly after the
+  next rising edge. The flow's copy adds a zero-delay arc from the rising
+  edge beside each read-data arc, so that hold repair treats the data as
+  changing at the memory's own rising edge. The arc is the project's
+  assumption, not the kit's. ``make sram-hold`` checks every read-data
+  path to that launch on the kit's view. In R19 the worst hold slack is
+  0.795 ns at ss and 0.447 ns at ff, over 768 paths. A timer that reads
+  the kit's view alone times hold from the falling edge only, so the
+  chip's own timing of the block does not cover this check.
+
+Open items
+----------
+
+No item of the plan is open. The list of pending sign-off items is empty,
+and the two corridor cuts that it held are under 60% in R19, where the
+routed counts of every cut stay at 54% or less (the southeast pin
+channel).
+
+Status
+------
+
+The figures of the sign-off run, drop and power included, are in the
+README and in the run records under ``runs/``.
