@@ -343,7 +343,7 @@ Trial layouts
 
 Each candidate was taken through placement, clock tree and global routing
 on the synthesized netlist (15,597 cells) and the partition's abstract,
-then routed, and the last through the ECO and every project check (R18 and
+then routed, and the last through the ECO and every project check (run
 R19). Figures are the flow's own (slow corner for setup, fast for
 hold), and the gcell count is the router's count of edges over the
 adjusted capacity, all of which had free tracks.
@@ -358,7 +358,7 @@ A    notch the box's quarter,         -0.720     +0.362 /    10,844       3 (60%
      corridor 470, beside gap 80                 -0.053                   65%)            +0.103
 B    corridor 500, beside gap 100     -0.262     +0.098 /    10,200       none            +0.160 /
                                                  +0.107                                   +0.098
-C    review: read word per memory,    -0.350     +0.368 /    11,939       none            +0.191 /
+C    review: read word per memory,    -0.350     +0.368 /    11,939       none            +0.192 /
      corridor 540, bands 200 and 140             +0.100                                   +0.108
 ===  ===============================  =========  ==========  ===========  ==============  ==========
 

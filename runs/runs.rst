@@ -193,3 +193,23 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 291,004
+   * - `R18 <r18-baseline-signoff.rst>`_
+     - ``1b36f9f``, clean checkout, layouts of R17
+     - both, ``make signoff``
+     - SIGNOFF PASS at both levels
+     - +0.374 (flat +0.250)
+     - 0
+     - +0.096 (flat +0.103)
+     - 0
+     - 0
+     - 291,004
+   * - `R19 <r19-quarter-notch.rst>`_
+     - ``bf5d29e``, top from its floorplan, candidates A, B and C
+     - top, and assembly flat
+     - final; every project check passes on C
+     - +0.192 (flat +0.250)
+     - 0
+     - +0.108 (flat +0.103)
+     - 0
+     - 0
+     - 291,633

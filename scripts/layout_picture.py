@@ -246,7 +246,9 @@ def main():
             if not corner:
                 sys.exit(f"layout picture: no hard placement blockage at the northeast corner of {args.def_file}")
             notch = corner[0]
-            inside = sum(1 for box in placed.values() if box.overlaps(notch))
+            # A cell's drawn box reaches past its site (wells), so a cell
+            # counts as inside by its centre.
+            inside = sum(1 for box in placed.values() if notch.contains(box.center()))
             draw(NOTCH, notch)
             labels.append(("notch", notch))
             print(f"notch: {notch} um, {inside} cells inside")
