@@ -138,15 +138,16 @@ are not pins and need no connection from outside.
 
 Inside the block the met5 straps are joined to the partitions' met4 straps
 and to the memories' met4 supply bars where they cross them. The
-northwest arm is therefore fed from the west edge alone, and the south half
+northwest quarter is therefore fed from the west edge alone, and the south half
 from both edges.
 
 The static IR-drop limit is 2% per rail, shared as 1.2% for the top and
 0.8% for a partition. Each level is analysed fed at its own pins, the top
 at the met5 strap ends and the partition at its met4 straps. The top's
 analysis counts 6 mW for each memory, a figure we set rather than one from
-the memory's views. The measured drop of each level comes from the sign-off
-run and is not repeated here.
+the memory's views. In the sign-off run R21 the static drop is 0.43% at the
+top (7.8 mV, 167.7 mW) and 0.008% in a partition (0.14 mV, 6.31 mW), so the
+two add up to well under the 2% that a rail may lose.
 
 Clocks
 ------
@@ -376,5 +377,7 @@ channel).
 Status
 ------
 
-The figures of the sign-off run, drop and power included, are in the
-README and in the run records under ``runs/``.
+Release 1.0 is signed off: the clean sign-off run R21 of commit
+``cf20f8e`` gave SIGNOFF PASS at both levels, and every check of the
+project's own passed. The README's table of targets and the run records
+under ``runs/`` give its figures.

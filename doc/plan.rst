@@ -282,11 +282,13 @@ boundary sees no skew of the tree's making:
   so clocks the pin about 2.2 ns ahead of the top's registers. Where the
   mean of those two paths then lies more than 30 ps ahead of the top's
   registers, a delay cell in front of the pin takes up the difference.
-- Each memory clock pin is aimed at the mean arrival of its partition's
-  registers, which the ``road_def`` budget assumes, and no later than the
-  top's registers, which take the register-read word beside the memory. A
-  pin more than 30 ps off its aim is fed by a buffer of its own from the
-  point of the tree, and with the size, that come nearest.
+- A memory's ``clk1`` is aimed at the mean arrival of its partition's
+  registers, since its word may change no earlier than they are clocked,
+  which the ``road_def`` budget assumes. Its ``clk0`` is aimed there too, but
+  no later than the top's registers, which take the register-read word
+  beside the memory half a cycle after the falling edge. A pin more than
+  30 ps off its aim is fed by a buffer of its own from the point of the
+  tree, and with the size, that come nearest.
 - The builder works to a skew limit of 0.15 ns, so that it does not spend
   skew on timing, and the repairs that follow keep the tree as built.
 
@@ -304,12 +306,15 @@ clock pin and every top register on a partition's port path. A partition
 whose registers lie more than 0.03 ns ahead of the top's, a memory pin more
 than 0.03 ns ahead of its aim, or a register more than 0.10 ns ahead of its
 partition's registers gets a delay cell in front of its clock pin (one cell
-for the early registers of a leaf). The cell is the one whose added delay
-on estimated wires comes nearest the gap, counting an early result twice,
-because early data break the earliest arrival of the budgets while late
-ones only use setup slack. Its clock pins must stay within 0.20 ns of slew
-at ss, which keeps them under sign-off's 150 ps at the typical corner (R13,
-R15, R16).
+for each band of gaps, 0.10 ns wide, among the early registers of a leaf).
+A register that meets several partitions, such as ``map_last``, is aimed
+midway between the nearest and the furthest. The cell is the one whose
+added delay on estimated wires comes nearest the gap, counting an early
+result twice, because early data break the earliest arrival of the budgets
+while late ones only use setup slack. Its clock pins must stay within
+0.20 ns of slew at ss on wires estimated as met1, on which the router takes
+these short nets, which keeps them under sign-off's 150 ps at the typical
+corner (R13, R15, R16, R20).
 
 The reset from ``clk``'s synchronizer reaches the top's registers through
 a buffer tree built for slew, more than ten stages deep across the die. The
@@ -346,21 +351,25 @@ on the assembly timed flat, in functional mode, one corner per session
   port-clocks-selftest`` delays ``u_quadrant1``'s clock pin by 0.4 ns at ff,
   where the assembly passes, and must see the check fail on that instance.
 
-Figures of the current layout (R16), largest deviation from the
+Figures of the current layout (R21), largest deviation from the
 partition's mean in ns:
 
 ============  ======  =========  ==============  =============  ===========
 Instance      Corner  Reference  Port registers  Top registers  Memory pins
 ============  ======  =========  ==============  =============  ===========
-u_quadrant0   ss      4.899      -0.087          +0.238         -0.073
-u_quadrant1   ss      4.932      -0.087          +0.205         -0.118
-u_quadrant2   ss      4.951      -0.087          -0.200         -0.115
-u_quadrant3   ss      4.926      -0.087          -0.219         -0.127
-u_quadrant0   ff      1.791      -0.025          -0.070         -0.044
-u_quadrant1   ff      1.809      -0.025          -0.088         -0.055
-u_quadrant2   ff      1.802      -0.025          -0.085         -0.044
-u_quadrant3   ff      1.796      -0.025          -0.099         -0.054
+u_quadrant0   ss      5.134      -0.087          +0.134         -0.119
+u_quadrant1   ss      5.080      -0.087          +0.185         -0.112
+u_quadrant2   ss      5.356      -0.087          -0.246         -0.074
+u_quadrant3   ss      5.265      -0.087          -0.233         -0.093
+u_quadrant0   ff      1.874      -0.025          -0.048         -0.057
+u_quadrant1   ff      1.856      -0.025          +0.033         -0.072
+u_quadrant2   ff      1.943      -0.025          -0.097         -0.024
+u_quadrant3   ff      1.913      -0.025          -0.097         -0.042
 ============  ======  =========  ==============  =============  ===========
+
+The southeast pair's registers are clocked 0.15 to 0.25 ns after the top's
+mean at ss, which the partitions cannot give back, so the top's registers
+on their paths stand early against them.
 
 Scan
 ----

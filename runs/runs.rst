@@ -213,3 +213,23 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 291,633
+   * - `R20 <r20-signoff-quarter-notch.rst>`_
+     - ``ef32efa``, clean checkout
+     - both, ``make signoff``
+     - partition SIGNOFF PASS; top 29 of 30, clock-pin slew 157 ps at tt
+     - +0.159 (flat +0.250)
+     - 0
+     - +0.105 (flat +0.103)
+     - 0
+     - 0
+     - 291,630
+   * - `R21 <r21-signoff.rst>`_
+     - ``cf20f8e``, clean checkout
+     - both, ``make signoff``
+     - SIGNOFF PASS at both levels, every project check passes
+     - +0.159 (flat +0.250)
+     - 0
+     - +0.105 (flat +0.103)
+     - 0
+     - 0
+     - 291,633
