@@ -380,4 +380,6 @@ Status
 Release 1.0 is signed off: the clean sign-off run R21 of commit
 ``cf20f8e`` gave SIGNOFF PASS at both levels, and every check of the
 project's own passed. The README's table of targets and the run records
-under ``runs/`` give its figures.
+under ``runs/`` give its figures. The release run R22, from a clean
+checkout of release 1.0 (``16b5282``), repeated them, passed
+``signoff run --release`` at both levels and built the hand-off views.

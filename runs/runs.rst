@@ -233,3 +233,13 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 291,633
+   * - `R22 <r22-release.rst>`_
+     - ``16b5282`` (release 1.0), clean checkout
+     - both, ``make signoff``, ``--release``, ``make handoff``
+     - SIGNOFF PASS at both levels in both runs; 37 hand-off views
+     - +0.159 (flat +0.250)
+     - 0
+     - +0.105 (flat +0.103)
+     - 0
+     - 0
+     - 291,633
