@@ -66,7 +66,10 @@ MACRO_GDS_trf_quadrant :=
 
 # The top's floorplan takes every coordinate from the budget script, which
 # reads the package and the views.
-FLOORPLAN_INPUTS_kedougou_trf := scripts/floorplan_budget.py rtl/trf_pkg.sv
+# TOP_PLAN names a candidate's plan script in scripts/, for candidate
+# outlines built in a folder of their own (BUILD=...). Empty for the release.
+TOP_PLAN ?=
+FLOORPLAN_INPUTS_kedougou_trf := scripts/floorplan_budget.py rtl/trf_pkg.sv $(addprefix scripts/,$(TOP_PLAN))
 
 # The partitions are black boxes at the top, timed by their views. The
 # layout reads a copy of the partition's LEF whose input gate areas count
@@ -112,7 +115,7 @@ flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_COMMON=flow/common \
   FLOW_MACRO_LIBS_FAST='$(MACRO_LIBS_FAST_$(1))' \
   FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS='$(MACRO_LEFS_$(1))' \
   FLOW_SET_RC=$(SET_RC) FLOW_DONT_USE='$(DONT_USE)' \
-  FLOW_RCX_SLOW=$(RCX_SLOW) FLOW_RCX_TYPICAL=$(RCX_TYPICAL) FLOW_RCX_FAST=$(RCX_FAST)
+  FLOW_RCX_SLOW=$(RCX_SLOW) FLOW_RCX_TYPICAL=$(RCX_TYPICAL) FLOW_RCX_FAST=$(RCX_FAST)$(if $(and $(TOP_PLAN),$(filter kedougou_trf,$(1))), FLOW_TOP_PLAN=$(TOP_PLAN))
 
 # STAMPS
 # A stage is rebuilt when its inputs change in content, not in date. Its

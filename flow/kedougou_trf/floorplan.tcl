@@ -35,6 +35,11 @@ set partition_lef [lsearch -inline -glob $macro_lefs */trf_quadrant.lef]
 set memory_lef [lsearch -inline -glob $macro_lefs */sky130_sram_1kbyte_1rw1r_32x256_8.lef]
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set budget [file join [file dirname [info script]] .. .. scripts floorplan_budget.py]
+# A candidate outline brings its own plan script, run with the same options
+# in a build folder of its own. Without one, the release's plan is used.
+if {[info exists ::env(FLOW_TOP_PLAN)]} {
+  set budget [file join [file dirname [info script]] .. .. scripts $::env(FLOW_TOP_PLAN)]
+}
 set plan $build/floorplan_plan.tcl
 exec $python $budget --floorplan [info script] --partition $partition_lef --sram-lef $memory_lef \
   --tcl $plan > $build/reports/floorplan_budget.txt
