@@ -105,6 +105,12 @@ PARTITION_ORIENT = {0: "MX", 1: "R180", 2: "R0", 3: "MY"}
 VIA_COLUMN = ("northwest lower row, west", "northwest lower row, east", "southwest top, west", "southwest top, east")
 
 
+# Margins that the floorplan script must set for this plan
+REQUIRED_SETTINGS = ["margin_x", "margin_y", "west_column", "east_column", "east_edge", "corridor", "memory_gap",
+                     "beside_gap", "pair_channel", "north_pin_channel", "south_pin_channel", "port0_band", "row_band",
+                     "bottom_band", "bottom_west_column", "southeast_west_gap"]
+
+
 def fail(message):
     sys.exit("floorplan_budget: " + message)
 
@@ -462,6 +468,20 @@ def overlap(a, b):
     return a.x < b.right and b.x < a.right and a.y < b.top and b.y < a.top
 
 
+def quarter_faults(g):
+    """Each pair stays in the quarter that the plan gives it."""
+    p = g["by_name"]
+    notch_x, notch_y = g["notch"]
+    faults = []
+    for name in ("u_quadrant0", "u_quadrant1"):
+        if p[name].y < notch_y - 1e-6 or p[name].right > notch_x + 1e-6:
+            faults.append("%s lies outside the northwest quarter" % name)
+    for name in ("u_quadrant2", "u_quadrant3"):
+        if p[name].x < notch_x - 1e-6 or p[name].top > notch_y + 1e-6:
+            faults.append("%s lies outside the southeast quarter" % name)
+    return faults
+
+
 def geometry_faults(g):
     faults = []
     core_x0, core_y0, core_x1, core_y1 = g["core"]
@@ -516,12 +536,7 @@ def geometry_faults(g):
         channel = p[east].x - p[west].right
         if channel > PAIR_CHANNEL_MAX + 1e-6 or channel < 0:
             faults.append("channel between %s and %s is %.2f um" % (west, east, channel))
-    for name in ("u_quadrant0", "u_quadrant1"):
-        if p[name].y < notch_y - 1e-6 or p[name].right > notch_x + 1e-6:
-            faults.append("%s lies outside the northwest quarter" % name)
-    for name in ("u_quadrant2", "u_quadrant3"):
-        if p[name].x < notch_x - 1e-6 or p[name].top > notch_y + 1e-6:
-            faults.append("%s lies outside the southeast quarter" % name)
+    faults += quarter_faults(g)
     # The notch is the box's northeast quarter: its corner halves the die
     # in both directions, within one site and one row.
     die_x1, die_y1 = g["die"][2], g["die"][3]
@@ -826,6 +841,30 @@ def read_measured(path, budget):
     return counts
 
 
+def channel_widths(g):
+    """Widths of the plan's channels, for the report."""
+    core = g["core"]
+    notch_x, notch_y = g["notch"]
+    p = g["by_name"]
+    m = g["by_slot"]
+    return [
+        ["northwest pair channel", "%.2f" % (p["u_quadrant1"].x - p["u_quadrant0"].right)],
+        ["southeast pair channel", "%.2f" % (p["u_quadrant3"].x - p["u_quadrant2"].right)],
+        ["northwest corridor", "%.2f" % (m["northwest upper row, east"].x - m["northwest upper row, west"].right)],
+        ["northwest west column", "%.2f" % (m["northwest upper row, west"].x - core[0])],
+        ["northwest east column", "%.2f" % (notch_x - m["northwest upper row, east"].right)],
+        ["northwest pin channel", "%.2f" % (p["u_quadrant0"].y - m["northwest upper row, west"].top)],
+        ["band between the northwest rows", "%.2f" % (m["northwest upper row, west"].y - m["northwest lower row, west"].top)],
+        ["lower row's port-0 band", "%.2f" % (m["northwest lower row, west"].y - m["southwest top, west"].top)],
+        ["southeast pin channel", "%.2f" % (m["southeast row, west"].y - p["u_quadrant2"].top)],
+        ["southeast port-0 band", "%.2f" % (notch_y - m["southeast row, west"].top)],
+        ["hub band, bottom row to the top row's port-0 band",
+         "%.2f" % (m["southwest top, west"].y - m["southwest bottom, west"].top)],
+        ["hub beside u_quadrant2", "%.2f" % (p["u_quadrant2"].x - m["southwest bottom, east"].right)],
+        ["northwest quarter height", "%.2f" % (core[3] - notch_y)],
+    ]
+
+
 # OUTPUT
 
 def table(header, rows):
@@ -856,6 +895,8 @@ def write_tcl(path, g, anchors):
         out.write("set plan_segment_span {%.4f %.4f}\n" % anchors["segment_span"])
         out.write("set plan_south_x %.4f\n" % anchors["south_x"])
         out.write("set plan_south_span {%.4f %.4f}\n" % anchors["south_span"])
+        if "place_density" in g:
+            out.write("set plan_place_density %.2f\n" % g["place_density"])
 
 
 def main():
@@ -879,10 +920,7 @@ def main():
     for item in args.set:
         name, _, value = item.partition("=")
         settings[name] = float(value)
-    need(settings, ["margin_x", "margin_y", "west_column", "east_column", "east_edge", "corridor", "memory_gap",
-                    "beside_gap", "pair_channel", "north_pin_channel", "south_pin_channel", "port0_band", "row_band",
-                    "bottom_band", "bottom_west_column", "southeast_west_gap"],
-         args.floorplan)
+    need(settings, REQUIRED_SETTINGS, args.floorplan)
     power = read_settings(args.pdn)
     width4, pitch4, width5, pitch5 = need(power, ["strap4_width", "strap4_pitch", "strap5_width", "strap5_pitch"], args.pdn)
     settings["straps"] = {"met4": (width4, pitch4), "met5": (width5, pitch5)}
@@ -950,24 +988,7 @@ def main():
     if longest["length"] > WORD_LIMIT:
         faults.append("%s: road_def of %.0f um, over %.0f um" % (longest["memory"].name, longest["length"], WORD_LIMIT))
 
-    p = g["by_name"]
-    m = g["by_slot"]
-    widths = [
-        ["northwest pair channel", "%.2f" % (p["u_quadrant1"].x - p["u_quadrant0"].right)],
-        ["southeast pair channel", "%.2f" % (p["u_quadrant3"].x - p["u_quadrant2"].right)],
-        ["northwest corridor", "%.2f" % (m["northwest upper row, east"].x - m["northwest upper row, west"].right)],
-        ["northwest west column", "%.2f" % (m["northwest upper row, west"].x - core[0])],
-        ["northwest east column", "%.2f" % (notch_x - m["northwest upper row, east"].right)],
-        ["northwest pin channel", "%.2f" % (p["u_quadrant0"].y - m["northwest upper row, west"].top)],
-        ["band between the northwest rows", "%.2f" % (m["northwest upper row, west"].y - m["northwest lower row, west"].top)],
-        ["lower row's port-0 band", "%.2f" % (m["northwest lower row, west"].y - m["southwest top, west"].top)],
-        ["southeast pin channel", "%.2f" % (m["southeast row, west"].y - p["u_quadrant2"].top)],
-        ["southeast port-0 band", "%.2f" % (notch_y - m["southeast row, west"].top)],
-        ["hub band, bottom row to the top row's port-0 band",
-         "%.2f" % (m["southwest top, west"].y - m["southwest bottom, west"].top)],
-        ["hub beside u_quadrant2", "%.2f" % (p["u_quadrant2"].x - m["southwest bottom, east"].right)],
-        ["northwest quarter height", "%.2f" % (core[3] - notch_y)],
-    ]
+    widths = channel_widths(g)
     print("\nChannels (um)\n")
     print(table(["channel", "width"], widths))
 

@@ -4,6 +4,14 @@
 # gcells over the router's adjusted capacity.
 set place_density 0.40
 
+# A candidate outline's plan may ask for its own density.
+if {[file exists $build/floorplan_plan.tcl]} {
+  source $build/floorplan_plan.tcl
+  if {[info exists plan_place_density]} {
+    set place_density $plan_place_density
+  }
+}
+
 # SCAN
 # Three chains on clk and one on cfg_clk. A chain never ends on the first
 # stage of a synchronizer, which would then load from two domains.
