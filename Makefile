@@ -44,7 +44,7 @@ early: trf_quadrant-place kedougou_trf-place
 checks: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-floorplan corridors
 	$(PYTHON) scripts/check_partition.py --def $(BUILD)/trf_quadrant/final.def \
 	  --floorplan $(BUILD)/trf_quadrant/reports/floorplan.rpt --chains $(BUILD)/trf_quadrant/reports/scan_chains.txt
-	$(PYTHON) scripts/floorplan_budget.py --def $(BUILD)/kedougou_trf/floorplan.def --pending signoff/pending
+	$(PYTHON) scripts/$(or $(TOP_PLAN),floorplan_budget.py) --def $(BUILD)/kedougou_trf/floorplan.def --pending signoff/pending
 
 # FLOW GATE: negative slack, router DRC, unconstrained endpoints, illegal
 # macros, unconnected supplies and unrouted nets, unless signoff/pending

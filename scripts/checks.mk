@@ -118,9 +118,10 @@ xcheck-selftest: $(XCHECK_FAULT)/xcheck.f
 # The nets that the top's global routing took across each cut of the
 # floorplan, held to the plan's share of the tracks
 CORRIDOR_DIR := $(BUILD)/kedougou_trf/reports/corridors
-FLOORPLAN_BUDGET = $(PYTHON) scripts/floorplan_budget.py --partition $(PART_LEF) --sram-lef $(SRAM_LEF)
+FLOORPLAN_BUDGET = $(PYTHON) scripts/$(or $(TOP_PLAN),floorplan_budget.py) --partition $(PART_LEF) --sram-lef $(SRAM_LEF)
 
 $(CORRIDOR_DIR)/measured.txt: $(BUILD)/kedougou_trf/groute.odb scripts/corridor_nets.tcl scripts/floorplan_budget.py \
+  $(addprefix scripts/,$(TOP_PLAN)) \
   flow/kedougou_trf/floorplan.tcl flow/kedougou_trf/pdn.tcl
 	@mkdir -p $(@D)
 	$(FLOORPLAN_BUDGET) --write-cuts $(CORRIDOR_DIR)/cuts.txt > /dev/null

@@ -997,6 +997,10 @@ def main():
         with open(args.write_cuts, "w") as handle:
             for cut in budget:
                 handle.write("{%s} %s %.3f %.3f %.3f\n" % ((cut["name"],) + cut["line"]))
+        # The cuts are written for the router's count, which the budget is
+        # held to afterwards; the model's own verdict comes with --measured.
+        if not args.measured:
+            return 0
     measured = read_measured(args.measured, budget) if args.measured else {}
     rows = []
     for cut in budget:

@@ -316,7 +316,8 @@ def cuts(g, settings, groups, counts, sram_pins, package):
          ("track pins on the notch's south edge", tracks // 2)])
     add("southeast gap, middle row", ("y", (mw.y + mw.top) / 2, q3.right, bw.x),
         [("road_def of the top row", 2 * word), ("port 0 of the bottom row", port0(2))])
-    add("southeast pin channel, over u_quadrant2", ("x", q2.right - 1.0, q2.top, lane_w.y),
+    add("southeast pin channel, over u_quadrant2", ("x", q2.right - 1.0, q2.top,
+                                                       q2.top + setting(settings, "hub_south_pins")),
         [("road_def of u_quadrant2", 3 * word)])
     return result
 

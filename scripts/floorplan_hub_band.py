@@ -13,5 +13,14 @@ import floorplan_hub  # noqa: E402
 # height only.
 floorplan_hub.DEFAULTS["hub_band"] = 430.0
 
+# Candidate 3 routed, but its 44 um strips could not take the port-0 pins
+# and the controller between two stacked memories: the controllers moved
+# away, their read data missed by 0.69 ns, and 338 nets crossed one strip's
+# end on 149 tracks. The strips, word channels and stacking gaps are back
+# at the release's 80 and 60 um.
+floorplan_hub.DEFAULTS["hub_strip"] = 80.0
+floorplan_hub.DEFAULTS["hub_word_channel"] = 60.0
+floorplan_hub.DEFAULTS["hub_stack_gap"] = 60.0
+
 if __name__ == "__main__":
     sys.exit(floorplan_hub.main())
