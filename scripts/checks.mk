@@ -135,3 +135,26 @@ corridors: $(CORRIDOR_DIR)/measured.txt
 	  || { grep "FAIL\|listed" $(CORRIDOR_DIR)/budget.txt; exit 1; }
 	@grep -A 20 "^Corridors" $(CORRIDOR_DIR)/budget.txt | head -22
 	@grep "listed\|All rules hold" $(CORRIDOR_DIR)/budget.txt
+
+# CELL CENSUS
+# The top's routed cells by kind, from the stage that adds them
+# (scripts/cell_census.tcl). The census fails on a cell of no kind, so that
+# it is run once more with the hold buffers' rule left out and must fail.
+CENSUS := $(BUILD)/kedougou_trf/reports/census
+census_run = CENSUS_DB=$(BUILD)/kedougou_trf/final.odb CENSUS_SYNTH=$(BUILD)/kedougou_trf/synth.v \
+  CENSUS_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_kedougou_trf)' CENSUS_OUT=$(1) CENSUS_DROP=$(2) \
+  $(PNR) -log $(CENSUS)/$(3).log scripts/cell_census.tcl > $(CENSUS)/$(3).txt 2>&1
+
+.PHONY: census census-selftest
+$(CENSUS)/census.tsv: $(BUILD)/kedougou_trf/final.odb $(BUILD)/kedougou_trf/synth.v scripts/cell_census.tcl
+	@mkdir -p $(@D)
+	@$(call census_run,$@.new,,census) || { tail -20 $(CENSUS)/census.txt; exit 1; }
+	@mv $@.new $@
+
+census: $(CENSUS)/census.tsv
+	@grep -B 2 -A 30 "^kind" $(CENSUS)/census.txt | head -40
+
+census-selftest: $(CENSUS)/census.tsv
+	@if $(call census_run,$(CENSUS)/selftest.tsv,hold,selftest); then \
+	  echo "the census passed without the hold buffers' rule"; exit 1; fi
+	@grep -m 1 "cells of no kind" $(CENSUS)/selftest.txt
