@@ -897,6 +897,11 @@ def write_tcl(path, g, anchors):
         out.write("set plan_south_span {%.4f %.4f}\n" % anchors["south_span"])
         if "place_density" in g:
             out.write("set plan_place_density %.2f\n" % g["place_density"])
+        if g.get("fences"):
+            out.write("set plan_fences {\n")
+            for name, x0, y0, x1, y1 in g["fences"]:
+                out.write("  {%s %.4f %.4f %.4f %.4f}\n" % (name, x0, y0, x1, y1))
+            out.write("}\n")
 
 
 def main():

@@ -23,6 +23,7 @@ DEFAULTS = {
     "hub_notch_clear": 10.0,   # macros to the notch's edges
     "hub_stack_gap": 44.0,     # least gap between memories stacked in a column
     "hub_place_density": 0.50, # the hub's rows are fewer than the release's
+    "hub_fences": 0.0,         # 1 keeps each controller's registers in its strip
 }
 base.REQUIRED_SETTINGS = ["margin_x", "margin_y", "memory_gap", "pair_channel"]
 
@@ -175,13 +176,29 @@ def derive(s, sram, partition, lanes):
     g["settings"] = s
     g["place_density"] = setting(s, "hub_place_density")
     g["channels"] = channels(g, s)
+    g["fences"] = fences(g, s) if setting(s, "hub_fences") else []
     return g
+
+
+def fences(g, s):
+    """Each memory's controller registers stay in the strip beyond its
+    port-0 edge, where its read data arrive half a cycle after the clock."""
+    strip = setting(s, "hub_strip")
+    result = []
+    for memory in g["memories"]:
+        if memory.orient in ("MX", "R180"):
+            y0, y1 = memory.top, memory.top + strip
+        else:
+            y0, y1 = memory.y - strip, memory.y
+        name = "u_mem_ctrl_q%d_l%d" % (memory.quadrant, memory.lane)
+        result.append((name, memory.x, round(y0, 4), memory.right, round(y1, 4)))
+    return result
 
 
 def channels(g, s):
     """Soft blockages: the corridors and channels take the router's buffers
-    but no logic. The hub band, the southwest corner, the gap between the
-    southeast pair and its block, and the strips keep their rows."""
+    but no logic. The hub band, the southwest corner and the strips keep
+    their rows."""
     m = g["by_slot"]
     p = g["by_name"]
     core_x0, core_y0, core_x1, core_y1 = g["core"]
@@ -205,6 +222,7 @@ def channels(g, s):
         ("southeast pin channel", q2.x, q2.top, q3.right, q2.top + setting(s, "hub_south_pins")),
         ("southeast block gap", bw.right, core_y0, be.x, tw.top),
         ("southeast block channel", bw.x, bw.top, core_x1, mw.y),
+        ("southeast gap", q3.right, core_y0, bw.x, notch_y),
         ("under the notch", bw.x, tw.top, core_x1, notch_y),
         ("east of the southeast block", be.right, core_y0, core_x1, notch_y),
     ]
@@ -316,7 +334,7 @@ def cuts(g, settings, groups, counts, sram_pins, package):
          ("track pins on the notch's south edge", tracks // 2)])
     add("southeast gap, middle row", ("y", (mw.y + mw.top) / 2, q3.right, bw.x),
         [("road_def of the top row", 2 * word), ("port 0 of the bottom row", port0(2))])
-    add("southeast pin channel, over u_quadrant2", ("x", q2.right - 1.0, q2.top,
+    add("southeast pin channel, over u_quadrant2", ("x", (q2.x + q2.right) / 2, core_y0,
                                                        q2.top + setting(settings, "hub_south_pins")),
         [("road_def of u_quadrant2", 3 * word)])
     return result

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The central-hub candidate with its hub band sized for the traffic that crosses it."""
+"""The central-hub candidate with its hub band and corridors sized for the traffic that crosses them."""
 
 import os
 import sys
@@ -21,6 +21,16 @@ floorplan_hub.DEFAULTS["hub_band"] = 430.0
 floorplan_hub.DEFAULTS["hub_strip"] = 80.0
 floorplan_hub.DEFAULTS["hub_word_channel"] = 60.0
 floorplan_hub.DEFAULTS["hub_stack_gap"] = 60.0
+
+# Candidate 4 routed with its corridors over 60%: 570 nets in the hub
+# corridor (469 um needed), 216 at the west end of the northwest pin
+# channel (162 um), 85 upright through hub rows in the gap west of the
+# memory block. The northwest block's controllers were drawn towards the
+# hub, and their read data missed by 0.53 ns.
+floorplan_hub.DEFAULTS["hub_corridor"] = 480.0
+floorplan_hub.DEFAULTS["hub_north_pins"] = 170.0
+floorplan_hub.DEFAULTS["hub_south_pins"] = 100.0
+floorplan_hub.DEFAULTS["hub_fences"] = 1.0
 
 if __name__ == "__main__":
     sys.exit(floorplan_hub.main())

@@ -130,6 +130,31 @@ foreach entry $plan_channels {
   create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
 
+# FENCES
+# A plan may keep a memory controller's registers in the rows beyond its
+# memory's port-0 edge: its read data come half a cycle after the clock,
+# and the placer would otherwise draw it towards the register file.
+if {[info exists plan_fences]} {
+  foreach entry $plan_fences {
+    lassign $entry name x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match "$name.*" [$inst getName]]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    if {!$members} {
+      error "fence $name holds no instance"
+    }
+    puts "fence $name: $members instances"
+  }
+}
+
 # PINS
 source [file join [file dirname [info script]] pins.tcl]
 
