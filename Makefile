@@ -59,9 +59,10 @@ ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf
   trf_quadrant-equiv-final kedougou_trf-equiv-final
 
 # SIGN-OFF of every level, partition first. SIGNOFF_ARGS=--record writes
-# the runs' figures to runs/signoff.csv instead of comparing them.
+# the runs' figures to runs/signoff.csv instead of comparing them. The
+# clock arrivals and the cell census are records for the documents.
 signoff: all checks scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest flat-budgets \
-  flat-budgets-selftest sram-hold port-clocks port-clocks-selftest
+  flat-budgets-selftest sram-hold port-clocks port-clocks-selftest clock-arrivals census census-selftest
 	$(SIGNOFF) run signoff/trf_quadrant.toml $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/kedougou_trf.toml $(SIGNOFF_ARGS)
 

@@ -55,3 +55,24 @@ port-clocks-selftest: $(PORT_CLOCKS_INPUTS) $(PORT_CLOCKS_FAULT)/clock.sdc
 	@tail -1 $(PORT_CLOCKS_FAULT)/fast.rpt | grep "^FAIL .* of u_quadrant1," \
 	  || { echo "$(PORT_CLOCKS_FAULT)/fast.rpt: the worst pin is not on u_quadrant1's boundary"; exit 1; }
 	@echo "port clocks self-test: the late partition clock was found"
+
+# CLOCK ARRIVALS
+# build/flat/clock_arrivals_CORNER.rpt: the arrival of clk at the block's
+# sinks in the assembly timed flat, as the integration notes give it
+# (flow/common/clock_arrivals.tcl). It reads what port_clocks reads, and a
+# run that fails leaves its report as NAME.rpt.run.
+CLOCK_ARRIVALS_INPUTS = $(filter-out flow/common/port_clocks.tcl,$(PORT_CLOCKS_INPUTS)) flow/common/clock_arrivals.tcl
+
+$(FLAT)/clock_arrivals_%.rpt: $(CLOCK_ARRIVALS_INPUTS)
+	@mkdir -p $(FLAT)
+	@rm -f $@ $@.run
+	@$(call flow_env,kedougou_trf) FLAT_CORNER=$* FLAT_TOP_BUILD=$(PORT_CLOCKS_TOP) \
+	  FLAT_PART_BUILD=$(PORT_CLOCKS_PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$@.run \
+	  $(PNR) -log $(FLAT)/clock_arrivals_$*.log flow/common/clock_arrivals.tcl > /dev/null 2>&1 \
+	  && tail -1 $@.run | grep -qx "CLOCK ARRIVALS $*" \
+	  || { tail -30 $(FLAT)/clock_arrivals_$*.log; exit 1; }
+	@mv $@.run $@
+
+.PHONY: clock-arrivals
+clock-arrivals: $(FLAT)/clock_arrivals_slow.rpt $(FLAT)/clock_arrivals_fast.rpt
+	@cat $^

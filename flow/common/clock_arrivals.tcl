@@ -1,0 +1,197 @@
+# CLOCK ARRIVALS AT THE BLOCK'S SINKS
+# The table of clock arrivals in the integration notes, from the assembly
+# timed flat at one corner: port registers, top registers, partition clock
+# pins and registers, memory clock pins, and cfg_clk at its registers.
+set ::env(FLAT_MODE) func
+source $::env(FLOW_COMMON)/flat_load.tcl
+set out $::env(FLAT_OUT)
+set corner $::env(FLAT_CORNER)
+
+# Midway between the early and the late arrival of the rising edge, after
+# the edge at the clock's pin, as port_clocks.tcl counts it; empty where
+# that edge does not arrive
+set arrivals {}
+proc arrival {pin {clock clk}} {
+  global arrivals
+  set name [get_full_name $pin]
+  if {![dict exists $arrivals $clock $name]} {
+    set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+    set pattern [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock]
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+    if {[regexp $pattern $text -> early late]} {
+      dict set arrivals $clock $name [expr {($early + $late) / 2.0 - $rise}]
+    } else {
+      dict set arrivals $clock $name ""
+    }
+  }
+  return [dict get $arrivals $clock $name]
+}
+
+# A row without sinks, or with a sink that the rising edge misses, fails
+# the run rather than print a zero.
+proc times_at {row pins {clock clk}} {
+  if {![llength $pins]} {
+    error "$row: no sink found"
+  }
+  set times {}
+  foreach pin $pins {
+    set time [arrival $pin $clock]
+    if {$time eq ""} {
+      error "$row: no arrival of the rising edge of $clock at [get_full_name $pin]"
+    }
+    lappend times $time
+  }
+  return $times
+}
+
+proc mean {times} {
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc span {times} {
+  format "%.3f to %.3f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+# MEMORY CELLS
+# The session reads no LEF, so the memories are known by their library.
+set memory_libs [lmap file $::env(FLAT_SRAM_LIB) {file normalize $file}]
+set memory_cells {}
+foreach library [get_libs *] {
+  if {[file normalize [$library filename]] in $memory_libs} {
+    foreach cell [get_lib_cells [get_name $library]/*] {
+      lappend memory_cells [get_name $cell]
+    }
+  }
+}
+if {![llength $memory_cells]} {
+  error "no memory cell found in $::env(FLAT_SRAM_LIB)"
+}
+
+# SINKS OF CLK
+set partitions [get_cells -filter "ref_name == trf_quadrant" *]
+if {![llength $partitions]} {
+  error "no partition instance found"
+}
+set inside {}
+foreach instance $partitions {
+  dict set inside [get_full_name $instance] {}
+}
+set registers {}
+set top {}
+set memory {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  if {[get_property [get_property $pin instance] ref_name] in $memory_cells} {
+    lappend memory $pin
+    continue
+  }
+  dict set registers $name $pin
+  set owner [lindex [split $name /] 0]
+  if {[dict exists $inside $owner]} {
+    dict lappend inside $owner $pin
+  } else {
+    lappend top $pin
+  }
+}
+
+# PORT REGISTERS
+# get_fanout and get_fanin stop at registers, so the walk from a port passes
+# combinational logic only.
+set input_registers {}
+set inputs [get_ports seg_*]
+if {[llength $inputs]} {
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    foreach edge [get_timing_edges -to $pin] {
+      set from [$edge from_pin]
+      if {[$edge role] eq "setup" && [dict exists $registers [get_full_name $from]]} {
+        dict set input_registers [get_full_name $from] $from
+      }
+    }
+  }
+}
+set output_registers {}
+set outputs [get_ports trk_*]
+if {[llength $outputs]} {
+  foreach pin [get_fanin -to $outputs -startpoints_only] {
+    set name [get_full_name $pin]
+    if {[dict exists $registers $name]} {
+      dict set output_registers $name $pin
+    }
+  }
+}
+
+# ROWS
+set rows {}
+set label "Input registers of seg_*"
+set times [times_at $label [dict values $input_registers]]
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+set label "Output registers of trk_*"
+set times [times_at $label [dict values $output_registers]]
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+set label "All top registers"
+set times [times_at $label $top]
+set all_times $times
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+# Partitions
+# The timer gives a partition's clock pin the arrival at the driver of its
+# net, without the wire from there to the pin.
+set clock_pins {}
+set means {}
+set spreads {}
+set details {}
+dict for {name pins} $inside {
+  set clock_pin [get_pins $name/clk]
+  lappend clock_pins $clock_pin
+  set pin_time [lindex [times_at "clock pin of $name" $clock_pin] 0]
+  set times [times_at "registers of $name" $pins]
+  lappend all_times {*}$times
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  lappend means [mean $times]
+  lappend spreads [expr {$high - $low}]
+  lappend details [format "%-12s %10.3f %9d %8.3f %8.3f %8.3f %8.3f" $name $pin_time [llength $times] \
+    [mean $times] $low $high [expr {$high - $low}]]
+}
+set times [times_at "Partition clock pins" $clock_pins]
+lappend rows "Partition clock pins ([llength $times])" [span $times]
+lappend rows "Partition registers, mean of each ([llength $means])" [span $means]
+lappend rows "Partition registers, spread within one" [format %.3f [tcl::mathfunc::max {*}$spreads]]
+
+set label "Memory clock pins"
+set times [times_at $label $memory]
+lappend all_times {*}$times
+lappend rows "$label ([llength $times])" [span $times]
+
+# cfg_clk
+set label "cfg_clk at its registers"
+set cfg_registers {}
+foreach pin [all_registers -rise_clock [get_clocks cfg_clk] -edge_triggered -clock_pins] {
+  set owner [lindex [split [get_full_name $pin] /] 0]
+  if {![dict exists $inside $owner] && [get_property [get_property $pin instance] ref_name] ni $memory_cells} {
+    lappend cfg_registers $pin
+  }
+}
+set times [times_at $label $cfg_registers cfg_clk]
+lappend rows "$label ([llength $times])" [span $times]
+
+lappend rows "clk at all register and memory sinks ([llength $all_times])" [span $all_times]
+
+# REPORT
+set report [open $out w]
+puts $report "clock arrivals $corner: ns after the rising edge at the clock's pin, midway between early and late"
+puts $report ""
+puts $report [format "%-48s %s" "Sinks of clk" $corner]
+foreach {label value} $rows {
+  puts $report [format "%-48s %s" $label $value]
+}
+puts $report ""
+puts $report [format "%-12s %10s %9s %8s %8s %8s %8s" partition "clock pin" registers mean min max spread]
+foreach line $details {
+  puts $report $line
+}
+puts $report ""
+puts $report "CLOCK ARRIVALS $corner"
+close $report
