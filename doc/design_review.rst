@@ -343,3 +343,85 @@ recomputed and reproduced.
      - None: the R13 figure was 6.736 ns (72.75%), and 7.036 ns is 75.99% of
        the period, so 76% follows. The budget table rounds the figure.
      - R13 record
+
+Review of the smallest box
+--------------------------
+
+The specification's limits hold the box to 8.0 mm2. The section of the
+floorplan notes that derives the smallest box was reviewed from the
+requirements, that section and the release outline alone, while the first
+candidates of arrangement B were placed (R24). The reviewer tried square
+and oblong corners from about 1,330 to 1,950 um and found no complete
+arrangement under 8.0 mm2 either, each attempt failing by tens of
+micrometres on the south pin window, a word's length or the channel past
+the northwest memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BX-1
+     - The claim that memories placed on one side of a pair break the
+       2,125 um word limit is false: a two by three block beside the pair,
+       each column serving one partition, keeps every word under 1,967 um.
+     - high
+     - The claim is gone. The one-sided block is listed with the
+       arrangements: the pair and block together are 2,156 x 1,417 um, no
+       smaller than a column on each side.
+     - Floorplan notes, section Smallest box
+   * - BX-2
+     - The stack of two memories and a window corridor (1,340 to 1,500 um)
+       is no general bound: two memories and a 377 um corridor are
+       1,346.7 um with the margin, inside a 1,404.1 um quarter, and a
+       444.5 um corridor holds 540 nets.
+     - medium
+     - The stack now rests on measured traffic: candidate 4 routed 570
+       nets through the corridor between its lane-0 memories, which need
+       469 um at 60%, so the stack is 1,428.6 um.
+     - R24, ``make corridors`` on candidate 4
+   * - BX-3
+     - The conclusion that no arrangement fits rested on four paper cases
+       and on the two statements above.
+     - high
+     - The notes and the pending row say that no arrangement tried fits,
+       not that none can. Arrangement B was placed and routed in four
+       candidates.
+     - R24, ``signoff/pending``
+   * - BX-4
+     - The column of three counted a fourth word channel: 1,344.5 um, not
+       1,368.5 (1,424.5 with 80 um strips).
+     - low
+     - Corrected. With the 60 um gap between stacked memories, which
+       candidate 4 keeps, the column is 1,436.5 um.
+     - Floorplan notes
+   * - BX-5
+     - Row A's figures: 2.0 mm2 over 1,669.76 um leaves 1,197.8 um, not
+       1,185; the southeast stack is 1,496 um from the core's edge, and
+       1,487.9 um with the narrowest channel and band, where the release
+       outline's text said 1,456.
+     - low
+     - Corrected in both places. The row still fails, 1,197.8 against
+       1,487.9 um.
+     - Floorplan notes
+   * - BX-6
+     - Row B gave a 2,400 um word that goes away when each block column
+       serves one partition (about 1,970 um), and left out that a pair
+       over a two by two block is 1,461.4 um, over the quarter's height.
+     - low
+     - Row B is judged by its candidates, whose words are at most
+       2,058 um. The northwest pair stands partly below the notch's line,
+       which the L allows west of the corner, so the height is the west
+       half's and not the quarter's.
+     - R24
+   * - BX-7
+     - The parts table put every partition pin on a long edge; the pin edge
+       is the 528.54 um one, the shorter.
+     - low
+     - Corrected: the 528.54 um edge that faces north in R0.
+     - Floorplan notes
+

@@ -90,10 +90,188 @@ Port-0 band                     201.98    controllers of the row and its port 0 
 ==============================  ========  ===========================================
 
 The southeast quarter sets the width (1,687.28 against the 1,669.76 that
-the northwest needs), and the northwest quarter sets the height (1,496.00
-against the 1,456 that the southeast needs with its 360 um channel and
-200 um band), so the northwest east column and the southeast pin channel
-take the difference.
+the northwest needs), and both outer quarters need the same height
+(1,496.00 in the northwest, 1,487.9 in the southeast with its 360 um
+channel and 200 um band, which rounding to the memory grid and the rows
+brings to 1,496), so the northwest east column and the southeast pin
+channel take the difference.
+
+Smallest box
+~~~~~~~~~~~~
+
+The specification's limits now hold the box to 8.0 mm2. With the notch the
+box's northeast quarter, the corner (x, y) must satisfy x * y <= 2.0 mm2, so
+a square corner lies at 1,414.2 um and each quarter has about
+1,404 x 1,403 um inside the core's margins. An L of 6.0 mm2 would hold the
+3.70 mm2 of memories, partitions and top cells at 62%. We worked four
+arrangements on paper from the parts below, and took the most promising one
+through placement and global routing in four candidates (run R24). None
+holds every part inside 8.0 mm2 under the plan's rules. Release 1.1
+therefore keeps the outline above, and the goal stays listed as missed.
+This is the result of the arrangements that were tried, not a proof that
+no other arrangement fits.
+
+The parts and the rules that size the stacks:
+
+========================  ================================================
+Item                      Figure
+========================  ================================================
+Memory                    479.78 x 397.50 um. dout1 on one 479.78 um edge,
+                          port 0 on the other, address pins on both short
+                          edges
+Partition pair            1,076.40 x 530.40 um with its 19.32 um channel.
+                          Every pin is on the 528.54 um edge that faces
+                          north in R0, the road words at the outer end
+Gap between memories      60 um in every direction, at which this kit's
+                          memories were seen to route
+Port-0 strip              80 um of rows. Candidate 3 had 44 um: the port-0
+                          pins and the controller between two stacked
+                          memories did not fit, the controllers moved away
+                          and their read data missed by 0.69 ns
+Word channel              24 um of level tracks for each memory whose 32
+                          dout1 nets run along it
+Window nets of a pair     458 (440 window, 18 port-1 address): 377 um of
+                          upright or 343 um of level channel at 60%
+Port-0 traffic            a 41-net write bus and 36 nets for each memory,
+                          to the register file in the hub
+Road word                 at most 2,125 um
+Edge windows              326 um of the west edge for the segment bus and
+                          312 um of the south edge for the south group,
+                          both free of macros
+Hub rows                  about 0.6 mm2 for 0.26 to 0.29 mm2 of cells at
+                          the densities that routed (0.40 and 0.50)
+========================  ================================================
+
+A column of three memories with its strips, word channels and gaps is
+80 + 397.5 + 60 + 397.5 + 80 + 397.5 + 24 = 1,436.5 um high, more than a
+quarter at the ceiling. A block of two by two is 48 + 397.5 + 80 + 397.5 +
+48 = 971 um high and 1,019.6 um wide.
+
+==  ===========================================  ===========  ==============================================
+ID  Arrangement                                  Box          What breaks at 8.0 mm2
+==  ===========================================  ===========  ==============================================
+A   Release 1.0 (this floorplan): northwest      10.17 mm2,   The northwest columns need 1,669.76 um of width
+    pair over two memory rows with the corridor  routed       (the corridor takes 651 nets in 540 um). At
+    between them, southeast pair under a row of  (R21, R25)   that width the ceiling leaves a corner height
+    three memories                                            of 1,197.8 um, while the southeast stack (pair,
+                                                              366.12 um pin channel, memory row, 201.98 um
+                                                              band) is 1,496 um, or 1,487.9 um with the
+                                                              narrowest channel and band that routed
+B   Both pairs facing a central hub: the         2,819.80 x   Placed and routed in R24. At the ceiling the
+    northwest pair facing south over the hub     2,828.80 um  band between the pairs overflowed (up to 536%
+    with a two by two block above it and its     (7.98 mm2)   of a gcell's tracks). With a band that routed,
+    lane-0 memories under its ends, the                       the box is 9.07 mm2, and four corridor cuts
+    southeast pair facing north under it, a                   still take 65 to 158% of their tracks
+    block of two by three memories in the
+    southeast quarter
+C   Memory columns beside the southeast pair:    2,746 x      Over the ceiling even with 40 um strips and no
+    three columns of three on the south edge     2,928 um     margin. Macros cover the south edge but for
+    around it, the northwest pair with three     (8.04 mm2)   210 um of gaps, short of the 312 um that the
+    memories above it                                         south group needs. Words from the far column
+                                                              reach 2,290 to 2,340 um, and must pass the next
+                                                              column through a 60 um gap (96 nets need 79 um)
+D   Both pairs facing a hub band in the west     2,775 x      At 8.0 mm2 the hub band falls to 223 um while
+    half, two memories under the southeast       about        it carries about 720 nets level (both pairs'
+    pair, a two by two block over the            3,200 um     candidates to the merge, the map to both ends
+    northwest pair, a two by three block in the  (8.9 mm2)    of the southeast pair, the northwest port 0).
+    southeast quarter with the register file                  In plain channel these need about 540 um, which
+    beside it                                                 makes the box about 8.9 mm2
+==  ===========================================  ===========  ==============================================
+
+A pair whose six memories all stand on one side, as a block of two by
+three beside it, keeps its words under 2,125 um (1,967 um at most), but the
+pair and the block together are 2,156 x 1,417 um, no smaller than a column
+on each side. We found no arrangement that uses it to better effect.
+
+Every arrangement keeps the partitions in pairs. Both partitions of a pair
+take the same ``map_data`` net from the RTL, the channel between partitions
+may be 40 um at most, and a pair's windows meet in its middle, so that
+split partitions would each need a window corridor of their own. Corridor
+nets may use met5 over the memories and partitions, but only level wires,
+since met5 is the level layer. The model counts 0.167 tracks per um
+there, and the level corridors of every arrangement use it.
+
+Before placing arrangement B we checked its plan against the points that
+the outline has to serve:
+
+- Words: the longest is 2,058 um (2,016 um in candidates 4 and 5), under
+  the 2,125 um that the second budget version was measured on.
+- Port 0: each memory's strip faces its controller's rows; the northwest
+  block's port 0 reaches the register file through the hub corridor, which
+  the corridor count includes.
+- Map: the input stage stands at the west edge in the southwest corner,
+  next to the southeast pair's window, so the map to that pair runs under
+  1 mm and the map to the northwest pair about 1.6 mm up the hub corridor.
+  The 255-to-0 wrap is made in the hub, as in release 1.0.
+- Tracks: the merge stands in the hub band's east end, next to the notch's
+  corner, and the track pins of the notch's west edge join the hub
+  corridor's count.
+- Clock: the clock pin is on the south edge in the southwest corner,
+  under the hub and beside the southeast pair. No candidate reached the
+  ECO's end, so the port clocks were not measured.
+- Supply: the met5 straps run the die's width, fed from its west edge and
+  from its east edge below the notch. The plan's estimate for candidate 4
+  is 5.4 mV in the northwest and 4.1 mV south of the notch, against
+  21.6 mV.
+
+Candidates of arrangement B
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan script of the candidates (``scripts/floorplan_hub.py``, with the
+band doubled in ``scripts/floorplan_hub_band.py``) derives the box from the
+same parts and writes the same plan as the release's. ``make`` builds a
+candidate with ``TOP_PLAN`` set, in a build folder of its own. Figures are
+the flow's own (slow corner for setup) and the router's count on the
+candidate's own cuts (run R24).
+
+===  ==============================  ==========  =======  =======  ======================================
+No.  Change                          Box (mm2)   Placed   After    Global route
+                                                 WNS      tree
+===  ==============================  ==========  =======  =======  ======================================
+1    at the ceiling, strips 40 um,   7.98        -5.411   +0.039   failed: the hub spread into the
+     gaps 44 um, density 0.40                                      column east of the memory block, and
+                                                                   2,664 nets had to cross the block on
+                                                                   1,232 tracks
+2    that column closed, density     7.98        -1.119   +0.288   failed: 11,743 gcell edges short of
+     0.50                                                          free tracks, up to 536% in the band
+                                                                   between the pairs
+3    band doubled to 552 um          8.76        -3.107   +0.297   routed, then overflowed after repair:
+                                                                   338 nets crossed a 44 um strip's end
+                                                                   on 149 tracks; setup -0.689 ns on
+                                                                   port-0 read data
+4    strips 80 um, gaps 60 um        9.07        -1.267   +0.801   routed, no DRC after detailed routing;
+                                                                   setup -0.559 ns; four cuts over 60%
+5    cuts sized from 4's counts,     9.55        -1.958   -1.922   routed; setup -7.517 ns; five cuts
+     controllers fenced                                            over 60%; the fences were not kept
+===  ==============================  ==========  =======  =======  ======================================
+
+Candidate 4's routed cuts: the hub corridor between the lane-0 memories took
+570 nets on 872 tracks (65%), the northwest pin channel's west end 216 on
+300 (72%), the gap west of the memory block 85 on 117 (73%), and the
+southeast pin channel 281 on 178 (158%), where the pair's window meets the
+words of u_quadrant2. Its ECO stopped on a placement check, and its port-0
+read data missed because the placer drew the northwest controllers towards
+the register file in the hub. Candidate 5 sized those cuts from 4's counts,
+which made the box 9.55 mm2, 6% under release 1.0. Its fences did not keep
+the controllers in their strips, and its timing and five cuts failed. We
+kept the release outline.
+
+What sets the box
+^^^^^^^^^^^^^^^^^
+
+The same stacks set the box in every arrangement tried:
+
+- Each pair sends 458 window nets to the hub, and the port 0 and track
+  pins that stand beyond it join them. In the central hub 570 routed nets
+  needed 469 um of corridor between two memories, so that stack is
+  2 x 479.78 + 469 = 1,428.6 um, more than the quarter's width.
+- Twelve memories with their strips and gaps need three rows in one
+  quarter or rows outside the quarters. Three rows are 1,436.5 um, more
+  than the quarter's height, and leave no room there for a pair or the
+  south edge's pin window.
+- The hub's own rows (about 0.6 mm2) lie where both pairs' windows, the
+  memories' port 0 and the words of the far memories cross. A band of
+  276 um overflowed, and one of 594 um routed.
 
 Partitions
 ~~~~~~~~~~

@@ -9,7 +9,8 @@ times, with twelve road memories (``sky130_sram_1kbyte_1rw1r_32x256_8``)
 and the hub logic around them. The block runs on ``clk`` at 108 MHz, with
 a register port on ``cfg_clk`` at 40 MHz. These notes give what the chip
 team needs to place, power, clock, test and time it. Coordinates and
-measured figures are from the routed layout of run R19.
+measured figures are from the routed layout of run R25, the clean sign-off
+of release 1.1 (commit ``2ced8db``).
 
 Outline and notch
 -----------------
@@ -145,7 +146,7 @@ The static IR-drop limit is 2% per rail, shared as 1.2% for the top and
 0.8% for a partition. Each level is analysed fed at its own pins, the top
 at the met5 strap ends and the partition at its met4 straps. The top's
 analysis counts 6 mW for each memory, a figure we set rather than one from
-the memory's views. In the sign-off run R21 the static drop is 0.43% at the
+the memory's views. In the sign-off run R25 the static drop is 0.43% at the
 top (7.8 mV, 167.7 mW) and 0.008% in a partition (0.14 mV, 6.31 mW), so the
 two add up to well under the 2% that a rail may lose.
 
@@ -166,19 +167,19 @@ latency and has no hold check, because request and acknowledge cross
 through synchronizers with held data beside them. The chip may therefore
 take them from unrelated sources.
 
-We measured the clock arrival on the routed layout of R19, timed flat with
-both levels' netlists and extracted wires in functional mode. Times are in
-ns after the edge at the block's pin, midway between the early and late
-arrival, as the port budgets count them.
+``make clock-arrivals`` measures the clock arrival on the routed layout,
+timed flat with both levels' netlists and extracted wires in functional
+mode (run R25). Times are in ns after the edge at the block's pin, midway
+between the early and late arrival, as the port budgets count them.
 
 ==========================================  ==========================  ==========================
 Sinks of ``clk``                            ss                          ff
 ==========================================  ==========================  ==========================
-Input registers of ``seg_*`` (161)          4.742 to 4.890, mean 4.811  1.736 to 1.791, mean 1.763
+Input registers of ``seg_*`` (161)          4.742 to 4.890, mean 4.812  1.736 to 1.791, mean 1.763
 Output registers of ``trk_*`` (65)          4.946 to 5.126, mean 5.098  1.792 to 1.855, mean 1.845
 All top registers (2,738)                   4.598 to 5.369, mean 5.065  1.683 to 1.953, mean 1.835
-Partition clock pins (4)                    2.942 to 3.194              1.079 to 1.160
-Partition registers, mean of each (4)       5.081 to 5.356              1.856 to 1.943
+Partition clock pins (4)                    2.940 to 3.192              1.078 to 1.159
+Partition registers, mean of each (4)       5.080 to 5.356              1.856 to 1.943
 Partition registers, spread within one      0.195                       0.080
 Memory clock pins (24)                      4.969 to 5.330              1.784 to 1.936
 ==========================================  ==========================  ==========================
@@ -194,7 +195,7 @@ partition's budgets count from the mean clock arrival at its own
 registers, so the clock tree and its ECO aim each partition pin, each
 memory clock pin and the top registers on the partition's port paths at
 that mean. ``make port-clocks`` holds both ends of those paths to it,
-registers within 0.30 ns and memory clock pins within 0.50 ns. In R19 the
+registers within 0.30 ns and memory clock pins within 0.50 ns. In R25 the
 worst is 0.246 ns at ss and 0.097 ns at ff, both at top registers on
 ``u_quadrant2``'s port paths.
 
@@ -289,7 +290,7 @@ versions, and ``budget_version`` selects the one in force, the second. All
 earliest arrivals are the clock edge.
 
 ============  ==========  ==========  ==========  ==========  ================
-Group         Func, v1    Func, v2    Shift, v1   Shift, v2   Seen (R19)
+Group         Func, v1    Func, v2    Shift, v1   Shift, v2   Seen (R25)
 ============  ==========  ==========  ==========  ==========  ================
 ``road_def``  85%         80%         25%         57%         73.3%, 55.4%
 map, mask     70%         58%         25%         14%         45.7%, 10.6%
@@ -361,25 +362,43 @@ Two parts of the timing rest on figures that we set rather than measured:
   edge beside each read-data arc, so that hold repair treats the data as
   changing at the memory's own rising edge. The arc is the project's
   assumption, not the kit's. ``make sram-hold`` checks every read-data
-  path to that launch on the kit's view. In R19 the worst hold slack is
-  0.795 ns at ss and 0.447 ns at ff, over 768 paths. A timer that reads
+  path to that launch on the kit's view. In R25 the worst hold slack is
+  0.794 ns at ss and 0.447 ns at ff, over 768 paths. A timer that reads
   the kit's view alone times hold from the falling edge only, so the
   chip's own timing of the block does not cover this check.
 
 Open items
 ----------
 
-No item of the plan is open. The list of pending sign-off items is empty,
-and the two corridor cuts that it held are under 60% in R19, where the
-routed counts of every cut stay at 54% or less (the southeast pin
+One target is missed: the specification's limits hold the block's box to
+8.0 mm2, and it is 10.17 mm2. We found no outline under 8.0 mm2 that keeps
+the plan's rules (Plan, section Smallest box, and run R24), so the outline
+above, which is release 1.0's, stands. The item is listed in
+``signoff/pending``, and sign-off reports the block as open on it. Every
+routed corridor cut stays at 54% or less in R25 (the southeast pin
 channel).
+
+Changes since release 1.0
+-------------------------
+
+The outline, the notch, every pin, the power hookup and the timing at the
+block's pins are those of release 1.0, and the layout that R25 rebuilt
+from the RTL is the same. Release 1.1 adds:
+
+- the box goal of 8.0 mm2 in the specification's limits, missed as above;
+- the records of the attempts to meet it, and the plan scripts of the
+  candidate outlines (``TOP_PLAN``), which build only in folders of their
+  own and are not part of the hand-off;
+- the clock arrivals above and a census of the top's cells, made by every
+  ``make signoff``;
+- a continuous integration run that starts from an empty build folder.
 
 Status
 ------
 
-Release 1.0 is signed off: the clean sign-off run R21 of commit
-``cf20f8e`` gave SIGNOFF PASS at both levels, and every check of the
-project's own passed. The README's table of targets and the run records
-under ``runs/`` give its figures. The release run R22, from a clean
-checkout of release 1.0 (``16b5282``), repeated them, passed
-``signoff run --release`` at both levels and built the hand-off views.
+Release 1.1 is not signed off, because of the box goal alone. The clean
+sign-off run R25 of commit ``2ced8db`` gave SIGNOFF PASS at
+``trf_quadrant`` and SIGNOFF OPEN at ``kedougou_trf``, and every check of
+the project's own passed. The README's table of targets and the run
+records under ``runs/`` give its figures. Release 1.0 (commit ``16b5282``,
+runs R21 and R22) is signed off and can still be built from its commit.

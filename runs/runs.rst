@@ -243,3 +243,80 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 291,633
+   * - R23
+     - ``36d2dc5``, clean checkout under ``/var/cache``
+     - both, ``make signoff``
+     - partition SIGNOFF PASS; top SIGNOFF OPEN on the box goal alone; lock
+       not run from there
+     - +0.159 (flat +0.250)
+     - 0
+     - +0.105 (flat +0.103)
+     - 0
+     - 0
+     - 291,633
+
+   * - `R24 <r24-central-hub.rst>`_ 1
+     - central-hub candidate 1, 7.98 mm2 box
+     - top
+     - global route failed
+     - -5.411 (placed)
+     - -912.6
+     - --
+     - 2,664 nets on 1,232 tracks
+     - --
+     - --
+
+   * - R24 2
+     - candidate 2 (``0532b56``), 7.98 mm2
+     - top
+     - global route failed
+     - +0.288 (tree)
+     - 0
+     - +0.101
+     - 11,743 gcell edges short
+     - --
+     - 269,805
+
+   * - R24 3
+     - candidate 3 (``0532b56``), 8.76 mm2
+     - top
+     - global route, overflow after repair
+     - -0.689
+     - --
+     - --
+     - 338 nets on 149 tracks
+     - --
+     - 262,956
+
+   * - R24 4
+     - candidate 4 (``c0823ce``), 9.07 mm2
+     - top
+     - detailed route; ECO stopped
+     - -0.559
+     - -3.932
+     - +0.068
+     - 0
+     - 0
+     - 288,825
+
+   * - R24 5
+     - candidate 5 (``6532ede``), 9.55 mm2
+     - top
+     - global route
+     - -7.517
+     - -1,729.7
+     - -0.064
+     - 0
+     - --
+     - 371,900
+
+   * - `R25 <r25-release-1-1.rst>`_
+     - ``2ced8db`` (release 1.1), clean checkout
+     - both, ``make signoff``, ``--release``, ``make handoff``
+     - partition SIGNOFF PASS; top SIGNOFF OPEN on the box goal alone
+     - +0.159 (flat +0.250)
+     - 0
+     - +0.105 (flat +0.103)
+     - 0
+     - 0
+     - 291,633
