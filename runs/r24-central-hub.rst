@@ -122,6 +122,11 @@ placer did not keep the registers in their fences (``u_mem_ctrl_q1_l1``'s
 2,792.5), setup fell to -7.517 ns at global routing, and five cuts stayed
 over 60%.
 
+The same candidate without the fences (``scripts/floorplan_hub_nofence.py``)
+gave the same figures to the last digit at every stage, so the placer
+ignored the fences altogether, and the loss of timing comes from the
+candidate's geometry, not from them.
+
 Diagnosis
 ---------
 
