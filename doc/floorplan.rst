@@ -105,7 +105,7 @@ a square corner lies at 1,414.2 um and each quarter has about
 1,404 x 1,403 um inside the core's margins. An L of 6.0 mm2 would hold the
 3.70 mm2 of memories, partitions and top cells at 62%. We worked four
 arrangements on paper from the parts below, and took the most promising one
-through placement and global routing in four candidates (run R24). None
+through placement and global routing in five candidates (run R24). None
 holds every part inside 8.0 mm2 under the plan's rules. Release 1.1
 therefore keeps the outline above, and the goal stays listed as missed.
 This is the result of the arrangements that were tried, not a proof that
@@ -252,9 +252,9 @@ southeast pin channel 281 on 178 (158%), where the pair's window meets the
 words of u_quadrant2. Its ECO stopped on a placement check, and its port-0
 read data missed because the placer drew the northwest controllers towards
 the register file in the hub. Candidate 5 sized those cuts from 4's counts,
-which made the box 9.55 mm2, 6% under release 1.0. Its fences did not keep
-the controllers in their strips, and its timing and five cuts failed. We
-kept the release outline.
+which made the box 9.55 mm2, 6% under release 1.0. The placer ignored its
+fences (without them every figure is the same), and its timing and five
+cuts failed with its new geometry. We kept the release outline.
 
 What sets the box
 ^^^^^^^^^^^^^^^^^

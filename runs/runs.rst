@@ -310,9 +310,10 @@ its coverage and mutants are at their bars.
      - --
      - 371,900
 
-   * - `R25 <r25-release-1-1.rst>`_
-     - ``2ced8db`` (release 1.1), clean checkout
-     - both, ``make signoff``, ``--release``, ``make handoff``
+   * - `R25 <r25-signoff.rst>`_
+     - ``2ced8db`` (release 1.1's code), clean checkout; its build folder
+       rebuilt from outside during the run, byte for byte the same
+     - both, ``make signoff``
      - partition SIGNOFF PASS; top SIGNOFF OPEN on the box goal alone
      - +0.159 (flat +0.250)
      - 0

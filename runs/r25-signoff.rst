@@ -1,18 +1,30 @@
-R25: release 1.1
-================
+R25: sign-off of release 1.1's code
+===================================
 
 Release 1.1 asks for the top's box at 8.0 mm2 or less. No outline under
 that kept the plan's rules (R24, and the floorplan notes, section Smallest
 box), so release 1.1 keeps the outline of release 1.0 and lists the goal
-as missed. This run is the release's clean ``make signoff
-SIGNOFF_ARGS=--record`` of commit ``2ced8db``, from a fresh checkout beside
-the project and a fresh build folder, then ``signoff run --release`` at
-both levels and ``make handoff`` on the same build.
+as missed. This run is a clean ``make signoff SIGNOFF_ARGS=--record`` of
+commit ``2ced8db``, the last commit that changed code, from a fresh
+checkout beside the project and a fresh build folder. The release commit
+``d2eea7e`` adds only this run's records and documents, and the release
+run R26 repeats it from a clean checkout of that commit.
 
 An earlier clean run (R23) of commit ``36d2dc5`` from a checkout under
 ``/var/cache`` gave the same figures, but its lock check read nothing
-there and reported N/A, so the release was run from a checkout beside the
-project, where the lock check passes.
+there and reported N/A, so the later runs were made from checkouts beside
+the project, where the lock check passes.
+
+While the top's sign-off ran, a ``make pictures`` call from the project's
+own checkout named this run's build folder by its absolute path. Every
+stamp holds the build folder's name in the stage's settings, so that call
+took each stage as changed and rebuilt both levels' layouts in the folder
+between 04:08 and 04:15, while sign-off read it. Every rebuilt file is byte
+for byte that of R23 (DEF, netlists, SPEF, LEF and timing views of both
+levels), and the GDS files were not rewritten, so the verdicts below rest
+on the same content. A build folder must still not be shared, so the
+release was repeated as R26, and this run's own ``--release`` runs and
+hand-off were stopped.
 
 Sign-off
 --------
