@@ -9,8 +9,8 @@ times, with twelve road memories (``sky130_sram_1kbyte_1rw1r_32x256_8``)
 and the hub logic around them. The block runs on ``clk`` at 108 MHz, with
 a register port on ``cfg_clk`` at 40 MHz. These notes give what the chip
 team needs to place, power, clock, test and time it. Coordinates and
-measured figures are from the routed layout of run R25, the clean sign-off
-of release 1.1 (commit ``2ced8db``).
+measured figures are from the routed layout of run R26, the release run of
+release 1.1 (commit ``d2eea7e``).
 
 Outline and notch
 -----------------
@@ -146,7 +146,7 @@ The static IR-drop limit is 2% per rail, shared as 1.2% for the top and
 0.8% for a partition. Each level is analysed fed at its own pins, the top
 at the met5 strap ends and the partition at its met4 straps. The top's
 analysis counts 6 mW for each memory, a figure we set rather than one from
-the memory's views. In the sign-off run R25 the static drop is 0.43% at the
+the memory's views. In the sign-off run R26 the static drop is 0.43% at the
 top (7.8 mV, 167.7 mW) and 0.008% in a partition (0.14 mV, 6.31 mW), so the
 two add up to well under the 2% that a rail may lose.
 
@@ -169,7 +169,7 @@ take them from unrelated sources.
 
 ``make clock-arrivals`` measures the clock arrival on the routed layout,
 timed flat with both levels' netlists and extracted wires in functional
-mode (run R25). Times are in ns after the edge at the block's pin, midway
+mode (run R26). Times are in ns after the edge at the block's pin, midway
 between the early and late arrival, as the port budgets count them.
 
 ==========================================  ==========================  ==========================
@@ -195,7 +195,7 @@ partition's budgets count from the mean clock arrival at its own
 registers, so the clock tree and its ECO aim each partition pin, each
 memory clock pin and the top registers on the partition's port paths at
 that mean. ``make port-clocks`` holds both ends of those paths to it,
-registers within 0.30 ns and memory clock pins within 0.50 ns. In R25 the
+registers within 0.30 ns and memory clock pins within 0.50 ns. In R26 the
 worst is 0.246 ns at ss and 0.097 ns at ff, both at top registers on
 ``u_quadrant2``'s port paths.
 
@@ -290,7 +290,7 @@ versions, and ``budget_version`` selects the one in force, the second. All
 earliest arrivals are the clock edge.
 
 ============  ==========  ==========  ==========  ==========  ================
-Group         Func, v1    Func, v2    Shift, v1   Shift, v2   Seen (R25)
+Group         Func, v1    Func, v2    Shift, v1   Shift, v2   Seen (R26)
 ============  ==========  ==========  ==========  ==========  ================
 ``road_def``  85%         80%         25%         57%         73.3%, 55.4%
 map, mask     70%         58%         25%         14%         45.7%, 10.6%
@@ -362,7 +362,7 @@ Two parts of the timing rest on figures that we set rather than measured:
   edge beside each read-data arc, so that hold repair treats the data as
   changing at the memory's own rising edge. The arc is the project's
   assumption, not the kit's. ``make sram-hold`` checks every read-data
-  path to that launch on the kit's view. In R25 the worst hold slack is
+  path to that launch on the kit's view. In R26 the worst hold slack is
   0.794 ns at ss and 0.447 ns at ff, over 768 paths. A timer that reads
   the kit's view alone times hold from the falling edge only, so the
   chip's own timing of the block does not cover this check.
@@ -375,14 +375,14 @@ One target is missed: the specification's limits hold the block's box to
 the plan's rules (Plan, section Smallest box, and run R24), so the outline
 above, which is release 1.0's, stands. The item is listed in
 ``signoff/pending``, and sign-off reports the block as open on it. Every
-routed corridor cut stays at 54% or less in R25 (the southeast pin
+routed corridor cut stays at 54% or less in R26 (the southeast pin
 channel).
 
 Changes since release 1.0
 -------------------------
 
 The outline, the notch, every pin, the power hookup and the timing at the
-block's pins are those of release 1.0, and the layout that R25 rebuilt
+block's pins are those of release 1.0, and the layout that R26 rebuilt
 from the RTL is the same. Release 1.1 adds:
 
 - the box goal of 8.0 mm2 in the specification's limits, missed as above;
@@ -396,9 +396,10 @@ from the RTL is the same. Release 1.1 adds:
 Status
 ------
 
-Release 1.1 is not signed off, because of the box goal alone. The clean
-sign-off run R25 of commit ``2ced8db`` gave SIGNOFF PASS at
-``trf_quadrant`` and SIGNOFF OPEN at ``kedougou_trf``, and every check of
-the project's own passed. The README's table of targets and the run
-records under ``runs/`` give its figures. Release 1.0 (commit ``16b5282``,
-runs R21 and R22) is signed off and can still be built from its commit.
+Release 1.1 is not signed off, because of the box goal alone. It is commit
+``d2eea7e``. The release run R26, from a clean checkout of it, gave SIGNOFF
+PASS at ``trf_quadrant`` and SIGNOFF OPEN at ``kedougou_trf``, and every
+check of the project's own passed. The README's table of targets and the
+run records under ``runs/`` give its figures. Release 1.0 (commit
+``16b5282``, runs R21 and R22) is signed off and can still be built from
+its commit.

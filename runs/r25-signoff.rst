@@ -68,8 +68,10 @@ CI (``.ci/run``, the README's ``make ci``) passed on a clean clone of
 Release 1.0 against 1.1
 -----------------------
 
+The release run R26 gave every figure of this table again.
+
 =====================================  ==================  ==================
-Figure                                 Release 1.0 (R21)   Release 1.1 (R25)
+Figure                                 Release 1.0 (R21)   Release 1.1 (R26)
 =====================================  ==================  ==================
 Box (um)                               3,374.56 x          3,374.56 x
                                        3,013.76            3,013.76
@@ -104,28 +106,28 @@ that added it, from its name and master, and fails on a cell of no kind.
 Both releases have the same database, so one table serves both. Taps and
 fill are counted apart from the 30,793 cells that the stages report.
 
-=====================================  ======  ===========
-Kind                                   Cells   Area (um2)
-=====================================  ======  ===========
-Synthesized logic, as synthesized      9,960   73,584
-Synthesized logic, resized             2,200   23,037
-Scan flops swapped in                  2,830   76,516
-Timing buffers (placement and setup)   11,801  87,806
-Setup repair, rebuilt logic            427     3,045
-Design repair buffers                  1,155   9,443
-Port buffers                           334     1,453
-Hold buffers                           920     4,534
-Clock tree buffers                     555     8,468
-Clock branch buffers                   5       45
-ECO clock delay cells                  107     1,017
-ECO memory pin buffers and repeaters   4       38
-Antenna diodes                         199     498
-Antenna repeaters and load gates       246     1,962
-Tie cells                              50      188
-**Cells that the stages count**        30,793  291,633
-Tap cells                              51,260  64,137
-Fill cells                             440,659 3,458,172
-=====================================  ======  ===========
+=====================================  =======  ===========
+Kind                                   Cells    Area (um2)
+=====================================  =======  ===========
+Synthesized logic, as synthesized      9,960    73,584
+Synthesized logic, resized             2,200    23,037
+Scan flops swapped in                  2,830    76,516
+Timing buffers (placement and setup)   11,801   87,806
+Setup repair, rebuilt logic            427      3,045
+Design repair buffers                  1,155    9,443
+Port buffers                           334      1,453
+Hold buffers                           920      4,534
+Clock tree buffers                     555      8,468
+Clock branch buffers                   5        45
+ECO clock delay cells                  107      1,017
+ECO memory pin buffers and repeaters   4        38
+Antenna diodes                         199      498
+Antenna repeaters and load gates       246      1,962
+Tie cells                              50       188
+**Cells that the stages count**        30,793   291,633
+Tap cells                              51,260   64,137
+Fill cells                             440,659  3,458,172
+=====================================  =======  ===========
 
 Synthesis gave 15,597 cells. Of these, 14,990 are still in the database
 under their own names, 5,030 of them resized or swapped for their scan

@@ -321,3 +321,15 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 291,633
+
+   * - `R26 <r26-release.rst>`_
+     - ``d2eea7e`` (release 1.1), clean checkout
+     - both, ``make signoff``, ``--release``, ``make handoff``
+     - partition SIGNOFF PASS in both runs; top SIGNOFF OPEN on the box goal
+       alone, and ``--release`` FAIL on it; 37 hand-off views
+     - +0.159 (flat +0.250)
+     - 0
+     - +0.105 (flat +0.103)
+     - 0
+     - 0
+     - 291,633
