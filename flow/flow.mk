@@ -64,11 +64,11 @@ MACRO_LIBS_FAST_trf_quadrant :=
 MACRO_LEFS_trf_quadrant :=
 MACRO_GDS_trf_quadrant :=
 
-# The top's floorplan takes every coordinate from the budget script, which
-# reads the package and the views.
-# TOP_PLAN names a candidate's plan script in scripts/, for candidate
-# outlines built in a folder of their own (BUILD=...). Empty for the release.
-TOP_PLAN ?=
+# The top's floorplan takes every coordinate from a plan script in
+# scripts/, which reads the package and the views. The release's outline is
+# the banks' plan. TOP_PLAN names another one for a candidate outline built
+# in a folder of its own (BUILD=...): floorplan_budget.py is release 1.0's.
+TOP_PLAN ?= floorplan_bank.py
 FLOORPLAN_INPUTS_kedougou_trf := scripts/floorplan_budget.py rtl/trf_pkg.sv $(addprefix scripts/,$(TOP_PLAN))
 
 # The partitions are black boxes at the top, timed by their views. The
@@ -150,8 +150,11 @@ $(BUILD)/$(1)/floorplan.sum: $(BUILD)/$(1)/synth.v $(MACRO_LEFS_$(1)) FORCE
 	  $$(call stage_scripts,$(1),floorplan) $(wildcard flow/$(1)/pins.tcl flow/$(1)/pdn.tcl) \
 	  flow/common/scan_swap.tcl $(FLOORPLAN_INPUTS_$(1)),$$(call flow_env,$(1)))
 
+# The plan also sets the placement density, which the floorplan's database
+# does not hold.
 $(BUILD)/$(1)/place.sum: $(BUILD)/$(1)/floorplan.odb FORCE
-	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),place) flow/common/scan_stitch.tcl,$$(call flow_env,$(1)))
+	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),place) flow/common/scan_stitch.tcl \
+	  $(FLOORPLAN_INPUTS_$(1)),$$(call flow_env,$(1)))
 
 $(BUILD)/$(1)/cts.sum: $(BUILD)/$(1)/place.odb FORCE
 	$$(call stamp,$$@,$$< $(SDC_$(1)) $$(call stage_scripts,$(1),cts),$$(call flow_env,$(1)))

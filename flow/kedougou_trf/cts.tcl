@@ -268,7 +268,9 @@ while {1} {
 # A strong buffer beside the root's driver drives the four pins alone.
 lassign [[[driver_of $root] getInst] getLocation] x y
 set branch_cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] reset_partitions]
-set branch_net [odb::dbNet_create $block reset_partitions]
+# The net takes a name of its own: a netlist may not give one name to a
+# cell and a net.
+set branch_net [odb::dbNet_create $block partition_reset]
 [$branch_cell findITerm A] connect $root
 [$branch_cell findITerm X] connect $branch_net
 $branch_cell setLocation $x $y

@@ -9,8 +9,11 @@ source $::env(FLOW_SET_RC)
 set_dont_use $::env(FLOW_DONT_USE)
 
 # MARGINS
-# scripts/floorplan_budget.py derives the box and every macro from these,
-# the package's lane count and the views of the memory and the partition.
+# The plan script derives the box and every macro from these, the package's
+# lane count and the views of the memory and the partition. The banks' plan
+# (scripts/floorplan_bank.py) reads the margins, the memory gap and the pair
+# channel, and keeps its other stretches itself. The rest serve release
+# 1.0's plan, scripts/floorplan_budget.py.
 set margin_x 10.12          ;# die edge to core, for the pins
 set margin_y 10.88
 set west_column 80.0        ;# words of u_quadrant0's lower memories, up to its pins
@@ -35,8 +38,7 @@ set partition_lef [lsearch -inline -glob $macro_lefs */trf_quadrant.lef]
 set memory_lef [lsearch -inline -glob $macro_lefs */sky130_sram_1kbyte_1rw1r_32x256_8.lef]
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set budget [file join [file dirname [info script]] .. .. scripts floorplan_budget.py]
-# A candidate outline brings its own plan script, run with the same options
-# in a build folder of its own. Without one, the release's plan is used.
+# The make files name the plan script. Without one, release 1.0's is used.
 if {[info exists ::env(FLOW_TOP_PLAN)]} {
   set budget [file join [file dirname [info script]] .. .. scripts $::env(FLOW_TOP_PLAN)]
 }
