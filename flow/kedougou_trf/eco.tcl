@@ -563,40 +563,46 @@ extract_corners eco
 # slew all the same (0.77 ns at two partition pins in R16).
 set_max_transition [expr {0.75 * (1.0 - $eco_slew_margin)}] [current_design]
 unset_case_analysis [get_ports test_mode]
-report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
-set report [open $build/reports/eco_slew.rpt]
-set drivers {}
-set far_pins {}
-foreach line [split [read $report] \n] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-  set load [get_pins [string map {[ \\[ ] \\]} $name]]
-  set pin $load
-  if {[get_property $pin direction] ne "output"} {
-    set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+# A driver widened in one round can leave its far pins over the limit (the
+# partitions' test_mode pins kept 0.76 ns in R28), so a second round puts a
+# repeater halfway to them, and a third takes what is left.
+set repeaters 0
+for {set round 1} {$round <= 3} {incr round} {
+  report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
+  set report [open $build/reports/eco_slew.rpt]
+  set drivers {}
+  set far_pins {}
+  foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    # Antenna diodes and load gates on a long wire follow its other pins.
+    if {[regexp {^(ANTENNA_|antload)} $name]} continue
+    set load [get_pins [string map {[ \\[ ] \\]} $name]]
+    set pin $load
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    if {[regexp {__(clk)?(buf|inv)_1[26]$} [get_property $cell ref_name]] && $load ne $pin} {
+      dict set far_pins $name [list $load [get_full_name $cell]]
+    } elseif {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
+      dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_8
+    } elseif {[regexp {__(clk)?inv_[124]$} [get_property $cell ref_name]]} {
+      dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_8
+    } elseif {[regexp {__(clk)?buf_[68]$} [get_property $cell ref_name]]} {
+      dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_12
+    } elseif {[regexp {__(clk)?inv_[68]$} [get_property $cell ref_name]]} {
+      dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_12
+    }
   }
-  set cell [get_cells -quiet -of_objects $pin]
-  if {$cell eq ""} continue
-  if {[regexp {__(clk)?(buf|inv)_1[26]$} [get_property $cell ref_name]] && $load ne $pin} {
-    dict set far_pins $name [list $load [get_full_name $cell]]
-  } elseif {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
-    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_8
-  } elseif {[regexp {__(clk)?inv_[124]$} [get_property $cell ref_name]]} {
-    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_8
-  } elseif {[regexp {__(clk)?buf_[68]$} [get_property $cell ref_name]]} {
-    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_12
-  } elseif {[regexp {__(clk)?inv_[68]$} [get_property $cell ref_name]]} {
-    dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_12
-  }
-}
-close $report
-if {[llength $drivers] || [dict size $far_pins]} {
+  close $report
+  if {![llength $drivers] && ![dict size $far_pins]} break
   set snapshot [take_snapshot]
   global_route -start_incremental
   dict for {name master} $drivers {
     puts "ECO: $name widened to $master"
     replace_cell [get_cells $name] $master
   }
-  set count 0
   dict for {name entry} $far_pins {
     lassign $entry load driver
     set slash [string last / $name]
@@ -606,9 +612,9 @@ if {[llength $drivers] || [dict size $far_pins]} {
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
     set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load -location $location \
-      -buffer_name eco_repeater$count -net_name eco_repeater$count]
+      -buffer_name eco_repeater$repeaters -net_name eco_repeater$repeaters]
     puts "ECO: [get_full_name $cell] halfway from $driver to $name"
-    incr count
+    incr repeaters
   }
   legalize_changed $snapshot
   puts "ECO slew: [release_changed_nets $snapshot] nets to route again"
