@@ -373,7 +373,7 @@ the northwest memories.
      - The claim is gone. The one-sided block is listed with the
        arrangements: the pair and block together are 2,156 x 1,417 um, no
        smaller than a column on each side.
-     - Floorplan notes, section Smallest box
+     - Floorplan notes of release 1.1 (``d2eea7e``), section Smallest box
    * - BX-2
      - The stack of two memories and a window corridor (1,340 to 1,500 um)
        is no general bound: two memories and a 377 um corridor are
@@ -425,3 +425,100 @@ the northwest memories.
      - Corrected: the 528.54 um edge that faces north in R0.
      - Floorplan notes
 
+
+Review of the banks outline
+---------------------------
+
+The floorplan section of the banks outline was reviewed from the
+requirements and that section alone, while its candidates were placed
+(R27). The reviewer re-added every stack, checked the macros for overlap
+and spacing, recomputed the track densities, the drop and the words, and
+found the box, the notch, the pin edges, the channels between partitions
+and the drop estimate as stated. The faults below changed the section and
+the plan script before the last candidate and the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BK-1
+     - The southeast bank's top channel was missing from the model. West
+       of ``u_road_ram_q2_l2`` it carries both top-row memories' 64 words
+       in 25.70 um, about 67 level tracks, so 96% at least.
+     - high
+     - The top row's words rise onto met5 over the row. The channel is
+       modelled with the row beside it: 64 nets on 123 tracks (52%).
+     - Cut ``southeast top channel``, ``make corridors`` in R27 and R29
+   * - BK-2
+     - The southeast word channel's 307 tracks could not be reproduced:
+       at the bank's west edge the channel alone has about 205.
+     - high
+     - The count includes met5 over the two rows beside the channel, over
+       which the words may run. The notes now give every cut's line and
+       the stretches that it crosses.
+     - Floorplan notes, section Corridors; R29 routed count
+   * - BK-3
+     - The northwest bank's port 0 was in no channel's line: the first
+       line held 316 nets, the three channels' lines 243. Put on the west
+       side it would take 99% of it, and the bank's clock, reset and scan
+       were not counted at all.
+     - high
+     - The model puts the bank's port 0, clock, reset and scan on the east
+       side, towards the register file (216 nets, 60%). The pair moved
+       3 um further west and the channel inside it came down to 14.72 um.
+     - R27 candidate 12 and R29, ``make corridors``
+   * - BK-4
+     - The top-row words were measured edge to edge, the northwest ones
+       along channel middles. Along the top channel's middle they came to
+       2,141.5 and 2,138.2 um, over 2,125.
+     - medium
+     - Every route is measured along its channels' middles, and the
+       southeast bank moved 30 um west: 2,112 and 2,108 um.
+     - Floorplan script; ``make flat-budgets`` in R29 (road words against
+       80%)
+   * - BK-5
+     - The merge is not within 600 um of every window: about 1.08 mm from
+       u_quadrant2's and 0.88 mm from u_quadrant0's, on paths that the
+       second budget version times.
+     - medium
+     - The notes give the distances. The candidate outputs' group is held
+       to the version's 76% by flat timing.
+     - ``make flat-budgets`` in R27 and R29
+   * - BK-6
+     - No port-0 edge has 80 um of rows: rows end 10 um short of a macro,
+       so the strips hold 72.3 to 72.7 um of rows, and a shared strip
+       serves two controllers.
+     - low
+     - None. The rule, as in release 1.0, is 80 um to the next macro or
+       edge, and the notes now say so. The controllers fit and their
+       read data meet timing in every candidate that was routed.
+     - R27 candidates 4 to 12, flat timing in R29
+   * - BK-7
+     - The ``q1`` and ``q3`` columns stand on odd multiples of 0.46 um, half
+       a met4 pitch off the 0.92 um grid of the partitions, so their dout1
+       pins may miss the met4 tracks.
+     - low
+     - None. Release 1.0 had a memory on such a place and routed clean,
+       and every banks candidate that was routed had no router violation.
+     - Router DRC in R27 and R29; DRC and LVS in R29
+   * - BK-8
+     - Two lines could not be checked: over the northwest pair only met5
+       counts (156 tracks across 530.40 um), and the line east of the
+       southeast pair counts hub nets that never cross it.
+     - low
+     - The line over the pair runs through its back channel and the
+       memory above, not over the pair, and the notes say so. The line east
+       of the southeast pair crosses the hub's rows, and the notes say
+       that its routed count includes their own nets.
+     - Floorplan notes, section Corridors
+   * - BK-9
+     - The far corner of the northwest bank is about 4.3 mm from the clock
+       pin, not 3.7 mm.
+     - low
+     - Corrected. The port clocks are checked on the routed layout.
+     - ``make port-clocks`` in R29

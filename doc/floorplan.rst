@@ -1,40 +1,44 @@
-The top is an L in a box of 3,374.56 x 3,013.76 um. The serializer's notch
-is the box's northeast quarter, above y = 1,506.88 um and east of
-x = 1,687.28 um, so the die's L is 7.63 mm2 (the core's 7.53 mm2). The
-twelve memories take 2.29 mm2, twice the four partitions' 1.12 mm2, and each
-quarter of the L gets a share of the hard objects:
+The top is an L in a box of 2,697.44 x 2,964.80 um (7.997 mm2). The
+serializer's notch is the box's northeast quarter, above y = 1,482.40 um and
+east of x = 1,348.72 um, so the die's L is 5.998 mm2 (the core's 5.910 mm2).
+The twelve memories take 2.29 mm2 and the four partitions 1.12 mm2, 58% of
+the core between them:
 
 ==========  ==========  ========  =====================================
 Quarter     Partitions  Memories  Hard objects (mm2)
 ==========  ==========  ========  =====================================
-Northwest   2           4         1.324
-Southeast   2           4         1.324
-Southwest   0           4         0.763, with the hub logic (0.29 mm2
-                                  of cells after global routing)
+Northwest   0           6         1.144, the northwest bank
+Southeast   0           6         1.144, the southeast bank, with the
+                                  register port's corner of the hub
+Southwest   4           0         1.121, with the hub band between the
+                                  pairs
 ==========  ==========  ========  =====================================
 
-Every memory stands where its partition's pins for that lane are. In the
-northwest quarter the pair sits on the core's top edge, its pins facing
-south, over two rows of memories: u_quadrant0's lane-0 and lane-1 memories
-at the west, u_quadrant1's at the east, and the pair's corridor between
-them. The lane-2 memory of each stands under its column in the southwest
-quarter. In the southeast quarter the pair sits on the core's bottom edge,
-its pins facing north, under a row of three memories, with its fourth
-memory beside u_quadrant3. The southwest quarter holds the two other
-memories of u_quadrant2, whose outer end is at the quarter's east edge,
-and the hub.
+The memories stand in two banks of two columns and three rows, one in
+each arm of the L, and both pairs stand in the southwest quarter with
+their pin edges facing each other across the hub band. The northwest pair
+(u_quadrant0 and u_quadrant1) faces south, under the northwest bank, which
+holds its six memories. The southeast pair (u_quadrant2 and u_quadrant3)
+stands on the south edge and faces north. Its six memories fill the west
+part of the southeast arm, and both its partitions are mirrored, so that
+their road pins lie at their east ends, towards the bank. The windows of
+all four partitions open into the band, which holds the input stage, the
+distribution, the merge and the register file. No corridor carries a
+window: the long wires are the road words and the register port, and
+they run beside the northwest pair and through the southeast arm.
 
-Every coordinate below is printed by ``scripts/floorplan_budget.py``. It
-reads ``LANES`` and the bus widths from ``rtl/trf_pkg.sv``, the margins
-from ``flow/kedougou_trf/floorplan.tcl``, the straps from
+Every coordinate below is printed by ``scripts/floorplan_bank.py``, which
+uses the machinery of ``scripts/floorplan_budget.py`` (release 1.0's plan,
+still built with ``TOP_PLAN=floorplan_budget.py``). It reads ``LANES`` and
+the bus widths from ``rtl/trf_pkg.sv``, the margins from
+``flow/kedougou_trf/floorplan.tcl``, the straps from
 ``flow/kedougou_trf/pdn.tcl``, and the sizes and pins of the memory and the
 partition from their LEF views (528.54 x 530.40 um, 401 signal pins). The
 floorplan stage runs the script, places what it prints and stops on any
-geometry fault (overlap, grid, spacing, quarter, a notch that is not the
-box's quarter). The wire, word and drop budgets further down fail the
-script's own run, and ``make corridors`` holds the router's net counts to
-the corridors' share. A new partition abstract moves every figure, so the
-script is rerun after each one.
+geometry fault (overlap, grid, spacing, port-0 room, a notch that is not
+the box's quarter). The word, corridor and drop budgets fail the script's
+own run, and ``make corridors`` holds the router's net counts to the
+corridors' share.
 
 Box and notch
 ~~~~~~~~~~~~~
@@ -42,236 +46,61 @@ Box and notch
 =========  ========  ========  ========  ========
 Item       x0        y0        x1        y1
 =========  ========  ========  ========  ========
-Die        0         0         3,374.56  3,013.76
-Core       10.12     10.88     3,364.44  3,002.88
-Notch      1,687.28  1,506.88  3,374.56  3,013.76
+Die        0         0         2,697.44  2,964.80
+Core       10.12     10.88     2,687.32  2,953.92
+Notch      1,348.72  1,482.40  2,697.44  2,964.80
 =========  ========  ========  ========  ========
 
 The notch's corner is the middle of the box, so each outer quarter is as
-wide and as high as the notch, and the corner is set by whichever outer
-quarter needs more. Widths are summed west to east and heights south to
-north, each stretch rounded to whole sites or rows, a partition's origin to
-0.92 um and each memory's top edge to the 6.9 um grid described under Road
-memories.
+wide and as high as the notch. The southeast bank's column sets the
+height, and the specification's 8.0 mm2 then sets the width: the corner's
+x is the largest site below 2.0 mm2 divided by its y. The west half takes
+both pairs, the band and the northwest bank in twice that height, and the
+band gets what is left. Each memory's top edge lies on the 6.9 um grid
+described under Road memories, which adds a few um to some stretches.
 
 ==============================  ========  ===========================================
 Stretch                         um        Reason
 ==============================  ========  ===========================================
-**Southeast, x = 1,687.28 on**
-Gap to u_quadrant2              10.12     the corner's line, on the 0.92 um grid
-u_quadrant2, channel,           1,076.40  the pair
-u_quadrant3
-Beside gap                      100.28    port 0 of the beside memory, up to the
-                                          pin channel (53% routed)
-Beside memory ``q3_l1``         479.78
-East edge                       10.58     to the core's edge
-**Northwest, needs 1,669.76**
-West column                     80.04     words of u_quadrant0's lower memories
-u_quadrant0's memories          479.78
-Corridor                        540.04    the pair's window nets, 651 modelled at 59%
-u_quadrant1's memories          479.78
-East column                     80 of     words of u_quadrant1's lower memories and
-                                97.52     half the track pins
-**Northwest, y = 1,506.88 on**
-Lower row                       0.82 +    bottom edge on the notch's line
-                                397.50
-Band                            85.50     port 0 of the upper row
-Upper row                       397.50
-Pin channel                     84.28     lane-0 words straight up, other words along
-u_quadrant0 and 1               530.40    on the core's top edge
-Margin                          10.88
-**Southeast, up to 1,506.88**
+**Height: southeast bank**
+Bottom strip                    82.32     port 0 of the bottom row, facing south
+Bottom row                      397.50    dout1 up
+Word channel                    78.60     words of the bottom and middle rows, level
+                                          with the southeast pair's pins
+Middle row                      397.50    dout1 down
+Shared strip                    92.40     port 0 of the middle and top rows
+Top row                         397.50    dout1 up
+Top channel                     25.70     top row's words, west to the gap
+Corner's y                      1,482.40  from the core's edge at 10.88
+**Width: the box**
+Corner's x                      1,348.72  2.0 mm2 over 1,482.40, down to a site
+**West half, south to north**
 u_quadrant2 and 3               530.40    on the core's bottom edge
-Pin channel                     366.12    the pair's corridor to the hub, at least
-                                          360 (627 nets at 51% in the model)
-Memory row                      397.50
-Port-0 band                     201.98    controllers of the row and its port 0 on
-                                          the way west, under the notch
+Hub band                        408.00    windows of both pairs, 50 um of pin
+                                          channel along each pair
+u_quadrant0 and 1               530.40
+Back channel                    41.82     bottom row's words, to the pair's sides
+Northwest bank                  1,349.70  bottom row (dout1 down), shared strip
+                                          92.40, middle row (dout1 up), word
+                                          channel 64.80, top row (dout1 down)
+Top strip                       82.72     port 0 of the top row, to the core's edge
+**At the northwest pair**
+West channel                    88.32     u_quadrant0's words and port-1 address
+u_quadrant0, pair channel,      1,071.80  the channel 14.72
+u_quadrant1
+East channel                    178.48    u_quadrant1's words and port-1 address,
+                                          the bank's port 0, clock, reset and
+                                          scan, half the track pins
+**Northwest bank**
+West column                     116.38    words and port 0 of the west column
+Two memories and their gap      1,029.94  gap 70.38: both columns' port-0 side pins
+East column                     192.28    the same for the east column
+**Southeast arm**
+Gap from u_quadrant3            351.90    the register port's corner of the hub and
+                                          the south pins, the bank's traffic west
+Two memories and their gap      1,019.82  gap 60.26: port-1 side pins
+East edge                       98.44
 ==============================  ========  ===========================================
-
-The southeast quarter sets the width (1,687.28 against the 1,669.76 that
-the northwest needs), and both outer quarters need the same height
-(1,496.00 in the northwest, 1,487.9 in the southeast with its 360 um
-channel and 200 um band, which rounding to the memory grid and the rows
-brings to 1,496), so the northwest east column and the southeast pin
-channel take the difference.
-
-Smallest box
-~~~~~~~~~~~~
-
-The specification's limits now hold the box to 8.0 mm2. With the notch the
-box's northeast quarter, the corner (x, y) must satisfy x * y <= 2.0 mm2, so
-a square corner lies at 1,414.2 um and each quarter has about
-1,404 x 1,403 um inside the core's margins. An L of 6.0 mm2 would hold the
-3.70 mm2 of memories, partitions and top cells at 62%. We worked four
-arrangements on paper from the parts below, and took the most promising one
-through placement and global routing in five candidates (run R24). None
-holds every part inside 8.0 mm2 under the plan's rules. Release 1.1
-therefore keeps the outline above, and the goal stays listed as missed.
-This is the result of the arrangements that were tried, not a proof that
-no other arrangement fits.
-
-The parts and the rules that size the stacks:
-
-========================  ================================================
-Item                      Figure
-========================  ================================================
-Memory                    479.78 x 397.50 um. dout1 on one 479.78 um edge,
-                          port 0 on the other, address pins on both short
-                          edges
-Partition pair            1,076.40 x 530.40 um with its 19.32 um channel.
-                          Every pin is on the 528.54 um edge that faces
-                          north in R0, the road words at the outer end
-Gap between memories      60 um in every direction, at which this kit's
-                          memories were seen to route
-Port-0 strip              80 um of rows. Candidate 3 had 44 um: the port-0
-                          pins and the controller between two stacked
-                          memories did not fit, the controllers moved away
-                          and their read data missed by 0.69 ns
-Word channel              24 um of level tracks for each memory whose 32
-                          dout1 nets run along it
-Window nets of a pair     458 (440 window, 18 port-1 address): 377 um of
-                          upright or 343 um of level channel at 60%
-Port-0 traffic            a 41-net write bus and 36 nets for each memory,
-                          to the register file in the hub
-Road word                 at most 2,125 um
-Edge windows              326 um of the west edge for the segment bus and
-                          312 um of the south edge for the south group,
-                          both free of macros
-Hub rows                  about 0.6 mm2 for 0.26 to 0.29 mm2 of cells at
-                          the densities that routed (0.40 and 0.50)
-========================  ================================================
-
-A column of three memories with its strips, word channels and gaps is
-80 + 397.5 + 60 + 397.5 + 80 + 397.5 + 24 = 1,436.5 um high, more than a
-quarter at the ceiling. A block of two by two is 48 + 397.5 + 80 + 397.5 +
-48 = 971 um high and 1,019.6 um wide.
-
-==  ===========================================  ===========  ==============================================
-ID  Arrangement                                  Box          What breaks at 8.0 mm2
-==  ===========================================  ===========  ==============================================
-A   Release 1.0 (this floorplan): northwest      10.17 mm2,   The northwest columns need 1,669.76 um of width
-    pair over two memory rows with the corridor  routed       (the corridor takes 651 nets in 540 um). At
-    between them, southeast pair under a row of  (R21, R25)   that width the ceiling leaves a corner height
-    three memories                                            of 1,197.8 um, while the southeast stack (pair,
-                                                              366.12 um pin channel, memory row, 201.98 um
-                                                              band) is 1,496 um, or 1,487.9 um with the
-                                                              narrowest channel and band that routed
-B   Both pairs facing a central hub: the         2,819.80 x   Placed and routed in R24. At the ceiling the
-    northwest pair facing south over the hub     2,828.80 um  band between the pairs overflowed (up to 536%
-    with a two by two block above it and its     (7.98 mm2)   of a gcell's tracks). With a band that routed,
-    lane-0 memories under its ends, the                       the box is 9.07 mm2, and four corridor cuts
-    southeast pair facing north under it, a                   still take 65 to 158% of their tracks
-    block of two by three memories in the
-    southeast quarter
-C   Memory columns beside the southeast pair:    2,746 x      Over the ceiling even with 40 um strips and no
-    three columns of three on the south edge     2,928 um     margin. Macros cover the south edge but for
-    around it, the northwest pair with three     (8.04 mm2)   210 um of gaps, short of the 312 um that the
-    memories above it                                         south group needs. Words from the far column
-                                                              reach 2,290 to 2,340 um, and must pass the next
-                                                              column through a 60 um gap (96 nets need 79 um)
-D   Both pairs facing a hub band in the west     2,775 x      At 8.0 mm2 the hub band falls to 223 um while
-    half, two memories under the southeast       about        it carries about 720 nets level (both pairs'
-    pair, a two by two block over the            3,200 um     candidates to the merge, the map to both ends
-    northwest pair, a two by three block in the  (8.9 mm2)    of the southeast pair, the northwest port 0).
-    southeast quarter with the register file                  In plain channel these need about 540 um, which
-    beside it                                                 makes the box about 8.9 mm2
-==  ===========================================  ===========  ==============================================
-
-A pair whose six memories all stand on one side, as a block of two by
-three beside it, keeps its words under 2,125 um (1,967 um at most), but the
-pair and the block together are 2,156 x 1,417 um, no smaller than a column
-on each side. We found no arrangement that uses it to better effect.
-
-Every arrangement keeps the partitions in pairs. Both partitions of a pair
-take the same ``map_data`` net from the RTL, the channel between partitions
-may be 40 um at most, and a pair's windows meet in its middle, so that
-split partitions would each need a window corridor of their own. Corridor
-nets may use met5 over the memories and partitions, but only level wires,
-since met5 is the level layer. The model counts 0.167 tracks per um
-there, and the level corridors of every arrangement use it.
-
-Before placing arrangement B we checked its plan against the points that
-the outline has to serve:
-
-- Words: the longest is 2,058 um (2,016 um in candidates 4 and 5), under
-  the 2,125 um that the second budget version was measured on.
-- Port 0: each memory's strip faces its controller's rows; the northwest
-  block's port 0 reaches the register file through the hub corridor, which
-  the corridor count includes.
-- Map: the input stage stands at the west edge in the southwest corner,
-  next to the southeast pair's window, so the map to that pair runs under
-  1 mm and the map to the northwest pair about 1.6 mm up the hub corridor.
-  The 255-to-0 wrap is made in the hub, as in release 1.0.
-- Tracks: the merge stands in the hub band's east end, next to the notch's
-  corner, and the track pins of the notch's west edge join the hub
-  corridor's count.
-- Clock: the clock pin is on the south edge in the southwest corner,
-  under the hub and beside the southeast pair. No candidate reached the
-  ECO's end, so the port clocks were not measured.
-- Supply: the met5 straps run the die's width, fed from its west edge and
-  from its east edge below the notch. The plan's estimate for candidate 4
-  is 5.4 mV in the northwest and 4.1 mV south of the notch, against
-  21.6 mV.
-
-Candidates of arrangement B
-^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The plan script of the candidates (``scripts/floorplan_hub.py``, with the
-band doubled in ``scripts/floorplan_hub_band.py``) derives the box from the
-same parts and writes the same plan as the release's. ``make`` builds a
-candidate with ``TOP_PLAN`` set, in a build folder of its own. Figures are
-the flow's own (slow corner for setup) and the router's count on the
-candidate's own cuts (run R24).
-
-===  ==============================  ==========  =======  =======  ======================================
-No.  Change                          Box (mm2)   Placed   After    Global route
-                                                 WNS      tree
-===  ==============================  ==========  =======  =======  ======================================
-1    at the ceiling, strips 40 um,   7.98        -5.411   +0.039   failed: the hub spread into the
-     gaps 44 um, density 0.40                                      column east of the memory block, and
-                                                                   2,664 nets had to cross the block on
-                                                                   1,232 tracks
-2    that column closed, density     7.98        -1.119   +0.288   failed: 11,743 gcell edges short of
-     0.50                                                          free tracks, up to 536% in the band
-                                                                   between the pairs
-3    band doubled to 552 um          8.76        -3.107   +0.297   routed, then overflowed after repair:
-                                                                   338 nets crossed a 44 um strip's end
-                                                                   on 149 tracks; setup -0.689 ns on
-                                                                   port-0 read data
-4    strips 80 um, gaps 60 um        9.07        -1.267   +0.801   routed, no DRC after detailed routing;
-                                                                   setup -0.559 ns; four cuts over 60%
-5    cuts sized from 4's counts,     9.55        -1.958   -1.922   routed; setup -7.517 ns; five cuts
-     controllers fenced                                            over 60%; the fences were not kept
-===  ==============================  ==========  =======  =======  ======================================
-
-Candidate 4's routed cuts: the hub corridor between the lane-0 memories took
-570 nets on 872 tracks (65%), the northwest pin channel's west end 216 on
-300 (72%), the gap west of the memory block 85 on 117 (73%), and the
-southeast pin channel 281 on 178 (158%), where the pair's window meets the
-words of u_quadrant2. Its ECO stopped on a placement check, and its port-0
-read data missed because the placer drew the northwest controllers towards
-the register file in the hub. Candidate 5 sized those cuts from 4's counts,
-which made the box 9.55 mm2, 6% under release 1.0. The placer ignored its
-fences (without them every figure is the same), and its timing and five
-cuts failed with its new geometry. We kept the release outline.
-
-What sets the box
-^^^^^^^^^^^^^^^^^
-
-The same stacks set the box in every arrangement tried:
-
-- Each pair sends 458 window nets to the hub, and the port 0 and track
-  pins that stand beyond it join them. In the central hub 570 routed nets
-  needed 469 um of corridor between two memories, so that stack is
-  2 x 479.78 + 469 = 1,428.6 um, more than the quarter's width.
-- Twelve memories with their strips and gaps need three rows in one
-  quarter or rows outside the quarters. Three rows are 1,436.5 um, more
-  than the quarter's height, and leave no room there for a pair or the
-  south edge's pin window.
-- The hub's own rows (about 0.6 mm2) lie where both pairs' windows, the
-  memories' port 0 and the words of the far memories cross. A band of
-  276 um overflowed, and one of 594 um routed.
 
 Partitions
 ~~~~~~~~~~
@@ -279,28 +108,30 @@ Partitions
 Every partition pin is on the north edge in R0, from west to east the road
 words of lane 2 (x 4.7 to 62.0 um), lane 1 (63.6 to 120.9 um) and lane 0
 (122.5 to 179.8 um), the clock at 213.2 um and the window of map,
-candidate, address, reset and test pins (244.8 to 523.9 um). In every
-orientation the groups keep their sequence along the edge, reversed in
-R180 and MY, so the two windows of a pair meet in its middle, over its
-corridor.
+candidate, address, reset and test pins (244.8 to 523.9 um). Mirroring or
+turning a partition keeps that order along the edge, reversed in R180 and
+MY.
 
-=============  ======  ========  ========  =========================================
+=============  ======  ========  ========  ==============================================
 Instance       Orient  x         y         Pin edge and reason
-=============  ======  ========  ========  =========================================
-u_quadrant0    MX      301.76    2,472.48  south, window at its east end
-u_quadrant1    R180    849.62    2,472.48  south, window at its west end
-u_quadrant2    R0      1,697.40  10.88     north, window at its east end
-u_quadrant3    MY      2,245.26  10.88     north, window at its west end
-=============  ======  ========  ========  =========================================
+=============  ======  ========  ========  ==============================================
+u_quadrant0    MX      98.44     949.28    south, road pins at its west end, window east
+u_quadrant1    R180    641.70    949.28    south, window at its west end, road pins east
+u_quadrant2    MY      141.22    10.88     north, window west, road pins at its east end
+u_quadrant3    MY      688.62    10.88     north, window west, road pins at its east end
+=============  ======  ========  ========  ==============================================
 
-- The northwest pair is centred on its corridor and the southeast pair on
-  the gap between its lane-0 memories. The plain channel between the
-  partitions of a pair is 19.32 um in both pairs.
-- A partition's origin (R0, MX) or far edge (R180, MY) lies on a multiple of
-  0.92 um, so its met2 pins and met4 straps stay on the top's tracks.
-- Quadrant order runs along the L: u_quadrant0 at the northwest arm's end,
-  u_quadrant3 at the southeast arm's end. The 255-to-0 wrap is made in the
-  hub, which cuts the map for both pairs.
+- The northwest pair stands 45 um west of the quarter's middle, because
+  its east channel also carries the bank's port 0, clock, reset and scan
+  and half the track pins. The channel inside it is 14.72 um, since the
+  router takes that way too. The southeast pair is centred, with a channel
+  of 18.86 um.
+- In the southeast pair u_quadrant3's window meets u_quadrant2's road
+  pins in the middle. Both windows open into the band, and the map bus of
+  the pair reaches both.
+- A partition's origin (R0, MX) or far edge (R180, MY) lies on a multiple
+  of 0.92 um, so its met2 pins and met4 straps stay on the top's tracks.
+- The 255-to-0 wrap is made in the hub, which cuts the map for both pairs.
 
 Road memories
 ~~~~~~~~~~~~~
@@ -308,45 +139,49 @@ Road memories
 The memory (479.78 x 397.5 um in R0) has dout1 on its top edge (met4, x
 140.8 to 334.9 um) and port 0 on its bottom edge, with ``addr0[7:1]``,
 ``csb0`` and ``web0`` on its west edge and ``addr1[3:1]`` and ``csb1`` on its
-east edge (met3). The slot fixes which way dout1 faces, and the mirror is
-chosen so that neighbours show each other the side pins of the same port
-and the stacked memories show their port-0 side pins to the outer columns.
+east edge (met3). The row fixes which way dout1 faces, and the mirror which
+side pins a column shows to its neighbour.
 
-================  ======  =========================  ========  ========
-Instance          Orient  Slot                       x         y
-================  ======  =========================  ========  ========
-u_road_ram_q0_l0  R0      northwest upper row, west  90.16     1,990.70
-u_road_ram_q0_l1  R0      northwest lower row, west  90.16     1,507.70
-u_road_ram_q0_l2  R0      southwest top, west        90.16     1,024.70
-u_road_ram_q1_l0  MY      northwest upper row, east  1,109.98  1,990.70
-u_road_ram_q1_l1  MY      northwest lower row, east  1,109.98  1,507.70
-u_road_ram_q1_l2  MY      southwest top, east        1,109.98  1,024.70
-u_road_ram_q2_l0  MX      southeast row, west        1,725.92  907.40
-u_road_ram_q2_l1  MY      southwest bottom, east     570.40    155.30
-u_road_ram_q2_l2  R0      southwest bottom, west     30.36     155.30
-u_road_ram_q3_l0  R180    southeast row, middle      2,265.96  907.40
-u_road_ram_q3_l1  R0      beside u_quadrant3         2,874.08  148.40
-u_road_ram_q3_l2  MX      southeast row, east        2,806.00  907.40
-================  ======  =========================  ========  ========
+================  ======  ===========================  ========  ========
+Instance          Orient  Slot                         x         y
+================  ======  ===========================  ========  ========
+u_road_ram_q0_l0  R180    northwest bank, bottom west  126.50    1,521.50
+u_road_ram_q0_l1  MY      northwest bank, middle west  126.50    2,011.40
+u_road_ram_q0_l2  R180    northwest bank, top west     126.50    2,473.70
+u_road_ram_q1_l0  MX      northwest bank, bottom east  676.66    1,521.50
+u_road_ram_q1_l1  R0      northwest bank, middle east  676.66    2,011.40
+u_road_ram_q1_l2  MX      northwest bank, top east     676.66    2,473.70
+u_road_ram_q2_l0  R0      southeast bank, bottom west  1,569.06  93.20
+u_road_ram_q2_l1  MX      southeast bank, middle west  1,569.06  569.30
+u_road_ram_q2_l2  R0      southeast bank, top west     1,569.06  1,059.20
+u_road_ram_q3_l0  MY      southeast bank, bottom east  2,109.10  93.20
+u_road_ram_q3_l1  R180    southeast bank, middle east  2,109.10  569.30
+u_road_ram_q3_l2  MY      southeast bank, top east     2,109.10  1,059.20
+================  ======  ===========================  ========  ========
 
-- The four lane-0 memories face their partition's lane-0 pins across the
-  pin channel.
-- The lower and southwest memories of the northwest pair face up into the
-  band of the memory above them. Their words run along the band to the
-  outer column, up it and along the pin channel to the partition's outer
-  end.
-- The southeast row faces the pin channel from above. The memory beside
-  u_quadrant3 has its dout1 edge level with the pin edge, so its words run
-  along the channel, and its port 0 comes up the beside gap.
-- The southwest bottom row faces the hub band. Its words run east along
-  the band into the southeast pin channel and to u_quadrant2's outer end,
-  which stands 10 um east of the corner's line.
+- In the northwest bank each partition's memories form the column on its
+  side. The bottom and top rows face down: the bottom row's words leave
+  over the pair's back, and the top row's meet the middle row's in the
+  word channel, from which they turn to the column's outer side. The west
+  column is mirrored, so both columns show their port-1 side pins to the
+  outer channels, where the addresses come up from the pair's sides, and
+  their port-0 side pins to each other across the 70 um gap.
+- In the southeast bank u_quadrant2's memories take the west column,
+  which is nearer u_quadrant2's road pins in the pair's middle. The bottom
+  and middle rows face each other across the word channel, which lies
+  level with the pair's pin edge, so their words run straight west into
+  the band. The top row's words run west along the top channel to the gap
+  east of the pair and come down it. The east column is mirrored, so both
+  columns show their port-1 side pins to each other.
 - Every top edge lies 0.8 um above a multiple of 6.9 um, an offset at which
-  this kit's memories are known to route, while 2.5 and 3.6 um overflowed.
-- Memories are at least 60 um apart and have at least 80 um of space beyond
-  their port-0 edge (85 um in the northwest bands, 144 um under the bottom
-  row, 202 um under the notch), for the controller, which takes the read
-  word beside the memory.
+  this kit's memories are known to route, while 2.5 and 3.6 um
+  overflowed.
+- Memories are at least 60 um apart. Every port-0 edge has at least 80 um
+  beyond it to the next macro or the core's edge, as in release 1.0, for
+  its controller, which takes the read word beside the memory: 82 um at
+  the core's edges and 92.4 um in the shared strips, where two
+  controllers stand back to back. Rows end 10 um short of the macros, so
+  a strip holds about 72 um of rows.
 
 Road words and the second budget version
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,37 +190,39 @@ The second budget version stays as it is, so every path that it times must
 fit what it leaves the top. Lengths follow the planned path, from the
 middle of the dout1 span to the middle of the lane's pins.
 
-================  =====  ==========  ==========  ===================  ======
-Memory            Lane   dout1 (x)   Pins (x)    Route                Length
-================  =====  ==========  ==========  ===================  ======
-u_road_ram_q0_l0  0      231-425     424-481     straight             209
-u_road_ram_q0_l1  1      231-425     365-423     up the outer column  1,189
-u_road_ram_q0_l2  2      231-425     307-364     up the outer column  1,613
-u_road_ram_q1_l0  0      1255-1449   1199-1256   straight             209
-u_road_ram_q1_l1  1      1255-1449   1257-1314   up the outer column  1,206
-u_road_ram_q1_l2  2      1255-1449   1316-1373   up the outer column  1,631
-u_road_ram_q2_l0  0      1867-2061   1820-1877   straight             481
-u_road_ram_q2_l1  1      715-909     1761-1818   along the channel    989
-u_road_ram_q2_l2  2      171-365     1702-1759   along the channel    1,474
-u_road_ram_q3_l0  0      2411-2605   2594-2651   straight             481
-u_road_ram_q3_l1  1      3015-3209   2653-2710   along the channel    435
-u_road_ram_q3_l2  2      2947-3141   2712-2769   along the channel    670
-================  =====  ==========  ==========  ===================  ======
+================  =====  ==========  ==========  ==========================  ======
+Memory            Lane   dout1 (x)   Pins (x)    Route                       Length
+================  =====  ==========  ==========  ==========================  ======
+u_road_ram_q0_l0  0      271-466     221-278     down the pair's west side   1,082
+u_road_ram_q0_l1  1      271-466     162-219     down the pair's west side   1,910
+u_road_ram_q0_l2  2      271-466     103-160     down the pair's west side   1,916
+u_road_ram_q1_l0  0      817-1012    991-1048    down the pair's east side   1,158
+u_road_ram_q1_l1  1      817-1012    1049-1107   down the pair's east side   1,986
+u_road_ram_q1_l2  2      817-1012    1108-1165   down the pair's east side   1,992
+u_road_ram_q2_l0  0      1710-1904   490-547     along the word channel      1,339
+u_road_ram_q2_l1  1      1710-1904   549-606     along the word channel      1,257
+u_road_ram_q2_l2  2      1710-1904   608-665     along the top channel,      2,112
+                                                 down the gap, then west
+u_road_ram_q3_l0  0      2254-2448   1038-1095   along the word channel      1,336
+u_road_ram_q3_l1  1      2254-2448   1096-1153   along the word channel      1,254
+u_road_ram_q3_l2  2      2254-2448   1155-1212   along the top channel,      2,108
+                                                 down the gap, then west
+================  =====  ==========  ==========  ==========================  ======
 
-- The longest word runs 1,631 um. The script fails on any word over
-  2,125 um, the longest word on which the second version was measured: in
-  R16 it arrived at 70.7% of the period against the version's 80%.
-- The map buses and candidate buses of the northwest pair now run about
-  1 mm further, down the corridor into the hub (the pins stand 1,530 um
-  above the hub band instead of about 560 um above the corridor's foot). In R16 the map group arrived at
-  44.3% against 58% (1.27 ns to spare) and the top's side of the candidate
-  group had 0.90 ns of flat slack. A repeated wire on met3 and met4 costs
-  about 0.4 ns a millimetre at ss, so both keep about half their margin.
-  The southeast pair comes about 0.5 mm nearer the hub.
+- Each route runs along the middle of its channels, the top row's words
+  along the middle of the top channel. The longest word runs 2,112 um.
+  The script fails on any word over 2,125 um, the longest word on which
+  the second version was measured: in R16 it arrived at 70.7% of the
+  period against the version's 80%. The southeast bank stands 220 um
+  beyond the notch's line, which keeps the top row's words under that
+  length.
+- Every map and candidate bus runs from its pin edge into the band. The
+  input stage stands in the band's west half, within about 0.6 mm of
+  every window, and the merge at its east end, up to 1.1 mm from
+  u_quadrant2's window and 0.9 mm from u_quadrant0's. The second budget
+  version gives the candidate outputs 76% of the period.
 - Flat timing and ``make flat-budgets`` check every group on the routed
-  layout. In R19 the worst results context is ``u_quadrant1`` at 68.2%,
-  the worst map context 45.7%, and the longest word arrives at 73.3% of
-  the period, all inside the second version.
+  layout.
 
 Corridors
 ~~~~~~~~~
@@ -395,74 +232,82 @@ tracks left after the router's layer adjustments (0.6, 0.45, 0.2, 0.15 and
 0.15 on met1 to met5), the met1 rails and the supply straps. Over a macro
 only met5 counts, and only for level wires. In rows of the hub the cells
 take met1 and met2. The model takes each group of nets from the partition
-abstract, the memory's LEF and ``trf_pkg`` along its planned path. A
-register-port access is counted as a 41-net write bus, and a 32-bit read
-word and four request and status nets for each memory, since each
-controller registers its own word and the register file in the hub ORs
-them. The routed count is the number of
-nets whose global-route guides cross the same line, measured by
-``make corridors`` on the flow's global routing. Figures are from run R19.
+abstract, the memory's LEF and ``trf_pkg`` along its planned path. The
+register file ORs each memory's read word behind its valid bit and decodes
+each memory's requests from the held address, so a bank's port 0 leaves
+it as the held request and one read word once that logic stands beside
+the bank. The register file itself stands at the band's east end, by the
+south pins, so the northwest bank's port 0 passes the pair on its east
+side, with the bank's two clock branches, the controllers' reset and a
+scan chain in and out. The routed count is the number of nets whose
+global-route guides cross the same line, measured by ``make corridors``.
+Figures are from run R29.
 
-================================================  ======  =====  ====  ======  ====
-Cut                                               Tracks  Model  Use   Routed  Use
-================================================  ======  =====  ====  ======  ====
-Northwest corridor, upper row                     1,095   458    42%   528     48%
-Northwest corridor, lower row                     1,095   571    52%   554     51%
-Northwest corridor, southwest top row             1,095   651    59%   534     49%
-Northwest west column                             162     73     45%   27      17%
-Northwest east column                             198     106    54%   33      17%
-Northwest pin channel, under u_quadrant0          276     64     23%   39      14%
-Northwest pin channel, under u_quadrant1          276     64     23%   44      16%
-Northwest arm, lower row                          1,455   704    48%   684     47%
-Southeast pin channel, over u_quadrant2           1,241   627    51%   674     54%
-Southeast pair into the hub                       2,800   739    26%   978     35%
-Southeast port-0 band, between lane-0 memories    271     113    42%   139     51%
-Beside gap                                        203     86     42%   91      45%
-Southeast memory gap, west                        122     8      7%    32      26%
-Southeast memory gap, east                        122     18     15%   32      26%
-Southwest bottom gap                              122     8      7%    46      38%
-Bottom port-0 band, into the hub                  194     113    58%   68      35%
-================================================  ======  =====  ====  ======  ====
+==========================  =================================  ================================  ======  =====  ====  ======  ====
+Cut                         Line                               Stretch (um)                      Tracks  Model  Use   Routed  Use
+==========================  =================================  ================================  ======  =====  ====  ======  ====
+Past the northwest pair     y 1,214.48, x 10.12 to 1,348.72    88 channel, 529 partition, 15     571     321    56%   324     57%
+                                                               channel, 529 partition, 178
+                                                               channel
+West of the northwest pair  y 1,214.48, x 10.12 to 98.44       88 channel                        179     105    59%   96      54%
+Northwest pair channel      y 1,214.48, x 626.98 to 641.70     15 channel                        30      0      0%    15      50%
+East of the northwest pair  y 1,214.48, x 1,170.24 to          178 channel                       362     216    60%   213     59%
+                            1,348.72
+West of the northwest bank  y 2,210.15, x 10.12 to 126.50      116 channel                       236     141    60%   74      31%
+East of the northwest bank  y 2,210.15, x 1,156.44 to          192 channel                       390     141    36%   135     35%
+                            1,348.72
+Northwest bank gap          y 2,210.15, x 606.28 to 676.66     70 channel                        143     18     13%   66      46%
+Over the northwest pair     x 126.50, y 1,479.68 to 1,919.00   42 channel, 398 memory            159     32     20%   43      27%
+Southeast pair to the bank  x 1,393.11, y 10.88 to 1,482.40    1,472 hub                         1,976   315    16%   1,047   53%
+Southeast word channel      x 1,669.06, y 93.20 to 966.80      398 memory, 79 channel, 398       307     128    42%   179     58%
+                                                               memory
+Southeast bank gap          y 768.05, x 2,048.84 to 2,109.10   60 channel                        122     8      7%    32      26%
+Southeast top channel       x 1,669.06, y 1,059.20 to          398 memory, 26 channel            123     64     52%   64      52%
+                            1,482.40
+==========================  =================================  ================================  ======  =====  ====  ======  ====
 
-=======  =======  ================  =========
-Wires    Over     Layers            Tracks/um
-=======  =======  ================  =========
-Upright  channel  met2, met4        2.027
-Upright  hub      met4              0.832
-Level    channel  met1, met3, met5  2.225
-Level    hub      met3, met5        1.343
-Level    macro    met5              0.167
-=======  =======  ================  =========
+Level lines (a fixed y) count upright wires, on met2 and met4 (2.027
+tracks a um in a channel), and upright lines count level wires, on met1,
+met3 and met5 (2.225 a um), or met5 alone over a memory (0.167 a um).
 
-- The northwest pair's window nets, its port-1 addresses and the port 0
-  of its upper row run down the corridor. Below the lower row the corridor
-  runs on between the two southwest top memories into the hub band.
-- The southeast pair's window nets run west along its pin channel into
-  the hub, under the words of u_quadrant2's southwest memories on their
-  way east. The row's port 0 and the track pins of the notch's south edge
-  run west in the band under the notch.
-- The outer columns carry fewer nets than the model gives them, because
-  the router takes part of the lower memories' words over the corridor.
-- The band under the notch and the band under the bottom row hold the
-  controllers of their memories with the hub's own cells around them, so
-  their routed counts include nets that never leave the band.
-- A line at the notch's line itself crosses the port-0 pins of the lower
-  row, whose guides start in the gcells on it: 896 nets in R19, of which
-  166 end at a lower-row memory. The cut through the middle of the lower
-  row measures the traffic without them.
+- Every net between the northwest bank and the hub passes the northwest
+  pair. The first line counts them all against the tracks of the three
+  channels beside and inside the pair, and the three lines after it hold
+  each channel to its own share. The channel inside the pair has no
+  planned traffic, but the router takes it for part of the port-1
+  addresses and port 0, so it is held to the same share.
+- Beside the bank the middle and top rows' words and the top row's port 0
+  come down. The bottom row's port 0 leaves by the shared strip and its
+  words over the pair's back.
+- The southeast word channel's words may also run on met5 over the
+  memories on either side, and the top row's over the top row, so those
+  lines cross the memories too.
+- The southeast bank's traffic leaves westwards across the gap east of the
+  pair. That line crosses the hub's rows there, so its routed count
+  includes nets of the register file and the merge that never leave them.
+- The hub band is the hub itself: both pairs' windows open into it and
+  its rows hold the logic that they feed. Global routing and detailed
+  routing judge it.
+- At the ceiling the channels past the northwest pair have 571 tracks for
+  about 320 nets, and the routed count of a single channel moved by up to
+  5 points from one candidate to the next (run R27). The pair's place and
+  the channel inside it are set so that each channel holds with that
+  spread measured.
 
 Channels, halos and blockages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Rows end 10 um from every macro, and rows shorter than 14 um are removed,
   so no cell sits where it would lack a tap.
-- The corridor, the outer columns, the pin channels, the pair channels, the
-  pockets beside the northwest partitions, the beside gap, the memory gaps
-  and the columns at the ends of the memory rows carry soft blockages,
-  which take the router's buffers but no logic.
-- The hub has the rest: the band between the southwest rows with the input
-  stage at its west end, the rows between the bottom row and u_quadrant2
-  with the register port, and the port-0 bands with the memory
+- Soft blockages, which take the router's buffers but no logic, cover the
+  channels beside and inside the northwest pair, the back channel over it,
+  the columns and word channel of the northwest bank and its gap, the
+  southeast pair's channel, the southeast bank's word and top channels and
+  its gap, and a 50 um pin channel along each pair's pin edge in the band.
+  Without the pin channels the hub's cells stood against the partitions'
+  pins, and detailed routing did not converge (run R27, candidate 3).
+- The hub has the rest: the band, the gap east of the southeast pair with
+  the register port and the south pins, and the strips with the memory
   controllers.
 
 Pins
@@ -471,14 +316,13 @@ Pins
 ======================  ====================================================  =====  ==================
 Group                   Edge                                                  Layer  Spacing
 ======================  ====================================================  =====  ==================
-Segment bus             west, centred on the hub band between the bottom      met3   3 tracks (2.04 um)
-                        row and the top row's port-0 band
+Segment bus             west, centred on the hub band                         met3   3 tracks (2.04 um)
 Track valid, data 31:0  notch's west edge, upwards from 40 um above its       met3   3 tracks (2.04 um)
                         corner
 Track data 63:32        notch's south edge, eastwards from 40 um east of its  met2   3 tracks (1.38 um)
                         corner
-South group             south, centred between the bottom row and             met2   6 tracks (2.76 um)
-                        u_quadrant2
+South group             south, centred between u_quadrant3 and the            met2   6 tracks (2.76 um)
+                        southeast bank
 ======================  ====================================================  =====  ==================
 
 The south group runs from ``scan_in``, ``scan_out``, ``scan_en`` and
@@ -503,83 +347,74 @@ met5   10.0    102.0      level straps over the whole L, partitions and memories
 - The supply enters where the chip's ring meets the met5 straps at the die's
   west edge and, below the notch, its east edge, so the drop is measured
   from the outer edges of the L only.
-- The northwest quarter is fed from the west alone. For a uniform load of
-  76 mW there (two partitions at 25 mW, four memories at 6 mW and a tenth
-  of the hub), its met5 straps drop 6.9 mV over 1,687 um. South of the
-  notch, 116 mW over straps fed from both ends of 3,375 um drop 5.2 mV.
-  The top's share is 21.6 mV for each rail. With the partitions' load
-  where they stand instead of spread evenly, the northwest straps drop
-  about 12.5 mV and the southeast ones 9.7 mV, still inside the share.
-  The partition and hub figures are estimates, and sign-off measures the
-  drop on the routed layout.
+- The northwest quarter holds only its bank and is fed from the west alone.
+  For a uniform load of 38 mW there (six memories at 6 mW and a tenth of
+  the hub), its met5 straps drop 2.8 mV over 1,349 um. South of the notch,
+  154 mW (four partitions at 25 mW, six memories and the rest of the hub)
+  over straps fed from both ends of 2,697 um drop 5.7 mV. The top's share
+  is 21.6 mV for each rail. The partition and hub figures are estimates,
+  and sign-off measures the drop on the routed layout.
 - Where a met5 strap only grazes the end of a memory's supply bar, no via
   fits. The grid reports those crossings, and every bar keeps its other
   joined crossings.
 
-Trial layouts
-~~~~~~~~~~~~~
+Checks before placing
+~~~~~~~~~~~~~~~~~~~~~
 
-Each candidate was taken through placement, clock tree and global routing
-on the synthesized netlist (15,597 cells) and the partition's abstract,
-then routed, and the last through the ECO and every project check (run
-R19). Figures are the flow's own (slow corner for setup, fast for
-hold), and the gcell count is the router's count of edges over the
-adjusted capacity, all of which had free tracks.
+- Words: the longest is 2,112 um, under the 2,125 um that the second
+  budget version was measured on (table above).
+- Port 0: every controller's strip lies against its memory's port-0 edge,
+  82 um at the core's edges and 92.4 um where two controllers share one.
+- Map: the segment bus enters the band's west end. The input stage and the
+  distribution stand in the band, and the 255-to-0 wrap is made there.
+- Tracks: the merge stands at the band's east end. The south half of the
+  track pins is reached through the gap east of the southeast pair, the
+  west half up the northwest pair's east channel, both about 0.8 mm.
+- Clock: the clock pin is in the south group, in the gap east of the
+  southeast pair, 0.5 to 0.9 mm from the band and up to 4.3 mm from the
+  far corner of the northwest bank. The tree balances each memory to its
+  partition's registers as before, and the port-clocks check holds the
+  arrival at the boundary registers.
+- Supply: the estimate above, 2.8 and 5.7 mV against 21.6 mV.
 
-===  ===============================  =========  ==========  ===========  ==============  ==========
-Run  Change                           Placed     Routed      Gcell edges  Corridor cuts   After ECO
-                                      WNS        WNS / hold  over         over 60%
-===  ===============================  =========  ==========  ===========  ==============  ==========
-R17  previous floorplan, notch        -1.149     +0.448 /    13,136       2 (79%, 61%)    +0.430 /
-     15.5% of the box                            +0.112                                   +0.103
-A    notch the box's quarter,         -0.720     +0.362 /    10,844       3 (60%, 63%,    +0.048 /
-     corridor 470, beside gap 80                 -0.053                   65%)            +0.103
-B    corridor 500, beside gap 100     -0.262     +0.098 /    10,200       none            +0.160 /
-                                                 +0.107                                   +0.098
-C    review: read word per memory,    -0.350     +0.368 /    11,939       none            +0.192 /
-     corridor 540, bands 200 and 140             +0.100                                   +0.108
-===  ===============================  =========  ==========  ===========  ==============  ==========
+How the outline came about
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- In candidate A the corridor at the southwest top row took 574 nets
-  (60.2%) and the beside gap 105 (65%). The third cut, across the whole
-  northwest arm just above the notch's line, counted the port-0 pins of
-  the lower row, whose guides start in the gcells on that line. The cut
-  now runs through the middle of the lower row, where only the corridor
-  and the columns are crossed.
-- Candidate B widened the corridor by 30 um and the beside gap by 20 um.
-  The gap sets the box's width, which grew by 40.48 um. Its ECO aimed setup
-  at 10 ps and ended at +0.021 ns, on memory read data behind a hold delay
-  that the later clock delay had made needless, so the ECO now aims at
-  150 ps (+0.160 ns).
-- Candidate C takes the review's findings (see the design review): a read
-  word for each memory in the model, the corridor at 540 um, the bands
-  under the notch and under the bottom row at 200 and 140 um. The band
-  under the notch took 122 and then 130 nets at 140 and 160 um (62%,
-  60.2%), with the hub's own cells spreading into it, and 139 (51%) at
-  200 um. Its ECO aims clk1 of each memory at its partition, since the
-  word may change no earlier than the partition's registers are clocked,
-  and sizes a delay cell for each band of gaps on a clock leaf (run R19).
+Release 1.0 (runs R19 to R22) put each pair at the far end of an arm, with
+its memories in rows between the pair and the hub in the southwest
+quarter, and each pair's windows running to the hub in a corridor of its
+own. That outline was 3,374.56 x 3,013.76 um, 10.17 mm2 (L 7.63 mm2), and
+release 1.1 kept it. Its corridors set the box: the northwest pair's 651
+nets needed 540 um between two columns of memories, and the southeast
+stack (pair, 366 um pin channel, memory row, 202 um band) needed 1,496 um
+of height.
 
-Against the earlier floorplan
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The specification's limits then held the box to 8.0 mm2. We worked four
+arrangements on paper and built the most promising, both pairs facing a
+central hub with memories around them, in five candidates (run R24). At
+the ceiling its hub band overflowed (up to 536% of a gcell's tracks),
+because both pairs' windows, the memories' port 0 and the far memories'
+words all crossed the hub where its own rows stood. The one that routed
+was 9.07 mm2, with four corridor cuts at 65 to 158% and setup missed by
+0.53 ns; in its flat timing the road words reached 82.9% of the period
+against the second version's 80%, and the port clocks missed by 0.53 ns at
+the slow corner.
 
-Up to R17 the notch was 1,188.18 x 1,022.72 um, 15.5% of a box of
-3,248.52 x 2,409.92 um. It took less than the quarter that the
-specification gives the serializer, because the northwest arm held both
-lane-0 memories in one row with a memory at each side of it, which made
-the arm 2,060 um wide. With the notch a quarter, each outer quarter is as
-wide and as high as the notch, so we weighed these arrangements before
-placing one:
+The banks arrangement turns this round. The windows go nowhere, since
+they open into the hub band, and what travels is the words, the register
+port and the addresses, which are fewer and can run beside the pair and
+through the arm. Its twelve candidates (run R27) show what set this
+outline:
 
-- The old northwest arm as the quarter (2,060 x 1,100 um): the southeast
-  pair then needs a pin channel of about 380 um to take its window nets
-  west, so the south half is 1,400 um high and the box 4,120 x 2,800 um,
-  an L of 8.6 mm2.
-- Both pairs stacked over each other with the hub between them: the outer
-  ends of u_quadrant0 and u_quadrant2 then face the die's west edge, where
-  no memory fits, and their lane-1 and lane-2 words run 2.3 to 3.5 mm,
-  over the 2,125 um that the second budget version was measured on.
-- The arrangement above: both outer quarters hold a pair and four
-  memories, which is 1.324 of 2.542 mm2 each, and every word is shorter
-  than before. Its L of 7.63 mm2 is 15% larger than the earlier one of
-  6.61 mm2, the cost of a notch that is 25% of the box instead of 15.5%.
+- Without cell-free pin channels along the pairs' pin edges in the band,
+  the hub's cells stood against the partitions' pins and detailed routing
+  stalled at 1,400 to 3,200 violations. With 50 um channels it converged
+  in four passes.
+- The southeast bank must stand clear of u_quadrant3: on the notch's line
+  its traffic and the band's met at u_quadrant3's corner and global
+  routing overflowed. Its distance from the pair is bounded the other way
+  by the top row's words, which must stay under 2,125 um.
+- At the ceiling the three channels past the northwest pair carry about
+  320 nets on 571 tracks. The shared strips at 90 um, not 100, lowered the
+  notch's line by 13.6 um and gave these channels the 12.4 um without
+  which one of them stayed over 60%.

@@ -2,7 +2,8 @@ R24: central-hub candidates for the 8.0 mm2 box
 ===============================================
 
 The specification's limits now hold the top's box to 8.0 mm2. The
-floorplan notes (section Smallest box) work four arrangements on paper.
+floorplan notes of release 1.1 (section Smallest box) work four arrangements
+on paper.
 Arrangement B, both pairs facing a hub in the middle of the L, came
 nearest, so we built it with the flow in five candidates, each in a build
 folder of its own (``make kedougou_trf-groute TOP_PLAN=...``), on the
@@ -46,6 +47,8 @@ Global route              failed      failed      overflow    routed      routed
                                                   on repair
 Setup, global route (ns)  --          --          -0.689      -0.526      -7.517
 Setup, detailed (ns)      --          --          --          -0.559      --
+Hold, last stage (ns)     --          +0.101      +0.101      +0.068      -0.064
+                                      (tree)      (tree)      (detailed)  (global)
 Cuts over 60%             --          --          --          4 of 8      5 of 8
 Router DRC                --          --          --          0           --
 ========================  ==========  ==========  ==========  ==========  ==========
@@ -143,8 +146,31 @@ We stopped there. Release 1.1 keeps the 10.17 mm2 outline of release 1.0,
 and ``kedougou_trf:goals:die_area_um2`` stays listed in the pending file
 with that figure.
 
+Candidate 4 timed flat
+----------------------
+
+In the session of R27 candidate 4 was built again from ``c0823ce``, with
+its final stage taken from detailed routing instead of the ECO that had
+stopped, and timed flat with the partition (``make flat-budgets
+port-clocks``). It gave the routed figures of R24 again, and:
+
+- flat setup -0.560 ns at ss and hold +0.069 ns at ff;
+- the second budget version broken in u_quadrant1's context: its lane-2
+  words arrived at 82.9% of the period against 80%, and one word 0.234 ns
+  before the clock against the version's hold bound;
+- port clocks met at the fast corner (worst -0.173 ns against 0.30) and
+  missed at the slow one: ``u_mem_ctrl_q1_l2.web0`` was clocked 0.531 ns
+  before u_quadrant1's registers.
+
+::
+
+   MISS func road_def: 7.680 ns at u_quadrant1/road_def[76] is later than the budget of 7.407 ns
+   BUDGETS FAIL: version 2 does not hold in every context
+   FAIL worst u_mem_ctrl_q1_l2.web0$_DFF_P_/CLK -0.531 ns (top registers of u_quadrant1, limit 0.30)
+
 What was not run
 ----------------
 
-No candidate reached the ECO's end, so none has flat timing, port clocks,
-IR drop or a sign-off run. Candidate 1 has no commit of its own.
+No candidate reached the ECO's end, so none has IR drop or a sign-off run.
+Candidates 1 to 3 and 5 have no flat timing or port clocks. Candidate 1 has
+no commit of its own.
