@@ -333,3 +333,61 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 291,633
+
+   * - `R27 <r27-banks.rst>`_ 1
+     - banks candidate 1, 7.999 mm2 box, southeast bank on the notch's line
+     - top
+     - global route failed
+     - +0.460 (tree)
+     - 0
+     - +0.100
+     - 2,267 nets on 1,578 tracks
+     - --
+     - --
+
+   * - R27 3
+     - banks candidate 3, bank 314 um east
+     - top
+     - detailed route stopped at 1,400 to 3,200 violations
+     - +0.467 (global)
+     - 0
+     - +0.100
+     - 0
+     - stopped
+     - 281,136
+
+   * - R27 4
+     - banks candidate 4, 50 um pin channels
+     - top
+     - final; flat timing, budgets and port clocks pass; two cuts at 62
+       and 65%
+     - +0.180 (flat +0.180)
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 273,627
+
+   * - R27 12
+     - banks candidate 12, the review's fixes (commit ``e797dce``)
+     - top
+     - final; flat timing, budgets, port clocks and every corridor cut pass
+     - +0.227 (flat +0.250)
+     - 0
+     - +0.103 (flat +0.103)
+     - 0
+     - 0
+     - 276,627
+
+   * - `R28 <r28-banks-signoff.rst>`_
+     - ``e797dce`` (banks outline), clean checkout
+     - both, ``make signoff``
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on two partition pins'
+       slew alone (``test_mode``, 0.763 ns against 0.75); release runs
+       stopped
+     - +0.227 (flat +0.250)
+     - 0
+     - +0.103 (flat +0.103)
+     - 0
+     - 0
+     - 276,627
