@@ -9,8 +9,8 @@ times, with twelve road memories (``sky130_sram_1kbyte_1rw1r_32x256_8``)
 and the hub logic around them. The block runs on ``clk`` at 108 MHz, with
 a register port on ``cfg_clk`` at 40 MHz. These notes give what the chip
 team needs to place, power, clock, test and time it. Coordinates and
-measured figures are from the routed layout of run R26, the release run of
-release 1.1 (commit ``d2eea7e``).
+measured figures are from the routed layout of run R29, the release run of
+release 1.2 (commit ``3ab0cbb``).
 
 Outline and notch
 -----------------
@@ -24,13 +24,14 @@ cell in the notch, and its wiring reaches at most 1 um into it.
 =========  ========  ========  ========  ========
 Item       x0        y0        x1        y1
 =========  ========  ========  ========  ========
-Die        0         0         3,374.56  3,013.76
-Core       10.12     10.88     3,364.44  3,002.88
-Notch      1,687.28  1,506.88  3,374.56  3,013.76
+Die        0         0         2,697.44  2,964.80
+Core       10.12     10.88     2,687.32  2,953.92
+Notch      1,348.72  1,482.40  2,697.44  2,964.80
 =========  ========  ========  ========  ========
 
-The L covers 7.63 mm2. The plan derives each stretch of the box from the
-memories, partitions and corridors (Plan, section Box and notch).
+The box is 7.997 mm2 and the L covers 5.998 mm2. The plan derives each
+stretch of the box from the memories, partitions and channels (Plan,
+section Box and notch).
 
 The top's LEF abstract in the hand-off keeps the whole box as its size and
 obstructs the L and a 1 um strip along the notch's west and south edges on
@@ -52,33 +53,33 @@ centres in the block's coordinates.
 =================  ============================  ===========  =====  =========================  =====
 Interface          Ports                         Edge         Layer  Position (um)              Pitch
 =================  ============================  ===========  =====  =========================  =====
-Clock              ``clk``                       south        met2   x 1,528.35                 --
-Reset              ``rst_n``                     south        met2   x 1,525.59                 --
-Clock              ``cfg_clk``                   south        met2   x 1,293.75                 --
-Reset              ``cfg_rst_n``                 south        met2   x 1,290.99                 --
-Segment bus        ``seg_valid``                 west         met3   y 585.82                   2.04
-Segment bus        ``seg_data[159:0]``           west         met3   y 587.86 to 912.22         2.04
-Track bus          ``trk_valid``                 notch west   met3   y 1,546.66                 2.04
-Track bus          ``trk_data[31:0]``            notch west   met3   y 1,548.70 to 1,611.94     2.04
-Track bus          ``trk_data[63:32]``           notch south  met2   x 1,727.07 to 1,769.85     1.38
-Register port      ``cfg_req``, ``cfg_we``       south        met2   x 1,296.51 and 1,299.27    2.76
-Register port      ``cfg_addr[15:0]``            south        met2   x 1,302.03 to 1,343.43     2.76
-Register port      ``cfg_wdata[31:0]``           south        met2   x 1,346.19 to 1,431.75     2.76
-Register port      ``cfg_ack``                   south        met2   x 1,434.51                 2.76
-Register port      ``cfg_rdata[31:0]``           south        met2   x 1,437.27 to 1,522.83     2.76
-Test               ``scan_in[11:0]``             south        met2   x 1,219.23 to 1,249.59     2.76
-Test               ``scan_out[11:0]``            south        met2   x 1,252.35 to 1,282.71     2.76
-Test               ``scan_en``, ``test_mode``    south        met2   x 1,285.47 and 1,288.23    2.76
+Clock              ``clk``                       south        met2   x 1,547.67                 --
+Reset              ``rst_n``                     south        met2   x 1,544.91                 --
+Clock              ``cfg_clk``                   south        met2   x 1,313.07                 --
+Reset              ``cfg_rst_n``                 south        met2   x 1,310.31                 --
+Segment bus        ``seg_valid``                 west         met3   y 581.74                   2.04
+Segment bus        ``seg_data[159:0]``           west         met3   y 583.78 to 908.14         2.04
+Track bus          ``trk_valid``                 notch west   met3   y 1,522.18                 2.04
+Track bus          ``trk_data[31:0]``            notch west   met3   y 1,524.22 to 1,587.46     2.04
+Track bus          ``trk_data[63:32]``           notch south  met2   x 1,388.51 to 1,431.29     1.38
+Register port      ``cfg_req``, ``cfg_we``       south        met2   x 1,315.83 and 1,318.59    2.76
+Register port      ``cfg_addr[15:0]``            south        met2   x 1,321.35 to 1,362.75     2.76
+Register port      ``cfg_wdata[31:0]``           south        met2   x 1,365.51 to 1,451.07     2.76
+Register port      ``cfg_ack``                   south        met2   x 1,453.83                 2.76
+Register port      ``cfg_rdata[31:0]``           south        met2   x 1,456.59 to 1,542.15     2.76
+Test               ``scan_in[11:0]``             south        met2   x 1,238.55 to 1,268.91     2.76
+Test               ``scan_out[11:0]``            south        met2   x 1,271.67 to 1,302.03     2.76
+Test               ``scan_en``, ``test_mode``    south        met2   x 1,304.79 and 1,307.55    2.76
 =================  ============================  ===========  =====  =========================  =====
 
-- The south pins lie on y = 0 under the hub, between the bottom row of
-  memories and ``u_quadrant2``. From west to east they run from the scan
+- The south pins lie on y = 0 in the gap between ``u_quadrant3`` and the
+  southeast bank of memories. From west to east they run from the scan
   ports through the register port, with its own clock and reset, to
   ``rst_n`` and ``clk``.
-- The segment pins lie on x = 0, centred on the hub band where the input
-  stage sits.
-- The track pins lie on the notch's west edge (x = 1,687.28) and south
-  edge (y = 1,506.88), each group starting 40 um from the corner. They
+- The segment pins lie on x = 0, centred on the hub band between the two
+  pairs, where the input stage sits.
+- The track pins lie on the notch's west edge (x = 1,348.72) and south
+  edge (y = 1,482.40), each group starting 40 um from the corner. They
   stand on the block's side of the edge, just outside the notch's
   obstructions, so the serializer reaches them from inside the notch.
 
@@ -108,8 +109,9 @@ The lane-0 words stand next to the clock, and the window of map, candidate,
 address, reset and test pins takes the east end. In the top the groups keep
 this order along the pin edge, reversed in R180 and MY. The northwest pair
 (``u_quadrant0`` MX, ``u_quadrant1`` R180) faces south and the southeast
-pair (``u_quadrant2`` R0, ``u_quadrant3`` MY) faces north, so the two
-windows of each pair meet over its corridor (Plan, section Partitions).
+pair (``u_quadrant2`` MY, ``u_quadrant3`` MY) faces north, both in the
+southwest quarter, so the windows of all four open into the hub band
+between the pairs (Plan, section Partitions).
 
 Power
 -----
@@ -130,24 +132,25 @@ Partition  met4   1.6    27.6       upright straps from y 5.2 to 525.2, the part
 
 Pitches are per net, and straps of ``VDD`` and ``VSS`` alternate at half
 the pitch. The chip connects only to the met5 strap ends. On the west edge
-(x = 0) there are 29 ``VDD`` and 30 ``VSS`` ends over the whole height. On
-the east edge (x = 3,374.56), below the notch, there are 14 ``VDD`` and 15
+(x = 0) there are 30 ``VDD`` and 30 ``VSS`` ends over the whole height. On
+the east edge (x = 2,697.44), below the notch, there are 14 ``VDD`` and 15
 ``VSS`` ends. ``VSS`` straps are centred at y = 36.38 + 102k um and ``VDD``
-straps at y = 87.38 + 102k um. The highest ends are ``VSS`` at 2,994.38 um
-on the west edge and 1,464.38 um on the east edge. The top's met4 straps
-are not pins and need no connection from outside.
+straps at y = 87.38 + 102k um. The highest ends are ``VDD`` at 2,943.38 um
+on the west edge and ``VSS`` at 1,464.38 um on the east edge. The top's met4
+straps are not pins and need no connection from outside.
 
 Inside the block the met5 straps are joined to the partitions' met4 straps
 and to the memories' met4 supply bars where they cross them. The
-northwest quarter is therefore fed from the west edge alone, and the south half
-from both edges.
+northwest quarter, which holds six memories and no partition, is
+therefore fed from the west edge alone, and the south half, with all four
+partitions, from both edges.
 
 The static IR-drop limit is 2% per rail, shared as 1.2% for the top and
 0.8% for a partition. Each level is analysed fed at its own pins, the top
 at the met5 strap ends and the partition at its met4 straps. The top's
 analysis counts 6 mW for each memory, a figure we set rather than one from
-the memory's views. In the sign-off run R26 the static drop is 0.43% at the
-top (7.8 mV, 167.7 mW) and 0.008% in a partition (0.14 mV, 6.31 mW), so the
+the memory's views. In the sign-off run R29 the static drop is 0.33% at the
+top (5.9 mV, 167.9 mW) and 0.008% in a partition (0.14 mV, 6.31 mW), so the
 two add up to well under the 2% that a rail may lose.
 
 Clocks
@@ -156,8 +159,8 @@ Clocks
 ===========  ====================  ===================  ===============
 Clock        Pin                   Functional           Scan shift
 ===========  ====================  ===================  ===============
-``clk``      south, x 1,528.35     9.259 ns (108 MHz)   40 ns (25 MHz)
-``cfg_clk``  south, x 1,293.75     25 ns (40 MHz)       40 ns (25 MHz)
+``clk``      south, x 1,547.67     9.259 ns (108 MHz)   40 ns (25 MHz)
+``cfg_clk``  south, x 1,313.07     25 ns (40 MHz)       40 ns (25 MHz)
 ===========  ====================  ===================  ===============
 
 Both modes time with 0.27 ns of setup and 0.05 ns of hold uncertainty and
@@ -169,40 +172,40 @@ take them from unrelated sources.
 
 ``make clock-arrivals`` measures the clock arrival on the routed layout,
 timed flat with both levels' netlists and extracted wires in functional
-mode (run R26). Times are in ns after the edge at the block's pin, midway
+mode (run R29). Times are in ns after the edge at the block's pin, midway
 between the early and late arrival, as the port budgets count them.
 
 ==========================================  ==========================  ==========================
 Sinks of ``clk``                            ss                          ff
 ==========================================  ==========================  ==========================
-Input registers of ``seg_*`` (161)          4.742 to 4.890, mean 4.812  1.736 to 1.791, mean 1.763
-Output registers of ``trk_*`` (65)          4.946 to 5.126, mean 5.098  1.792 to 1.855, mean 1.845
-All top registers (2,738)                   4.598 to 5.369, mean 5.065  1.683 to 1.953, mean 1.835
-Partition clock pins (4)                    2.940 to 3.192              1.078 to 1.159
-Partition registers, mean of each (4)       5.080 to 5.356              1.856 to 1.943
+Input registers of ``seg_*`` (161)          5.139 to 5.192, mean 5.163  1.858 to 1.875, mean 1.870
+Output registers of ``trk_*`` (65)          5.220 to 5.283, mean 5.267  1.864 to 1.887, mean 1.879
+All top registers (2,738)                   4.738 to 5.352, mean 5.133  1.743 to 1.973, mean 1.856
+Partition clock pins (4)                    3.127 to 3.182              1.141 to 1.158
+Partition registers, mean of each (4)       5.246 to 5.315              1.913 to 1.935
 Partition registers, spread within one      0.195                       0.080
-Memory clock pins (24)                      4.969 to 5.330              1.784 to 1.936
+Memory clock pins (24)                      5.104 to 5.298              1.861 to 1.938
 ==========================================  ==========================  ==========================
 
-``cfg_clk`` reaches its 92 registers at 0.804 to 0.813 ns at ss and 0.306
-to 0.311 ns at ff. Inside a partition the registers are clocked on
-average 2.13 to 2.16 ns after its clock pin at ss (0.77 to 0.78 ns at ff).
-Across the block, ``clk`` reaches its sinks within 0.86 ns at ss (4.598 to
-5.460) and 0.29 ns at ff.
+``cfg_clk`` reaches its 92 registers at 0.960 to 0.968 ns at ss and 0.366
+to 0.369 ns at ff. Inside a partition the registers are clocked on
+average 2.12 to 2.14 ns after its clock pin at ss (0.77 to 0.78 ns at ff).
+Across the block, ``clk`` reaches its sinks within 0.68 ns at ss (4.738 to
+5.419) and 0.23 ns at ff.
 
 A path across a partition's boundary sees far less of that spread. The
 partition's budgets count from the mean clock arrival at its own
 registers, so the clock tree and its ECO aim each partition pin, each
 memory clock pin and the top registers on the partition's port paths at
 that mean. ``make port-clocks`` holds both ends of those paths to it,
-registers within 0.30 ns and memory clock pins within 0.50 ns. In R26 the
-worst is 0.246 ns at ss and 0.097 ns at ff, both at top registers on
-``u_quadrant2``'s port paths.
+registers within 0.30 ns and memory clock pins within 0.50 ns. In R29 the
+worst is 0.224 ns at ss and 0.086 ns at ff, both at top registers on
+``u_quadrant3``'s port paths.
 
 The top's port delays count from the mean clock arrival at the block's own
 port registers, not from the pin. The budgets therefore assume that the
 chip's registers at the far end of each port path are clocked at the same
-moment as those port registers, about 4.8 ns (``seg_*``) and 5.1 ns
+moment as those port registers, about 5.2 ns (``seg_*``) and 5.3 ns
 (``trk_*``) after the edge at ``clk`` at ss. A chip clock that lags them
 costs setup on ``seg_*`` and hold on ``trk_*``, and one that leads them
 costs hold on ``seg_*`` and setup on ``trk_*``.
@@ -290,15 +293,15 @@ versions, and ``budget_version`` selects the one in force, the second. All
 earliest arrivals are the clock edge.
 
 ============  ==========  ==========  ==========  ==========  ================
-Group         Func, v1    Func, v2    Shift, v1   Shift, v2   Seen (R26)
+Group         Func, v1    Func, v2    Shift, v1   Shift, v2   Seen (R29)
 ============  ==========  ==========  ==========  ==========  ================
-``road_def``  85%         80%         25%         57%         73.3%, 55.4%
-map, mask     70%         58%         25%         14%         45.7%, 10.6%
-``rst_n``     50%         34%         25%         25%         27.3%, --
+``road_def``  85%         80%         25%         57%         73.0%, 55.3%
+map, mask     70%         58%         25%         14%         30.4%, 7.0%
+``rst_n``     50%         34%         25%         25%         21.6%, --
 test          50%         50%         25%         25%         --, --
-``scan_in``   50%         75%         25%         31%         65.0%, 28.5%
-results       70%         76%         25%         18%         68.2%, 15.8%
-``scan_out``  50%         75%         25%         31%         69.8%, 29.6%
+``scan_in``   50%         75%         25%         31%         61.1%, 27.6%
+results       70%         76%         25%         18%         64.2%, 14.8%
+``scan_out``  50%         75%         25%         31%         72.1%, 30.1%
 ============  ==========  ==========  ==========  ==========  ================
 
 Results are ``cand_*``, ``road_read`` and ``road_word``. The last column
@@ -362,44 +365,52 @@ Two parts of the timing rest on figures that we set rather than measured:
   edge beside each read-data arc, so that hold repair treats the data as
   changing at the memory's own rising edge. The arc is the project's
   assumption, not the kit's. ``make sram-hold`` checks every read-data
-  path to that launch on the kit's view. In R26 the worst hold slack is
-  0.794 ns at ss and 0.447 ns at ff, over 768 paths. A timer that reads
+  path to that launch on the kit's view. In R29 the worst hold slack is
+  0.967 ns at ss and 0.504 ns at ff, over 768 paths. A timer that reads
   the kit's view alone times hold from the falling edge only, so the
   chip's own timing of the block does not cover this check.
 
 Open items
 ----------
 
-One target is missed: the specification's limits hold the block's box to
-8.0 mm2, and it is 10.17 mm2. We found no outline under 8.0 mm2 that keeps
-the plan's rules (Plan, section Smallest box, and run R24), so the outline
-above, which is release 1.0's, stands. The item is listed in
-``signoff/pending``, and sign-off reports the block as open on it. Every
-routed corridor cut stays at 54% or less in R26 (the southeast pin
-channel).
+None. Every target of the specification is met in R29, the box of at most
+8.0 mm2 included, and ``signoff/pending`` is empty.
 
-Changes since release 1.0
+Changes since release 1.1
 -------------------------
 
-The outline, the notch, every pin, the power hookup and the timing at the
-block's pins are those of release 1.0, and the layout that R26 rebuilt
-from the RTL is the same. Release 1.1 adds:
+Release 1.1 kept release 1.0's outline. Release 1.2 draws the top again in
+a smaller box, with the same RTL, partition, second budget version and
+constraints:
 
-- the box goal of 8.0 mm2 in the specification's limits, missed as above;
-- the records of the attempts to meet it, and the plan scripts of the
-  candidate outlines (``TOP_PLAN``), which build only in folders of their
-  own and are not part of the hand-off;
-- the clock arrivals above and a census of the top's cells, made by every
-  ``make signoff``;
-- a continuous integration run that starts from an empty build folder.
+- The box is 2,697.44 x 2,964.80 um (7.997 mm2, L 5.998 mm2), against
+  3,374.56 x 3,013.76 um (10.17 mm2, L 7.63 mm2). The notch is still the
+  box's northeast quarter, now from (1,348.72, 1,482.40).
+- Every pin has moved (table above). The segment bus stays on the west
+  edge and the south group on the south edge, now between ``u_quadrant3``
+  and the southeast bank, and the track pins keep their places relative to
+  the notch's corner.
+- The power hookup has 30 and 30 strap ends on the west edge and 14 and
+  15 on the east edge below the notch, at the same pitch and offsets.
+- Both pairs stand in the southwest quarter, and ``u_quadrant2`` is
+  mirrored (MY) where it stood in R0. The memories stand in two banks.
+- At ss the clock reaches the top's port registers 0.17 to 0.35 ns later
+  than in release 1.1, and the port delays count from those registers as
+  before (table under Clocks).
+- The ECO's last slew repair runs up to three rounds, and the reset branch
+  to the partitions has a net name of its own.
+
+Release 1.0's outline can still be built with ``TOP_PLAN=floorplan_budget.py``
+in a build folder of its own, and from its release commit.
 
 Status
 ------
 
-Release 1.1 is not signed off, because of the box goal alone. It is commit
-``d2eea7e``. The release run R26, from a clean checkout of it, gave SIGNOFF
-PASS at ``trf_quadrant`` and SIGNOFF OPEN at ``kedougou_trf``, and every
-check of the project's own passed. The README's table of targets and the
-run records under ``runs/`` give its figures. Release 1.0 (commit
-``16b5282``, runs R21 and R22) is signed off and can still be built from
-its commit.
+Release 1.2 is signed off. It is commit ``3ab0cbb``. The release run R29,
+from a clean checkout of it, gave SIGNOFF PASS at ``trf_quadrant`` and at
+``kedougou_trf`` in ``make signoff`` and in ``signoff run --release``,
+``make handoff`` checked all 37 hand-off views, and every check of the
+project's own passed. The README's table
+of targets and the run records under ``runs/`` give its figures. Releases
+1.1 (commit ``d2eea7e``, run R26) and 1.0 (commit ``16b5282``, runs R21 and
+R22) can still be built from their commits.

@@ -391,3 +391,15 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 276,627
+
+   * - `R29 <r29-release-1-2.rst>`_
+     - ``3ab0cbb`` (release 1.2), clean checkout
+     - both, ``make signoff``, ``--release``, ``make handoff``
+     - SIGNOFF PASS at both levels in both runs, the box goal met; 37
+       hand-off views
+     - +0.370 (flat +0.250)
+     - 0
+     - +0.090 (flat +0.103)
+     - 0
+     - 0
+     - 276,762
