@@ -109,6 +109,12 @@ What was not run
 ----------------
 
 Only candidates 4 and 12 had a sign-off run, candidate 4 of its layout and
-timing groups only. IR drop, DRC and LVS of the banks outline were first
-measured in the release run R28. The counts of candidates 6 to 11 were
-taken on their global routing with the plan script of their own settings.
+timing groups only, candidate 12 of the top's slew and slack after the ECO
+fix of R28. IR drop, DRC and LVS of the banks outline were first measured
+in the sign-off run R28. Flat timing, the budget check and the port clocks
+ran on candidates 4, 5 and 12 and on three of candidates 6 to 11, and
+passed on all of them; the others stopped after global or detailed
+routing. The counts of candidates 6 to 11 were taken on their global
+routing with the plan script of their own settings, and their scripts
+were not committed one by one: the settings in the table are their
+differences.

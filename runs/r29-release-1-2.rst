@@ -6,7 +6,10 @@ project in a fresh build folder that nothing else touched: ``make signoff
 SIGNOFF_ARGS=--record``, then ``signoff run --release`` at both levels, each
 into a folder of its own once the partition's own run had passed, then
 ``make handoff``. The commit is the banks outline of R27 candidate 12 with
-the ECO's slew repair that R28 asked for.
+the ECO's slew repair that R28 asked for. Continuous integration
+(``.ci/run``) passed on clean clones of commit ``7732937``, whose code is
+that of ``3ab0cbb``, in 19 minutes, and of the release documents' commit
+``271be2d``, in 17 minutes.
 
 ``make signoff``
 ----------------
