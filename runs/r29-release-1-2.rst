@@ -66,11 +66,14 @@ SIGNOFF_ARGS=--record`` had rewritten ``runs/signoff.csv`` with this run's
 figures, which a later commit records. No other file differed from the
 commit.
 
-Release 1.1 against 1.2
------------------------
+Releases 1.0 and 1.1 against 1.2
+--------------------------------
+
+Release 1.1 (R26) rebuilt release 1.0's layout byte for byte at both
+levels, so its column holds release 1.0's figures (R21) as well.
 
 =====================================  ==================  ==================
-Figure                                 Release 1.1 (R26)   Release 1.2 (R29)
+Figure                                 1.0 and 1.1 (R26)   Release 1.2 (R29)
 =====================================  ==================  ==================
 Box (um)                               3,374.56 x          2,697.44 x
                                        3,013.76            2,964.80
@@ -109,7 +112,8 @@ The top's cells after routing
 -----------------------------
 
 ``make census`` sorts every standard cell of the routed top by the step
-that added it. Release 1.1's table is in R25; these are release 1.2's.
+that added it. The table of releases 1.0 and 1.1, whose layout is the same, is in R25;
+these are release 1.2's.
 Taps and fill are counted apart from the 27,655 cells that the stages
 report.
 
