@@ -137,24 +137,36 @@ corridors: $(CORRIDOR_DIR)/measured.txt
 	@grep "listed\|All rules hold" $(CORRIDOR_DIR)/budget.txt
 
 # CELL CENSUS
-# The top's routed cells by kind, from the stage that adds them
-# (scripts/cell_census.tcl). The census fails on a cell of no kind, so that
-# it is run once more with the hold buffers' rule left out and must fail.
+# The top's routed cells by kind, from the stage that adds them, and the
+# buffers and inverters of layout by the signal group that they serve
+# (scripts/cell_census.tcl). The census fails on a cell of no kind and on a
+# named pin that no group rule takes, so that it is run once more without
+# the hold buffers' rule and once without the rule of the partitions' map
+# pins, and must fail each time on that.
 CENSUS := $(BUILD)/kedougou_trf/reports/census
 census_run = CENSUS_DB=$(BUILD)/kedougou_trf/final.odb CENSUS_SYNTH=$(BUILD)/kedougou_trf/synth.v \
-  CENSUS_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_kedougou_trf)' CENSUS_OUT=$(1) CENSUS_DROP=$(2) \
-  $(PNR) -log $(CENSUS)/$(3).log scripts/cell_census.tcl > $(CENSUS)/$(3).txt 2>&1
+  CENSUS_LEFS='$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS_kedougou_trf)' CENSUS_OUT=$(1) CENSUS_GROUPS_OUT=$(2) \
+  CENSUS_DROP=$(3) $(PNR) -log $(CENSUS)/$(4).log scripts/cell_census.tcl > $(CENSUS)/$(4).txt 2>&1
 
 .PHONY: census census-selftest
 $(CENSUS)/census.tsv: $(BUILD)/kedougou_trf/final.odb $(BUILD)/kedougou_trf/synth.v scripts/cell_census.tcl
 	@mkdir -p $(@D)
-	@$(call census_run,$@.new,,census) || { tail -20 $(CENSUS)/census.txt; exit 1; }
+	@$(call census_run,$@.new,$(CENSUS)/groups.tsv.new,,census) || { tail -20 $(CENSUS)/census.txt; exit 1; }
+	@mv $(CENSUS)/groups.tsv.new $(CENSUS)/groups.tsv
 	@mv $@.new $@
 
 census: $(CENSUS)/census.tsv
 	@grep -B 2 -A 30 "^kind" $(CENSUS)/census.txt | head -40
+	@grep -B 1 -A 10 "^group" $(CENSUS)/census.txt
 
 census-selftest: $(CENSUS)/census.tsv
-	@if $(call census_run,$(CENSUS)/selftest.tsv,hold,selftest); then \
+	@if $(call census_run,$(CENSUS)/selftest.tsv,$(CENSUS)/selftest_groups.tsv,hold,selftest); then \
 	  echo "the census passed without the hold buffers' rule"; exit 1; fi
-	@grep -m 1 "cells of no kind" $(CENSUS)/selftest.txt
+	@grep -m 1 "cells of no kind: .*holdN" $(CENSUS)/selftest.txt \
+	  || { echo "$(CENSUS)/selftest.txt: failed without hold buffers of no kind"; tail -5 $(CENSUS)/selftest.txt; exit 1; }
+	@if $(call census_run,$(CENSUS)/selftest_map.tsv,$(CENSUS)/selftest_map_groups.tsv,partition_map,selftest_map); then \
+	  echo "the census passed without the group rule of the partitions' map pins"; exit 1; fi
+	@grep -m 1 "meet no group rule: .*u_quadrantN/map_data" $(CENSUS)/selftest_map.txt \
+	  || { echo "$(CENSUS)/selftest_map.txt: failed without unmatched map pins"; tail -5 $(CENSUS)/selftest_map.txt; exit 1; }
+	@! grep -H "cells of no kind" $(CENSUS)/selftest_map.txt
+	@echo "census self-test: the missing kind and the missing group rule were both found"
