@@ -10,8 +10,10 @@ folder of its own (``make kedougou_trf-groute TOP_PLAN=...``), on the
 release's synthesized netlist and partition. None fits the box under the
 plan's rules, and release 1.1 keeps the release 1.0 outline.
 
-The candidates' plan scripts are ``scripts/floorplan_hub.py`` and
-``scripts/floorplan_hub_band.py``. Candidates 2 and 3 are commit
+The candidates' plan scripts are ``scripts/floorplan_hub.py``,
+``scripts/floorplan_hub_band.py`` and ``scripts/floorplan_hub_nofence.py``.
+No release uses them, so they were removed after commit ``f22f86a``, the
+last commit that holds all three. Candidates 2 and 3 are commit
 ``0532b56``, 4 is ``c0823ce`` and 5 is ``6532ede``. Candidate 1 is
 candidate 2's script without the blockage east of the memory block and at
 the release's placement density of 0.40.
