@@ -58,7 +58,8 @@ port-clocks-selftest: $(PORT_CLOCKS_INPUTS) $(PORT_CLOCKS_FAULT)/clock.sdc
 
 # CLOCK ARRIVALS
 # build/flat/clock_arrivals_CORNER.rpt: the arrival of clk at the block's
-# sinks in the assembly timed flat, as the integration notes give it
+# sinks in the assembly timed flat, as the integration notes give it, and
+# the clock tree's cells and insertion delay for each group of sinks
 # (flow/common/clock_arrivals.tcl). It reads what port_clocks reads, and a
 # run that fails leaves its report as NAME.rpt.run.
 CLOCK_ARRIVALS_INPUTS = $(filter-out flow/common/port_clocks.tcl,$(PORT_CLOCKS_INPUTS)) flow/common/clock_arrivals.tcl
@@ -69,7 +70,7 @@ $(FLAT)/clock_arrivals_%.rpt: $(CLOCK_ARRIVALS_INPUTS)
 	@$(call flow_env,kedougou_trf) FLAT_CORNER=$* FLAT_TOP_BUILD=$(PORT_CLOCKS_TOP) \
 	  FLAT_PART_BUILD=$(PORT_CLOCKS_PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$@.run \
 	  $(PNR) -log $(FLAT)/clock_arrivals_$*.log flow/common/clock_arrivals.tcl > /dev/null 2>&1 \
-	  && tail -1 $@.run | grep -qx "CLOCK ARRIVALS $*" \
+	  && grep -qx "CLOCK ARRIVALS $*" $@.run && tail -1 $@.run | grep -qx "CLOCK TREE $*" \
 	  || { tail -30 $(FLAT)/clock_arrivals_$*.log; exit 1; }
 	@mv $@.run $@
 

@@ -179,6 +179,95 @@ lappend rows "$label ([llength $times])" [span $times]
 
 lappend rows "clk at all register and memory sinks ([llength $all_times])" [span $all_times]
 
+# CLOCK TREE
+# Cells between the clk pin and a sink, found from the sink back through
+# the inputs that the clock reaches, with a clock gate counted as one cell.
+# A net that does not lead back to clk fails the run. The insertion delay
+# is the arrival above, so a partition pin's is taken at its net's driver.
+set driver_levels {}
+proc sink_levels {pin} {
+  global driver_levels
+  set drivers {}
+  foreach net [get_nets -of_objects $pin] {
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "input"} {
+        lappend drivers $port
+      }
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {![get_property $driver is_hierarchical]} {
+        lappend drivers $driver
+      }
+    }
+  }
+  if {[llength $drivers] != 1} {
+    error "clock tree: [llength $drivers] drivers of the net at [get_full_name $pin]"
+  }
+  set driver [lindex $drivers 0]
+  set name [get_full_name $driver]
+  if {![dict exists $driver_levels $name]} {
+    if {[get_property $driver is_port]} {
+      if {$name ne "clk"} {
+        error "clock tree: [get_full_name $pin] leads back to the port $name"
+      }
+      dict set driver_levels $name {0 0}
+    } else {
+      set low ""
+      set high ""
+      foreach edge [get_timing_edges -to $driver] {
+        set input [$edge from_pin]
+        set clocks [lmap clock [get_property $input clocks] {get_name $clock}]
+        if {[$edge role] ne "combinational" || "clk" ni $clocks} continue
+        lassign [sink_levels $input] input_low input_high
+        if {$low eq "" || $input_low < $low} {
+          set low $input_low
+        }
+        if {$high eq "" || $input_high > $high} {
+          set high $input_high
+        }
+      }
+      if {$low eq ""} {
+        error "clock tree: no input of [get_full_name [get_property $driver instance]] carries the clock"
+      }
+      dict set driver_levels $name [list [expr {$low + 1}] [expr {$high + 1}]]
+    }
+  }
+  return [dict get $driver_levels $name]
+}
+
+# Memory pins by port
+set memory_ports {clk0 {} clk1 {}}
+foreach pin $memory {
+  set port [get_name [get_property $pin liberty_port]]
+  if {![dict exists $memory_ports $port]} {
+    error "memory clock pin [get_full_name $pin] is neither clk0 nor clk1"
+  }
+  dict lappend memory_ports $port $pin
+}
+
+set tree_groups [list \
+  "Partition clock pins" $clock_pins \
+  "Memory clk0 pins" [dict get $memory_ports clk0] \
+  "Memory clk1 pins" [dict get $memory_ports clk1] \
+  "Top registers" $top \
+  "Input registers of seg_*" [dict values $input_registers] \
+  "Output registers of trk_*" [dict values $output_registers] \
+]
+set tree_rows {}
+foreach {label pins} $tree_groups {
+  set times [times_at $label $pins]
+  set lows {}
+  set highs {}
+  foreach pin $pins {
+    lassign [sink_levels $pin] low high
+    lappend lows $low
+    lappend highs $high
+  }
+  lappend tree_rows [format "%-28s %6d %6d %6d %8.3f %8.3f %8.3f" $label [llength $pins] \
+    [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] \
+    [tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]]
+}
+
 # REPORT
 set report [open $out w]
 puts $report "clock arrivals $corner: ns after the rising edge at the clock's pin, midway between early and late"
@@ -194,4 +283,14 @@ foreach line $details {
 }
 puts $report ""
 puts $report "CLOCK ARRIVALS $corner"
+puts $report ""
+puts $report "clock tree $corner: buffers, inverters and gates from the clk pin, and insertion delay in ns"
+puts $report ""
+puts $report [format "%-28s %6s %13s %26s" "" "" cells "insertion delay"]
+puts $report [format "%-28s %6s %6s %6s %8s %8s %8s" "Sinks of clk" sinks min max min mean max]
+foreach row $tree_rows {
+  puts $report $row
+}
+puts $report ""
+puts $report "CLOCK TREE $corner"
 close $report
