@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/port_clocks.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include char/char.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all ci bench model-check mutants early checks corridors gate signoff pictures handoff clean

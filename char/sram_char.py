@@ -1,0 +1,308 @@
+"""Characterizes the road memory at one corner with ngspice and writes its measurements."""
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+import numpy
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import sram_decks as decks  # noqa: E402
+import sram_netlist as netlist  # noqa: E402
+
+PERIOD = 9.259
+MEASURE = re.compile(r"^(\w+)\s*=\s*([-+0-9.eE]+)")
+
+
+def run_deck(deck_path):
+    """Runs one deck; returns its measures (in seconds) and its run time."""
+    log = deck_path.with_suffix(".log")
+    # the kit's ngspice settings, which ngspice reads from the run folder
+    init = deck_path.parent / ".spiceinit"
+    init.write_text((netlist.KIT / "libs.tech/combined/spinit").read_text())
+    began = time.time()
+    with open(log, "w") as output:
+        result = subprocess.run(["ngspice", "-b", deck_path.name], cwd=deck_path.parent,
+                                stdout=output, stderr=subprocess.STDOUT)
+    elapsed = time.time() - began
+    text = log.read_text(errors="replace")
+    if result.returncode != 0 or "Transient solution failed" in text or "simulation(s) aborted" in text:
+        raise RuntimeError(f"{deck_path}: ngspice failed (exit {result.returncode}), see {log}")
+    values = {}
+    for line in text.splitlines():
+        match = MEASURE.match(line.strip())
+        if match:
+            values[match.group(1).lower()] = float(match.group(2))
+    return values, elapsed
+
+
+# CONSTRAINTS
+# Setup and hold of every input register, by pin group, found in two passes
+# of trials: a coarse scan, then a fine one across the step where the coarse
+# scan first failed. A trial passes when the register takes the right level
+# and its clock-to-output delay is at most 10% over that of the widest trial.
+COARSE = {"setup": [-1.0 + 0.1 * k for k in range(23)], "hold": [-1.0 + 0.1 * k for k in range(23)]}
+PUSH_OUT = 1.10
+
+
+def pin_group(pin):
+    return pin.rsplit("_", 1)[0] if pin[-1].isdigit() and "_" in pin else pin
+
+
+def judge_trials(values, edges, pin, trials, kind, vdd):
+    """Per constrained direction, the offsets that pass."""
+    delays = {}
+    for trial, (direction, offset) in enumerate(trials):
+        crossing = values.get(f"q_{pin}_{trial}".lower())
+        level = values.get(f"v_{pin}_{trial}".lower())
+        if level is None:
+            raise RuntimeError(f"{kind} bench: no level of {pin} in trial {trial}")
+        correct = (level > 0.9 * vdd) if direction else (level < 0.1 * vdd)
+        delay = (crossing - edges[(pin, trial)] * 1e-9) * 1e9 if crossing is not None else None
+        delays[trial] = (direction, offset, correct, delay)
+    passing = {}
+    for direction in (0, 1):
+        runs = sorted((entry for entry in delays.values() if entry[0] == direction), key=lambda e: -e[1])
+        reference = runs[0][3]
+        if not runs[0][2] or reference is None:
+            raise RuntimeError(f"{kind} bench: {pin} fails even at {runs[0][1]:.3f} ns")
+        constrained = direction if kind == "setup" else 1 - direction
+        edge = "rise" if constrained else "fall"
+        good = []
+        for _, offset, correct, delay in runs:
+            if correct and delay is not None and delay <= PUSH_OUT * reference:
+                good.append(offset)
+            else:
+                break
+        passing[edge] = good
+    return passing
+
+
+def constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, offsets_by_pin, tag):
+    deck, stop, edges = decks.constraint_bench(corner, inputs, kind, clock_slew, data_slew, offsets_by_pin)
+    path = out / f"{kind}_{clock_slew:.3f}_{data_slew:.3f}_{tag}.sp"
+    deck.write(path, stop)
+    values, elapsed = run_deck(path)
+    vdd = netlist.CORNERS[corner]["vdd"]
+    return {pin: judge_trials(values, edges, pin, trials, kind, vdd) for pin, trials in offsets_by_pin.items()}, elapsed
+
+
+def constraint_point(corner, out, inputs, kind, clock_slew, data_slew):
+    pins = list(decks.OBSERVED)
+    coarse = COARSE[kind]
+    step = coarse[1] - coarse[0]
+    trials = [(direction, offset) for direction in (1, 0) for offset in coarse]
+    first, seconds = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew,
+                                          {pin: trials for pin in pins}, "coarse")
+    fine_trials = {}
+    for pin in pins:
+        entries = []
+        for direction in (1, 0):
+            constrained = direction if kind == "setup" else 1 - direction
+            good = first[pin]["rise" if constrained else "fall"]
+            if not good:
+                raise RuntimeError(f"{kind} at {clock_slew}/{data_slew}: {pin} passed no coarse trial")
+            low = min(good)
+            if low <= coarse[0] + 1e-9:
+                raise RuntimeError(f"{kind} at {clock_slew}/{data_slew}: {pin} passes at the scan's end")
+            entries += [(direction, low - step + step * k / 10) for k in range(11)]
+            entries.append((direction, max(coarse)))
+        fine_trials[pin] = entries
+    second, more = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, fine_trials, "fine")
+    groups = {}
+    for pin in pins:
+        group = pin_group(pin)
+        for edge in ("rise", "fall"):
+            value = min(second[pin][edge])
+            groups.setdefault(group, {}).setdefault(edge, value)
+            groups[group][edge] = max(groups[group][edge], value)
+    return groups, seconds + more
+
+
+def constraints(corner, out, jobs, clock_slew, data_slew):
+    inputs = out / "inputs.sp"
+    netlist.input_side(netlist.read_subcircuits(), inputs)
+    results = {"clock_slew_ns": clock_slew, "data_slew_ns": data_slew, "seconds": 0.0}
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = {kind: pool.submit(constraint_point, corner, out, inputs, kind, clock_slew, data_slew)
+                   for kind in ("setup", "hold")}
+        for kind, future in futures.items():
+            groups, elapsed = future.result()
+            results[kind] = groups
+            results["seconds"] += elapsed
+    return results
+
+
+def capacitances(corner, out):
+    inputs = out / "inputs.sp"
+    if not inputs.exists():
+        netlist.input_side(netlist.read_subcircuits(), inputs)
+    deck, stop, pins = decks.capacitance_bench(corner, inputs)
+    path = out / "capacitance.sp"
+    deck.write(path, stop)
+    values, _ = run_deck(path)
+    vdd = netlist.CORNERS[corner]["vdd"]
+    result = {}
+    for pin in pins:
+        rise = values.get(f"qrise_{pin}")
+        fall = values.get(f"qfall_{pin}")
+        if rise is None or fall is None:
+            raise RuntimeError(f"capacitance bench: no charge on {pin}")
+        capacitance = (abs(rise) + abs(fall)) / 2 / vdd * 1e12
+        group = pin_group(pin) if not pin.startswith("clk") else pin
+        result[group] = max(result.get(group, 0.0), capacitance)
+    return result
+
+
+# PERIOD
+# The decisive bench: reads at a shrinking period with an even duty cycle,
+# each judged at the rising edge that ends it, and the read's internal
+# timing taken from the waveforms of the cycle at the design's period.
+PERIOD_SAVE = ["clk1", "clk0", "xmem.s_en1", "xmem.wl_en1", "xmem.p_en_bar1", "xmem.s_en0", "xmem.wl_en0",
+               "dout1_0", "dout1_1", "dout0_0", "dout0_1", "xmem.rbl_bl1", "xmem.clk_buf1", "xmem.a1_1", "xmem.a1_7"]
+
+
+def read_raw(path):
+    """Time and node voltages from ngspice's binary raw file."""
+    data = Path(path).read_bytes()
+    split = data.index(b"Binary:\n")
+    header = data[:split].decode().splitlines()
+    count = int(next(line for line in header if line.startswith("No. Variables")).split(":")[1])
+    first = header.index("Variables:") + 1
+    names = [header[first + k].split()[1].lower() for k in range(count)]
+    body = data[split + 8:]
+    points = len(body) // (8 * count)
+    values = numpy.frombuffer(body[:points * 8 * count], dtype=numpy.float64).reshape(points, count)
+    return {name: values[:, index] for index, name in enumerate(names)}
+
+
+def crossings(time, wave, level, start, stop, falling_only=False):
+    found = []
+    for k in range(1, len(time)):
+        if time[k] < start or time[k - 1] > stop:
+            continue
+        if falling_only and wave[k] > wave[k - 1]:
+            continue
+        if (wave[k - 1] - level) * (wave[k] - level) < 0:
+            found.append(time[k - 1] + (level - wave[k - 1]) / (wave[k] - wave[k - 1]) * (time[k] - time[k - 1]))
+    return found
+
+
+# The low phase that a read needs, with the high phase at half the period,
+# and the high phase that it needs, with a low phase that is ample
+HALF = PERIOD / 2
+PHASES = {
+    "low": [(HALF, low) for low in (7.0, 6.5, 6.0, 5.6, 5.3, 5.0, 4.8, HALF)],
+    "high": [(high, 7.0) for high in (HALF, 4.0, 3.5, 3.0, 2.6, 2.2, 1.8, 1.4)],
+}
+
+
+def period_run(corner, out, reduced, phase=None):
+    if phase is None:
+        deck, stop, expected, rises = decks.period_bench(corner, reduced)
+        name = "period"
+    else:
+        deck, stop, expected, rises = decks.period_bench(corner, reduced, phases=PHASES[phase],
+                                                         title=f"{phase} phase")
+        name = f"phase_{phase}"
+    path = out / f"{name}.sp"
+    deck.write(path, stop, save=PERIOD_SAVE)
+    log = path.with_suffix(".log")
+    init = out / ".spiceinit"
+    init.write_text((netlist.KIT / "libs.tech/combined/spinit").read_text())
+    began = time.time()
+    with open(log, "w") as output:
+        result = subprocess.run(["ngspice", "-b", "-r", f"{name}.raw", path.name], cwd=out,
+                                stdout=output, stderr=subprocess.STDOUT)
+    elapsed = time.time() - began
+    if result.returncode != 0:
+        raise RuntimeError(f"{path}: ngspice failed (exit {result.returncode})")
+    return period_results(corner, out, expected, rises, elapsed, name)
+
+
+def period_results(corner, out, expected, rises, elapsed, name="period"):
+    waves = read_raw(out / f"{name}.raw")
+    time_ns = waves["time"] * 1e9
+    vdd = netlist.CORNERS[corner]["vdd"]
+    outcome = {}
+    for node, sample, bit_value, port, (high, low) in expected:
+        if sample > time_ns[-1]:
+            raise RuntimeError(f"{name} bench at {corner}: the waveforms end before {sample} ns")
+        level = float(numpy.interp(sample, time_ns, waves[f"v({node})"]))
+        correct = level > 0.9 * vdd if bit_value else level < 0.1 * vdd
+        key = f"high {high:.3f} low {low:.3f}/port{port}"
+        outcome[key] = outcome.get(key, True) and correct
+    if name != "period":
+        return {"seconds": elapsed, "passed": outcome, "rises_ns": rises}
+    mid = vdd / 2
+    # the read at the design's period: its falling edge and the next rise
+    index = decks.PERIODS.index(PERIOD)
+    rise = rises[2 + index]
+    fall = rise + PERIOD / 2
+    following = rises[3 + index]
+    timing = {}
+    for node, label in (("v(xmem.wl_en1)", "word_line_enable"), ("v(xmem.s_en1)", "sense_enable")):
+        found = [t for t in crossings(time_ns, waves[node], mid, fall - 0.2, following + PERIOD)
+                 if t > fall - 0.2]
+        timing[f"{label}_after_fall_ns"] = found[0] - fall if found else None
+    for bit in (0, 1):
+        wave = waves[f"v(dout1_{bit})"]
+        found = crossings(time_ns, wave, mid, fall - 0.2, following + PERIOD / 2)
+        timing[f"dout1_{bit}_crossings_after_fall_ns"] = [t - fall for t in found]
+        # how long a one stays above 90% of the supply after the next rise
+        leaves = crossings(time_ns, wave, 0.9 * vdd, following - 0.2, following + PERIOD / 2, falling_only=True)
+        timing[f"dout1_{bit}_leaves_90pct_after_next_rise_ns"] = [t - following for t in leaves]
+    timing["next_rise_after_fall_ns"] = following - fall
+    return {"seconds": elapsed, "passed": outcome, "design_period_read": timing, "rises_ns": rises}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--corner", required=True, choices=netlist.CORNERS)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--benches", nargs="+", required=True,
+                        choices=["period", "phase_low", "phase_high", "constraints", "capacitance"])
+    parser.add_argument("--constraint-slews", nargs=2, type=float, default=[0.15, 0.15],
+                        metavar=("CLOCK", "DATA"), help="ns, 10-90%%, of the constraint benches")
+    args = parser.parse_args()
+
+    out = Path(args.out).resolve()
+    out.mkdir(parents=True, exist_ok=True)
+    new = {"corner": args.corner, **netlist.CORNERS[args.corner], "period_ns": PERIOD}
+    if {"period", "phase_low", "phase_high"} & set(args.benches):
+        reduced = out / "reduced.sp"
+        staging = reduced.with_suffix(f".{os.getpid()}")
+        before, after = netlist.reduced_netlist(staging, decks.READ_ROWS)
+        os.replace(staging, reduced)
+        new["netlist"] = {"devices_whole": before, "devices_reduced": after, "rows_whole": list(decks.READ_ROWS)}
+    if "period" in args.benches:
+        new["period"] = period_run(args.corner, out, reduced)
+    for phase in ("low", "high"):
+        if f"phase_{phase}" in args.benches:
+            new[f"phase_{phase}"] = period_run(args.corner, out, reduced, phase)
+    if "constraints" in args.benches:
+        new["constraints"] = constraints(args.corner, out, args.jobs, *args.constraint_slews)
+    if "capacitance" in args.benches:
+        new["capacitance_pf"] = capacitances(args.corner, out)
+
+    # benches of one corner may run apart, each adding its results to the
+    # corner's file
+    record = out / "measured.json"
+    measured = json.loads(record.read_text()) if record.exists() else {}
+    if measured and measured.get("corner") != args.corner:
+        sys.exit(f"{record} holds corner {measured.get('corner')}")
+    measured.update(new)
+    staging = record.with_suffix(f".{os.getpid()}")
+    staging.write_text(json.dumps(measured, indent=1) + "\n")
+    os.replace(staging, record)
+
+
+if __name__ == "__main__":
+    main()
