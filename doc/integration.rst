@@ -352,7 +352,8 @@ own memory view and the partition's hand-off view.
 Estimates
 ---------
 
-Two parts of the timing rest on figures that we set rather than measured:
+Two parts of the timing rest on figures that we set rather than measured,
+and run R30 found both wrong for this memory (next section):
 
 - The memory has a typical view only (tt, 1.8 V, 25 C), which is used at
   ss and ff with twice the on-chip variation, 10% on its cell delays. Every
@@ -370,11 +371,45 @@ Two parts of the timing rest on figures that we set rather than measured:
   the kit's view alone times hold from the falling edge only, so the
   chip's own timing of the block does not cover this check.
 
+The road memory simulated
+-------------------------
+
+Run R30 simulated the memory with ngspice on the kit's device models, from
+a netlist reduced from the kit's own (the whole one does not expand in
+ngspice in a working session). It contradicts the kit's view at every
+corner that it reached:
+
+- At ss (1.60 V, 100 C) a read at 9.259 ns with an even duty cycle fails.
+  The sense enable rises 4.91 ns after the falling edge, 0.28 ns after the
+  next rising edge, and a one reaches 50% on ``dout1`` at 4.99 ns. Reads
+  pass at 11.0 ns on both ports and at 10.5 ns on port 1 alone. Port 1
+  needs a low phase of 5.3 ns and a high phase of 2.2 ns, port 0 a low
+  phase of 5.6 ns and a high phase of 4.0 ns.
+- At tt (1.80 V, 25 C) the read passes down to 8.5 ns. The word is on
+  ``dout1`` 3.42 ns after the falling edge, where the kit's view gives 0.34
+  to 0.48 ns.
+- The read-data pins return to zero after the next rising edge: a one
+  stays above 90% of the supply for 4.0 ns after that edge at ss and 2.5 ns
+  at tt.
+- The inputs have negative setup and positive hold: at ff the hold is
+  +0.19 ns (port 0) and +0.14 ns (port 1) for a rising input, where the
+  view gives -0.056 ns. On the layout of release 1.2 that would leave the
+  worst memory input (``u_road_ram_q0_l1.u_sram/addr0[0]``) about 0.14 ns
+  short of hold at ff. This is an estimate from the difference of the two
+  figures.
+- The input pins load about 4.8 fF and the clock pins 1.8 fF, where the view
+  gives 6.9 fF.
+
+These figures rest on a netlist without the array's wires, which can only
+make the read slower.
+
 Open items
 ----------
 
-None. Every target of the specification is met in R29, the box of at most
-8.0 mm2 included, and ``signoff/pending`` is empty.
+The road memory's read at ss (above, ``sram-read`` in
+``signoff/pending``). Every other target of the specification is met in
+R29, the box of at most 8.0 mm2 included, on the kit's view of the
+memory.
 
 Changes since release 1.1
 -------------------------

@@ -403,3 +403,17 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 276,762
+
+   * - `R30 <r30-road-memory-characterization.rst>`_
+     - the kit's memory netlist, reduced; release 1.2 layout rebuilt from
+       ``f22f86a``
+     - road memory (ngspice at ss, tt, ff); top read for census and clock
+       tree
+     - stopped: at ss the memory needs 10.5 to 11.0 ns at an even duty
+       cycle, so no view was written
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
