@@ -522,3 +522,113 @@ the plan script before the last candidate and the release run.
      - low
      - Corrected. The port clocks are checked on the routed layout.
      - ``make port-clocks`` in R29
+
+Review of the road memory's clocking
+------------------------------------
+
+Run R30 found that the road memory does not read at 9.259 ns at ss, and
+proposed a change: port 1 of each memory on a shaped copy of ``clk`` with
+a high phase of about a third of the period, the road word captured in a
+register beside the memory and forwarded a cycle later, and port 0 on
+``clk`` divided by two. The proposal was reviewed from the requirements,
+the plan, the specification and the figures of R30, with the RTL at hand
+for cases. The reviewer found the latency (31 cycles against 32) and the
+area as stated. The change is not made, so every row below is open: its
+fix is what the change must take in, and nothing covers it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - The capture beside the memory bounds the high phase d, not the
+       5.3 ns low phase. The word reaches 50% d + 4.99 ns after the shaped
+       rising edge at ss, so the capture's slack (uncertainty, setup,
+       wire, 5% derate) is +0.40 ns at d = 3.0 ns, +0.08 at 3.3 and
+       -0.61 at 3.96, the largest d that the 5.3 ns rule admits. No bench
+       ran a high phase of 3.0 to 3.3 ns with the matching low phase.
+     - high
+     - Hold d at or under about 3.4 ns at ss by the capture inequality,
+       and run the period bench at the chosen duty cycle before taking
+       the read time from it.
+     - open
+   * - MC-2
+     - Delay cells speed up across the corners more than the memory does:
+       dlygate4sd3 takes 0.52 of its ss delay at tt and 0.36 at ff, the
+       memory's self-timed events 0.63 to 0.74 at tt. A chain that gives
+       d = 3.0 ns at ss gives
+       1.56 ns at tt, under the scaled need of 1.63, and 1.05 ns at ff,
+       where the need was never measured.
+     - high
+     - Finish the ff period bench and run the phase benches at tt and ff.
+       Build the chain from inverters or clkdlybuf4s50, and set d near the
+       top of the MC-1 window. If ff needs more than about 1.4 ns, the
+       scheme must be replaced.
+     - open
+   * - MC-3
+     - On clk/2, port 0 writes in the clk cycle after its own edge, which
+       depends on the divider's phase. A write issued for word 5 in cycle
+       5 of a sweep lands in cycle 8 with the port-1 read of word 5 in both
+       phases, and the present hold (word w-1 in the issue cycle) misses
+       it. The memory model flags a collision only on one edge, so the
+       testbench would pass.
+     - high
+     - One phase register for the divider, reset with the controllers;
+       issue only before a divider edge; hold on word w-2 (and the word-0
+       and word-1 cases at ``map_last``); the model's and the wrapper's
+       collision rule to match.
+     - open
+   * - MC-4
+     - A register read on clk/2 returns its word one or two cycles after
+       ``trf_mem_ctrl`` captures it, and the write bound grows from 7 to
+       10 cycles against the 8 that the interface notes give.
+     - medium
+     - Capture from the phase register and hold busy until then. The
+       interface notes give 10 cycles, and the collision test's leads
+       widen to match.
+     - open
+   * - MC-5
+     - The change is not top-only: with the partition as released, every
+       road would be evaluated with its lane's previous word, roads 0 to 2
+       with word 15 of the previous sweep.
+     - medium
+     - Add a stage for the valid and tags in ``trf_sweep`` and the lane
+       enable, harden the partition again and redo flat timing. The
+       interface notes move ``cand_valid``, the ``SECTOR_MASK`` sample and
+       the first track beat by one cycle.
+     - open
+   * - MC-6
+     - Propagated through the shaping gate, clk1's late fall is clk's own
+       fall, a false -1.41 ns on all 384 capture bits; a generated clock
+       with a fixed edge shift hides the ff high phase; without a
+       generated clock at the divider, 504 port-0 pins are unclocked.
+     - medium
+     - A divide-by-two generated clock at the divider in every mode; the
+       shaped clock's fall per corner from the chain's extracted delay,
+       with the high phase checked from propagated arrivals by a script
+       of the project's own.
+     - open
+   * - MC-7
+     - An asynchronous reset of the divider can cut a high phase to under
+       1 ns at ff and about 2 ns at ss (4.0 ns needed), and in test mode to
+       any width. A synchronous one without aligned issue drops a write
+       already issued.
+     - medium
+     - A synchronous reset of the divider to low from the phase register,
+       with the aligned issue of MC-3, so that every issued write
+       completes.
+     - open
+   * - MC-8
+     - The view has only a falling-edge read arc, so the capture
+       register's hold at ff reads 3 ns or more of margin, while the real
+       limit is the return to zero after the capture edge (4.0 ns at ss,
+       2.5 ns at tt, not measured at ff).
+     - low
+     - Measure the return to zero at ff and give it as a rising-edge arc
+       in the characterized views.
+     - open

@@ -189,6 +189,17 @@ written:
   hold of every input pin as measured, and let hold repair meet it at the
   memory pins.
 
+A review of this proposal (design review, section Review of the road
+memory's clocking, MC-1 to MC-8) found three high faults that the change
+must take in before any RTL: the high phase is bounded by the capture
+beside the memory (at most about 3.4 ns at ss), not by the 5.3 ns low
+phase; a chain of delay cells shortens the high phase at ff faster than
+the memory's own need, which was never measured at ff; and port 0 on a
+divided clock writes a cycle later than its issue, so the write
+controller's collision hold must look two words back and be aligned to
+the divider. The partition needs an extra stage too, so both levels are
+hardened again.
+
 Census and clock tree of release 1.2
 ------------------------------------
 
