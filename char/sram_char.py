@@ -212,7 +212,10 @@ def period_run(corner, out, reduced, phase=None):
                                                          title=f"{phase} phase")
         name = f"phase_{phase}"
     path = out / f"{name}.sp"
-    deck.write(path, stop, save=PERIOD_SAVE)
+    # At ff the operating point of the reduced netlist took over 15 minutes
+    # of gmin stepping, so its decks start from the initial conditions and
+    # the two writes at 16 ns let the circuit settle.
+    deck.write(path, stop, save=PERIOD_SAVE, uic=corner == "ff")
     log = path.with_suffix(".log")
     init = out / ".spiceinit"
     init.write_text((netlist.KIT / "libs.tech/combined/spinit").read_text())

@@ -61,10 +61,10 @@ class Deck:
     def measure(self, text):
         self.measures.append(f".meas tran {text}")
 
-    def write(self, path, stop, step=0.05, save=()):
+    def write(self, path, stop, step=0.05, save=(), uic=False):
         lines = self.lines + self.measures
         lines.append(".save " + " ".join(f"v({name})" for name in save) if save else ".save none")
-        lines.append(f".tran {step}n {stop:.4f}n")
+        lines.append(f".tran {step}n {stop:.4f}n" + (" uic" if uic else ""))
         lines.append(".end")
         Path(path).write_text("\n".join(lines) + "\n")
 
