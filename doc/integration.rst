@@ -385,12 +385,12 @@ corner that it reached:
   pass at 11.0 ns on both ports and at 10.5 ns on port 1 alone. Port 1
   needs a low phase of 5.3 ns and a high phase of 2.2 ns, port 0 a low
   phase of 5.6 ns and a high phase of 4.0 ns.
-- At tt (1.80 V, 25 C) the read passes down to 8.5 ns. The word is on
-  ``dout1`` 3.42 ns after the falling edge, where the kit's view gives 0.34
-  to 0.48 ns.
+- At tt (1.80 V, 25 C) and ff (1.95 V, -40 C) the read passes down to
+  8.5 ns. The word is on ``dout1`` 3.42 ns (tt) and 2.65 ns (ff) after the
+  falling edge, where the kit's view gives 0.34 to 0.48 ns.
 - The read-data pins return to zero after the next rising edge: a one
-  stays above 90% of the supply for 4.0 ns after that edge at ss and 2.5 ns
-  at tt.
+  stays above 90% of the supply for 4.0 ns after that edge at ss, 2.5 ns at
+  tt and 1.8 ns at ff.
 - The inputs have negative setup and positive hold: at ff the hold is
   +0.19 ns (port 0) and +0.14 ns (port 1) for a rising input, where the
   view gives -0.056 ns. On the layout of release 1.2 that would leave the

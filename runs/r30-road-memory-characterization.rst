@@ -55,11 +55,27 @@ operating point alone took 15 minutes, in 5.4 GB each.
 
 Neither netlist carries wires: the kit's SPICE of the memory is the
 schematic, so the array's word lines and bit lines have their devices'
-capacitance only. Their wires can only slow the read further. The reduced
-netlist was not compared with the whole one, which does not expand in a
-session. A copy that keeps 16 rows whole (21,525 devices) was started at tt
-to show how much the reduction moves the read, and had not passed its
-operating point when this record was written.
+capacitance only. Their wires can only slow the read further.
+
+The reduced netlist could not be compared with the whole one, which does
+not expand in a session. A copy that keeps 16 rows whole (rows 0 to 7 and
+120 to 127, 21,525 devices) ran the first two reads of the period bench at
+tt, for a measure of what the reduction moves:
+
+====================================  ==========  ==========
+Port 1 at tt, after the falling edge  2 rows      16 rows
+====================================  ==========  ==========
+Read at 16 ns, sense enable           3.359 ns    3.385 ns
+Read at 9.259 ns, sense enable        3.340 ns    3.338 ns
+Read at 9.259 ns, a one at 50%        3.416 ns    3.414 ns
+Same, back to 50% after the next rise 2.741 ns    3.198 ns
+====================================  ==========  ==========
+
+The sense enable and the read word agree within 1%, and port 0's events
+to the picosecond. The return to zero after the next rising edge comes
+0.46 ns later with 16 rows whole, so the hold figures below carry that
+uncertainty, on the short side. Neither comparison is the 3% check against
+the whole netlist that a reduction needs, and that check is not done.
 
 How the read works
 ------------------
@@ -76,37 +92,44 @@ a zero throughout.
 At the design's period, 9.259 ns with an even duty cycle, the read of
 port 1 gives these times after the falling edge (``period`` bench):
 
-====================================  =========  =========
-Event on port 1                       ss         tt
-====================================  =========  =========
-Word-line enable rises                1.817 ns   1.347 ns
-Sense enable rises                    4.911 ns   3.339 ns
-A one reaches 50% on ``dout1``        4.992 ns   3.415 ns
-Next rising edge                      4.630 ns   4.630 ns
-A one falls below 90% after it        4.018 ns   2.515 ns
-====================================  =========  =========
+====================================  =========  =========  =========
+Event on port 1                       ss         tt         ff
+====================================  =========  =========  =========
+Word-line enable rises                1.817 ns   1.347 ns   1.130 ns
+Sense enable rises                    4.911 ns   3.339 ns   2.617 ns
+A one reaches 50% on ``dout1``        4.992 ns   3.415 ns   2.645 ns
+Next rising edge                      4.630 ns   4.630 ns   4.630 ns
+A one falls below 90% after it        4.018 ns   2.515 ns   1.802 ns
+====================================  =========  =========  =========
 
 At ss the sense enable comes 0.28 ns after the next rising edge, so the
 word is on the pins only after the edge that should capture it. At tt the
-word is there 1.2 ns before that edge, against the kit's 0.34 to 0.48 ns
-after the falling edge, which is about ten times too short.
+word is there 1.2 ns before that edge and at ff 2.0 ns before it, against
+the kit's 0.34 to 0.48 ns after the falling edge, which is five to ten
+times too short. After the next rising edge the word stays for 1.80 ns at
+ff, where release 1.2's hold check (``make sram-hold``) takes zero.
+
+At ff the operating point of the reduced netlist took over 15 minutes of
+gmin stepping, so the ff benches start from their initial conditions
+(``uic``). Run both ways, the ff period bench gave the same pass and fail
+and the same events to within a picosecond.
 
 The period bench reads the two words on both ports in turn, with an even
 duty cycle and a period that shrinks from read to read, and judges each
 read at the rising edge that ends it:
 
-=========  ===========  ===========  ===========
-Period     ss port 0    ss port 1    tt (both)
-=========  ===========  ===========  ===========
-11.0 ns    pass         pass         pass
-10.5 ns    fail         pass         pass
-10.0 ns    fail         fail         pass
-9.259 ns   fail         fail         pass
-8.5 ns     fail         fail         pass
-=========  ===========  ===========  ===========
+=========  ===========  ===========  ===========  ===========
+Period     ss port 0    ss port 1    tt (both)    ff (both)
+=========  ===========  ===========  ===========  ===========
+11.0 ns    pass         pass         pass         pass
+10.5 ns    fail         pass         pass         pass
+10.0 ns    fail         fail         pass         pass
+9.259 ns   fail         fail         pass         pass
+8.5 ns     fail         fail         pass         pass
+=========  ===========  ===========  ===========  ===========
 
-The ff run of the same bench had reached 41 ns of 160 when this record was
-written.
+Each deck reads 10 periods from 16 ns down to 8.5 ns. Every period above
+11.0 ns passed at every corner.
 
 With one phase held and the other shrinking (``phase_low`` and
 ``phase_high`` benches, ss), port 1 needs a low phase of 5.3 ns (fails at
@@ -258,7 +281,6 @@ What was not run
 - No Liberty view of the memory was written, so nothing of the issue's
   second part (the block timed on the new views, the before-and-after
   table of road-word slack) was done.
-- The ff period bench and the 16-row comparison had not finished.
 - The setup and hold were simulated at one clock and data transition only,
   and the minimum pulse widths only at ss and on reads. Writes at short
   phases were not simulated.
