@@ -17,9 +17,16 @@ sram-char-period:
 	  $(PYTHON) char/sram_char.py --corner $$corner --out $(CHAR)/$$corner --benches period & \
 	done; wait
 
-# the low and the high phase that a read needs at ss
+# the low and the high phase that a read needs, and reads at the design's
+# period split unevenly (ss)
+CHAR_PHASES := ss:low ss:high ss:shaped tt:low tt:high ff:low ff:high
+
 sram-char-phases:
-	$(PYTHON) char/sram_char.py --corner ss --out $(CHAR)/ss_phases --benches phase_low phase_high
+	for run in $(CHAR_PHASES); do \
+	  corner=$${run%:*}; phase=$${run#*:}; \
+	  $(PYTHON) char/sram_char.py --corner $$corner --out $(CHAR)/phase_$${phase}_$$corner \
+	    --benches phase_$$phase & \
+	done; wait
 
 # setup and hold of every input pin group at one clock and data transition
 sram-char-constraints:

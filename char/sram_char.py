@@ -200,6 +200,8 @@ HALF = PERIOD / 2
 PHASES = {
     "low": [(HALF, low) for low in (7.0, 6.5, 6.0, 5.6, 5.3, 5.0, 4.8, HALF)],
     "high": [(high, 7.0) for high in (HALF, 4.0, 3.5, 3.0, 2.6, 2.2, 1.8, 1.4)],
+    # the design's period split unevenly, as a shaped clock would split it
+    "shaped": [(high, PERIOD - high) for high in (3.6, 3.3, 3.0, 2.8, 2.6, 2.4)],
 }
 
 
@@ -271,7 +273,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--benches", nargs="+", required=True,
-                        choices=["period", "phase_low", "phase_high", "constraints", "capacitance"])
+                        choices=["period", "phase_low", "phase_high", "phase_shaped", "constraints",
+                                 "capacitance"])
     parser.add_argument("--constraint-slews", nargs=2, type=float, default=[0.15, 0.15],
                         metavar=("CLOCK", "DATA"), help="ns, 10-90%%, of the constraint benches")
     args = parser.parse_args()
@@ -279,7 +282,7 @@ def main():
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     new = {"corner": args.corner, **netlist.CORNERS[args.corner], "period_ns": PERIOD}
-    if {"period", "phase_low", "phase_high"} & set(args.benches):
+    if any(bench == "period" or bench.startswith("phase_") for bench in args.benches):
         reduced = out / "reduced.sp"
         staging = reduced.with_suffix(f".{os.getpid()}")
         before, after = netlist.reduced_netlist(staging, decks.READ_ROWS)
@@ -287,7 +290,7 @@ def main():
         new["netlist"] = {"devices_whole": before, "devices_reduced": after, "rows_whole": list(decks.READ_ROWS)}
     if "period" in args.benches:
         new["period"] = period_run(args.corner, out, reduced)
-    for phase in ("low", "high"):
+    for phase in PHASES:
         if f"phase_{phase}" in args.benches:
             new[f"phase_{phase}"] = period_run(args.corner, out, reduced, phase)
     if "constraints" in args.benches:
