@@ -132,12 +132,26 @@ Each deck reads 10 periods from 16 ns down to 8.5 ns. Every period above
 11.0 ns passed at every corner.
 
 With one phase held and the other shrinking (``phase_low`` and
-``phase_high`` benches, ss), port 1 needs a low phase of 5.3 ns (fails at
-5.0) and a high phase of 2.2 ns (fails at 1.8). Port 0 needs a low phase
-of 5.6 ns (fails at 5.3) and a high phase of 4.0 ns (fails at 3.5). So
-port 1 could read at 9.259 ns with a clock of about a third high and two
-thirds low, but port 0 needs between 8.8 and 9.6 ns at the best duty
-cycle, which this bench does not resolve.
+``phase_high`` benches), and with the design's period split unevenly
+(``phase_shaped``, ss), each read judged at the rising edge that ends it:
+
+========================================  ===============  ===============
+Phase needed by a read                    port 0           port 1
+========================================  ===============  ===============
+Low phase at ss (high 4.63 ns)            5.6 ns (5.3 f)   5.3 ns (5.0 f)
+High phase at ss (low 7.0 ns)             4.0 ns (3.5 f)   2.2 ns (1.8 f)
+High phase at tt (low 7.0 ns)             2.6 ns (2.2 f)   1.4 ns or less
+High phase at ff (low 7.0 ns)             2.2 ns (1.8 f)   1.4 ns or less
+Low phase at tt and ff (high 4.63 ns)     4.63 ns or less  4.63 ns or less
+9.259 ns split at ss, high phases passed  3.6 ns only      2.4 to 3.6 ns
+========================================  ===============  ===============
+
+The figure in parentheses is the next step of the scan, which failed.
+"Or less" means the smallest step passed. At tt port 0 failed at a high
+phase of 2.2 ns and 1.4 ns but passed at 1.8 ns, so it is at the bench's
+edge there. So port 1 reads at 9.259 ns at ss with any high phase from
+2.4 to 3.6 ns, judged at the edge that ends the read, but port 0 reads
+only at about 3.6 ns high, with no margin either way.
 
 Setup, hold and input capacitance
 ---------------------------------
@@ -222,6 +236,15 @@ divided clock writes a cycle later than its issue, so the write
 controller's collision hold must look two words back and be aligned to
 the divider. The partition needs an extra stage too, so both levels are
 hardened again.
+
+After the review the phase benches ran at tt and ff, and at ss on the
+design's period split unevenly (table above). Port 1 needs a high phase of
+1.4 ns or less at tt and ff, and reads at 9.259 ns at ss with high phases
+of 2.4 to 3.6 ns, judged at the edge that ends the read without setup or
+uncertainty. That answers MC-2 for port 1 down to a high phase of 1.4 ns
+at ff, and supports the window of MC-1, but it does not close either row.
+Port 0 on the shaped clock would have no margin, which supports running it
+at half rate.
 
 Census and clock tree of release 1.2
 ------------------------------------
