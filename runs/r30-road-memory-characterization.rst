@@ -21,14 +21,15 @@ and split), ``char/sram_decks.py`` (the benches) and ``char/sram_char.py``
 The whole netlist
 -----------------
 
-The first deck (``char/first_read.py``) wrote two words on port 0 and read
-them on port 1, at ss, on the kit's whole netlist of 143,910 devices. After
-1 hour 51 minutes it had written no output and no waveform, and we stopped
-it. The time goes into ngspice's expansion of the netlist before the
+The first deck (``char/first_read.py``) was to write two words on port 0
+and read them on port 1, at ss, on the kit's whole netlist of 143,910
+devices. After 1 hour 51 minutes it had written no output and no waveform,
+and we stopped it, so it gave no read delay. The time goes into ngspice's expansion of the netlist before the
 analysis starts: every bit-cell device is an instance of a model subcircuit
 whose model card depends on the instance's size, so ngspice builds one
-model per device. Test decks of bit cells alone took 5 s to expand at 256
-cells, 69 s at 1,024 and 2,315 s (0.89 GB) at 4,096, about the 2.5th power
+model per device. Test decks of bit cells alone, with the kit's ngspice
+settings, took 5 s to expand at 256 cells, 69 s at 1,024 and 2,315 s
+(0.89 GB) at 4,096, about the 2.5th power
 of the size, which puts the whole macro at 3 to 4.6 hours a deck before the
 first time step.
 
@@ -67,14 +68,14 @@ Port 1 at tt, after the falling edge  2 rows      16 rows
 ====================================  ==========  ==========
 Read at 16 ns, sense enable           3.359 ns    3.385 ns
 Read at 9.259 ns, sense enable        3.340 ns    3.338 ns
-Read at 9.259 ns, a one at 50%        3.416 ns    3.414 ns
-Same, back to 50% after the next rise 2.741 ns    3.198 ns
+Read at 9.259 ns, a one at 50%        3.415 ns    3.414 ns
+Same, back to 50% after next rise     2.741 ns    3.198 ns
 ====================================  ==========  ==========
 
 The sense enable and the read word agree within 1%, and port 0's events
 to the picosecond. The return to zero after the next rising edge comes
-0.46 ns later with 16 rows whole, so the hold figures below carry that
-uncertainty, on the short side. Neither comparison is the 3% check against
+0.46 ns later with 16 rows whole, so the return-to-zero figures of this
+record carry that uncertainty, the reduced netlist giving the shorter. Neither comparison is the 3% check against
 the whole netlist that a reduction needs, and that check is not done.
 
 How the read works
@@ -162,14 +163,15 @@ from the input side of the memory alone (the bank left out, which only
 loads the control outputs), at 0.15 ns of clock and data transition, in a
 coarse scan of 0.1 ns and a fine one of 0.01 ns. A trial passes when the
 register takes the new level with at most 10% more clock-to-output delay
-than with ample margin:
+than with ample margin. Port 0 is ``addr0``, ``din0``, ``wmask0``, ``csb0``
+and ``web0``, port 1 ``addr1`` and ``csb1``, and each figure is the worst
+pin of its port:
 
 ================================  ===============  ===============  ===============  =================
 Pins (rising / falling data)      ss               tt               ff               kit view (tt)
 ================================  ===============  ===============  ===============  =================
-Setup, port 0 (addr0, din0,       -0.31 / -0.26    -0.22 / -0.17    -0.16 / -0.11    0.103
-wmask0, csb0, web0)
-Setup, port 1 (addr1, csb1)       -0.24 / -0.24    -0.17 / -0.15    -0.12 / -0.10    0.103
+Setup, port 0                     -0.31 / -0.26    -0.22 / -0.17    -0.16 / -0.11    0.103
+Setup, port 1                     -0.24 / -0.24    -0.17 / -0.15    -0.12 / -0.10    0.103
 Hold, port 0                      +0.35 / +0.28    +0.24 / +0.19    +0.19 / +0.13    -0.056
 Hold, port 1                      +0.29 / +0.26    -- / +0.16       +0.14 / +0.12    -0.056
 ================================  ===============  ===============  ===============  =================
@@ -180,7 +182,8 @@ had passed in the coarse one failed. The judge ends a run at its first
 failure and compares each trial's delay with that of the widest trial in
 the same deck, and on port 1 the pin under test changes what the port does
 from trial to trial. That figure is not valid and the table leaves it out.
-The others agree between the two scans and are good to about 0.02 ns.
+The others passed through the fine scan from the coarse scan's edge
+upward, and are good to about 0.02 ns.
 
 The input pins load 4.7 fF (ss), 4.8 fF (tt) and 4.9 fF (ff), and the clock
 pins 1.8 to 1.9 fF, where the kit's view gives 6.9 fF for both.
@@ -198,9 +201,9 @@ What release 1.2 rests on
 Release 1.2 is signed off with the kit's typical view of the memory, and
 its sign-off remains valid for that view. The simulations above say that
 the view is wrong where it matters: at ss the road words are not on the
-memory's pins at the capture edge, the register port's memory port 0 can't
-cycle at 108 MHz at any duty cycle that the bench resolved, and the input
-hold is 0.2 to 0.4 ns longer than the view's. The integration notes and
+memory's pins at the capture edge, the memory's port 0, which serves the
+register port, reads at 108 MHz only with a high phase of about 3.6 ns and
+no margin, and the input hold is 0.2 to 0.4 ns longer than the view's. The integration notes and
 the README say so, and ``signoff/pending`` lists the read at ss under the
 project's key ``sram-read``.
 
@@ -256,20 +259,20 @@ counts as R29, was read for two records that the documents lacked.
 signal group that they serve, traced along each buffer chain to the pins at
 its ends:
 
-================  =====  ======  ======  ====  ===========  ======  ==========
-Group             Port   Design  Timing  Hold  ECO, antenna  Cells   Area (um2)
-================  =====  ======  ======  ====  ===========  ======  ==========
-Map and mask      0      14      756     0     9            779     5,032
-Road words        0      119     1,550   3     90           1,762   16,455
-Register port     68     208     1,245   635   49           2,205   13,726
-Candidates        0      117     2,242   154   15           2,528   24,024
-Tracks            65     7       254     0     9            335     2,452
-Segment input     147    23      184     157   0            511     5,529
-Resets            0      15      30      4     0            49      455
-Test              24     42      404     110   30           610     4,488
-Other logic       0      279     2,353   0     16           2,648   16,561
-All               304    824     9,018   1,063 218          11,427  88,723
-================  =====  ======  ======  ====  ===========  ======  ==========
+==============  =====  =======  =======  ======  =============  =======  ===========
+Group           Port   Design   Timing   Hold    ECO, antenna   Cells    Area (um2)
+==============  =====  =======  =======  ======  =============  =======  ===========
+Map and mask    0      14       756      0       9              779      5,032
+Road words      0      119      1,550    3       90             1,762    16,455
+Register port   68     208      1,245    635     49             2,205    13,726
+Candidates      0      117      2,242    154     15             2,528    24,024
+Tracks          65     7        254      0       9              335      2,452
+Segment input   147    23       184      157     0              511      5,529
+Resets          0      15       30       4       0              49       455
+Test            24     42       404      110     30             610      4,488
+Other logic     0      279      2,353    0       16             2,648    16,561
+All             304    824      9,018    1,063   218            11,427   88,723
+==============  =====  =======  =======  ======  =============  =======  ===========
 
 A buffer that serves several groups counts in the first of the list. The
 candidates' buses from the partitions to the merge take the most timing
@@ -280,16 +283,16 @@ known.
 ``make clock-arrivals`` now also gives the clock tree's depth and insertion
 delay for each group of sinks:
 
-==========================  =====  ======  ====================  ====================
-Sinks of ``clk``            Sinks  Cells   ss min / mean / max   ff min / mean / max
-==========================  =====  ======  ====================  ====================
-Partition clock pins        4      8-9     3.127 / 3.159 / 3.182  1.141 / 1.153 / 1.158
-Memory ``clk0`` pins        12     14-16   5.104 / 5.162 / 5.208  1.861 / 1.892 / 1.918
-Memory ``clk1`` pins        12     14-16   5.158 / 5.209 / 5.298  1.869 / 1.896 / 1.938
-Top registers               2,738  13-16   4.738 / 5.133 / 5.352  1.743 / 1.856 / 1.973
-Input registers of seg_*    161    14      5.139 / 5.163 / 5.192  1.858 / 1.870 / 1.875
-Output registers of trk_*   65     13      5.220 / 5.267 / 5.283  1.864 / 1.879 / 1.887
-==========================  =====  ======  ====================  ====================
+==========================  ======  ======  ======================  ======================
+Sinks of ``clk``            Sinks   Cells   ss min / mean / max     ff min / mean / max
+==========================  ======  ======  ======================  ======================
+Partition clock pins        4       8-9     3.127 / 3.159 / 3.182   1.141 / 1.153 / 1.158
+Memory ``clk0`` pins        12      14-16   5.104 / 5.162 / 5.208   1.861 / 1.892 / 1.918
+Memory ``clk1`` pins        12      14-16   5.158 / 5.209 / 5.298   1.869 / 1.896 / 1.938
+Top registers               2,738   13-16   4.738 / 5.133 / 5.352   1.743 / 1.856 / 1.973
+Input registers of seg_*    161     14      5.139 / 5.163 / 5.192   1.858 / 1.870 / 1.875
+Output registers of trk_*   65      13      5.220 / 5.267 / 5.283   1.864 / 1.879 / 1.887
+==========================  ======  ======  ======================  ======================
 
 The cells count buffers, inverters, clock gates and the ECO's delay cells
 from the ``clk`` pin. Inside a partition its registers sit 2.1 ns after its
