@@ -19,7 +19,7 @@ sram-char-period:
 
 # the low and the high phase that a read needs, and reads at the design's
 # period split unevenly (ss)
-CHAR_PHASES := ss:low ss:high ss:shaped tt:low tt:high ff:low ff:high
+CHAR_PHASES := ss:low ss:high ss:shaped tt:low tt:high tt:short ff:low ff:high ff:short
 
 sram-char-phases:
 	for run in $(CHAR_PHASES); do \

@@ -200,6 +200,8 @@ HALF = PERIOD / 2
 PHASES = {
     "low": [(HALF, low) for low in (7.0, 6.5, 6.0, 5.6, 5.3, 5.0, 4.8, HALF)],
     "high": [(high, 7.0) for high in (HALF, 4.0, 3.5, 3.0, 2.6, 2.2, 1.8, 1.4)],
+    # below the smallest step of the high scan, for a shaped clock at ff
+    "short": [(high, 7.0) for high in (1.4, 1.2, 1.0, 0.8, 0.6)],
     # the design's period split unevenly, as a shaped clock would split it
     "shaped": [(high, PERIOD - high) for high in (3.6, 3.3, 3.0, 2.8, 2.6, 2.4)],
 }
@@ -273,8 +275,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--benches", nargs="+", required=True,
-                        choices=["period", "phase_low", "phase_high", "phase_shaped", "constraints",
-                                 "capacitance"])
+                        choices=["period", "constraints", "capacitance"] + [f"phase_{phase}" for phase in PHASES])
     parser.add_argument("--constraint-slews", nargs=2, type=float, default=[0.15, 0.15],
                         metavar=("CLOCK", "DATA"), help="ns, 10-90%%, of the constraint benches")
     args = parser.parse_args()
