@@ -386,7 +386,8 @@ corner that it reached:
   needs a low phase of 5.3 ns and a high phase of 2.2 ns, port 0 a low
   phase of 5.6 ns and a high phase of about 3.6 ns. With the 9.259 ns
   period split unevenly, port 1 reads with high phases from 2.4 to 3.6 ns
-  and port 0 only at 3.6 ns.
+  and port 0 only at 3.6 ns. Port 1's high phase needs 1.2 ns at tt and
+  0.8 ns at ff.
 - At tt (1.80 V, 25 C) and ff (1.95 V, -40 C) the read passes down to
   8.5 ns. The word is on ``dout1`` 3.42 ns (tt) and 2.65 ns (ff) after the
   falling edge, where the kit's view gives 0.34 to 0.48 ns.

@@ -141,16 +141,18 @@ Phase needed by a read                    port 0           port 1
 ========================================  ===============  ===============
 Low phase at ss (high 4.63 ns)            5.6 ns (5.3 f)   5.3 ns (5.0 f)
 High phase at ss (low 7.0 ns)             4.0 ns (3.5 f)   2.2 ns (1.8 f)
-High phase at tt (low 7.0 ns)             2.6 ns (2.2 f)   1.4 ns or less
-High phase at ff (low 7.0 ns)             2.2 ns (1.8 f)   1.4 ns or less
+High phase at tt (low 7.0 ns)             2.6 ns (2.2 f)   1.2 ns (1.0 f)
+High phase at ff (low 7.0 ns)             2.2 ns (1.8 f)   0.8 ns (0.6 f)
 Low phase at tt and ff (high 4.63 ns)     4.63 ns or less  4.63 ns or less
 9.259 ns split at ss, high phases passed  3.6 ns only      2.4 to 3.6 ns
 ========================================  ===============  ===============
 
 The figure in parentheses is the next step of the scan, which failed.
-"Or less" means the smallest step passed. At tt port 0 failed at a high
-phase of 2.2 ns and 1.4 ns but passed at 1.8 ns, so it is at the bench's
-edge there. So port 1 reads at 9.259 ns at ss with any high phase from
+"Or less" means the smallest step passed. Port 1's high phases at tt and
+ff come from a second scan from 1.4 down to 0.6 ns (``phase_short``). Port
+0 passes and fails by turns below 2.2 ns at tt and ff in both scans (at tt
+it failed at 2.2 ns and passed at 1.8 ns), so its figures there are the
+first failure of the scan and no more. So port 1 reads at 9.259 ns at ss with any high phase from
 2.4 to 3.6 ns, judged at the edge that ends the read, but port 0 reads
 only at about 3.6 ns high, with no margin either way.
 
@@ -241,13 +243,17 @@ the divider. The partition needs an extra stage too, so both levels are
 hardened again.
 
 After the review the phase benches ran at tt and ff, and at ss on the
-design's period split unevenly (table above). Port 1 needs a high phase of
-1.4 ns or less at tt and ff, and reads at 9.259 ns at ss with high phases
-of 2.4 to 3.6 ns, judged at the edge that ends the read without setup or
-uncertainty. That answers MC-2 for port 1 down to a high phase of 1.4 ns
-at ff, and supports the window of MC-1, but it does not close either row.
-Port 0 on the shaped clock would have no margin, which supports running it
-at half rate.
+design's period split unevenly (table above). Port 1 reads at 9.259 ns at
+ss with high phases of 2.4 to 3.6 ns, judged at the edge that ends the read
+without setup or uncertainty, which supports the window of MC-1. Its high
+phase needs 2.2 ns at ss, 1.2 ns at tt and 0.8 ns at ff, about 0.55 and
+0.36 of the ss figure, which is how delay cells scale (0.52 and 0.36 for
+``dlygate4sd3``, 0.65 and 0.42 for inverters by the review's reading of the
+kit's views). A chain of inverters that gives 3.0 ns at ss would give about
+1.95 ns at tt and 1.26 ns at ff, above port 1's need at both. That answers
+the measurement that MC-2 asked for, though the row stays open until the
+change is built. Port 0 on the shaped clock would have no margin, which
+supports running it at half rate.
 
 Census and clock tree of release 1.2
 ------------------------------------
