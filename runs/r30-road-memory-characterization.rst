@@ -310,10 +310,12 @@ alone.
 What was not run
 ----------------
 
-- No Liberty view of the memory was written, so nothing of the issue's
-  second part (the block timed on the new views, the before-and-after
-  table of road-word slack) was done.
-- The setup and hold were simulated at one clock and data transition only,
-  and the minimum pulse widths only at ss and on reads. Writes at short
-  phases were not simulated.
+- No Liberty view of the memory was written, so the block was not timed
+  on measured views, and there is no after figure for the road words'
+  slack (before: +0.745 ns flat at ss in R29, on the kit's view).
+- The reduced netlist was not checked against the whole one (above).
+- The setup and hold were simulated at one clock and data transition
+  only. The phase benches cover reads only; writes at short phases were
+  not simulated.
 - The memory's leakage and internal energy were not simulated.
+- The tree builder was not tried with a shallower structure.
