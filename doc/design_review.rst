@@ -632,3 +632,34 @@ fix is what the change must take in, and nothing covers it yet.
      - Measure the return to zero at ff and give it as a rising-edge arc
        in the characterized views.
      - open
+
+Testbench changes for the memory's clocking
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench follows the specification where the change moves it, and in
+nothing else. No check was removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Figure or model
+     - Before, after
+     - Reason
+   * - ``LATENCY``, the first track beat after the last input beat
+     - 30, 31 cycles
+     - The word is captured beside the memory and crosses to the partition
+       in the next cycle (MC-5), within the limit of 32.
+   * - ``SECTOR_MASK_CYCLE``, the cycle whose ``SECTOR_MASK`` a frame uses
+     - 25, 26
+     - The candidates reach the top one cycle later.
+   * - ``WRITE_LIMIT``, the last cycle in which a register write may take
+       effect
+     - 8, 10 cycles
+     - Port 0 runs on ``clk`` divided by two, so a write waits for the
+       divider's slot and takes two cycles (MC-4).
+   * - Memory model collision rule (``tb/sram_model.v``)
+     - one edge, the write's two-cycle access
+     - A port-1 read latched on the write's edge or on the next edge of
+       port 1 now returns undefined data, as a read overlapping the write does
+       on the memory (MC-3). The model now flags more reads, never fewer.
