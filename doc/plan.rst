@@ -10,7 +10,7 @@ partition, ``trf_quadrant``, hardened once and placed four times, and a top,
 ``kedougou_trf``, that holds the twelve road memories and the hub logic.
 
 This plan is the specification. What is visible at the pins, with every
-number that verification needs, is in the interface note (``interface.rst``);
+number that verification needs, is in the Interface note;
 this note explains how the block is built and why.
 
 Sizes
