@@ -62,3 +62,14 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 [[timing.macro_pin]]
 name = ["u_road_ram_q*_l*.u_sram/addr0*", "u_road_ram_q*_l*.u_sram/addr1*", "u_road_ram_q*_l*.u_sram/wmask0*"]
 reason = "the memory's view asks 0.04 ns of input slew, which no kit cell gives; the SDC holds these pins to its own limit"
+
+# SIMULATION MODELS
+# The delay cells of each memory's port-1 clock shaper need their delays,
+# or the shaped clock never rises in a simulation without timing.
+[sim]
+models = ["tb/clock_cells.v"]
+
+# MUTANTS
+[[mutants.keep]]
+module = "trf_clock_shaper"
+reason = "its delays are its function: read without them, the gate's output is always low, so a mutant inside says nothing about the design"
