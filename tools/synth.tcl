@@ -47,6 +47,19 @@ if {[llength $gates]} {
 }
 puts "Clock gates kept: [llength $gates]"
 
+# MEMORY CLOCK CELLS
+# The delay chain and gate that shape each road memory's port-1 clock, and
+# the buffer of its divided port-0 clock, stay as instantiated: their delays
+# are their function, and the constraints find them by name.
+set clock_cells [concat \
+  [get_cells -hierarchical -quiet -filter "full_name =~ *.u_shaper.u_delay*"] \
+  [get_cells -hierarchical -quiet -filter "full_name =~ *.u_shaper.u_gate"] \
+  [get_cells -hierarchical -quiet -filter "full_name =~ *.u_divider.u_buffer"]]
+if {[llength $clock_cells]} {
+  set_dont_touch $clock_cells
+}
+puts "Memory clock cells kept: [llength $clock_cells]"
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff [setting SYNTH_SDC]
 
