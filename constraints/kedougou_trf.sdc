@@ -14,8 +14,42 @@ set clk_period [expr {$shift ? 40.0 : 9.259}]
 set cfg_period [expr {$shift ? 40.0 : 25.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+# ROAD MEMORY CLOCKS
+# Port 1 of each memory runs on a shaped copy of clk that rises with clk
+# through the gate's B pin and falls after the delay chain through its
+# inverted A_N pin. Both edges are derived from the rising edge of clk
+# (-edges 1 1 3), so the timer takes the fall through the chain at every
+# corner and never from the falling edge of clk. The 1 ps shift only puts
+# the fall after the rise in the ideal waveform. Without it the timer pairs
+# the edges the wrong way round and reports a low pulse of -3.06 ns at the
+# memory pin.
+# Port 0 runs on clk divided by two. Its clock is defined on the buffer
+# after the phase register, since one on the register's own output stops
+# the tree builder.
+foreach quadrant {0 1 2 3} {
+  foreach lane {0 1 2} {
+    set memory u_road_ram_q${quadrant}_l${lane}
+    create_generated_clock -name clk_sram_p1_q${quadrant}_l${lane} -source [get_ports clk] \
+      -master_clock clk -edges {1 1 3} -edge_shift {0 0.001 0} [get_pins $memory.u_shaper.u_gate/X]
+    create_generated_clock -name clk_sram_p0_q${quadrant}_l${lane} -source [get_ports clk] \
+      -master_clock clk -divide_by 2 [get_pins $memory.u_divider.u_buffer/X]
+  }
+}
+
+# UNCERTAINTY
 set_clock_uncertainty -setup 0.27 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The layout steps time the memories on the kit's view, whose input hold is
+# -0.056 ns, while simulation gave up to +0.35 ns on port 0 and +0.29 ns on
+# port 1 at ss. Hold at the memory pins is repaired with that difference in
+# hand. The port clocks reach nothing but the memories, so their hold
+# uncertainty covers exactly those pins.
+if {$mode eq "layout"} {
+  set_clock_uncertainty -hold [expr {0.05 + 0.41}] [get_clocks clk_sram_p0_*]
+  set_clock_uncertainty -hold [expr {0.05 + 0.35}] [get_clocks clk_sram_p1_*]
+}
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay
