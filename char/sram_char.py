@@ -204,6 +204,8 @@ PHASES = {
     "short": [(high, 7.0) for high in (1.4, 1.2, 1.0, 0.8, 0.6)],
     # the design's period split unevenly, as a shaped clock would split it
     "shaped": [(high, PERIOD - high) for high in (3.6, 3.3, 3.0, 2.8, 2.6, 2.4)],
+    # below the low scan's smallest step, for tt and ff, where it passed
+    "low_short": [(HALF, low) for low in (HALF, 4.2, 3.8, 3.4, 3.0, 2.6)],
 }
 
 
@@ -269,13 +271,181 @@ def period_results(corner, out, expected, rises, elapsed, name="period"):
     return {"seconds": elapsed, "passed": outcome, "design_period_read": timing, "rises_ns": rises}
 
 
+# DESIGN PHASE
+# The memory on the design's clocks (sram_decks.design_plan): every read
+# judged at the edge that captures it, and from the reads of ones the
+# delay after the falling edge, the rising transition, the margin to the
+# capture edge and the return to zero after it, by load.
+def run_raw(out, deck, name, stop, save, uic):
+    """Writes and runs one deck that saves save into name.raw; returns its run time."""
+    path = out / f"{name}.sp"
+    deck.write(path, stop, save=save, uic=uic)
+    init = out / ".spiceinit"
+    init.write_text((netlist.KIT / "libs.tech/combined/spinit").read_text())
+    began = time.time()
+    with open(path.with_suffix(".log"), "w") as output:
+        result = subprocess.run(["ngspice", "-b", "-r", f"{name}.raw", path.name], cwd=out,
+                                stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        raise RuntimeError(f"{path}: ngspice failed (exit {result.returncode})")
+    return time.time() - began
+
+
+def first_crossing(time_ns, wave, level, start, stop, rising):
+    """The first time after start (and before stop) that wave crosses level in one direction."""
+    above = wave > level
+    begin = int(numpy.searchsorted(time_ns, start))
+    end = int(numpy.searchsorted(time_ns, stop))
+    for k in range(max(begin, 1), min(end + 1, len(time_ns))):
+        if above[k] != above[k - 1] and above[k] == rising:
+            return float(time_ns[k - 1] + (level - wave[k - 1]) / (wave[k] - wave[k - 1]) * (time_ns[k] - time_ns[k - 1]))
+    return None
+
+
+def last_crossing(time_ns, wave, level, start, stop, rising):
+    """The last time before stop (and after start) that wave crosses level in one direction."""
+    begin = int(numpy.searchsorted(time_ns, start))
+    end = int(numpy.searchsorted(time_ns, stop))
+    above = wave[max(begin - 1, 0):end + 1] > level
+    for k in range(len(above) - 1, 0, -1):
+        if above[k] != above[k - 1] and above[k] == rising:
+            index = max(begin - 1, 0) + k
+            t = float(time_ns[index - 1] + (level - wave[index - 1]) / (wave[index] - wave[index - 1])
+                      * (time_ns[index] - time_ns[index - 1]))
+            return t if start <= t <= stop else None
+    return None
+
+
+def read_events(time_ns, waves, read, bit, vdd, loads):
+    """The events of one bit that reads a one, in ns: its rise after the
+    falling edge (the last rise through 50% before the capture edge, since
+    a one read in the cycle before may still be returning to zero) and its
+    return to zero after the capture edge. An event that the waveform does
+    not show (the word never fell below 50% between two ones) is left out."""
+    wave = waves[f"v(dout{read['port']}_{bit})"]
+    fall, capture = read["fall"], read["capture"]
+    event = {"bit": bit, "load_pf": decks.load_of_bit(loads, bit)}
+    middle = last_crossing(time_ns, wave, 0.5 * vdd, fall - 0.2, capture, True)
+    if middle is None:
+        return event
+    event["delay_ns"] = middle - fall
+    event["margin_50_ns"] = capture - middle
+    low = last_crossing(time_ns, wave, 0.1 * vdd, fall - 0.2, middle, True)
+    high = first_crossing(time_ns, wave, 0.9 * vdd, middle, capture + 1.0, True)
+    if high is None:
+        return event
+    event["margin_90_ns"] = capture - high
+    if low is not None:
+        event["rise_transition_ns"] = high - low
+    # port 0's word may take 9 ns to return to zero at 0.1 pF at ss
+    window = capture + 15.0
+    drop = {pct: first_crossing(time_ns, wave, pct / 100 * vdd, high, window, False) for pct in (90, 50, 10)}
+    if drop[90] is not None and drop[50] is not None:
+        event["return_90_ns"] = drop[90] - capture
+        event["return_50_ns"] = drop[50] - capture
+        if drop[10] is not None:
+            event["fall_transition_ns"] = drop[10] - drop[90]
+    return event
+
+
+def judge_reads(time_ns, waves, reads, vdd, loads):
+    """Each read with its verdict at its capture edge and its bits' events."""
+    judged = []
+    for read in reads:
+        wrong = []
+        events = []
+        for bit in range(32):
+            value = (read["word"] >> bit) & 1
+            level = float(numpy.interp(read["capture"], time_ns, waves[f"v(dout{read['port']}_{bit})"]))
+            if not (level > 0.9 * vdd if value else level < 0.1 * vdd):
+                wrong.append(bit)
+            if value:
+                events.append(read_events(time_ns, waves, read, bit, vdd, loads))
+        port = read["port"]
+        sense = first_crossing(time_ns, waves[f"v(xmem.s_en{port})"], vdd / 2, read["fall"] - 0.2,
+                               read["capture"] + 2.0, True)
+        judged.append({**{key: read[key] for key in ("port", "cycle", "label", "rise", "fall", "capture")},
+                       "address": f"{read['address']:#04x}", "word": f"{read['word']:#010x}",
+                       "passed": not wrong, "wrong_bits": wrong,
+                       "sense_enable_after_fall_ns": None if sense is None else sense - read["fall"],
+                       "bits": events})
+    return judged
+
+
+def median(values):
+    return float(numpy.median(values))
+
+
+def summarize_reads(judged, loads, labels):
+    """Per port and load, over the reads of the given labels: the latest
+    read and the earliest return to zero, the median transitions (a word
+    drifts up with its bit line before the sense enable and then rises
+    sharply, and a return may stall where the next read begins, so single
+    transitions scatter), and how many ones gave each figure."""
+    summary = {}
+    for port in (0, 1):
+        chosen = [read for read in judged if read["port"] == port and read["label"] in labels]
+        rows = []
+        for load in loads:
+            events = [event for read in chosen for event in read["bits"] if event["load_pf"] == load]
+            row = {"load_pf": load, "ones": len(events)}
+            for key, pick in (("delay_ns", max), ("rise_transition_ns", median), ("margin_90_ns", min),
+                              ("margin_50_ns", min), ("return_50_ns", min), ("return_90_ns", min),
+                              ("fall_transition_ns", median)):
+                values = [event[key] for event in events if key in event]
+                if not values:
+                    raise RuntimeError(f"port {port} at {load} pF: no one shows {key}")
+                row[key] = pick(values)
+                row[f"{key}_count"] = len(values)
+                row[key.replace("_ns", "_range_ns")] = [min(values), max(values)]
+            rows.append(row)
+        senses = [read["sense_enable_after_fall_ns"] for read in chosen]
+        summary[f"port{port}"] = {"reads": len(chosen), "passed": all(read["passed"] for read in chosen),
+                                  "sense_enable_after_fall_ns": max(senses) if None not in senses else None,
+                                  "by_load": rows}
+    return summary
+
+
+def design_run(corner, out, reduced, clock_slew, name="design", port0=None, port1=None,
+               loads=decks.DESIGN_LOADS, reuse=False):
+    """reuse: judge the waveforms of a finished deck again, without ngspice."""
+    if port0 is None:
+        port0, port1 = decks.design_plan(corner)
+    deck, stop, reads, rises = decks.clocked_bench(corner, reduced, clock_slew, port0, port1, loads)
+    if reuse:
+        previous = out / "measured.json"
+        elapsed = json.loads(previous.read_text())["design"]["seconds"] if previous.exists() else None
+    else:
+        elapsed = run_raw(out, deck, name, stop, decks.DESIGN_SAVE, uic=corner == "ff")
+    return design_results(corner, out, name, reads, loads, elapsed, clock_slew, port1)
+
+
+def design_results(corner, out, name, reads, loads, elapsed, clock_slew, port1):
+    waves = read_raw(out / f"{name}.raw")
+    time_ns = waves["time"] * 1e9
+    if time_ns[-1] < max(read["capture"] for read in reads) + 1.0:
+        raise RuntimeError(f"{name} at {corner}: the waveforms end at {time_ns[-1]:.3f} ns")
+    vdd = netlist.CORNERS[corner]["vdd"]
+    judged = judge_reads(time_ns, waves, reads, vdd, loads)
+    labels = sorted({read["label"] for read in judged})
+    return {"seconds": elapsed, "clock_slew_ns": clock_slew, "loads_pf": list(loads),
+            "shaped_high_ns": port1[0][0] if port1 else None,
+            "passed": {label: all(read["passed"] for read in judged if read["label"] == label) for label in labels},
+            "nominal": summarize_reads(judged, loads, ("nominal", "divided")),
+            "reads": judged}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", required=True, choices=netlist.CORNERS)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--benches", nargs="+", required=True,
-                        choices=["period", "constraints", "capacitance"] + [f"phase_{phase}" for phase in PHASES])
+                        choices=["period", "design", "constraints", "capacitance"]
+                        + [f"phase_{phase}" for phase in PHASES])
+    parser.add_argument("--clock-slew", type=float, default=0.05, help="ns, 10-90%%, of the design bench's clocks")
+    parser.add_argument("--reuse", action="store_true",
+                        help="design bench: judge the finished deck's waveforms again, without ngspice")
     parser.add_argument("--constraint-slews", nargs=2, type=float, default=[0.15, 0.15],
                         metavar=("CLOCK", "DATA"), help="ns, 10-90%%, of the constraint benches")
     args = parser.parse_args()
@@ -283,7 +453,11 @@ def main():
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     new = {"corner": args.corner, **netlist.CORNERS[args.corner], "period_ns": PERIOD}
-    if any(bench == "period" or bench.startswith("phase_") for bench in args.benches):
+    if args.reuse and args.benches != ["design"]:
+        sys.exit("--reuse serves the design bench alone")
+    if args.reuse:
+        reduced = out / "reduced.sp"
+    elif any(bench in ("period", "design") or bench.startswith("phase_") for bench in args.benches):
         reduced = out / "reduced.sp"
         staging = reduced.with_suffix(f".{os.getpid()}")
         before, after = netlist.reduced_netlist(staging, decks.READ_ROWS)
@@ -291,11 +465,16 @@ def main():
         new["netlist"] = {"devices_whole": before, "devices_reduced": after, "rows_whole": list(decks.READ_ROWS)}
     if "period" in args.benches:
         new["period"] = period_run(args.corner, out, reduced)
+    if "design" in args.benches:
+        new["design"] = design_run(args.corner, out, reduced, args.clock_slew, reuse=args.reuse)
     for phase in PHASES:
         if f"phase_{phase}" in args.benches:
             new[f"phase_{phase}"] = period_run(args.corner, out, reduced, phase)
     if "constraints" in args.benches:
-        new["constraints"] = constraints(args.corner, out, args.jobs, *args.constraint_slews)
+        # one entry for each pair of clock and data transitions, kept beside
+        # those of earlier runs in the same folder
+        slews = "{:.3f}/{:.3f}".format(*args.constraint_slews)
+        new["constraints"] = {slews: constraints(args.corner, out, args.jobs, *args.constraint_slews)}
     if "capacitance" in args.benches:
         new["capacitance_pf"] = capacitances(args.corner, out)
 
@@ -305,6 +484,9 @@ def main():
     measured = json.loads(record.read_text()) if record.exists() else {}
     if measured and measured.get("corner") != args.corner:
         sys.exit(f"{record} holds corner {measured.get('corner')}")
+    if "constraints" in new and isinstance(measured.get("constraints"), dict):
+        new["constraints"] = {**{key: value for key, value in measured["constraints"].items() if "/" in key},
+                              **new["constraints"]}
     measured.update(new)
     staging = record.with_suffix(f".{os.getpid()}")
     staging.write_text(json.dumps(measured, indent=1) + "\n")

@@ -226,3 +226,147 @@ def period_bench(corner, reduced, periods=PERIODS, phases=None, title="period", 
             for bit in (0, 1):
                 expected.append((f"dout{port}_{bit}", sample, (words[address] >> bit) & 1, port, phase))
     return deck, rises[-1] + 1.0, expected, rises
+
+
+# DESIGN-PHASE BENCH
+# The memory clocked as the design clocks it: port 1 on a shaped copy of clk
+# (it rises with clk and falls after a chain of delay cells) at 9.259 ns, and
+# port 0 on clk divided by two, 18.518 ns with an even duty cycle. Port 0
+# writes and reads; port 1 reads every cycle. Each read is judged at the
+# edge that captures it in the design: the next rise of its own clock. The
+# dout bits carry four loads, eight bits each, so one deck gives a column
+# of the delay table.
+DESIGN_PERIOD = 9.259
+# the shaped clock's high phase by the kit's Liberty of the delay chain
+# (3 x clkdlybuf4s50_1, clkdlybuf4s25_1, and2b_1)
+SHAPED_HIGH = {"ss": 2.93, "tt": 1.68, "ff": 1.12}
+DESIGN_LOADS = (0.005, 0.02, 0.05, 0.1)     # pF, bits 8k to 8k+7 carry load k
+WORD_A, WORD_B = 0x55555555, 0xAAAAAAAA
+INPUT_SLEW = 0.1
+
+
+def load_of_bit(loads, bit):
+    return loads[bit * len(loads) // 32]
+
+
+def design_plan(corner, margins=(0.85, 0.70)):
+    """The design's sequence: port 0 cycles (high, low, op) with op None,
+    ("W", address, word) or ("R", address), and port 1 cycles (high, low,
+    address or None, label). The first port 0 cycle is idle and lets the
+    circuit settle (at ff the deck starts from its initial conditions)."""
+    half = DESIGN_PERIOD
+    high = SHAPED_HIGH[corner]
+    # each port reads one address in two cycles running, as well as the
+    # other address after it: a word returns to zero sooner when the next
+    # read takes the same word (2.4 ns against 4.5 ns after the edge on
+    # port 1 at ss)
+    port0_ops = [None,
+                 ("W", 0x00, WORD_A), ("W", 0xFF, WORD_B), ("R", 0x00), ("R", 0xFF),
+                 ("W", 0x00, WORD_B), ("W", 0xFF, WORD_A), ("R", 0x00), ("R", 0x00),
+                 ("R", 0xFF), ("R", 0xFF), None]
+    port0 = [(half, half, op) for op in port0_ops]
+    # port 1 reads the address that port 0 does not write in the same cycle
+    reads1 = [None, None, None, None,
+              0x00, 0x00, 0xFF, 0x00, 0xFF, 0x00, 0xFF, 0xFF,
+              0x00, 0x00, 0xFF, 0x00, 0xFF, 0x00]
+    port1 = [(high, DESIGN_PERIOD - high, address, "nominal") for address in reads1]
+    for share in margins:
+        port1 += [(share * high, DESIGN_PERIOD - share * high, address, f"high x{share:.2f}")
+                  for address in (0xFF, 0x00)]
+    port1 += [(high, DESIGN_PERIOD - high, None, "end")] * 4
+    return port0, port1
+
+
+def clocked_bench(corner, reduced, clock_slew, port0, port1, loads=DESIGN_LOADS, title="design phase",
+                  rows=READ_ROWS, tail=8.0):
+    """A deck with clk0 and clk1 driven apart from their cycle lists (see
+    design_plan). Returns the deck, its stop time, each read (port, cycle,
+    label, address, expected word, rise, fall, capture edge) and the rises
+    of both clocks."""
+    deck = Deck(f"{title} bench, {corner}, clock transition {clock_slew} ns", corner)
+    deck.include_macro("reduced", reduced, rows)
+    rises = {}
+    for port, cycles in ((0, port0), (1, port1)):
+        times = [START]
+        for high, low, *_ in cycles:
+            times.append(times[-1] + high + low)
+        rises[port] = times
+        deck.clock(f"clk{port}", times[:-1], [cycle[0] for cycle in cycles], clock_slew)
+    stop = min(rises[0][-1], rises[1][-1])
+
+    # what each address holds when: a write counts from the end of its cycle
+    writes = []
+    for cycle, (high, low, op) in enumerate(port0):
+        if op is not None and op[0] == "W":
+            writes.append((rises[0][cycle], rises[0][cycle + 1], op[1], op[2]))
+
+    def content(address, start, end):
+        word = None
+        for begin, finish, target, value in writes:
+            if target != address:
+                continue
+            if finish <= start + 1e-6:
+                word = value
+            elif begin < end - 1e-6:
+                raise ValueError(f"port 1 reads address {address:#x} while port 0 writes it")
+        if word is None:
+            raise ValueError(f"address {address:#x} is read before it is written")
+        return word
+
+    reads = []
+    for cycle, (high, low, op) in enumerate(port0):
+        if op is not None and op[0] == "R":
+            start = rises[0][cycle]
+            reads.append({"port": 0, "cycle": cycle, "label": "divided", "address": op[1],
+                          "word": content(op[1], start, start + high + low), "rise": start,
+                          "fall": start + high, "capture": rises[0][cycle + 1]})
+    for cycle, (high, low, address, label) in enumerate(port1):
+        if address is not None:
+            start = rises[1][cycle]
+            reads.append({"port": 1, "cycle": cycle, "label": label, "address": address,
+                          "word": content(address, start, start + high + low), "rise": start,
+                          "fall": start + high, "capture": rises[1][cycle + 1]})
+    # the deck ends tail ns after the last capture, time for the word's return to zero
+    last = max(read["capture"] for read in reads)
+    if last + tail > stop:
+        raise ValueError(f"the clock lists end before {last + tail:.3f} ns")
+    stop = last + tail
+
+    # inputs move at the falling edge of the cycle before the one that takes them
+    def schedule(port, cycles, values):
+        events = []
+        for cycle, value in enumerate(values):
+            at = 0.0 if cycle == 0 else rises[port][cycle - 1] + cycles[cycle - 1][0]
+            events.append((at, value))
+        return events
+
+    ops = [cycle[2] for cycle in port0]
+    csb0 = [1 if op is None else 0 for op in ops]
+    web0 = [0 if op is not None and op[0] == "W" else 1 for op in ops]
+    addr0 = [0 if op is None else op[1] for op in ops]
+    din0 = []
+    for op in ops:
+        din0.append(op[2] if op is not None and op[0] == "W" else (din0[-1] if din0 else 0))
+    addresses1 = [cycle[2] for cycle in port1]
+    csb1 = [1 if address is None else 0 for address in addresses1]
+    addr1 = []
+    for address in addresses1:
+        addr1.append(address if address is not None else (addr1[-1] if addr1 else 0))
+    deck.waveform("csb0", schedule(0, port0, csb0), INPUT_SLEW)
+    deck.waveform("web0", schedule(0, port0, web0), INPUT_SLEW)
+    deck.waveform("csb1", schedule(1, port1, csb1), INPUT_SLEW)
+    for bit in range(4):
+        deck.waveform(f"wmask0_{bit}", [(0.0, 1)], INPUT_SLEW)
+    for bit in range(32):
+        deck.waveform(f"din0_{bit}", schedule(0, port0, [(word >> bit) & 1 for word in din0]), INPUT_SLEW)
+    for bit in range(8):
+        deck.waveform(f"addr0_{bit}", schedule(0, port0, [(a >> bit) & 1 for a in addr0]), INPUT_SLEW)
+        deck.waveform(f"addr1_{bit}", schedule(1, port1, [(a >> bit) & 1 for a in addr1]), INPUT_SLEW)
+    for port in (0, 1):
+        for bit in range(32):
+            deck.lines.append(f"cload{port}_{bit} dout{port}_{bit} 0 {load_of_bit(loads, bit)}p")
+    return deck, stop, reads, rises
+
+
+DESIGN_SAVE = (["clk0", "clk1", "xmem.s_en0", "xmem.s_en1", "xmem.wl_en0", "xmem.wl_en1"]
+               + [f"dout{port}_{bit}" for port in (0, 1) for bit in range(32)])
