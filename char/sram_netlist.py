@@ -169,3 +169,21 @@ def reduced_netlist(path, keep_rows):
     lines.append(f".ends {name}")
     Path(path).write_text("\n".join(lines) + "\n")
     return len(devices), len(merged)
+
+
+def signoff_netlist(path, keep_rows):
+    """The reduced netlist under the macro's own name and the kit's port
+    names (brackets and all), as the sign-off command's models check
+    instantiates it: the flat reduced copy and a wrapper around it."""
+    body = Path(str(path) + ".body")
+    before, after = reduced_netlist(body, keep_rows)
+    ports = macro_pins(read_subcircuits())
+    text = body.read_text()
+    body.unlink()
+    lines = [text.rstrip("\n"),
+             f"* {CELL} with the kit's ports, around the reduced copy above",
+             f".subckt {CELL} {' '.join(ports)}",
+             f"xreduced {' '.join(ports)} {CELL}_reduced",
+             f".ends {CELL}"]
+    Path(path).write_text("\n".join(lines) + "\n")
+    return before, after
