@@ -33,7 +33,7 @@ import sram_liberty as liberty  # noqa: E402
 import sram_netlist as netlist  # noqa: E402
 
 CHECK_SLEW = 0.2                         # ns, between the delay tables' 0.05 and 0.4
-CHECK_LOADS = (0.0125, 0.035, 0.075, 0.1)  # pF, the first three between the tables' loads
+CHECK_LOADS = (0.0075, 0.015, 0.035, 0.075)  # pF, each between two of the tables' loads
 CHECK_DATA = 0.3                         # ns, between the constraint tables' 0.15 and 0.5
 CHECK_CLOCK = 0.15                       # ns, a constraint table clock transition
 # (relative, absolute ns): a figure passes within the larger of the two

@@ -234,13 +234,16 @@ def period_bench(corner, reduced, periods=PERIODS, phases=None, title="period", 
 # port 0 on clk divided by two, 18.518 ns with an even duty cycle. Port 0
 # writes and reads; port 1 reads every cycle. Each read is judged at the
 # edge that captures it in the design: the next rise of its own clock. The
-# dout bits carry four loads, eight bits each, so one deck gives a column
+# dout bits carry five loads, six or seven bits each, so one deck gives a column
 # of the delay table.
 DESIGN_PERIOD = 9.259
 # the shaped clock's high phase by the kit's Liberty of the delay chain
 # (3 x clkdlybuf4s50_1, clkdlybuf4s25_1, and2b_1)
 SHAPED_HIGH = {"ss": 2.93, "tt": 1.68, "ff": 1.12}
-DESIGN_LOADS = (0.005, 0.02, 0.05, 0.1)     # pF, bits 8k to 8k+7 carry load k
+# pF, six or seven bits each (load_of_bit); 0.01 pF as well, since a word
+# drifts up with its bit line before the sense enable and at light loads
+# crosses 50% on that drift, so the delay steps between 0.005 and 0.02 pF
+DESIGN_LOADS = (0.005, 0.01, 0.02, 0.05, 0.1)
 WORD_A, WORD_B = 0x55555555, 0xAAAAAAAA
 INPUT_SLEW = 0.1
 

@@ -486,14 +486,18 @@ endmodule
 
 
 def sta_check(view, corner, folder, high):
-    """Reads the view in OpenSTA with the kit's cells and times the tiny
-    netlist; returns the report's text and a list of problems."""
+    """Reads the view with the kit's cells in OpenSTA (sta) and in laypnr
+    (which reads the LEFs too) and times the tiny netlist in each; returns
+    OpenSTA's report and a list of problems of either."""
     import subprocess
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
     (folder / "top.v").write_text(STA_NETLIST)
     cells = netlist.KIT / "libs.ref/sky130_fd_sc_hd/lib" / STA_LIBS[corner]
-    script = f"""read_liberty {cells}
+    lefs = [netlist.KIT / "libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef",
+            netlist.KIT / "libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef",
+            netlist.KIT / f"libs.ref/sky130_sram_macros/lef/{netlist.CELL}.lef"]
+    body = f"""read_liberty {cells}
 read_liberty {Path(view).resolve()}
 read_verilog {folder.resolve() / 'top.v'}
 link_design sram_view_top
@@ -511,9 +515,9 @@ report_lib_cell {netlist.CELL}_{corner}/{netlist.CELL}
 foreach port {{0 1}} {{
   foreach kind {{max min}} {{
     puts "== read port $port $kind"
-    report_checks -path_delay $kind -through [get_pins u_sram/dout${{port}}\[0\]] -format full_clock_expanded -digits 3
+    report_checks -path_delay $kind -through [get_pins u_sram/dout${{port}}\\[0\\]] -format full_clock_expanded -digits 3
     puts "== input port $port $kind"
-    report_checks -path_delay $kind -to [get_pins u_sram/addr${{port}}\[0\]] -format full_clock_expanded -digits 3
+    report_checks -path_delay $kind -to [get_pins u_sram/addr${{port}}\\[0\\]] -format full_clock_expanded -digits 3
   }}
 }}
 puts "== pulse width"
@@ -521,31 +525,36 @@ report_check_types -min_pulse_width -verbose -max_count 20
 puts "== end"
 exit
 """
-    (folder / "check.tcl").write_text(script)
-    result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(folder / "check.tcl")],
-                            capture_output=True, text=True, cwd=folder)
-    text = result.stdout + result.stderr
-    (folder / "sta.log").write_text(text)
     problems = []
-    if result.returncode != 0:
-        problems.append(f"sta exit {result.returncode}")
-    for line in text.splitlines():
-        if re.search(r"\b(Warning|Error)\b", line):
-            problems.append(line.strip())
-    sections = text.split("== ")
-    for port in (0, 1):
-        for kind in ("max", "min"):
-            for what in ("read", "input"):
-                section = next((part for part in sections if part.startswith(f"{what} port {port} {kind}")), "")
-                if "slack" not in section:
-                    problems.append(f"no {what} path of port {port} ({kind})")
-    pulse = next((part for part in sections if part.startswith("pulse width")), "")
-    for port in (0, 1):
-        if f"u_sram/clk{port}" not in pulse:
-            problems.append(f"no pulse width check on u_sram/clk{port}")
-    if "== end" not in text:
-        problems.append("the script did not finish")
-    return text, problems
+    reports = {}
+    for tool, head in (("sta", ""), ("laypnr", "".join(f"read_lef {lef}\n" for lef in lefs))):
+        script = folder / f"{tool}.tcl"
+        script.write_text(head + body)
+        result = subprocess.run([tool, "-no_init", "-no_splash", "-exit", str(script)],
+                                capture_output=True, text=True, cwd=folder, timeout=600)
+        text = result.stdout + result.stderr
+        (folder / f"{tool}.log").write_text(text)
+        reports[tool] = text
+        if result.returncode != 0:
+            problems.append(f"{tool}: exit {result.returncode}")
+        for line in text.splitlines():
+            if re.search(r"\b(Warning|Error|WARNING|ERROR)\b", line):
+                problems.append(f"{tool}: {line.strip()}")
+        sections = text.split("== ")
+        for port in (0, 1):
+            for kind in ("max", "min"):
+                for what in ("read", "input"):
+                    section = next((part for part in sections if part.startswith(f"{what} port {port} {kind}")), "")
+                    if "slack" not in section:
+                        problems.append(f"{tool}: no {what} path of port {port} ({kind})")
+        pulse = next((part for part in sections if part.startswith("pulse width")), "")
+        for port in (0, 1):
+            for which in ("high", "low"):
+                if not re.search(rf"Pin: u_sram/clk{port}\n(?:(?!Pin:).)*?required pulse width \({which}\)", pulse, re.S):
+                    problems.append(f"{tool}: no {which} pulse width check on u_sram/clk{port}")
+        if "== end" not in text:
+            problems.append(f"{tool}: the script did not finish")
+    return reports["sta"], problems
 
 
 def decks_period():
@@ -581,7 +590,7 @@ def main():
             print(f"{path}: from {len(summary['sources'])} bench folders")
         text, problems = sta_check(path, corner, Path(args.out) / f"sta_{corner}", decks.SHAPED_HIGH[corner])
         slacks = re.findall(r"(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", text)
-        print(f"  OpenSTA: {'read and timed' if not problems else 'PROBLEMS'}; slacks of the tiny netlist: "
+        print(f"  OpenSTA and laypnr: {'read and timed' if not problems else 'PROBLEMS'}; slacks of the tiny netlist: "
               + ", ".join(f"{value} {verdict}" for value, verdict in slacks))
         for problem in problems:
             print(f"  {problem}")
