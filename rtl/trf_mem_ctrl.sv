@@ -59,13 +59,11 @@ module trf_mem_ctrl
 
   // PORT 0
   // The memory pins come from registers with a synchronous reset, so that a
-  // reset never moves them between clock edges. The selects are held low for
-  // two cycles and change only when the divided clock falls. The edge of clk
-  // that raises the divided clock must not move them, because a simulation
-  // without delays shows the memory their values after that edge, and
-  // silicon, after hold repair, their values before it. The reset acts on
-  // the same edges as the divider's, so an access latched before it is
-  // always completed.
+  // reset never moves them between clock edges. The selects stay low for two
+  // cycles and change only when the divided clock falls, never at the edge
+  // that raises it: there a simulation without delays shows the memory their
+  // new values and silicon their old ones. The reset acts on the same edges
+  // as the divider's, so an access latched before it always completes.
   logic read_issued;
   logic read_latched;
 
