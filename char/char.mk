@@ -40,7 +40,7 @@ CHAR_CONSTRAINT_SLEWS := 0.15/0.15 0.15/0.5 0.4/0.15 0.4/0.5
 
 sram-char-constraints:
 	$(CHAR_QUEUE) $(foreach corner,$(CHAR_CORNERS),\
-	  "constraints_$(corner):2=$(foreach pair,$(CHAR_CONSTRAINT_SLEWS),$(CHAR_RUN) --corner $(corner) \
+	  "constraints_$(corner):4=$(foreach pair,$(CHAR_CONSTRAINT_SLEWS),$(CHAR_RUN) --corner $(corner) \
 	  --out $(CHAR)/constraints_$(corner) --benches constraints --constraint-slews $(subst /, ,$(pair)) &&) true")
 
 sram-char-capacitance:
@@ -63,7 +63,7 @@ sram-views:
 # the views against fresh simulations between their grid points
 sram-views-check:
 	$(CHAR_QUEUE) $(foreach corner,$(CHAR_CORNERS),\
-	  "check_$(corner):2=$(PYTHON) char/check_views.py simulate --corner $(corner) --char $(CHAR) --views $(CHAR)/views")
+	  "check_$(corner):4=$(PYTHON) char/check_views.py simulate --corner $(corner) --char $(CHAR) --views $(CHAR)/views")
 	$(PYTHON) char/check_views.py compare --char $(CHAR) --views $(CHAR)/views
 
 # a perturbed table must fail the comparison (seconds, no ngspice)

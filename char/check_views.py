@@ -101,7 +101,7 @@ def simulate(corner, views, out):
                          for read in judged},
               "nominal": char.summarize_reads(judged, CHECK_LOADS, ("nominal", "divided")),
               "reads": judged}
-    result["constraints"] = char.constraints(corner, out, 2, CHECK_CLOCK, CHECK_DATA)
+    result["constraints"] = char.constraints(corner, out, 4, CHECK_CLOCK, CHECK_DATA)
     (out / "check.json").write_text(json.dumps(result, indent=1) + "\n")
     return result
 
@@ -266,7 +266,8 @@ def made_up_char(folder, corner):
         for kind, base in (("setup", -0.2), ("hold", 0.3)):
             groups[kind] = {group: {"rise": base + 0.1 * data + 0.05 * clock, "fall": base - 0.02 + 0.1 * data}
                             for group in ("din0", "wmask0", "addr0", "addr1", "csb0", "web0", "csb1")}
-        return {"clock_slew_ns": clock, "data_slew_ns": data, "seconds": 0, **groups}
+        return {"clock_slew_ns": clock, "data_slew_ns": data, "seconds": 0, "pin_sets": ["data", "select"],
+                "contradictions": [], **groups}
 
     base = {"corner": corner, **netlist.CORNERS[corner]}
     for slew in (0.05, 0.4):

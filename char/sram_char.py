@@ -84,8 +84,8 @@ def judge_trials(values, edges, pin, trials, kind, vdd):
     return passing
 
 
-def constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, offsets_by_pin, tag):
-    deck, stop, edges = decks.constraint_bench(corner, inputs, kind, clock_slew, data_slew, offsets_by_pin)
+def constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, offsets_by_pin, tag, held=None):
+    deck, stop, edges = decks.constraint_bench(corner, inputs, kind, clock_slew, data_slew, offsets_by_pin, held)
     path = out / f"{kind}_{clock_slew:.3f}_{data_slew:.3f}_{tag}.sp"
     deck.write(path, stop)
     values, elapsed = run_deck(path)
@@ -93,48 +93,71 @@ def constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, offse
     return {pin: judge_trials(values, edges, pin, trials, kind, vdd) for pin, trials in offsets_by_pin.items()}, elapsed
 
 
-def constraint_point(corner, out, inputs, kind, clock_slew, data_slew):
-    pins = list(decks.OBSERVED)
+# The chip selects are tested in decks of their own. Tested beside the
+# other pins, a chip select that fails a trial leaves its port deselected
+# and changes what the port's other registers do in the trials that
+# follow: in R30 and again in this bench at tt the hold of addr1 and csb1
+# failed in the fine scan at an offset that had passed in the coarse one.
+# The other pins are tested with both ports selected, as they are used.
+PIN_SETS = {"data": ([pin for pin in decks.OBSERVED if not pin.startswith("csb")], {"csb0": 0, "csb1": 0}),
+            "select": ([pin for pin in decks.OBSERVED if pin.startswith("csb")], None)}
+
+
+def constraint_point(corner, out, inputs, kind, clock_slew, data_slew, pin_set):
+    """(the constraint of each pin group, by edge; contradictions between
+    the scans; run time) for one kind and set of pins."""
+    pins, held = PIN_SETS[pin_set]
     coarse = COARSE[kind]
     step = coarse[1] - coarse[0]
     trials = [(direction, offset) for direction in (1, 0) for offset in coarse]
     first, seconds = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew,
-                                          {pin: trials for pin in pins}, "coarse")
+                                          {pin: trials for pin in pins}, f"coarse_{pin_set}", held)
     fine_trials = {}
+    lows = {}
     for pin in pins:
         entries = []
         for direction in (1, 0):
             constrained = direction if kind == "setup" else 1 - direction
-            good = first[pin]["rise" if constrained else "fall"]
+            edge = "rise" if constrained else "fall"
+            good = first[pin][edge]
             if not good:
                 raise RuntimeError(f"{kind} at {clock_slew}/{data_slew}: {pin} passed no coarse trial")
             low = min(good)
             if low <= coarse[0] + 1e-9:
                 raise RuntimeError(f"{kind} at {clock_slew}/{data_slew}: {pin} passes at the scan's end")
+            lows[(pin, edge)] = low
             entries += [(direction, low - step + step * k / 10) for k in range(11)]
             entries.append((direction, max(coarse)))
         fine_trials[pin] = entries
-    second, more = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, fine_trials, "fine")
+    second, more = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, fine_trials,
+                                        f"fine_{pin_set}", held)
     groups = {}
+    contradictions = []
     for pin in pins:
         group = pin_group(pin)
         for edge in ("rise", "fall"):
             value = min(second[pin][edge])
+            if value > lows[(pin, edge)] + 1e-9:
+                # the fine scan failed where the coarse one passed
+                contradictions.append(f"{pin} {edge}: coarse {lows[(pin, edge)]:.3f}, fine {value:.3f}")
             groups.setdefault(group, {}).setdefault(edge, value)
             groups[group][edge] = max(groups[group][edge], value)
-    return groups, seconds + more
+    return groups, contradictions, seconds + more
 
 
 def constraints(corner, out, jobs, clock_slew, data_slew):
     inputs = out / "inputs.sp"
     netlist.input_side(netlist.read_subcircuits(), inputs)
-    results = {"clock_slew_ns": clock_slew, "data_slew_ns": data_slew, "seconds": 0.0}
+    results = {"clock_slew_ns": clock_slew, "data_slew_ns": data_slew, "seconds": 0.0,
+               "pin_sets": list(PIN_SETS), "contradictions": []}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        futures = {kind: pool.submit(constraint_point, corner, out, inputs, kind, clock_slew, data_slew)
-                   for kind in ("setup", "hold")}
-        for kind, future in futures.items():
-            groups, elapsed = future.result()
-            results[kind] = groups
+        futures = {(kind, pin_set): pool.submit(constraint_point, corner, out, inputs, kind, clock_slew,
+                                                data_slew, pin_set)
+                   for kind in ("setup", "hold") for pin_set in PIN_SETS}
+        for (kind, pin_set), future in futures.items():
+            groups, contradictions, elapsed = future.result()
+            results.setdefault(kind, {}).update(groups)
+            results["contradictions"] += [f"{kind} {text}" for text in contradictions]
             results["seconds"] += elapsed
     return results
 
@@ -439,7 +462,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", required=True, choices=netlist.CORNERS)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=4, help="constraint decks at once")
     parser.add_argument("--benches", nargs="+", required=True,
                         choices=["period", "design", "constraints", "capacitance"]
                         + [f"phase_{phase}" for phase in PHASES])

@@ -90,10 +90,12 @@ OBSERVED["web0"] = ("clk0", "xmem.xcontrol0.we_bar")
 OBSERVED["csb1"] = ("clk1", "xmem.xcontrol1.cs_bar")
 
 
-def constraint_bench(corner, reduced_netlist, kind, clock_slew, data_slew, offsets):
+def constraint_bench(corner, reduced_netlist, kind, clock_slew, data_slew, offsets, held=None):
     """offsets[pin] is a list of (direction, offset) trials, direction 1 for a
     rising input. Setup offsets count before the edge, hold offsets after it.
-    Returns the deck, its stop time and each trial's edge time."""
+    held gives the level of pins not under test (default: chip selects high,
+    the others low). Returns the deck, its stop time and each trial's edge
+    time."""
     deck = Deck(f"{kind} bench, {corner}, clock {clock_slew} ns, data {data_slew} ns", corner)
     deck.include_macro("inputs", reduced_netlist)
     trials = max(len(entries) for entries in offsets.values())
@@ -130,7 +132,8 @@ def constraint_bench(corner, reduced_netlist, kind, clock_slew, data_slew, offse
     # pins not under test hold still
     for pin in OBSERVED:
         if pin not in offsets:
-            deck.waveform(pin, [(0.0, 1 if pin.startswith("csb") else 0)], data_slew)
+            level = (held or {}).get(pin, 1 if pin.startswith("csb") else 0)
+            deck.waveform(pin, [(0.0, level)], data_slew)
     for port in (0, 1):
         for bit in range(32):
             deck.lines.append(f"rfloat{port}_{bit} dout{port}_{bit} 0 1e9")

@@ -195,6 +195,11 @@ def constraint_grid(found):
         for key, entry in data.get("constraints", {}).items():
             if "/" not in key:
                 continue
+            if "pin_sets" not in entry:
+                continue        # a run that tested the chip selects beside the other pins
+            if entry["contradictions"]:
+                raise RuntimeError(f"constraints at {key}: the fine scan failed where the coarse one passed: "
+                                   + "; ".join(entry["contradictions"]))
             points[(entry["clock_slew_ns"], entry["data_slew_ns"])] = entry
     clocks = sorted({clock for clock, _ in points})
     datas = sorted({data for _, data in points})
