@@ -254,7 +254,7 @@ def made_up_char(folder, corner):
     def summary(slew, loads):
         by_port = {}
         for port in (0, 1):
-            rows = [{"load_pf": load, "ones": 8, "delay_ns": delay(port, slew, load), "delay_min_ns": 0,
+            rows = [{"load_pf": load, "ones": 8, "passed": True, "delay_ns": delay(port, slew, load), "delay_min_ns": 0,
                      "rise_transition_ns": 0.02 + 1.5 * load, "margin_90_ns": 1.0, "margin_50_ns": 1.0,
                      "return_50_ns": 2.0 + 0.2 * slew + 1.0 * load, "return_50_max_ns": 3.0,
                      "return_90_ns": 1.9, "fall_transition_ns": 0.03 + 2.0 * load} for load in loads]

@@ -411,7 +411,9 @@ def summarize_reads(judged, loads, labels):
         rows = []
         for load in loads:
             events = [event for read in chosen for event in read["bits"] if event["load_pf"] == load]
-            row = {"load_pf": load, "ones": len(events)}
+            row = {"load_pf": load, "ones": len(events),
+                   "passed": not any(decks.load_of_bit(loads, bit) == load
+                                     for read in chosen for bit in read["wrong_bits"])}
             for key, pick in (("delay_ns", max), ("rise_transition_ns", median), ("margin_90_ns", min),
                               ("margin_50_ns", min), ("return_50_ns", min), ("return_90_ns", min),
                               ("fall_transition_ns", median)):

@@ -174,18 +174,30 @@ def delay_grid(found, port):
         raise RuntimeError(f"two design decks at one clock transition: {slews}")
     loads = decks[0]["loads_pf"]
     tables = {key: [] for key in ("cell_rise", "rise_transition", "cell_fall", "fall_transition")}
+    # the largest load up to which every read passed in every deck
+    passing = None
+    for index, load in enumerate(loads):
+        if all(design["nominal"][f"port{port}"]["by_load"][index]["passed"] for design in decks):
+            passing = load
+        else:
+            break
+    if passing is None or passing < MIN_LOAD_PASSED:
+        raise RuntimeError(f"port {port}: reads fail at {passing} pF and above")
     for design in decks:
         if design["loads_pf"] != loads:
             raise RuntimeError("the design decks load their bits differently")
         summary = design["nominal"][f"port{port}"]
-        if not summary["passed"]:
-            raise RuntimeError(f"port {port} fails a read at clock transition {design['clock_slew_ns']} ns")
         rows = summary["by_load"]
         tables["cell_rise"].append([row["delay_ns"] for row in rows])
         tables["rise_transition"].append([row["rise_transition_ns"] for row in rows])
         tables["cell_fall"].append([row["return_50_ns"] for row in rows])
         tables["fall_transition"].append([row["fall_transition_ns"] for row in rows])
-    return slews, loads, tables
+    return slews, loads, tables, passing
+
+
+# a view is written only if the reads pass up to this load, four times the
+# flip-flop and wire that capture a word beside the memory
+MIN_LOAD_PASSED = 0.02
 
 
 def constraint_grid(found):
@@ -293,9 +305,9 @@ def port_of_pin(name):
 def write_view(corner, found, out, kit, margin=0.0):
     conditions = netlist.CORNERS[corner]
     kit_cell = find(kit, "cell", netlist.CELL)
-    slews, loads, delays = {}, {}, {}
+    slews, loads, delays, passing = {}, {}, {}, {}
     for port in (0, 1):
-        slews[port], loads[port], delays[port] = delay_grid(found, port)
+        slews[port], loads[port], delays[port], passing[port] = delay_grid(found, port)
     clocks, datas, constraints = constraint_grid(found)
     widths = pulse_widths(found)
     caps = capacitances(found)
@@ -311,6 +323,8 @@ def write_view(corner, found, out, kit, margin=0.0):
         "   return to zero after the capture edge (the earliest return, a min arc for the capture's hold).",
         f"   min_pulse_width: the smallest phase at and above which every read of the phase scans passed"
         + (f", plus {margin:.2f} ns." if margin else ", no margin added."),
+        f"   max_capacitance of dout0 and dout1: {passing[0]:g} and {passing[1]:g} pF, the largest loads at which every",
+        "   read of the design bench held its word above 90% of the supply at the capture edge.",
         "   Not simulated, not written: leakage, internal energy, minimum period. */",
         f"library ({name}) {{",
         "  technology (cmos);",
@@ -434,7 +448,8 @@ def write_view(corner, found, out, kit, margin=0.0):
                     pad = pad[:-2]
                     lines.append(f"{pad}}}")
         else:
-            lines.append(f"{pad}max_capacitance : {largest_load:.4f};")
+            # the tables run to the largest load; the limit is where every read still passed
+            lines.append(f"{pad}max_capacitance : {passing[port]:.4f};")
             kit_pin = find(group, "pin")
             lines.append(f"{pad}pin ({kit_pin['args'][0]}) {{")
             sub = pad + "  "
@@ -462,7 +477,7 @@ def write_view(corner, found, out, kit, margin=0.0):
     staging.write_text("\n".join(lines) + "\n")
     os.replace(staging, path)
     summary = {"slews_ns": slews[0], "loads_pf": loads[0], "constraint_clock_ns": clocks,
-               "constraint_data_ns": datas,
+               "constraint_data_ns": datas, "max_capacitance_pf": {f"dout{port}": passing[port] for port in (0, 1)},
                "pulse_widths": {f"clk{port}_{which}": value for (port, which), value in widths.items()},
                "sources": sources}
     return path, summary
