@@ -1,0 +1,196 @@
+# MEMORY PORT CLOCKS
+# Each road memory's wrapper shapes port 1's clock with a delay chain and a
+# gate, and divides port 0's clock behind a buffer. These cells are the
+# RTL's own, by name and master, and the layout must keep them so: the
+# chain's delay is the shaped clock's high phase.
+set memory_clock_cells {
+  u_shaper.u_delay0  sky130_fd_sc_hd__clkdlybuf4s50_1
+  u_shaper.u_delay1  sky130_fd_sc_hd__clkdlybuf4s50_1
+  u_shaper.u_delay2  sky130_fd_sc_hd__clkdlybuf4s50_1
+  u_shaper.u_delay3  sky130_fd_sc_hd__clkdlybuf4s25_1
+  u_shaper.u_gate    sky130_fd_sc_hd__and2b_1
+  u_divider.u_buffer sky130_fd_sc_hd__clkbuf_2
+}
+
+# Nets between the chain's cells and from the gate and the buffer to the
+# memory, by the pin that drives each, and the pin that each one feeds
+set memory_clock_nets {
+  u_shaper.u_delay0/X  u_shaper.u_delay1/A
+  u_shaper.u_delay1/X  u_shaper.u_delay2/A
+  u_shaper.u_delay2/X  u_shaper.u_delay3/A
+  u_shaper.u_delay3/X  u_shaper.u_gate/A_N
+  u_shaper.u_gate/X    u_sram/clk1
+  u_divider.u_buffer/X u_sram/clk0
+}
+
+# The wrappers of the memories, by the memory instances that they hold
+proc memory_wrappers {} {
+  set wrappers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+      set name [$inst getName]
+      if {![string match *.u_sram $name]} {
+        error "memory $name stands outside a wrapper"
+      }
+      lappend wrappers [string range $name 0 end-7]
+    }
+  }
+  if {![llength $wrappers]} {
+    error "no road memory found"
+  }
+  return [lsort $wrappers]
+}
+
+proc memory_clock_iterm {wrapper pin} {
+  lassign [split $pin /] cell terminal
+  set inst [[ord::get_db_block] findInst $wrapper.$cell]
+  if {$inst eq "NULL"} {
+    error "$wrapper.$cell is missing"
+  }
+  set iterm [$inst findITerm $terminal]
+  if {$iterm eq "NULL"} {
+    error "$wrapper.$cell has no pin $terminal"
+  }
+  return $iterm
+}
+
+# Repair, the tree builder and the ECO may neither resize nor remove these
+# cells, nor buffer the nets between them.
+proc keep_memory_clock_cells {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach wrapper [memory_wrappers] {
+    foreach {cell master} $::memory_clock_cells {
+      set inst [$block findInst $wrapper.$cell]
+      if {$inst eq "NULL"} {
+        error "$wrapper.$cell is missing"
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        error "$wrapper.$cell is [[$inst getMaster] getName], not $master"
+      }
+      $inst setDoNotTouch 1
+      incr count
+    }
+    foreach {driver load} $::memory_clock_nets {
+      [[memory_clock_iterm $wrapper $driver] getNet] setDoNotTouch 1
+    }
+  }
+  puts "Memory clock cells kept: $count"
+}
+
+# The memory clock regions hold their cells through global placement. A
+# buffer that repair puts on a member's net joins the member's group, and
+# the groups filled their regions until the ECO's cells found no room, so
+# the groups are dissolved once the cells stand legally in place. The
+# regions stay on record in the database.
+proc release_memory_regions {} {
+  set count 0
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[regexp {^u_road_ram_q[0-9]+_l[0-9]+_(read|shaper|port0)$} [$group getName]]} {
+      odb::dbGroup_destroy $group
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no memory clock region found"
+  }
+  puts "Memory clock regions released: $count groups"
+}
+
+# A new cell can't be wired to a kept one, so a buffer that drives the
+# shaper's inputs is put in with the gate and the chain's first cell free.
+proc free_shaper_inputs {wrapper free} {
+  foreach cell {u_shaper.u_gate u_shaper.u_delay0} {
+    [[ord::get_db_block] findInst $wrapper.$cell] setDoNotTouch [expr {!$free}]
+  }
+}
+
+# The divider's register drives its clock buffer and, as data, the
+# controller, its own next state and the scan chain. Placement repairs the
+# data paths on that net like any other, and took one divided clock through
+# two of its inverters and 440 um of wire, where the tree builder then read
+# 0.9 ns of slew. Each clock buffer goes back onto its register's output,
+# whose other loads move behind a buffer of their own beside the register,
+# and that short net is kept from then on.
+proc isolate_divider_clocks {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+  foreach wrapper [memory_wrappers] {
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {[string match $wrapper.u_divider.* [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+        lappend registers $inst
+      }
+    }
+    if {[llength $registers] != 1} {
+      error "$wrapper: [llength $registers] divider registers, not one"
+    }
+    set register [lindex $registers 0]
+    set phase [[$register findITerm Q] getNet]
+    set clock_buffer [$block findInst $wrapper.u_divider.u_buffer]
+    set input [$clock_buffer findITerm A]
+    $clock_buffer setDoNotTouch 0
+    if {[$input getNet] ne $phase} {
+      $input disconnect
+      $input connect $phase
+    }
+    set loads {}
+    foreach iterm [$phase getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $input} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads]} {
+      set data [odb::dbNet_create $block $wrapper.u_divider.phase_data]
+      set buffer [odb::dbInst_create $block $master $wrapper.u_sram_clk0_clock]
+      [$buffer findITerm A] connect $phase
+      [$buffer findITerm X] connect $data
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $data
+      }
+      $buffer setLocation {*}[$register getLocation]
+      $buffer setPlacementStatus PLACED
+    }
+    $clock_buffer setDoNotTouch 1
+    $phase setDoNotTouch 1
+    puts "Divider of $wrapper: [llength $loads] data loads behind their own buffer"
+  }
+}
+
+# Each cell must still be its master, under dont_touch, and each net must
+# join exactly its driver and its load.
+proc check_memory_clock_cells {} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach wrapper [memory_wrappers] {
+    foreach {cell master} $::memory_clock_cells {
+      set inst [$block findInst $wrapper.$cell]
+      if {$inst eq "NULL"} {
+        lappend faults "$wrapper.$cell is missing"
+        continue
+      }
+      if {[[$inst getMaster] getName] ne $master} {
+        lappend faults "$wrapper.$cell is [[$inst getMaster] getName], not $master"
+      }
+      if {![$inst isDoNotTouch]} {
+        lappend faults "$wrapper.$cell has lost dont_touch"
+      }
+    }
+    foreach {driver load} $::memory_clock_nets {
+      set net [[memory_clock_iterm $wrapper $driver] getNet]
+      set pins {}
+      foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set expected [lsort [list $wrapper.$driver $wrapper.$load]]
+      if {[lsort $pins] ne $expected} {
+        lappend faults "net [$net getName] joins [lsort $pins], not $expected"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "memory clock cells changed:\n[join $faults \n]"
+  }
+  puts "Memory clock cells: [llength [memory_wrappers]] memories as the RTL built them"
+}
