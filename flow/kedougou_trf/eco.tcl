@@ -47,7 +47,8 @@ proc path_buffers {pin} {
     if {$path eq ""} continue
     foreach point [get_property $path points] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$inst ne "" && [get_property $inst ref_name] in $::buffer_cells} {
+      if {$inst ne "" && [get_property $inst ref_name] in $::buffer_cells
+          && ![[$::block findInst [get_full_name $inst]] isDoNotTouch]} {
         lappend cells $inst
       }
     }
@@ -199,13 +200,13 @@ file delete $build/reports/eco_drc.rpt
 # CLOCKS AT THE PARTITIONS' BOUNDARIES
 # The port budgets of a partition count from the mean clock arrival at its
 # registers. The tree was balanced on estimated wires, which price the clock
-# as met3. Routed on met3 to met5, the long branches to the memories come
-# out faster, so most memory clock pins are early, and a few of the top's
-# leaves near the root clock their registers early as well. A memory clock
-# pin early by more than its tolerance, or a top register on a partition's
-# port path early by more than its own, gets a delay cell in front of its
-# clock pin. The cell is chosen by the delay that it adds on estimated
-# wires, against the gap on the extracted ones.
+# as met3. Routed on met3 to met5, the long branches come out faster, so a
+# few of the top's leaves near the root clock their registers early. A top
+# register on a partition's port path early by more than its tolerance, or
+# a memory's shaped clock early against its capture registers by more than
+# its own, gets a delay cell in front of its clock pins. The cell is chosen
+# by the delay that it adds on estimated wires, against the gap on the
+# extracted ones.
 source [file join [file dirname [info script]] clock_branches.tcl]
 set top_clock_pins [register_clock_pins]
 set target [register_arrival]
@@ -214,17 +215,14 @@ foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s15_
               clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2} {
   lappend clock_delay_cells sky130_fd_sc_hd__$name
 }
-set memories {}
 set partitions {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match sky130_sram_* $master]} {
-    lappend memories [$inst getName]
-  } elseif {$master eq "trf_quadrant"} {
+  if {[[$inst getMaster] getName] eq "trf_quadrant"} {
     lappend partitions [$inst getName]
   }
 }
-set memories [lsort $memories]
+source [file join [file dirname [info script]] memory_clocks.tcl]
+set wrappers [memory_wrappers]
 set partitions [lsort $partitions]
 
 # Each entry: name, clock pins, gap to its aim in ns, place for the cell
@@ -242,30 +240,6 @@ foreach partition $partitions {
     dict set partition_aims $partition $target
   } else {
     dict set partition_aims $partition [partition_arrival $partition]
-  }
-}
-
-# Port 1 reads for the partition, and its word may change no earlier than
-# the partition's registers are clocked, so clk1 is aimed at the partition.
-# Port 0 serves the top's controller beside the memory and is aimed no later
-# than the top's registers, since its read data have half a cycle.
-proc memory_aim {memory pin} {
-  regexp {_q([0-9]+)_} $memory -> quadrant
-  set partition [dict get $::partition_aims u_quadrant$quadrant]
-  if {$pin eq "clk1"} {
-    return $partition
-  }
-  expr {min($::target, $partition)}
-}
-
-foreach memory $memories {
-  foreach pin {clk0 clk1} {
-    set aim [memory_aim $memory $pin]
-    set gap [expr {$aim - [arrival $memory/$pin]}]
-    puts [format "Memory %s/%s: %.3f ns before its aim of %.3f" $memory $pin $gap $aim]
-    if {$gap > $memory_tolerance} {
-      lappend clock_gaps [list $memory/$pin [get_pins $memory/$pin] $gap [beside $memory $pin]]
-    }
   }
 }
 
@@ -314,6 +288,44 @@ dict for {name entry} $register_gaps {
   lassign $entry clock_pin least nearest greatest
   dict set register_gaps $name [list $clock_pin [expr {($least + $greatest) / 2.0}] $nearest]
 }
+# The shaped clock's rise is aimed at its capture registers, as in the
+# clock tree stage, where they will stand once their own delay cells are in.
+# Only an early rise is mended, by a cell that drives the gate's B pin and
+# the chain's input together. The divided clock has no aim: its same-edge
+# hold at the memory is met by hold repair.
+proc capture_aim {wrapper} {
+  global top_clock_pins register_gaps register_tolerance
+  set times {}
+  foreach name $top_clock_pins {
+    if {![string match $wrapper.* $name] || [string match $wrapper.u_divider.* $name]} continue
+    set time [arrival $name]
+    if {[dict exists $register_gaps $name]} {
+      set gap [lindex [dict get $register_gaps $name] 1]
+      if {$gap > $register_tolerance} {
+        set time [expr {$time + $gap}]
+      }
+    }
+    lappend times $time
+  }
+  if {![llength $times]} {
+    error "$wrapper: no capture register found"
+  }
+  return [mean $times]
+}
+
+set shaped_aims {}
+foreach wrapper $wrappers {
+  set aim [capture_aim $wrapper]
+  dict set shaped_aims $wrapper $aim
+  set gap [expr {$aim - [arrival $wrapper.u_sram/clk1]}]
+  puts [format "Memory %s: shaped rise %.3f ns before its aim of %.3f" $wrapper $gap $aim]
+  if {$gap > $memory_tolerance} {
+    lappend clock_gaps [list "$wrapper shaper" \
+      [get_pins [list $wrapper.u_shaper.u_gate/B $wrapper.u_shaper.u_delay0/A]] $gap \
+      [beside $wrapper.u_sram clk1]]
+  }
+}
+
 # Early registers on one leaf share a delay cell, placed at their middle and
 # sized for the least of their gaps. Registers whose gaps spread wider than
 # the tolerance get a cell for each band of gaps, since one cell sized for
@@ -370,8 +382,13 @@ if {[llength $clock_gaps]} {
     set before [get_property $load arrival_max_rise]
     set name eco_clock_delay$count
     incr count
+    # A memory's shaper is freed for the new cell's wiring and kept again.
+    set shaper [regexp {^(u_road_ram_q[0-9]+_l[0-9]+) shaper$} $label -> wrapper]
+    if {$shaper} {
+      free_shaper_inputs $wrapper 1
+    }
     set cell [insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins $loads \
-      -buffer_name $name -net_name $name -location $location]
+      -load_pins_on_diff_nets -buffer_name $name -net_name $name -location $location]
     set best {}
     foreach master $clock_delay_cells {
       replace_cell $cell $master
@@ -397,10 +414,16 @@ if {[llength $clock_gaps]} {
       }
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output
+      if {$shaper} {
+        free_shaper_inputs $wrapper 0
+      }
       puts [format "Clock %s: left %.3f ns early" $label $gap]
       continue
     }
     replace_cell $cell [lindex $best 0]
+    if {$shaper} {
+      free_shaper_inputs $wrapper 0
+    }
     puts [format "Clock %s: %s adds %.3f ns for a gap of %.3f" $label [lindex $best 0] [lindex $best 2] $gap]
   }
   set_wire_rc -clock -layer met3
@@ -414,11 +437,9 @@ if {[llength $clock_gaps]} {
     puts [format "Partition %s: registers %.3f ns before the top's once routed" $partition \
       [expr {$target - [partition_arrival $partition]}]]
   }
-  foreach memory $memories {
-    foreach pin {clk0 clk1} {
-      puts [format "Memory %s/%s: %.3f ns before its aim once routed" $memory $pin \
-        [expr {[memory_aim $memory $pin] - [arrival $memory/$pin]}]]
-    }
+  foreach wrapper $wrappers {
+    puts [format "Memory %s: shaped rise %.3f ns before its aim once routed" $wrapper \
+      [expr {[dict get $shaped_aims $wrapper] - [arrival $wrapper.u_sram/clk1]}]]
   }
   dict for {name entry} $register_gaps {
     lassign $entry clock_pin gap partition
@@ -583,6 +604,12 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
+    # The memory clock cells and their nets stay as they are.
+    if {[[$block findInst [get_full_name $cell]] isDoNotTouch]
+        || [[$block findNet [get_full_name [get_nets -of_objects $pin]]] isDoNotTouch]} {
+      puts "ECO: $name over the slew limit behind [get_full_name $cell], which is kept"
+      continue
+    }
     if {[regexp {__(clk)?(buf|inv)_1[26]$} [get_property $cell ref_name]] && $load ne $pin} {
       dict set far_pins $name [list $load [get_full_name $cell]]
     } elseif {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
@@ -641,6 +668,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # CHECKS
+# The memories' clock cells are the last stage's to change, so they are
+# checked here, before the database is saved.
+check_memory_clock_cells
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 save_stage eco
 set report [open $build/reports/eco_drc.rpt]
