@@ -27,8 +27,13 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # ROAD MEMORY
 # The flow reads copies of the memory's views: the Liberty without the
-# 0.04 ns slew limit of its address and mask pins, and the LEF with a gate
-# area on its inputs for antenna repair.
+# 0.04 ns slew limit of its address and mask pins and with an arc from the
+# rising edge beside each read-data arc, and the LEF with a gate area on its
+# inputs for antenna repair. The rising arc of dout1 has the word's return
+# to zero after the rising edge, 1.80 ns at ff in the memory's period bench
+# (4.02 at ss), so that hold repair does not delay the capture's data by
+# what the read needs for setup. That of dout0 is zero.
+SRAM_RELEASE := 1.80
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(KIT)/libs.ref/sky130_sram_macros
 SRAM_VIEWS := $(BUILD)/sram
@@ -36,9 +41,10 @@ SRAM_LIB := $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(SRAM_VIEWS)/$(SRAM).lef
 SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 
-$(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) $(SRAM_KIT)/lef/$(SRAM).lef
+$(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) $(SRAM_KIT)/lef/$(SRAM).lef \
+  flow/flow.mk
 	$(PYTHON) flow/common/sram_views.py --lib $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) \
-	  --lef $(SRAM_KIT)/lef/$(SRAM).lef --out $(SRAM_VIEWS)
+	  --lef $(SRAM_KIT)/lef/$(SRAM).lef --release dout1=$(SRAM_RELEASE) --out $(SRAM_VIEWS)
 
 # CELLS
 # The kit's probe and low-power cells are never used. Synthesis also leaves
@@ -269,7 +275,7 @@ SRAM_HOLD_STAGE ?= final
 
 $(BUILD)/kedougou_trf/sram_hold_%.rpt: $(BUILD)/kedougou_trf/$(SRAM_HOLD_STAGE).odb flow/common/sram_hold.tcl
 	$(call flow_env,kedougou_trf) FLOW_CHECK_STAGE=$(SRAM_HOLD_STAGE) FLOW_CHECK_CORNER=$* FLOW_CHECK_OUT=$@ \
-	  FLOW_CHECK_SRAM_LIB=$(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) \
+	  FLOW_CHECK_SRAM_LIB=$(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) FLOW_CHECK_RELEASE=$(SRAM_RELEASE) \
 	  $(PNR) -log $(BUILD)/kedougou_trf/logs/sram_hold_$*.log flow/common/sram_hold.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(BUILD)/kedougou_trf/logs/sram_hold_$*.log; exit 1; }
 	@cat $@
