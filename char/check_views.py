@@ -74,35 +74,48 @@ def check_plan(corner, widths):
     return port0, port1
 
 
-def simulate(corner, views, out):
-    import sram_char as char
-    view = liberty.parse(view_path(views, corner).read_text())
-    widths = pulse_widths_of(view)
+def simulate(corner, views, char, out, parts=("reads", "constraints")):
+    """parts: reads, the design bench at CHECK_SLEW and CHECK_LOADS with
+    reads at the minimum pulse widths (those of the view, or where it is
+    not written yet, those that sram_liberty takes from the phase scans);
+    constraints, setup and hold at CHECK_CLOCK and CHECK_DATA. Each part
+    adds its results to out/check.json."""
+    import sram_char as char_run
     out.mkdir(parents=True, exist_ok=True)
-    reduced = out / "reduced.sp"
-    netlist.reduced_netlist(reduced, decks.READ_ROWS)
-    port0, port1 = check_plan(corner, widths)
-    # port 0's reads at its pulse widths are labelled apart from the nominal ones
-    deck, stop, reads, _ = decks.clocked_bench(corner, reduced, CHECK_SLEW, port0, port1, CHECK_LOADS,
-                                               title="view check")
-    for read in reads:
-        if read["port"] == 0 and read["cycle"] == 5:
-            read["label"] = "pulse high"
-        if read["port"] == 0 and read["cycle"] == 6:
-            read["label"] = "pulse low"
-    elapsed = char.run_raw(out, deck, "check", stop, decks.DESIGN_SAVE, uic=corner == "ff")
-    waves = char.read_raw(out / "check.raw")
-    time_ns = waves["time"] * 1e9
-    vdd = netlist.CORNERS[corner]["vdd"]
-    judged = char.judge_reads(time_ns, waves, reads, vdd, CHECK_LOADS)
-    result = {"corner": corner, "clock_slew_ns": CHECK_SLEW, "loads_pf": list(CHECK_LOADS), "seconds": elapsed,
-              "pulse_widths_ns": {f"clk{port}_{which}": value for (port, which), value in widths.items()},
-              "passed": {f"port{read['port']} {read['label']} cycle {read['cycle']}": read["passed"]
-                         for read in judged},
-              "nominal": char.summarize_reads(judged, CHECK_LOADS, ("nominal", "divided")),
-              "reads": judged}
-    result["constraints"] = char.constraints(corner, out, 4, CHECK_CLOCK, CHECK_DATA)
-    (out / "check.json").write_text(json.dumps(result, indent=1) + "\n")
+    record = out / "check.json"
+    result = json.loads(record.read_text()) if record.exists() else {"corner": corner}
+    if "reads" in parts:
+        path = view_path(views, corner)
+        if path.exists():
+            widths = pulse_widths_of(liberty.parse(path.read_text()))
+        else:
+            widths = {key: value["need_ns"] for key, value in liberty.pulse_widths(liberty.gather(char, corner)).items()}
+        reduced = out / "reduced.sp"
+        netlist.reduced_netlist(reduced, decks.READ_ROWS)
+        port0, port1 = check_plan(corner, widths)
+        deck, stop, reads, _ = decks.clocked_bench(corner, reduced, CHECK_SLEW, port0, port1, CHECK_LOADS,
+                                                   title="view check")
+        # port 0's reads at its pulse widths are labelled apart from the nominal ones
+        for read in reads:
+            if read["port"] == 0 and read["cycle"] == 5:
+                read["label"] = "pulse high"
+            if read["port"] == 0 and read["cycle"] == 6:
+                read["label"] = "pulse low"
+        elapsed = char_run.run_raw(out, deck, "check", stop, decks.DESIGN_SAVE, uic=corner == "ff")
+        waves = char_run.read_raw(out / "check.raw")
+        time_ns = waves["time"] * 1e9
+        vdd = netlist.CORNERS[corner]["vdd"]
+        judged = char_run.judge_reads(time_ns, waves, reads, vdd, CHECK_LOADS)
+        result.update({"clock_slew_ns": CHECK_SLEW, "loads_pf": list(CHECK_LOADS), "seconds": elapsed,
+                       "pulse_widths_ns": {f"clk{port}_{which}": value for (port, which), value in widths.items()},
+                       "passed": {f"port{read['port']} {read['label']} cycle {read['cycle']}": read["passed"]
+                                  for read in judged},
+                       "nominal": char_run.summarize_reads(judged, CHECK_LOADS, ("nominal", "divided")),
+                       "reads": judged})
+        record.write_text(json.dumps(result, indent=1) + "\n")
+    if "constraints" in parts:
+        result["constraints"] = char_run.constraints(corner, out, 4, CHECK_CLOCK, CHECK_DATA)
+        record.write_text(json.dumps(result, indent=1) + "\n")
     return result
 
 
@@ -180,6 +193,12 @@ def compare(view, check):
                     continue
                 value = interpolate(*entry, slew, load)
                 judge(f"{pin} {kind} {key} at {slew} ns, {load} pF", value, row[measured], sort)
+    view_widths = pulse_widths_of(view)
+    for key, value in check.get("pulse_widths_ns", {}).items():
+        port, which = int(key[3]), key.split("_")[1]
+        if abs(view_widths[(port, which)] - value) > 1e-4:
+            rows.append({"figure": f"{key}: the check ran at {value} ns, the view gives {view_widths[(port, which)]} ns",
+                         "table": None, "simulated": None, "difference": None, "bound": None, "passed": False})
     for label, passed in check["passed"].items():
         if label.split(" ", 1)[1].startswith("pulse"):
             rows.append({"figure": f"{label} at the view's pulse width", "table": None, "simulated": None,
@@ -363,10 +382,12 @@ def main():
     parser.add_argument("--corner", nargs="+", default=list(netlist.CORNERS))
     parser.add_argument("--char", default="build/char")
     parser.add_argument("--views", default="build/char/views")
+    parser.add_argument("--parts", nargs="+", default=["reads", "constraints"], choices=["reads", "constraints"],
+                        help="simulate: which runs")
     args = parser.parse_args()
     if args.action == "simulate":
         for corner in args.corner:
-            simulate(corner, args.views, Path(args.char).resolve() / f"check_{corner}")
+            simulate(corner, args.views, args.char, Path(args.char).resolve() / f"check_{corner}", args.parts)
         return
     if args.action == "selftest":
         sys.exit(1 if selftest(args.views, args.char) else 0)
