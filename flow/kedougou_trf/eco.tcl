@@ -329,13 +329,19 @@ foreach wrapper $wrappers {
 # Early registers on one leaf share a delay cell, placed at their middle and
 # sized for the least of their gaps. Registers whose gaps spread wider than
 # the tolerance get a cell for each band of gaps, since one cell sized for
-# the least would leave the others early.
+# the least would leave the others early. A leaf can serve the capture
+# registers of two memories across a word channel, and one cell for both
+# found no size within its slew limit, so each memory's are taken apart.
 set leaves {}
 dict for {name entry} $register_gaps {
   lassign $entry clock_pin gap partition
   if {$gap > $register_tolerance} {
     puts [format "Register %s: %.3f ns before %s's registers" $name $gap $partition]
-    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] [list $name $clock_pin $gap]
+    set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+    if {[regexp {^(u_road_ram_q[0-9]+_l[0-9]+)\.} $name -> wrapper]} {
+      append leaf " $wrapper"
+    }
+    dict lappend leaves $leaf [list $name $clock_pin $gap]
   }
 }
 set dbu [$block getDbUnitsPerMicron]
