@@ -283,3 +283,52 @@ $(BUILD)/kedougou_trf/sram_hold_%.rpt: $(BUILD)/kedougou_trf/$(SRAM_HOLD_STAGE).
 
 .PHONY: sram-hold
 sram-hold: $(BUILD)/kedougou_trf/sram_hold_fast.rpt $(BUILD)/kedougou_trf/sram_hold_slow.rpt
+
+# MEMORY CLOCK EDGES
+# build/kedougou_trf/memory_clock_edges_CORNER.rpt: the edges of the
+# memories' port clocks as the timer propagates them, against those that
+# clk makes through the routed cells, at every memory clock pin, one corner
+# in each session (flow/kedougou_trf/memory_clock_edges.tcl). A run that
+# fails leaves its report as NAME.rpt.run.
+EDGES_INPUTS = $(BUILD)/kedougou_trf/final.odb flow/kedougou_trf/memory_clock_edges.tcl \
+  flow/kedougou_trf/memory_clocks.tcl $(SDC_kedougou_trf) $(MACRO_LIBS_SLOW_kedougou_trf)
+EDGES_PINS := 24
+
+# corner, constraint file, report, log
+edges_run = $(call flow_env,kedougou_trf) FLOW_SDC=$(2) EDGES_CORNER=$(1) EDGES_OUT=$(3) \
+  $(PNR) -log $(4) flow/kedougou_trf/memory_clock_edges.tcl > /dev/null 2>&1
+
+$(BUILD)/kedougou_trf/memory_clock_edges_%.rpt: $(EDGES_INPUTS)
+	@rm -f $@ $@.run
+	@$(call edges_run,$*,$(SDC_kedougou_trf),$@.run,$(BUILD)/kedougou_trf/logs/memory_clock_edges_$*.log); \
+	  status=$$?; if [ -f $@.run ]; then cat $@.run; else tail -30 $(BUILD)/kedougou_trf/logs/memory_clock_edges_$*.log; fi; \
+	  [ $$status -eq 0 ] && tail -1 $@.run | grep -q "^PASS $(EDGES_PINS) memory clock pins at $*$$"
+	@mv $@.run $@
+
+.PHONY: memory-clock-edges memory-clock-edges-selftest
+memory-clock-edges: $(addprefix $(BUILD)/kedougou_trf/memory_clock_edges_,slow.rpt typical.rpt fast.rpt)
+
+# SELF-TEST
+# The shaped clocks' fall moved 0.5 ns late, and taken from the falling
+# edge of clk, must each fail the check on every clk1 pin.
+EDGES_FAULT := $(BUILD)/kedougou_trf/edges_fault
+
+memory-clock-edges-selftest: $(EDGES_INPUTS)
+	@mkdir -p $(EDGES_FAULT)
+	@for fault in shift edges; do \
+	  case $$fault in \
+	    shift) edit='s/-edge_shift {0 0.001 0}/-edge_shift {0 0.5 0}/' ;; \
+	    edges) edit='s/-edges {1 1 3}/-edges {1 2 3}/' ;; \
+	  esac; \
+	  sed "$$edit" $(SDC_kedougou_trf) > $(EDGES_FAULT)/$$fault.sdc; \
+	  if cmp -s $(SDC_kedougou_trf) $(EDGES_FAULT)/$$fault.sdc; then \
+	    echo "$(EDGES_FAULT)/$$fault.sdc: the fault did not change the constraints"; exit 1; fi; \
+	  rm -f $(EDGES_FAULT)/$$fault.rpt; \
+	  if $(call edges_run,slow,$(EDGES_FAULT)/$$fault.sdc,$(EDGES_FAULT)/$$fault.rpt,$(EDGES_FAULT)/$$fault.log); then \
+	    echo "$(EDGES_FAULT)/$$fault.rpt: passed with the $$fault fault"; exit 1; fi; \
+	  test -f $(EDGES_FAULT)/$$fault.rpt || { tail -30 $(EDGES_FAULT)/$$fault.log; exit 1; }; \
+	  misses=$$(grep -c "/clk1 .* miss$$" $(EDGES_FAULT)/$$fault.rpt); \
+	  [ "$$misses" -eq $$(($(EDGES_PINS) / 2)) ] || { echo "$(EDGES_FAULT)/$$fault.rpt: $$misses of $$(($(EDGES_PINS) / 2)) clk1 pins missed"; exit 1; }; \
+	  tail -1 $(EDGES_FAULT)/$$fault.rpt | grep -q "^FAIL" || { echo "$(EDGES_FAULT)/$$fault.rpt: no verdict"; exit 1; }; \
+	  echo "memory clock edges self-test: the $$fault fault failed $$misses clk1 pins"; \
+	done

@@ -45,14 +45,15 @@ if {![llength $memory_cells]} {
 
 # Midway between the early and the late arrival of the rising edge, as the
 # partition's own budgets count it; "other" where only another clock or the
-# falling edge arrives, and empty where no clock does
+# falling edge arrives, and empty where no clock does. A memory's port clocks
+# rise with clk, so their rise counts as clk's.
 set arrivals {}
 proc arrival {pin} {
   global arrivals rise
   set name [get_full_name $pin]
   if {![dict exists $arrivals $name]} {
     with_output_to_variable text {report_arrival -digits 6 $pin}
-    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    if {[regexp {\((?:clk|clk_sram_p[01]_q[0-9]+_l[0-9]+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
       dict set arrivals $name [expr {($early + $late) / 2.0 - $rise}]
     } elseif {[regexp { [rf] -?[0-9.]+:-?[0-9.]+} $text]} {
       dict set arrivals $name other
