@@ -339,19 +339,25 @@ def last_crossing(time_ns, wave, level, start, stop, rising):
     return None
 
 
-def read_events(time_ns, waves, read, bit, vdd, loads):
+def read_events(time_ns, waves, read, bit, vdd, loads, sense):
     """The events of one bit that reads a one, in ns: its rise after the
     falling edge (the last rise through 50% before the capture edge, since
     a one read in the cycle before may still be returning to zero) and its
     return to zero after the capture edge. An event that the waveform does
-    not show (the word never fell below 50% between two ones) is left out."""
+    not show (the word never fell below 50% between two ones) is left out.
+    The read's delay is taken at the later of the word's 50% and the sense
+    enable (sense, ns): before the sense enable the word only follows its
+    bit line (at 5 fF it passes 50% up to 0.65 ns earlier at ss), which no
+    read can count on, and taken there the delay steps between 5 and
+    7.5 fF, where a table can't follow it."""
     wave = waves[f"v(dout{read['port']}_{bit})"]
     fall, capture = read["fall"], read["capture"]
     event = {"bit": bit, "load_pf": decks.load_of_bit(loads, bit)}
     middle = last_crossing(time_ns, wave, 0.5 * vdd, fall - 0.2, capture, True)
     if middle is None:
         return event
-    event["delay_ns"] = middle - fall
+    event["word_50_ns"] = middle - fall
+    event["delay_ns"] = max(middle, sense if sense is not None else middle) - fall
     event["margin_50_ns"] = capture - middle
     low = last_crossing(time_ns, wave, 0.1 * vdd, fall - 0.2, middle, True)
     high = first_crossing(time_ns, wave, 0.9 * vdd, middle, capture + 1.0, True)
@@ -375,6 +381,10 @@ def judge_reads(time_ns, waves, reads, vdd, loads):
     """Each read with its verdict at its capture edge and its bits' events."""
     judged = []
     for read in reads:
+        port = read["port"]
+        # the sense enable's last rise before the capture edge
+        sense = last_crossing(time_ns, waves[f"v(xmem.s_en{port})"], vdd / 2, read["fall"] - 0.2,
+                              read["capture"], True)
         wrong = []
         events = []
         for bit in range(32):
@@ -383,10 +393,7 @@ def judge_reads(time_ns, waves, reads, vdd, loads):
             if not (level > 0.9 * vdd if value else level < 0.1 * vdd):
                 wrong.append(bit)
             if value:
-                events.append(read_events(time_ns, waves, read, bit, vdd, loads))
-        port = read["port"]
-        sense = first_crossing(time_ns, waves[f"v(xmem.s_en{port})"], vdd / 2, read["fall"] - 0.2,
-                               read["capture"] + 2.0, True)
+                events.append(read_events(time_ns, waves, read, bit, vdd, loads, sense))
         judged.append({**{key: read[key] for key in ("port", "cycle", "label", "rise", "fall", "capture")},
                        "address": f"{read['address']:#04x}", "word": f"{read['word']:#010x}",
                        "passed": not wrong, "wrong_bits": wrong,
@@ -404,7 +411,8 @@ def summarize_reads(judged, loads, labels):
     read and the earliest return to zero, the median transitions (a word
     drifts up with its bit line before the sense enable and then rises
     sharply, and a return may stall where the next read begins, so single
-    transitions scatter), and how many ones gave each figure."""
+    transitions scatter; the fall is that of the ones that return soonest),
+    and how many ones gave each figure."""
     summary = {}
     for port in (0, 1):
         chosen = [read for read in judged if read["port"] == port and read["label"] in labels]
@@ -414,7 +422,7 @@ def summarize_reads(judged, loads, labels):
             row = {"load_pf": load, "ones": len(events),
                    "passed": not any(decks.load_of_bit(loads, bit) == load
                                      for read in chosen for bit in read["wrong_bits"])}
-            for key, pick in (("delay_ns", max), ("rise_transition_ns", median), ("margin_90_ns", min),
+            for key, pick in (("delay_ns", max), ("word_50_ns", max), ("rise_transition_ns", median), ("margin_90_ns", min),
                               ("margin_50_ns", min), ("return_50_ns", min), ("return_90_ns", min),
                               ("fall_transition_ns", median)):
                 values = [event[key] for event in events if key in event]
@@ -422,6 +430,13 @@ def summarize_reads(judged, loads, labels):
                     raise RuntimeError(f"port {port} at {load} pF: no one shows {key}")
                 row[key] = pick(values)
                 row[f"{key}_count"] = len(values)
+                if key == "fall_transition_ns":
+                    # the fall of the ones that return soonest, which the min arc times
+                    soonest = min(event["return_50_ns"] for event in events if "return_50_ns" in event)
+                    paired = [event[key] for event in events
+                              if key in event and event["return_50_ns"] <= soonest + 0.05]
+                    if paired:
+                        row[key] = median(paired)
                 row[key.replace("_ns", "_range_ns")] = [min(values), max(values)]
             rows.append(row)
         senses = [read["sense_enable_after_fall_ns"] for read in chosen]
