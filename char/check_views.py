@@ -126,7 +126,7 @@ def simulate(corner, views, char, out, parts=("reads", "constraints"), reuse=Fal
                        "reads": judged})
         record.write_text(json.dumps(result, indent=1) + "\n")
     if "constraints" in parts:
-        result["constraints"] = char_run.constraints(corner, out, 4, CHECK_CLOCK, CHECK_DATA)
+        result["constraints"] = char_run.constraints(corner, out, 2, CHECK_CLOCK, CHECK_DATA)
         record.write_text(json.dumps(result, indent=1) + "\n")
     return result
 

@@ -127,37 +127,44 @@ def constraint_point(corner, out, inputs, kind, clock_slew, data_slew, pin_set):
                 raise RuntimeError(f"{kind} at {clock_slew}/{data_slew}: {pin} passes at the scan's end")
             lows[(pin, edge)] = low
             entries += [(direction, low - step + step * k / 10) for k in range(11)]
+            # one coarse step above, where a trial that passed the coarse scan
+            # at its limit of push-out may fail the fine one by a hair
+            entries.append((direction, low + step))
             entries.append((direction, max(coarse)))
         fine_trials[pin] = entries
     second, more = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, fine_trials,
                                         f"fine_{pin_set}", held)
     groups = {}
     contradictions = []
+    marginal = []
     for pin in pins:
         group = pin_group(pin)
         for edge in ("rise", "fall"):
             value = min(second[pin][edge])
-            if value > lows[(pin, edge)] + 1e-9:
-                # the fine scan failed where the coarse one passed
+            if value > lows[(pin, edge)] + step + 1e-9:
+                # the fine scan failed a coarse step above where the coarse one passed
                 contradictions.append(f"{pin} {edge}: coarse {lows[(pin, edge)]:.3f}, fine {value:.3f}")
+            elif value > lows[(pin, edge)] + 1e-9:
+                marginal.append(f"{pin} {edge}: coarse {lows[(pin, edge)]:.3f}, fine {value:.3f}")
             groups.setdefault(group, {}).setdefault(edge, value)
             groups[group][edge] = max(groups[group][edge], value)
-    return groups, contradictions, seconds + more
+    return groups, contradictions, marginal, seconds + more
 
 
 def constraints(corner, out, jobs, clock_slew, data_slew):
     inputs = out / "inputs.sp"
     netlist.input_side(netlist.read_subcircuits(), inputs)
     results = {"clock_slew_ns": clock_slew, "data_slew_ns": data_slew, "seconds": 0.0,
-               "pin_sets": list(PIN_SETS), "contradictions": []}
+               "pin_sets": list(PIN_SETS), "contradictions": [], "marginal": []}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         futures = {(kind, pin_set): pool.submit(constraint_point, corner, out, inputs, kind, clock_slew,
                                                 data_slew, pin_set)
                    for kind in ("setup", "hold") for pin_set in PIN_SETS}
         for (kind, pin_set), future in futures.items():
-            groups, contradictions, elapsed = future.result()
+            groups, contradictions, marginal, elapsed = future.result()
             results.setdefault(kind, {}).update(groups)
             results["contradictions"] += [f"{kind} {text}" for text in contradictions]
+            results["marginal"] += [f"{kind} {text}" for text in marginal]
             results["seconds"] += elapsed
     return results
 
