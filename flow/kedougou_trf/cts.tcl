@@ -20,6 +20,8 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 # partition's pin that much ahead of the top's registers. The skew limit
 # keeps the builder from spending skew on timing.
 source [file join [file dirname [info script]] memory_clocks.tcl]
+order_capture_registers
+detailed_placement
 release_memory_regions
 isolate_divider_clocks
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -101,12 +103,11 @@ foreach partition $partitions {
 # gate's B pin. Its rise is aimed at the mean clock arrival of the memory's
 # capture registers, so that the gate's input leads them by the gate's
 # delay: the read, launched at the fall, gains that much before the capture
-# edge, and the word's hold at the capture still counts from a rise no
-# later than the registers' clock. The builder balances the pins behind
-# the gate and the divider as its sinks, so most rises arrive on their aim.
-# Where one misses it, a buffer drives the gate's B pin and the chain's
-# input together, so that the high phase stays the chain's. It takes the
-# point of the tree and the size that come nearest to the aim.
+# edge. The builder balances the pins behind the gate and the divider as
+# its sinks, so most rises arrive on their aim. Where one misses it, a
+# buffer drives the gate's B pin and the chain's input together, so that
+# the high phase stays the chain's. It takes the point of the tree and the
+# size that come nearest to the aim.
 # Nets of the tree from a leaf net up towards the root
 proc tree_nets {net depth} {
   set nets [list $net]

@@ -75,7 +75,77 @@ proc keep_memory_clock_cells {} {
       [[memory_clock_iterm $wrapper $driver] getNet] setDoNotTouch 1
     }
   }
+  keep_capture_inputs
   puts "Memory clock cells kept: $count"
+}
+
+# The capture register of each read-data bit, by the memory's pin
+proc capture_registers {wrapper} {
+  set memory [[ord::get_db_block] findInst $wrapper.u_sram]
+  set registers {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set pin [$memory findITerm "dout1\[$bit\]"]
+    set found {}
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match $wrapper.* [[$iterm getInst] getName]]} {
+        lappend found [$iterm getInst]
+      }
+    }
+    if {[llength $found] != 1} {
+      error "$wrapper/dout1\[$bit\]: [llength $found] capture registers on its net, not one"
+    }
+    lappend registers [list $pin [lindex $found 0]]
+  }
+  return $registers
+}
+
+# The nets from the read-data pins to the capture registers are kept from
+# repair, which gives the read's setup away on them. Placement buffered
+# them for the length that global placement left, and hold repair on the
+# global routes put three delay cells (2.2 ns at ss) on one whose hold was
+# met by 1.0 ns.
+proc keep_capture_inputs {} {
+  foreach wrapper [memory_wrappers] {
+    foreach entry [capture_registers $wrapper] {
+      [[lindex $entry 0] getNet] setDoNotTouch 1
+    }
+  }
+}
+
+# Global placement leaves the capture registers anywhere in their region,
+# with up to 250 um of wire from a pin whose Liberty allows 27.6 fF, so
+# placement and the routes' repair buffered them at 0.8 ns to the bit.
+# Each register goes above or below its own pin, by turns on the region's
+# rows in the order of the pins, and the legalizer takes it from there.
+proc order_capture_registers {} {
+  set block [ord::get_db_block]
+  set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+  set row_step [expr {round(2.72 * [$block getDbUnitsPerMicron])}]
+  set core_x [[$block getCoreArea] xMin]
+  foreach wrapper [memory_wrappers] {
+    set region [$block findRegion ${wrapper}_read]
+    if {$region eq "NULL"} {
+      error "no read region for $wrapper"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set rows [expr {([$box yMax] - [$box yMin]) / $row_step}]
+    set placed {}
+    foreach entry [capture_registers $wrapper] {
+      lassign $entry pin register
+      lassign [$pin getAvgXY] found x y
+      lappend placed [list $x $register]
+    }
+    set rank 0
+    foreach entry [lsort -integer -index 0 $placed] {
+      lassign $entry x register
+      set width [[$register getMaster] getWidth]
+      set x [expr {$core_x + (($x - $width / 2 - $core_x) / $site) * $site}]
+      set x [expr {max([$box xMin], min($x, [$box xMax] - $width))}]
+      $register setLocation $x [expr {[$box yMin] + ($rank % $rows) * $row_step}]
+      $register setPlacementStatus PLACED
+      incr rank
+    }
+  }
 }
 
 # The memory clock regions hold their cells through global placement. A
@@ -188,9 +258,16 @@ proc check_memory_clock_cells {} {
         lappend faults "net [$net getName] joins [lsort $pins], not $expected"
       }
     }
+    foreach entry [capture_registers $wrapper] {
+      lassign $entry pin register
+      set net [$pin getNet]
+      if {[llength [$net getITerms]] != 2 || ![$net isDoNotTouch]} {
+        lappend faults "net [$net getName] from $wrapper's read-data pin is no longer kept as a single wire"
+      }
+    }
   }
   if {[llength $faults]} {
     error "memory clock cells changed:\n[join $faults \n]"
   }
-  puts "Memory clock cells: [llength [memory_wrappers]] memories as the RTL built them"
+  puts "Memory clock cells: [llength [memory_wrappers]] memories as the RTL built them, read data direct to capture"
 }
