@@ -190,8 +190,10 @@ set group_rules {
   distribute         map        {^u_distribute\.}
   partition_road     road       {^u_quadrant[0-3]/(road_read|road_word\[[0-9]+\]|road_def\[[0-9]+\])$}
   memory_port1       road       {^u_road_ram_q[0-3]_l[0-2]\.u_sram/(csb1|addr1\[[0-9]+\]|dout1\[[0-9]+\])$}
+  memory_capture     road       {^u_road_ram_q[0-3]_l[0-2]\.road_word_q\[[0-9]+\]}
   road_port          road       {^u_road_port[0-3]\.}
   memory_port0       register   {^u_road_ram_q[0-3]_l[0-2]\.u_sram/(csb0|web0|(wmask0|addr0|din0|dout0)\[[0-9]+\])$}
+  memory_divider     register   {^u_road_ram_q[0-3]_l[0-2]\.u_divider\.}
   register_ports     register   {^cfg_(req|we|ack|(addr|wdata|rdata)\[[0-9]+\])$}
   register_logic     register   {^u_(cfg_port|regfile|mem_ctrl_q[0-3]_l[0-2])\.}
   partition_cand     candidates {^u_quadrant[0-3]/(cand_valid|cand_data\[[0-9]+\])$}
