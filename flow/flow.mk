@@ -46,6 +46,38 @@ $(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py $(SRAM_KIT)/lib/$(notdir $(
 	$(PYTHON) flow/common/sram_views.py --lib $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) \
 	  --lef $(SRAM_KIT)/lef/$(SRAM).lef --release dout1=$(SRAM_RELEASE) --out $(SRAM_VIEWS)
 
+# CHARACTERIZED MEMORY VIEWS
+# With SRAM_VIEW=char the memory is timed on its own views at ss, tt and ff,
+# written by char/sram_liberty.py from the characterization's record in
+# char/measured. make sram-char-record copies that record from the benches'
+# results in build/char (char/char.mk), which take hours of simulation and
+# run outside the flow.
+SRAM_VIEW ?= kit
+SRAM_CHAR_VIEWS := $(SRAM_VIEWS)/char
+SRAM_CHAR_LIBS := $(foreach corner,ss tt ff,$(SRAM_CHAR_VIEWS)/$(SRAM)_$(corner).lib)
+SRAM_RECORD := $(sort $(wildcard char/measured/*/measured.json))
+
+$(SRAM_CHAR_LIBS) &: char/sram_liberty.py char/sram_netlist.py char/sram_decks.py $(SRAM_RECORD)
+	$(PYTHON) char/sram_liberty.py --char char/measured --out $(SRAM_CHAR_VIEWS)
+
+.PHONY: sram-char-record
+sram-char-record:
+	rm -rf char/measured
+	for result in $(BUILD)/char/*/measured.json; do \
+	  folder=$$(basename $$(dirname $$result)); \
+	  mkdir -p char/measured/$$folder && cp $$result char/measured/$$folder/; \
+	done
+
+ifeq ($(SRAM_VIEW),char)
+SRAM_LIB_SLOW := $(SRAM_CHAR_VIEWS)/$(SRAM)_ss.lib
+SRAM_LIB_TYPICAL := $(SRAM_CHAR_VIEWS)/$(SRAM)_tt.lib
+SRAM_LIB_FAST := $(SRAM_CHAR_VIEWS)/$(SRAM)_ff.lib
+else
+SRAM_LIB_SLOW := $(SRAM_LIB)
+SRAM_LIB_TYPICAL := $(SRAM_LIB)
+SRAM_LIB_FAST := $(SRAM_LIB)
+endif
+
 # CELLS
 # The kit's probe and low-power cells are never used. Synthesis also leaves
 # out flops without a plain scan twin, latches, clock, delay and scan
@@ -98,9 +130,9 @@ SDC_kedougou_trf := constraints/kedougou_trf.sdc
 VIEW_SDC_kedougou_trf := constraints/kedougou_trf.sdc
 CLOCKS_kedougou_trf := clk cfg_clk
 BLACKBOXES_kedougou_trf := trf_quadrant
-MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_ss.lib
-MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_tt.lib
-MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_ff.lib
+MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB_SLOW) $(BUILD)/top_views/trf_quadrant_ss.lib
+MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB_TYPICAL) $(BUILD)/top_views/trf_quadrant_tt.lib
+MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB_FAST) $(BUILD)/top_views/trf_quadrant_ff.lib
 MACRO_LEFS_kedougou_trf := $(SRAM_LEF) $(PART_LEF)
 MACRO_GDS_kedougou_trf := $(SRAM_GDS) $(PART)/final.gds
 
@@ -214,11 +246,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # The top's layout needs the memory's run-time views and the partition's.
-$(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) \
+$(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) $(sort $(SRAM_LIB_SLOW) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST)) \
   $(PART_LEF) $(addprefix $(BUILD)/top_views/trf_quadrant_,ss.lib tt.lib ff.lib)
 
 .PHONY: sram-views
-sram-views: $(SRAM_LIB) $(SRAM_LEF)
+sram-views: $(SRAM_LIB) $(SRAM_LEF) $(sort $(SRAM_LIB_SLOW) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST))
 
 # AUDIT
 # build/LEVEL/reports/STAGE.audit: what CI holds every stage to, besides
@@ -235,10 +267,12 @@ $(BUILD)/%.audit: FORCE
 FLAT := $(BUILD)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 
-$(FLAT)/%.rpt: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
+$(FLAT)/%.rpt: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl flow/common/flat_load.tcl $(SDC_kedougou_trf) \
+  $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
 	@mkdir -p $(FLAT)
 	$(call flow_env,kedougou_trf) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$@ \
+	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_OUT=$@ \
+	  FLAT_SRAM_LIB=$(if $(filter %_fast,$*),$(SRAM_LIB_FAST),$(SRAM_LIB_SLOW)) \
 	  $(PNR) -log $(FLAT)/$*.log flow/common/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $(FLAT)/$*.log; exit 1; }
 	@cat $@
 
@@ -250,7 +284,7 @@ flat-timing-selftest: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/com
 	@mkdir -p $(FLAT)/fault
 	@echo 'set_clock_uncertainty -hold 1.0 [get_clocks clk]' > $(FLAT)/fault/hold.sdc
 	@if $(call flow_env,kedougou_trf) FLAT_MODE=func FLAT_CORNER=fast \
-	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) \
+	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB_FAST) \
 	  FLAT_OUT=$(FLAT)/fault/func_fast.rpt FLAT_EXTRA_SDC=$(FLAT)/fault/hold.sdc \
 	  $(PNR) -log $(FLAT)/fault/func_fast.log flow/common/flat_timing.tcl > /dev/null 2>&1; then \
 	  echo "flat timing passed with 1 ns of hold uncertainty"; exit 1; fi
