@@ -38,7 +38,12 @@ CHECK_DATA = 0.3                         # ns, between the constraint tables' 0.
 CHECK_CLOCK = 0.15                       # ns, a constraint table clock transition
 PHASE_LOAD = 0.01                        # pF on every dout bit in the phase scans (sram_decks.period_bench)
 # (relative, absolute ns): a figure passes within the larger of the two
-TOLERANCE = {"delay": (0.05, 0.020), "transition": (0.10, 0.010), "constraint": (0.0, 0.040)}
+# Transitions take 25%: a word's rise begins on its bit line's drift before
+# the sense enable, and the 10% point scatters by up to 0.3 ns from read to
+# read at light loads (the capture register's setup moves by about 0.08 ns
+# for 0.3 ns of data transition at ss). Constraints take 0.04 ns, four steps
+# of the fine scan.
+TOLERANCE = {"delay": (0.05, 0.020), "transition": (0.25, 0.020), "constraint": (0.0, 0.040)}
 
 
 # THE CHECK RUNS
@@ -186,7 +191,9 @@ def compare(view, check):
                      "bound": bound, "passed": abs(difference) <= bound})
 
     slew = check["clock_slew_ns"]
+    cell = liberty.find(view, "cell", netlist.CELL)
     for port in (0, 1):
+        limit = float(liberty.attr(liberty.find(cell, "bus", f"dout{port}"), "max_capacitance"))
         summary = check["nominal"][f"port{port}"]
         if not summary["passed"]:
             rows.append({"figure": f"port {port} reads", "table": None, "simulated": None, "difference": None,
@@ -194,6 +201,11 @@ def compare(view, check):
         for row in summary["by_load"]:
             load = row["load_pf"]
             pin = f"dout{port}"
+            if load > limit + 1e-9:
+                rows.append({"figure": f"{pin} at {load} pF: beyond the view's max_capacitance ({limit} pF), "
+                             "not judged", "table": None, "simulated": None, "difference": None, "bound": None,
+                             "passed": True})
+                continue
             for kind, key, measured, sort in (("falling_edge", "cell_rise", "delay_ns", "delay"),
                                               ("falling_edge", "rise_transition", "rise_transition_ns", "transition"),
                                               ("rising_edge", "cell_fall", "return_50_ns", "delay"),

@@ -372,6 +372,8 @@ def read_events(time_ns, waves, read, bit, vdd, loads, sense):
         return event
     event["margin_90_ns"] = capture - high
     if low is not None:
+        # 10% to 90%, the 10% point on the bit-line drift: slower than the
+        # sensed edge, so the capture register's setup is taken on the safe side
         event["rise_transition_ns"] = high - low
     # port 0's word may take 9 ns to return to zero at 0.1 pF at ss
     window = capture + 15.0
@@ -429,7 +431,8 @@ def summarize_reads(judged, loads, labels):
             row = {"load_pf": load, "ones": len(events),
                    "passed": not any(decks.load_of_bit(loads, bit) == load
                                      for read in chosen for bit in read["wrong_bits"])}
-            for key, pick in (("delay_ns", max), ("word_50_ns", max), ("rise_transition_ns", median), ("margin_90_ns", min),
+            for key, pick in (("delay_ns", max), ("word_50_ns", max), ("rise_transition_ns", median),
+                              ("margin_90_ns", min),
                               ("margin_50_ns", min), ("return_50_ns", min), ("return_90_ns", min),
                               ("fall_transition_ns", median)):
                 values = [event[key] for event in events if key in event]

@@ -550,7 +550,7 @@ exit
     for tool, head in (("sta", ""), ("laypnr", "".join(f"read_lef {lef}\n" for lef in lefs))):
         script = folder / f"{tool}.tcl"
         script.write_text(head + body)
-        result = subprocess.run([tool, "-no_init", "-no_splash", "-exit", str(script)],
+        result = subprocess.run([tool, "-no_init", "-no_splash", "-exit", str(script.resolve())],
                                 capture_output=True, text=True, cwd=folder, timeout=600)
         text = result.stdout + result.stderr
         (folder / f"{tool}.log").write_text(text)
