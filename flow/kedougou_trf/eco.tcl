@@ -634,10 +634,19 @@ for {set round 1} {$round <= 3} {incr round} {
   set report [open $build/reports/eco_slew.rpt]
   set drivers {}
   set far_pins {}
+  set stranded {}
   foreach line [split [read $report] \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
     # Antenna diodes and load gates on a long wire follow its other pins.
-    if {[regexp {^(ANTENNA_|antload)} $name]} continue
+    # Once repeaters have taken those pins, one left over the limit guards
+    # only the wire that leads to it: it is taken out, and the antenna
+    # check after routing puts in what the new wires need.
+    if {[regexp {^(ANTENNA_|antload)} $name]} {
+      if {$round > 1} {
+        dict set stranded [string range $name 0 [expr {[string last / $name] - 1}]] 1
+      }
+      continue
+    }
     set load [get_pins [string map {[ \\[ ] \\]} $name]]
     set pin $load
     if {[get_property $pin direction] ne "output"} {
@@ -664,9 +673,19 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   close $report
-  if {![llength $drivers] && ![dict size $far_pins]} break
+  if {![llength $drivers] && ![dict size $far_pins] && ![dict size $stranded]} break
   set snapshot [take_snapshot]
   global_route -start_incremental
+  foreach name [dict keys $stranded] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    puts "ECO: $name taken out, over the slew limit at the end of a repeated wire"
+  }
   dict for {name master} $drivers {
     puts "ECO: $name widened to $master"
     replace_cell [get_cells $name] $master
@@ -689,8 +708,9 @@ for {set round 1} {$round <= 3} {incr round} {
   route_again
   # A repeater's new wire to a partition pin broke the met4 antenna ratio
   # by 1% at sign-off while the flow's check passed, so such wires are
-  # repaired with the margin of global routing.
-  if {[dict size $far_pins]} {
+  # repaired with the margin of global routing, as are wires that lost
+  # their antenna cells.
+  if {[dict size $far_pins] || [dict size $stranded]} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route -output_drc $build/reports/eco_drc.rpt \
       -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
