@@ -417,3 +417,17 @@ its coverage and mutants are at their bars.
      - --
      - --
      - --
+
+   * - `R31 <r31-road-memory-clocks-layout.rst>`_
+     - RTL of ``50f6fd2`` (memory port clocks), flow of ``ab593b6``
+     - both, ``make all``, flat timing, project checks, sign-off slack and
+       electrical
+     - final at both levels; sign-off slack and electrical pass; the
+       capture misses by 0.15 to 0.52 ns with the simulated read at ss
+       (estimate)
+     - +0.667 (flat +0.380)
+     - 0
+     - +0.099 (flat +0.102)
+     - 0
+     - 0
+     - 310,848
