@@ -41,12 +41,15 @@ foreach quadrant {0 1 2 3} {
 set_clock_uncertainty -setup 0.27 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# The layout steps time the memories on the kit's view, whose input hold is
+# The kit's view of the memory is typical only, with an input hold of
 # -0.056 ns, while simulation gave up to +0.35 ns on port 0 and +0.29 ns on
-# port 1 at ss. Hold at the memory pins is repaired with that difference in
-# hand. The port clocks reach nothing but the memories, so their hold
-# uncertainty covers exactly those pins.
-if {$mode eq "layout"} {
+# port 1 at ss. Where the layout steps time the memory on that view, hold at
+# its pins is repaired with that difference in hand. The characterized views
+# carry the simulated hold themselves and need no margin. The port clocks
+# reach nothing but the memories, so their hold uncertainty covers exactly
+# those pins.
+set kit_memory_view [llength [get_libs -quiet *sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C*]]
+if {$mode eq "layout" && $kit_memory_view} {
   set_clock_uncertainty -hold [expr {0.05 + 0.41}] [get_clocks clk_sram_p0_*]
   set_clock_uncertainty -hold [expr {0.05 + 0.35}] [get_clocks clk_sram_p1_*]
 }
@@ -57,14 +60,27 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The road memory has a typical view only, so it takes twice the derate.
-set memory [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-set_timing_derate -early 0.90 -cell_delay $memory
-set_timing_derate -late 1.10 -cell_delay $memory
+# On the kit's view, which is typical only, the road memory takes twice the
+# derate. Its characterized views at ss, tt and ff take the common one.
+if {$kit_memory_view} {
+  set memory [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+  set_timing_derate -early 0.90 -cell_delay $memory
+  set_timing_derate -late 1.10 -cell_delay $memory
+}
 
-# The memory's address and mask pins have a 0.04 ns slew limit that no cell
-# meets. They are held to this limit instead, as every other pin is.
-set_max_transition 0.75 [current_design]
+# SLEW
+# Every clock and data path is held to 0.75 ns, the memory's address and
+# mask pins included, whose 0.04 ns limit in the kit's view no cell meets.
+# The read data are the exception. The memory's dout pins rise in 1.3 to
+# 1.8 ns at ss, its own edge, which no buffer can shorten, so the paths that
+# the port clocks launch are held to the capture flop's Liberty limit of
+# 1.5 ns instead. Each of those pins drives one gate or flop beside it, which
+# keeps the rise under that limit. OpenSTA only tightens a limit per clock,
+# so the design takes 1.5 ns and the clocks the rest. A net that no clock
+# reaches, such as the reset pins' own, keeps its cells' Liberty limit.
+set_max_transition 1.5 [current_design]
+set_max_transition -clock_path 0.75 [all_clocks]
+set_max_transition -data_path 0.75 [get_clocks {clk cfg_clk}]
 
 # TEST CONTROLS
 # Functional mode holds both scan controls low, shift holds them high. The
