@@ -171,8 +171,10 @@ keep_memory_clock_cells
 # MEMORY CLOCK REGIONS
 # Each memory's road word capture stands in a region along its dout1 pins,
 # its delay chain and gate in one beside its port-1 clock pin on the same
-# edge, and its divider in one beside its port-0 clock pin on the other
-# edge. A region takes the first three rows beyond the halo, so that the
+# edge, its register read in one along its dout0 pins on the other edge,
+# and its divider in one beside its port-0 clock pin there. A region takes
+# the first three rows beyond the halo, four for the register read, whose
+# gates come with its flops, so that the
 # channel's other rows take the buffers of the nets that leave it: the
 # legalizer keeps every cell outside a group out of the group's region. The
 # scan swap builds the flops anew, so the regions are filled after it.
@@ -182,8 +184,11 @@ set row_base [microns [[$block getCoreArea] yMin]]
 
 # The box of a region beside the given pins of a memory, which must lie on
 # its top or bottom edge, in microns
-proc region_beside {memory pins reach} {
+proc region_beside {memory pins reach {depth_rows 0}} {
   global row_height region_rows row_base
+  if {$depth_rows == 0} {
+    set depth_rows $region_rows
+  }
   set inst [$::block findInst $memory]
   set box [$inst getBBox]
   set x0 1e9
@@ -207,7 +212,7 @@ proc region_beside {memory pins reach} {
   }
   set x0 [expr {max($x0 - $reach, [microns [$box xMin]])}]
   set x1 [expr {min($x1 + $reach, [microns [$box xMax]])}]
-  set depth [expr {$region_rows * $row_height}]
+  set depth [expr {$depth_rows * $row_height}]
   if {[lindex $edges 0] eq "top"} {
     set rows [expr {ceil(([microns [$box yMax]] + 10.0 - $row_base) / $row_height)}]
     set y0 [expr {$row_base + $rows * $row_height}]
@@ -246,8 +251,14 @@ proc cell_area {insts} {
 set region_boxes {}
 foreach wrapper [memory_wrappers] {
   set read_pins {}
+  set register_pins {}
   for {set bit 0} {$bit < 32} {incr bit} {
     lappend read_pins "dout1\[$bit\]"
+    lappend register_pins "dout0\[$bit\]"
+  }
+  set register {}
+  foreach entry [register_read_cells $wrapper] {
+    lappend register [lindex $entry 1] [lindex $entry 2]
   }
   set read {}
   set shaper {}
@@ -263,10 +274,10 @@ foreach wrapper [memory_wrappers] {
     }
   }
   # Reach along the edge beyond the pins, in um
-  foreach {suffix pins reach members} [list read $read_pins 15.0 $read shaper {clk1} 30.0 $shaper \
-      port0 {clk0} 30.0 $divider] {
+  foreach {suffix pins reach rows members} [list read $read_pins 15.0 3 $read shaper {clk1} 30.0 3 $shaper \
+      register $register_pins 15.0 4 $register port0 {clk0} 30.0 3 $divider] {
     set name ${wrapper}_$suffix
-    lassign [region_beside $wrapper.u_sram $pins $reach] x0 y0 x1 y1
+    lassign [region_beside $wrapper.u_sram $pins $reach $rows] x0 y0 x1 y1
     set free [row_area $x0 $y0 $x1 $y1]
     set used [cell_area $members]
     # Half the rows stay free for the repairs' buffers, which join no group.

@@ -99,15 +99,125 @@ proc capture_registers {wrapper} {
   return $registers
 }
 
+# The register read of each bit, by the memory's dout0 pin: the gate that
+# the pin drives, which holds the word while the read is not due, and the
+# flop behind it (u_mem_ctrl_q*_l*.read_word)
+proc register_read_cells {wrapper} {
+  set memory [[ord::get_db_block] findInst $wrapper.u_sram]
+  set cells {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set pin [$memory findITerm "dout0\[$bit\]"]
+    set loads {}
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "$wrapper/dout0\[$bit\]: [llength $loads] loads on its net, not one"
+    }
+    set gate [[lindex $loads 0] getInst]
+    set flops {}
+    foreach output [$gate getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend flops [$iterm getInst]
+        }
+      }
+    }
+    if {[llength $flops] != 1} {
+      error "$wrapper/dout0\[$bit\]: [llength $flops] flops behind [$gate getName], not one"
+    }
+    lappend cells [list $pin $gate [lindex $flops 0]]
+  }
+  return $cells
+}
+
+# The net between a register read's gate and its flop
+proc register_read_net {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$gate getName] drives no net"
+}
+
+# Synthesis, timing the memory on its characterized view, put a pair of
+# inverters between some read-data pins and their loads for the word's slow
+# rise. Each buffer or inverter pair that is a read-data net's only load is
+# taken out, and its loads join that net.
+proc remove_read_buffers {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach wrapper [memory_wrappers] {
+    set memory [$block findInst $wrapper.u_sram]
+    foreach port {dout0 dout1} {
+      for {set bit 0} {$bit < 32} {incr bit} {
+        set net [[$memory findITerm "$port\[$bit\]"] getNet]
+        while {1} {
+          set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+          if {[llength $loads] != 1} break
+          set first [[lindex $loads 0] getInst]
+          set cells [list $first]
+          set master [[$first getMaster] getName]
+          if {[regexp {__(clk)?inv_[0-9]+$} $master]} {
+            set output [[$first findITerm Y] getNet]
+            set second [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+            if {[llength $second] != 1 || ![regexp {__(clk)?inv_[0-9]+$} [[[lindex $second 0] getMaster] getName]]} break
+            lappend cells [lindex $second 0]
+            set output [[[lindex $second 0] findITerm Y] getNet]
+          } elseif {[regexp {__(clk)?buf_[0-9]+$} $master]} {
+            set output [[$first findITerm X] getNet]
+          } else {
+            break
+          }
+          set moved [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+          set nets {}
+          foreach cell $cells {
+            foreach iterm [$cell getITerms] {
+              if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend nets [$iterm getNet]
+                $iterm disconnect
+              }
+            }
+            odb::dbInst_destroy $cell
+            incr count
+          }
+          foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $net
+          }
+          foreach other [lsort -unique $nets] {
+            if {$other ne $net && ![llength [$other getITerms]]} {
+              odb::dbNet_destroy $other
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "Read-data buffers taken out: $count cells"
+}
+
 # The nets from the read-data pins to the capture registers are kept from
 # repair, which gives the read's setup away on them. Placement buffered
 # them for the length that global placement left, and hold repair on the
 # global routes put three delay cells (2.2 ns at ss) on one whose hold was
-# met by 1.0 ns.
+# met by 1.0 ns. The register read's nets from dout0 are kept alike: their
+# word rises in up to 1.5 ns at ss, which a buffer cannot shorten, and
+# repeaters on them cost 4.6 ns on a read whose flops stood across the die.
 proc keep_capture_inputs {} {
+  remove_read_buffers
   foreach wrapper [memory_wrappers] {
     foreach entry [capture_registers $wrapper] {
       [[lindex $entry 0] getNet] setDoNotTouch 1
+    }
+    foreach entry [register_read_cells $wrapper] {
+      lassign $entry pin gate flop
+      [$pin getNet] setDoNotTouch 1
+      [register_read_net $gate] setDoNotTouch 1
     }
   }
 }
@@ -145,6 +255,35 @@ proc order_capture_registers {} {
       $register setPlacementStatus PLACED
       incr rank
     }
+
+    # Register read: the gate over its pin and the flop beside it, by turns
+    # on the rows of the region along the dout0 pins
+    set region [$block findRegion ${wrapper}_register]
+    if {$region eq "NULL"} {
+      error "no register read region for $wrapper"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set rows [expr {([$box yMax] - [$box yMin]) / $row_step}]
+    set placed {}
+    foreach entry [register_read_cells $wrapper] {
+      lassign $entry pin gate flop
+      lassign [$pin getAvgXY] found x y
+      lappend placed [list $x $gate $flop]
+    }
+    set rank 0
+    foreach entry [lsort -integer -index 0 $placed] {
+      lassign $entry x gate flop
+      set gate_width [[$gate getMaster] getWidth]
+      set flop_width [[$flop getMaster] getWidth]
+      set x [expr {$core_x + (($x - $gate_width / 2 - $core_x) / $site) * $site}]
+      set x [expr {max([$box xMin], min($x, [$box xMax] - $gate_width - $flop_width))}]
+      set y [expr {[$box yMin] + ($rank % $rows) * $row_step}]
+      $gate setLocation $x $y
+      $flop setLocation [expr {$x + $gate_width}] $y
+      $gate setPlacementStatus PLACED
+      $flop setPlacementStatus PLACED
+      incr rank
+    }
   }
 }
 
@@ -156,7 +295,7 @@ proc order_capture_registers {} {
 proc release_memory_regions {} {
   set count 0
   foreach group [[ord::get_db_block] getGroups] {
-    if {[regexp {^u_road_ram_q[0-9]+_l[0-9]+_(read|shaper|port0)$} [$group getName]]} {
+    if {[regexp {^u_road_ram_q[0-9]+_l[0-9]+_(read|register|shaper|port0)$} [$group getName]]} {
       odb::dbGroup_destroy $group
       incr count
     }
@@ -265,9 +404,17 @@ proc check_memory_clock_cells {} {
         lappend faults "net [$net getName] from $wrapper's read-data pin is no longer kept as a single wire"
       }
     }
+    foreach entry [register_read_cells $wrapper] {
+      lassign $entry pin gate flop
+      foreach net [list [$pin getNet] [register_read_net $gate]] {
+        if {[llength [$net getITerms]] != 2 || ![$net isDoNotTouch]} {
+          lappend faults "net [$net getName] of $wrapper's register read is no longer kept as a single wire"
+        }
+      }
+    }
   }
   if {[llength $faults]} {
     error "memory clock cells changed:\n[join $faults \n]"
   }
-  puts "Memory clock cells: [llength [memory_wrappers]] memories as the RTL built them, read data direct to capture"
+  puts "Memory clock cells: [llength [memory_wrappers]] memories as the RTL built them, read data direct to capture and register read"
 }
