@@ -148,6 +148,10 @@ proc capture_arrival {wrapper} {
   mean [lmap pin [capture_pins $wrapper] { arrival $pin }]
 }
 
+proc capture_early {wrapper} {
+  expr {[capture_arrival $wrapper] * $::capture_early_ratio}
+}
+
 proc divider_arrival {wrapper} {
   set pins [lsearch -all -inline -glob $::top_clock_pins $wrapper.u_divider.*]
   if {![llength $pins]} {
@@ -233,6 +237,55 @@ foreach wrapper $wrappers {
   estimate_parasitics -placement
   puts [format "Memory %s: shaped rise from %.3f to %.3f, aim %.3f, %s on %s" $wrapper $before \
     [arrival $wrapper.u_sram/clk1] $aim $master [$net getName]]
+}
+
+# CAPTURE SKEW
+# Each memory's capture registers are clocked later than its shaper's input
+# by the capture skew, so that the read of port 1 gains it before the next
+# edge of clk. A clock buffer at the registers' middle drives all 32, and a
+# delay cell ahead of it takes the size that comes nearest to the gap.
+set capture_delay_cells {}
+foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1
+              clkdlybuf4s50_2} {
+  lappend capture_delay_cells sky130_fd_sc_hd__$name
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach wrapper $wrappers {
+  set pins [capture_pins $wrapper]
+  set shaper [arrival $wrapper.u_shaper.u_gate/B]
+  set before [capture_early $wrapper]
+  set gap [expr {$shaper + $capture_skew - $before}]
+  if {$gap <= $capture_tolerance} {
+    puts [format "Memory %s: capture registers' early clock %.3f ns after the shaper's input" $wrapper \
+      [expr {$before - $shaper}]]
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+    lappend xs [expr {double($x) / $dbu}]
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  set middle [list [mean $xs] [mean $ys]]
+  set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $pins] \
+    -load_pins_on_diff_nets -buffer_name $wrapper.capture_clock -net_name $wrapper.capture_clock -location $middle]
+  set cell [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] \
+    -load_pins [get_pins [get_full_name $driver]/A] \
+    -buffer_name $wrapper.capture_delay -net_name $wrapper.capture_delay -location $middle]
+  set best {}
+  foreach master $capture_delay_cells {
+    replace_cell $cell $master
+    estimate_parasitics -placement
+    set error [expr {abs($shaper + $capture_skew - [capture_early $wrapper])}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  replace_cell $cell [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "Memory %s: capture registers' early clock from %.3f to %.3f ns after the shaper's input, %s" \
+    $wrapper [expr {$before - $shaper}] [expr {[capture_early $wrapper] - $shaper}] [lindex $best 0]]
 }
 
 # BRANCH FIGURES

@@ -298,11 +298,13 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
     lassign $entry clock_pin least nearest greatest
     dict set register_gaps $name [list $clock_pin [expr {($least + $greatest) / 2.0}] $nearest]
   }
-  # The shaped clock's rise is aimed at its capture registers, as in the
-  # clock tree stage, where they will stand once their own delay cells are in.
-  # Only an early rise is mended, by a cell that drives the gate's B pin and
-  # the chain's input together. The divided clock has no aim: its same-edge
-  # hold at the memory is met by hold repair.
+  # The shaper's input is aimed the capture skew ahead of its capture
+  # registers' early clock, where they will stand once their own delay
+  # cells are in. An
+  # early input is mended by a cell that drives the gate's B pin and the
+  # chain's input together, a late one by a cell ahead of the registers'
+  # clock buffer from the clock tree stage. The divided clock has no aim:
+  # its same-edge hold at the memory is met by hold repair.
   proc capture_aim {wrapper} {
     global top_clock_pins register_gaps register_tolerance
     set times {}
@@ -323,16 +325,33 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
     return [mean $times]
   }
 
+  proc capture_clock_input {wrapper} {
+    set pins [lsearch -all -inline -glob $::top_clock_pins $wrapper.road_word_q*]
+    set net [[[$::block findInst [string range [lindex $pins 0] 0 end-4]] findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match $wrapper.capture_clock* [[$driver getInst] getName]]} {
+      return [get_pins [[$driver getInst] getName]/A]
+    }
+    return [get_pins $pins]
+  }
+
   set shaped_aims {}
   foreach wrapper $wrappers {
-    set aim [capture_aim $wrapper]
+    set aim [expr {[capture_aim $wrapper] * $capture_early_ratio - $capture_skew}]
     dict set shaped_aims $wrapper $aim
-    set gap [expr {$aim - [arrival $wrapper.u_sram/clk1]}]
-    puts [format "Memory %s: shaped rise %.3f ns before its aim of %.3f" $wrapper $gap $aim]
+    set gap [expr {$aim - [arrival $wrapper.u_shaper.u_gate/B]}]
+    puts [format "Memory %s: shaper's input %.3f ns before its aim of %.3f" $wrapper $gap $aim]
     if {$gap > $memory_tolerance} {
       lappend clock_gaps [list "$wrapper shaper" \
         [get_pins [list $wrapper.u_shaper.u_gate/B $wrapper.u_shaper.u_delay0/A]] $gap \
         [beside $wrapper.u_sram clk1]]
+    } elseif {$gap < -$capture_tolerance} {
+      set loads [capture_clock_input $wrapper]
+      set cell [get_cells -of_objects [lindex $loads 0]]
+      lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      lappend clock_gaps [list "$wrapper capture" $loads [expr {-$gap}] \
+        [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
     }
   }
 
@@ -478,8 +497,8 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
         [expr {$target - [partition_arrival $partition]}]]
     }
     foreach wrapper $wrappers {
-      puts [format "Memory %s: shaped rise %.3f ns before its aim once routed" $wrapper \
-        [expr {[dict get $shaped_aims $wrapper] - [arrival $wrapper.u_sram/clk1]}]]
+      puts [format "Memory %s: shaper's input %.3f ns before its aim once routed" $wrapper \
+        [expr {[dict get $shaped_aims $wrapper] - [arrival $wrapper.u_shaper.u_gate/B]}]]
     }
     dict for {name entry} $register_gaps {
       lassign $entry clock_pin gap partition
@@ -647,7 +666,9 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       continue
     }
-    set load [get_pins [string map {[ \\[ ] \\]} $name]]
+    # A port over the limit has no driver here to widen.
+    set load [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$load eq ""} continue
     set pin $load
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
