@@ -122,14 +122,15 @@ dict for {name master} $synthesized {
 # KINDS
 # Prefixes of the tools as found in the stages' databases, and those of
 # flow/*/cts.tcl and eco.tcl. Clock branch cells take their macro's name,
-# tie cells their load's name and a number.
+# or their memory wrapper's for the capture registers' clock, tie cells
+# their load's name and a number.
 set macro_names {}
 foreach instance [$block getInsts] {
   if {[dict get $roles [[$instance getMaster] getName]] eq "block"} {
     lappend macro_names [regsub -all {[\[\].$^*+?(){}|\\]} [string map {\\ {}} [$instance getName]] {\\&}]
   }
 }
-set branch_pattern "^(([join $macro_names |])_(clock_delay|clk\[0-9\]+_clock)|reset_partitions)\[0-9\]*\$"
+set branch_pattern "^(([join $macro_names |])_(clock_delay|clk\[0-9\]+_clock)|u_road_ram_q\[0-9\]+_l\[0-9\]+\\.capture_(clock|delay)|reset_partitions)\[0-9\]*\$"
 
 set kinds [list \
   synthesized {synthesized logic} netlist same \
