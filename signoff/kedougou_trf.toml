@@ -17,10 +17,12 @@ name = "shift"
 sdc = ["constraints/kedougou_trf.sdc"]
 
 # MACROS
+# The road memory is timed on its characterized views (make SRAM_VIEW=char).
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sram_model.v"]
+lib = { slow = "build/sram/char/sky130_sram_1kbyte_1rw1r_32x256_8_ss.lib", typical = "build/sram/char/sky130_sram_1kbyte_1rw1r_32x256_8_tt.lib", fast = "build/sram/char/sky130_sram_1kbyte_1rw1r_32x256_8_ff.lib" }
 
 [[macro]]
 name = "trf_quadrant"
