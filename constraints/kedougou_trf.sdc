@@ -78,9 +78,16 @@ if {$kit_memory_view} {
 # keeps the rise under that limit. OpenSTA only tightens a limit per clock,
 # so the design takes 1.5 ns and the clocks the rest. A net that no clock
 # reaches, such as the reset pins' own, keeps its cells' Liberty limit.
-set_max_transition 1.5 [current_design]
-set_max_transition -clock_path 0.75 [all_clocks]
-set_max_transition -data_path 0.75 [get_clocks {clk cfg_clk}]
+# The layout steps hold every pin to 0.75 ns, since test_mode, held there by
+# case analysis, reaches its loads with no clock and would be left at 0.82
+# ns. Its read-data nets are kept from repair there and only reported.
+if {$mode eq "layout"} {
+  set_max_transition 0.75 [current_design]
+} else {
+  set_max_transition 1.5 [current_design]
+  set_max_transition -clock_path 0.75 [all_clocks]
+  set_max_transition -data_path 0.75 [get_clocks {clk cfg_clk}]
+}
 
 # TEST CONTROLS
 # Functional mode holds both scan controls low, shift holds them high. The
