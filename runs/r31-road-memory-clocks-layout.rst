@@ -67,14 +67,14 @@ Results
 Sign-off (``--only slack,electrical``, both groups passed at both levels),
 in ns:
 
-==============  ==============  ==============  ==============  ==============
-Level and mode  ss setup, hold  tt setup, hold  ff setup, hold  Release 1.2
-==============  ==============  ==============  ==============  ==============
-Partition func  +0.026, +0.400  +0.749, +0.169  +1.046, +0.077  +0.056, +0.070
-Partition shift +15.374, +0.400 +16.097, +0.169 +16.394, +0.077
-Top func        +0.667, +0.484  +1.411, +0.202  +1.705, +0.099  +0.370, +0.090
-Top shift       +1.527, +0.484  +5.428, +0.202  +6.918, +0.099
-==============  ==============  ==============  ==============  ==============
+================  ================  ================  ================  ================
+Level and mode    ss setup, hold    tt setup, hold    ff setup, hold    Release 1.2
+================  ================  ================  ================  ================
+Partition func    +0.026, +0.400    +0.749, +0.169    +1.046, +0.077    +0.056, +0.070
+Partition shift   +15.374, +0.400   +16.097, +0.169   +16.394, +0.077
+Top func          +0.667, +0.484    +1.411, +0.202    +1.705, +0.099    +0.370, +0.090
+Top shift         +1.527, +0.484    +5.428, +0.202    +6.918, +0.099
+================  ================  ================  ================  ================
 
 Flat timing of the assembly: func setup +0.380 ns at ss, hold +0.102 ns at
 ff; shift setup +1.415 ns at ss, hold +0.102 ns at ff. The second budget
@@ -172,3 +172,99 @@ What was not run
   rising arc stays zero and its hold repair is pessimistic.
 - The layout picture in the documents was not redrawn. The picture of this
   layout, with the regions framed, was drawn to the build folder.
+
+Characterized views
+-------------------
+
+The top was built again with ``make SRAM_VIEW=char`` on the memory's
+characterized ss view. The tt and ff views did not exist yet, so the layout
+and the figures below take the kit's view (with the 1.80 ns return on
+dout1) at tt and ff, from a scratch copy of the view folder. On R31's layout
+the ss view read the capture at -0.49 ns, the register read at -2.07 ns and
+1,552 pins over the slew limit. We changed four things.
+
+- The memory takes the common 5% derate and no layout hold margin unless
+  the kit's typical view is loaded. The read data that the port clocks
+  launch are held to the capture flop's 1.5 ns slew limit, since dout rises
+  in 1.3 to 1.8 ns at ss whatever drives it. The clocks' own paths stay at
+  0.75 ns. OpenSTA only tightens a limit per clock, so the design takes
+  1.5 ns in the sign-off modes and the layout steps keep 0.75 ns.
+- Each memory's capture registers get a clock buffer and a delay cell after
+  the tree, so that their early clock comes 0.80 ns after the shaper's late
+  input at ss (``capture_skew`` in the settings, derived there). The ECO
+  aims the shaper's input at that skew. A first trial set the late
+  arrivals 0.80 ns apart, which the setup check read as 0.35 ns, since the
+  two clocks share only the root of the tree.
+- Each ``read_word`` flop and the gate that holds its word stand at their
+  own dout0 pin, in a four-row region, with both nets kept from repair.
+  Synthesis on the ss view had put 394 inverters on the read-data nets,
+  which the floorplan takes out.
+- Repair buffers leave the regions' groups before the first legalization.
+  With the ss view they filled one read region (DPL-0036).
+
+=============================  =================  =================  =================  =================
+Path (worst, ns)               Before, ss setup   Before, ff hold    After, ss setup    After, ff hold
+=============================  =================  =================  =================  =================
+Capture of dout1               -0.248             +1.171             +1.043             +0.800
+Register read (read_word)      -1.804             +0.259             +1.663             -0.094
+Port 1 address and select      +1.528             +0.537             +1.391             +0.556
+Port 0 pins                    +4.948             +0.566             +5.087             +0.507
+road_def, func                 +2.648 to 3.341    +0.401 to 0.496    +2.176 to 3.384    +0.754 to 0.888
+road_def, shift                +33.389            +0.401             +32.917            +0.754
+=============================  =================  =================  =================  =================
+
+The "before" column is R31's routed top timed with the same views. road_def
+hold at ss is +2.125 to +2.667 ns after (+1.282 to +1.583 before) in both
+modes. The capture registers stand up to 0.95 ns later than the
+partitions' registers at ss.
+
+The register read's hold at ff is the kit's zero return on dout0 against a
+flop at the pin. The ss view returns the word 4.18 ns after the rise at
+5 fF, so the ff view should clear it.
+
+Sign-off (``--only slack,electrical``) on this layout passed electrical and
+slack at ss (setup +0.376, hold +0.466, pulse width +0.573 ns at
+``u_road_ram_q3_l0.u_sram/clk1``) and failed hold at tt and ff only on the
+register read (-0.059 and -0.090 ns, 358 endpoints at ff). The partition
+passed unchanged (+0.026, +0.077 ns). Flat timing: func ss +0.240/+0.341,
+shift ss +1.399/+0.470, setup at ff +2.982 and +6.873 ns, hold at ff
+-0.094 ns on the register read.
+
+=================  =================  =================  =================
+Port clocks        ss                 tt                 ff
+=================  =================  =================  =================
+clk1 high phase    2.943 to 3.034     1.668 to 1.723     1.101 to 1.139
+clk1 low phase     6.225 to 6.316     7.536 to 7.591     8.120 to 8.158
+clk0 high phase    9.143 to 9.182     9.209 to 9.231     9.234 to 9.245
+=================  =================  =================  =================
+
+``make memory-clock-edges`` passes at all three corners. The ss view asks
+2.2 ns of high phase on clk1 and 4.0 ns on clk0.
+
+=============================  ==========================  ==========================
+Sinks of ``clk`` (ns)          ss                          ff
+=============================  ==========================  ==========================
+Partition clock pins           4.036 to 4.109              1.460 to 1.499
+Partition registers (means)    6.201 to 6.284              2.249 to 2.290
+Shaping gate and chain inputs  5.440 to 5.718, mean 5.594  1.983 to 2.093, mean 2.046
+Capture registers              6.830 to 7.178, mean 7.021  2.536 to 2.668, mean 2.603
+Divider registers              4.768 to 4.895, mean 4.837  1.762 to 1.802, mean 1.775
+Memory clk1 pins, rise         5.754 to 6.025              2.094 to 2.197
+Memory clk0 pins, rise         5.711 to 5.870              2.061 to 2.097
+Top registers                  4.768 to 7.178, mean 6.128  1.762 to 2.668, mean 2.233
+=============================  ==========================  ==========================
+
+Still open:
+
+- The tt and ff views. Until they are recorded, hold at tt and ff is judged
+  on the kit's view, and the register read fails there.
+- ``make port-clocks`` fails at ss on three clk1 pins, 0.51 to 0.53 ns
+  ahead of their partition's registers (limit 0.50), and passes at ff.
+  Port 1's address setup, which that limit stands for, is +1.391 ns.
+- ``make sram-hold`` fails at ff on the register read for the same zero
+  return (-0.094 ns). On the characterized views the timer's own hold
+  check counts each read from the rising edge with the view's return arc,
+  as this check does by hand, so it can be retired once SRAM_VIEW=char is
+  the default.
+- The first pulse-width figure at ss in our own session was +0.02 ns at
+  clk1 without pessimism removal. The 2.2 ns of the view has no margin.
