@@ -60,13 +60,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# On the kit's view, which is typical only, the road memory takes twice the
-# derate. Its characterized views at ss, tt and ff take the common one.
-if {$kit_memory_view} {
-  set memory [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
-  set_timing_derate -early 0.90 -cell_delay $memory
-  set_timing_derate -late 1.10 -cell_delay $memory
-}
+# The road memory takes twice the derate on every view. The kit's is
+# typical only, and the characterized ones come from a netlist without the
+# array's wires, reduced to two whole rows and not checked against the whole
+# netlist.
+set memory [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -early 0.90 -cell_delay $memory
+set_timing_derate -late 1.10 -cell_delay $memory
 
 # SLEW
 # Every clock and data path is held to 0.75 ns, the memory's address and
