@@ -533,8 +533,9 @@ register beside the memory and forwarded a cycle later, and port 0 on
 ``clk`` divided by two. The proposal was reviewed from the requirements,
 the plan, the specification and the figures of R30, with the RTL at hand
 for cases. The reviewer found the latency (31 cycles against 32) and the
-area as stated. The change is not made, so every row below is open: its
-fix is what the change must take in, and nothing covers it yet.
+area as stated. The change is now built in ``next/memory-clocks`` (runs R31
+and R32), and each row says what shows its fix. A row that no test or run
+shows yet stays open.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +557,10 @@ fix is what the change must take in, and nothing covers it yet.
      - Hold d at or under about 3.4 ns at ss by the capture inequality,
        and run the period bench at the chosen duty cycle before taking
        the read time from it.
-     - open
+     - Extracted high phase 2.94 to 3.03 ns at ss (R31). The design bench
+       reads at 2.93 ns and at 85% and 70% of it at ss (R32). Capture setup
+       at ss on the ss view, 10% derate: +0.80 ns (R31). Open until the
+       block is signed off on all three views.
    * - MC-2
      - Delay cells speed up across the corners more than the memory does:
        dlygate4sd3 takes 0.52 of its ss delay at tt and 0.36 at ff, the
@@ -569,7 +573,10 @@ fix is what the change must take in, and nothing covers it yet.
        Build the chain from inverters or clkdlybuf4s50, and set d near the
        top of the MC-1 window. If ff needs more than about 1.4 ns, the
        scheme must be replaced.
-     - open
+     - The design bench at tt (1.68 ns) and ff (1.12 ns) reads at the
+       nominal phase and at 85% and 70% of it (R32). Extracted high phase
+       1.67 to 1.72 ns at tt and 1.10 to 1.14 ns at ff
+       (``make memory-clock-edges``, R31). Closed.
    * - MC-3
      - On clk/2, port 0 writes in the clk cycle after its own edge, which
        depends on the divider's phase. A write issued for word 5 in cycle
@@ -582,7 +589,9 @@ fix is what the change must take in, and nothing covers it yet.
        issue only before a divider edge; hold on word w-2 (and the word-0
        and word-1 cases at ``map_last``); the model's and the wrapper's
        collision rule to match.
-     - open
+     - ``test=collisions`` at both levels, with the memory model's
+       two-cycle collision window and the wrapper's assertion on both
+       edges. Closed.
    * - MC-4
      - A register read on clk/2 returns its word one or two cycles after
        ``trf_mem_ctrl`` captures it, and the write bound grows from 7 to
@@ -591,7 +600,10 @@ fix is what the change must take in, and nothing covers it yet.
      - Capture from the phase register and hold busy until then. The
        interface notes give 10 cycles, and the collision test's leads
        widen to match.
-     - open
+     - ``test=registers`` and ``test=collisions``. The write is latched 1
+       to 4 cycles and ``read_valid`` rises 4 to 5 cycles after the access
+       starts (simulator probe); the Interface note gives 10 cycles.
+       Closed.
    * - MC-5
      - The change is not top-only: with the partition as released, every
        road would be evaluated with its lane's previous word, roads 0 to 2
@@ -601,7 +613,8 @@ fix is what the change must take in, and nothing covers it yet.
        enable, harden the partition again and redo flat timing. The
        interface notes move ``cand_valid``, the ``SECTOR_MASK`` sample and
        the first track beat by one cycle.
-     - open
+     - Every bench run measures a latency of 31 cycles at both levels.
+       Closed.
    * - MC-6
      - Propagated through the shaping gate, clk1's late fall is clk's own
        fall, a false -1.41 ns on all 384 capture bits; a generated clock
@@ -612,7 +625,9 @@ fix is what the change must take in, and nothing covers it yet.
        shaped clock's fall per corner from the chain's extracted delay,
        with the high phase checked from propagated arrivals by a script
        of the project's own.
-     - open
+     - ``make memory-clock-edges``: every edge at the 24 memory clock pins
+       within 1 ps of the circuit's at ss, tt and ff; its self-test fails on
+       a 0.5 ns shift and on edges 1, 2, 3 (R31). Closed.
    * - MC-7
      - An asynchronous reset of the divider can cut a high phase to under
        1 ns at ff and about 2 ns at ss (4.0 ns needed), and in test mode to
@@ -622,7 +637,7 @@ fix is what the change must take in, and nothing covers it yet.
      - A synchronous reset of the divider to low from the phase register,
        with the aligned issue of MC-3, so that every issued write
        completes.
-     - open
+     - ``test=resets`` and ``test=reset_sweep`` at both levels. Closed.
    * - MC-8
      - The view has only a falling-edge read arc, so the capture
        register's hold at ff reads 3 ns or more of margin, while the real
@@ -631,7 +646,9 @@ fix is what the change must take in, and nothing covers it yet.
      - low
      - Measure the return to zero at ff and give it as a rising-edge arc
        in the characterized views.
-     - open
+     - The views carry the return to zero as a rising-edge arc (R32);
+       capture hold at ss on the ss view +0.84 ns (R31). Open: the ff view
+       and the hold at ff on it are not done.
 
 Testbench changes for the memory's clocking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -663,3 +680,85 @@ nothing else. No check was removed.
      - A port-1 read latched on the write's edge or on the next edge of
        port 1 now returns undefined data, as a read overlapping the write does
        on the memory (MC-3). The model now flags more reads, never fewer.
+
+Review of the change as built
+-----------------------------
+
+The RTL, constraints, memory model and plan of the change were reviewed
+with R31's first layout and the first ss results of the characterization
+at hand. The review ran the bench, directed simulations of the sweep,
+controller and wrapper with the memory model (3,000 writes a seed against
+sweeps at the minimum spacing and with gaps, and about 900 synchronous
+resets at random points of an access), and small OpenSTA netlists of the
+shaping chain at the three corners. These found the collision hold, the
+resets, the register-port bounds and the timer's view of the shaped clock
+sound. The rows below are the faults that it showed, with those found
+while the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - Capture setup at ss holds only with a light load on ``dout1``. On
+       the ss view the slack crosses zero near 9 fF of load, and R31's
+       first layout loaded the pins with a median of 7.7 fF and up to
+       62 fF (``u_road_ram_q3_l2``), behind up to 24 repair buffers.
+     - high
+     - Each capture register stands at its own ``dout1`` pin, its net is
+       kept from repair, and the 32 registers of a memory are clocked
+       0.80 ns after its shaper's input at ss.
+     - R31: capture setup at ss on the ss view from -0.49 to +0.80 ns
+       (10% derate).
+   * - RV-2
+     - The memory's own ``dout`` rise, 1.3 to 1.8 ns at ss, breaks the
+       SDC's 0.75 ns limit on all 768 read-data nets, and the capture
+       flop's 1.5 ns limit from about 15 fF.
+     - medium
+     - The paths that the port clocks launch are held to the flop's
+       1.5 ns, and every read-data pin drives one flop or gate beside it.
+     - R31: 1,552 slew misses on the ss view to none (worst ``dout0``
+       1.47 ns).
+   * - IM-9
+     - On the ss view the register read missed setup at ``read_word`` by
+       2.07 ns: its flops stood away from the ``dout0`` pins.
+     - high
+     - Each ``read_word`` flop and the gate that holds its word stand at
+       their own ``dout0`` pin.
+     - R31: +1.66 ns at ss on the ss view.
+   * - IM-10
+     - The layout's tt and ff timing still reads the kit's view of the
+       memory, whose ``dout0`` returns to zero at once: hold at
+       ``read_word`` misses by 0.09 ns at ff (358 endpoints).
+     - medium
+     - Time tt and ff on the characterized views (``SRAM_VIEW=char``),
+       whose return to zero is 4.2 ns after the rise at ss.
+     - Open: the tt and ff views are not done.
+   * - IM-11
+     - The SDC now limits clock paths by ``set_max_transition
+       -clock_path``, which asks for the project's own measurement of the
+       slew at every clock-tree pin at each corner and mode.
+     - medium
+     - That check, failing ``make signoff`` where a pin is over.
+     - Open: not written.
+   * - IM-12
+     - ``make port-clocks`` at ss: three ``clk1`` pins stand 0.51 to
+       0.53 ns ahead of their partition's registers, against 0.50 ns.
+     - low
+     - Aim the shaped rise nearer the partition's mean, or give the
+       capture registers' own aim to the memory clock pins, with the
+       port-1 address setup (+1.39 ns) as the margin.
+     - Open.
+   * - IM-13
+     - A mutant that holds a write after every ``map_last`` whatever its
+       word (``word <= 1`` stuck at 1) survives: the extra slot stays
+       inside the write bound.
+     - low
+     - A test that aims a write so that the extra slot would take it past
+       10 cycles, or past a second hold.
+     - Open.
