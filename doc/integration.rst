@@ -352,59 +352,78 @@ own memory view and the partition's hand-off view.
 Estimates
 ---------
 
-Two parts of the timing rest on figures that we set rather than measured,
-and run R30 found both wrong for this memory (next section):
+Release 1.2 times the road memories on the kit's only view of them, typical
+at 1.8 V and 25 C, used at ss and ff with 10% on its cell delays. The
+memory has since been simulated on the kit's device models (R30) and
+characterized on the clocks that the next release gives it (R32). Those
+measurements contradict the kit's view at every corner, so every
+read-data, address and clock figure of the memories in release 1.2 is an
+estimate, and the read at ss fails:
 
-- The memory has a typical view only (tt, 1.8 V, 25 C), which is used at
-  ss and ff with twice the on-chip variation, 10% on its cell delays. Every
-  read-data, address and clock figure of the memories is an estimate of
-  that kind. The flow's copy of the view also drops the 0.04 ns input-slew
-  limit of the address and mask pins, which no kit cell meets, and holds
-  them to the 0.75 ns that every other pin has.
-- The read data are valid from the falling edge until shortly after the
-  next rising edge. The flow's copy adds a zero-delay arc from the rising
-  edge beside each read-data arc, so that hold repair treats the data as
-  changing at the memory's own rising edge. The arc is the project's
-  assumption, not the kit's. ``make sram-hold`` checks every read-data
-  path to that launch on the kit's view. In R29 the worst hold slack is
-  0.967 ns at ss and 0.504 ns at ff, over 768 paths. A timer that reads
-  the kit's view alone times hold from the falling edge only, so the
-  chip's own timing of the block does not cover this check.
+- At 9.259 ns with an even duty cycle at ss the sense enable comes 4.91 ns
+  after the falling edge, 0.28 ns after the edge that should capture the
+  word. Reads need 10.5 to 11.0 ns at an even duty cycle (R30).
+- A read's word comes 4.9 to 5.5 ns after the falling edge at ss, 3.4 to
+  3.8 ns at tt and 2.6 to 3.0 ns at ff (port 1, 5 to 100 fF), where the
+  kit's view gives 0.34 to 0.48 ns. It rises in 1.3 to 1.8 ns at ss, where
+  the view gives under 0.02 ns.
+- The word returns to zero after the next rising edge. On port 1 it leaves
+  90% of the supply 2.2 ns after that edge at ss and 1.1 ns at ff when the
+  next read takes the same word, the soonest case. Release 1.2's
+  ``make sram-hold`` takes that return as zero, which is the safe side.
+- The inputs have negative setup and positive hold: setup -0.31 to -0.10 ns
+  and hold +0.12 to +0.35 ns at 0.15 ns transitions, against the view's
+  +0.103 and -0.056 ns. On release 1.2's layout the worst memory input
+  (``u_road_ram_q0_l1.u_sram/addr0[0]``) would then miss hold at ff by
+  about 0.14 ns. This figure is the difference of the two holds, not a
+  timing of the layout.
+- The input pins load 4.7 to 4.9 fF and the clock pins 1.8 to 1.9 fF,
+  where the view gives 6.9 fF.
 
-The road memory simulated
--------------------------
+These figures come from a netlist reduced from the kit's own to two whole
+bit-cell rows, without the array's wires (which can only slow the read),
+and the reduction was not checked against the whole netlist, which does
+not expand in ngspice in a working session. The characterized views
+therefore keep the 10% derate.
 
-Run R30 simulated the memory with ngspice on the kit's device models, from
-a netlist reduced from the kit's own (the whole one does not expand in
-ngspice in a working session). It contradicts the kit's view at every
-corner that it reached:
+Toward release 1.3: the memory's own port clocks
+------------------------------------------------
 
-- At ss (1.60 V, 100 C) a read at 9.259 ns with an even duty cycle fails.
-  The sense enable rises 4.91 ns after the falling edge, 0.28 ns after the
-  next rising edge, and a one reaches 50% on ``dout1`` at 4.99 ns. Reads
-  pass at 11.0 ns on both ports and at 10.5 ns on port 1 alone. Port 1
-  needs a low phase of 5.3 ns and a high phase of 2.2 ns, port 0 a low
-  phase of 5.6 ns and a high phase of about 3.6 ns. With the 9.259 ns
-  period split unevenly, port 1 reads with high phases from 2.4 to 3.6 ns
-  and port 0 only at 3.6 ns. Port 1's high phase needs 1.2 ns at tt and
-  0.8 ns at ff.
-- At tt (1.80 V, 25 C) and ff (1.95 V, -40 C) the read passes down to
-  8.5 ns. The word is on ``dout1`` 3.42 ns (tt) and 2.65 ns (ff) after the
-  falling edge, where the kit's view gives 0.34 to 0.48 ns.
-- The read-data pins return to zero after the next rising edge: a one
-  stays above 90% of the supply for 4.0 ns after that edge at ss, 2.5 ns at
-  tt and 1.8 ns at ff.
-- The inputs have negative setup and positive hold: at ff the hold is
-  +0.19 ns (port 0) and +0.14 ns (port 1) for a rising input, where the
-  view gives -0.056 ns. On the layout of release 1.2 that would leave the
-  worst memory input (``u_road_ram_q0_l1.u_sram/addr0[0]``) about 0.14 ns
-  short of hold at ff. This is an estimate from the difference of the two
-  figures.
-- The input pins load about 4.8 fF and the clock pins 1.8 fF, where the view
-  gives 6.9 fF.
+The change that makes the memory read in time is built in
+``next/memory-clocks`` and is not yet signed off. ``make
+NEXT=memory-clocks TARGETS`` builds it in ``build/next/memory-clocks``.
+For the chip it changes:
 
-These figures rest on a netlist without the array's wires, which can only
-make the read slower.
+- Latency 31 cycles (limit 32), first track beat in cycle 31. A frame uses
+  ``SECTOR_MASK`` as held in cycle 26. ``PAGE`` and ``SL_MASK`` are sampled
+  in the same cycles as before.
+- A register write is performed within 10 ``clk`` cycles of the edge that
+  takes the request (8 before). ``cfg_ack`` still rises within 12
+  ``cfg_clk`` cycles.
+- Port 1 of each memory runs on ``clk_sram_p1_q<q>_l<l>``, a copy of
+  ``clk`` that rises with it and falls after a chain of delay cells, high
+  for 2.94 to 3.03 ns at ss, 1.67 to 1.72 ns at tt and 1.10 to 1.14 ns at
+  ff (extracted, R31). The word is captured at the next edge of ``clk``
+  beside the memory and reaches the partition a cycle later. Port 0 runs on
+  ``clk_sram_p0_q<q>_l<l>``, ``clk`` divided by two.
+- The memory is timed on its characterized views at ss, tt and ff, with
+  the read arcs from the falling edge of each port clock, a rising-edge
+  arc for the word's return to zero, the simulated setup and hold, minimum
+  pulse widths and pin capacitances.
+
+A timer that reads the block flat must model the shaped clock as the
+circuit makes it. The block's SDC does so with a generated clock on each
+shaping gate's output whose rise and fall both come from the rising edge
+of ``clk`` (``create_generated_clock -edges {1 1 3}``, the rise through the
+gate and the fall through the chain), so the high phase follows the
+chain's delay at every corner. The fall carries a 1 ps edge shift only to
+order the ideal waveform's two edges. Without it OpenSTA measures the low
+pulse across the wrong pair of edges. A generated clock that follows
+``clk``'s own falling edge, or that fixes the fall by a constant shift,
+gives false or hidden misses at the memory. The divided clock is a
+generated clock (``-divide_by 2``) on the divider's clock buffer.
+``make memory-clock-edges`` compares the timer's edges at every memory
+clock pin with those of the circuit at each corner.
 
 Open items
 ----------
@@ -412,7 +431,8 @@ Open items
 The road memory's read at ss (above, ``sram-read`` in
 ``signoff/pending``). Every other target of the specification is met in
 R29, the box of at most 8.0 mm2 included, on the kit's view of the
-memory.
+memory. The next release's state is in the README and in runs R31 and
+R32.
 
 Changes since release 1.1
 -------------------------
@@ -444,7 +464,8 @@ in a build folder of its own, and from its release commit.
 Status
 ------
 
-Release 1.2 is signed off. It is commit ``3ab0cbb``. The release run R29,
+Release 1.2 is signed off, on the kit's typical view of the memory, which
+is too fast at every corner (Estimates). It is commit ``3ab0cbb``. The release run R29,
 from a clean checkout of it, gave SIGNOFF PASS at ``trf_quadrant`` and at
 ``kedougou_trf`` in ``make signoff`` and in ``signoff run --release``,
 ``make handoff`` checked all 37 hand-off views, and every check of the
