@@ -69,3 +69,14 @@ sram-views-check:
 # a perturbed table must fail the comparison (seconds, no ngspice)
 sram-views-selftest:
 	$(PYTHON) char/check_views.py selftest --char $(CHAR) --views $(CHAR)/views
+
+# The record that the views are built from, copied from the benches'
+# results into char/measured, which is committed, so that a build needs no
+# simulation
+.PHONY: sram-char-record
+sram-char-record:
+	rm -rf char/measured
+	for result in $(CHAR)/*/measured.json; do \
+	  folder=$$(basename $$(dirname $$result)); \
+	  mkdir -p char/measured/$$folder && cp $$result char/measured/$$folder/; \
+	done

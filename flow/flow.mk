@@ -60,14 +60,6 @@ SRAM_RECORD := $(sort $(wildcard char/measured/*/measured.json))
 $(SRAM_CHAR_LIBS) &: char/sram_liberty.py char/sram_netlist.py char/sram_decks.py $(SRAM_RECORD)
 	$(PYTHON) char/sram_liberty.py --char char/measured --out $(SRAM_CHAR_VIEWS)
 
-.PHONY: sram-char-record
-sram-char-record:
-	rm -rf char/measured
-	for result in $(BUILD)/char/*/measured.json; do \
-	  folder=$$(basename $$(dirname $$result)); \
-	  mkdir -p char/measured/$$folder && cp $$result char/measured/$$folder/; \
-	done
-
 ifeq ($(SRAM_VIEW),char)
 SRAM_LIB_SLOW := $(SRAM_CHAR_VIEWS)/$(SRAM)_ss.lib
 SRAM_LIB_TYPICAL := $(SRAM_CHAR_VIEWS)/$(SRAM)_tt.lib
