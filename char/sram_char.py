@@ -381,8 +381,12 @@ def read_events(time_ns, waves, read, bit, vdd, loads, sense):
     if drop[90] is not None and drop[50] is not None:
         event["return_90_ns"] = drop[90] - capture
         event["return_50_ns"] = drop[50] - capture
+        # the fall's transition from its upper half, twice 90% to 50%: below
+        # that a return may stall where the next read begins (10.9 ns from
+        # 90% to 10% once at ff), which is no edge that a register sees
+        event["fall_transition_ns"] = 2.0 * (drop[50] - drop[90])
         if drop[10] is not None:
-            event["fall_transition_ns"] = drop[10] - drop[90]
+            event["fall_90_10_ns"] = drop[10] - drop[90]
     return event
 
 
