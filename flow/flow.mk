@@ -73,9 +73,13 @@ endif
 # CELLS
 # The kit's probe and low-power cells are never used. Synthesis also leaves
 # out flops without a plain scan twin, latches, clock, delay and scan
-# cells, which the layout adds where it needs them.
+# cells, which the layout adds where it needs them. clkdlybuf4s50_1 and
+# clkdlybuf4s25_1 serve only the memories' clock shapers: simulations give
+# those two cells their delays (tb/clock_cells.v), so anywhere else they
+# would skew a clock or slow a path that every other cell passes at once.
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
-  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* \
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
 SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdl* sky130_fd_sc_hd__clk* \
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__df*bp_* sky130_fd_sc_hd__dfbbn_*
 

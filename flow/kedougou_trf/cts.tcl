@@ -53,7 +53,7 @@ puts [format "Clock clk: registers at %.3f ns" $target]
 # its registers then come early on average, a delay cell in front of its
 # pin brings them into line with the top's registers.
 set delay_cells {}
-foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
+foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend delay_cells sky130_fd_sc_hd__$name
 }
 set partitions {}
@@ -245,8 +245,7 @@ foreach wrapper $wrappers {
 # edge of clk. A clock buffer at the registers' middle drives all 32, and a
 # delay cell ahead of it takes the size that comes nearest to the gap.
 set capture_delay_cells {}
-foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1
-              clkdlybuf4s50_2} {
+foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend capture_delay_cells sky130_fd_sc_hd__$name
 }
 set dbu [$block getDbUnitsPerMicron]

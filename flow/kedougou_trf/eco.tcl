@@ -217,7 +217,7 @@ set top_clock_pins [register_clock_pins]
 set target [register_arrival]
 set clock_delay_cells {}
 foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1
-              clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2} {
+              clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend clock_delay_cells sky130_fd_sc_hd__$name
 }
 set partitions {}
