@@ -117,14 +117,27 @@ proc register_read_cells {wrapper} {
       error "$wrapper/dout0\[$bit\]: [llength $loads] loads on its net, not one"
     }
     set gate [[lindex $loads 0] getInst]
+
+    # Synthesis may build the hold of the word from two levels of gates, so
+    # the flop is looked for up to three gates behind the pin.
     set flops {}
-    foreach output [$gate getITerms] {
-      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
-          lappend flops [$iterm getInst]
+    set front [list $gate]
+    for {set level 0} {$level < 3 && ![llength $flops]} {incr level} {
+      set next {}
+      foreach cell $front {
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+          foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              lappend flops [$iterm getInst]
+            } else {
+              lappend next [$iterm getInst]
+            }
+          }
         }
       }
+      set front $next
     }
     if {[llength $flops] != 1} {
       error "$wrapper/dout0\[$bit\]: [llength $flops] flops behind [$gate getName], not one"
