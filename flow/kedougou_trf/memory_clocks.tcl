@@ -118,11 +118,12 @@ proc register_read_cells {wrapper} {
     }
     set gate [[lindex $loads 0] getInst]
 
-    # Synthesis may build the hold of the word from two levels of gates, so
-    # the flop is looked for up to three gates behind the pin.
+    # Synthesis may build the hold of the word from two levels of gates, and
+    # hold repair may buffer the second, so the flop is looked for up to
+    # ten cells behind the pin.
     set flops {}
     set front [list $gate]
-    for {set level 0} {$level < 3 && ![llength $flops]} {incr level} {
+    for {set level 0} {$level < 10 && ![llength $flops]} {incr level} {
       set next {}
       foreach cell $front {
         foreach output [$cell getITerms] {
