@@ -6,7 +6,8 @@
 # --out build/char/signoff. Record: runs/r31-road-memory-views.rst.
 kind = "models"
 kit = "sky130"
-patience = 3                     # a deck of the reduced netlist takes 20 to 60 minutes
+patience = 2                     # a deck of the reduced netlist takes 20 to 60 minutes; the logic
+                                 # check's decks (6 us of vectors) cannot finish in any time-out
 
 [[corner]]
 name = "ss"
