@@ -268,3 +268,30 @@ Still open:
   the default.
 - The first pulse-width figure at ss in our own session was +0.02 ns at
   clk1 without pessimism removal. The 2.2 ns of the view has no margin.
+
+Netlist simulation
+------------------
+
+The sign-off command's gate-level runs failed on the routed top, all 12
+runs from every start, while the synthesized netlist passed and the routed
+one proved equal to the RTL: ``cfg_rdata`` read ``80000000`` while
+``cfg_ack`` was low (``test=walk``, cycle 84). The simulations give
+``clkdlybuf4s50_1`` and ``clkdlybuf4s25_1`` their delays, 0.75 and 0.6 ns
+(``tb/clock_cells.v``), so that the shapers' clocks rise, and the layout
+had also used those two cells elsewhere: 259 of them, hold cells on data
+paths and clock delay cells in the tree's leaves. A clock behind such a
+cell was 0.6 to 0.75 ns late in a simulation where every other cell takes
+no time, so its flops raced their neighbours.
+
+The two cells now serve the shapers alone: they are in the layout's
+``DONT_USE`` and out of the clock-tree and ECO delay-cell lists, which take
+the ``_2`` sizes instead. With both levels rebuilt (commit ``1d207d0`` and the
+two after it), only the 48 shaper cells are of them, and gate-level
+simulation passes at both levels, 24 of 24 runs each (synthesized and
+routed netlists, four starts). The routed top then read setup +0.295 ns
+and hold -0.110 ns in the flow on the kit's view at ff, the register-read
+hold of the open item above.
+
+The register read's finder in ``memory_clocks.tcl`` also had to look up to
+ten cells behind the ``dout0`` pin: the new synthesis built one bit's hold
+from two levels of gates, and hold repair buffered the second.
