@@ -69,6 +69,8 @@ def judge_trials(values, edges, pin, trials, kind, vdd):
     passing = {}
     for direction in (0, 1):
         runs = sorted((entry for entry in delays.values() if entry[0] == direction), key=lambda e: -e[1])
+        if not runs:
+            continue
         reference = runs[0][3]
         if not runs[0][2] or reference is None:
             raise RuntimeError(f"{kind} bench: {pin} fails even at {runs[0][1]:.3f} ns")
@@ -134,6 +136,25 @@ def constraint_point(corner, out, inputs, kind, clock_slew, data_slew, pin_set):
         fine_trials[pin] = entries
     second, more = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, fine_trials,
                                         f"fine_{pin_set}", held)
+    # where the fine scan failed at the coarse limit and passed a coarse step
+    # above, scan that step finely too
+    steps = {}
+    for pin in pins:
+        for direction in (1, 0):
+            constrained = direction if kind == "setup" else 1 - direction
+            edge = "rise" if constrained else "fall"
+            if abs(min(second[pin][edge]) - (lows[(pin, edge)] + step)) < 1e-9:
+                steps.setdefault(pin, []).extend(
+                    [(direction, lows[(pin, edge)] + step * k / 10) for k in range(1, 11)]
+                    + [(direction, max(coarse))])
+    if steps:
+        third, extra = constraint_bench_run(corner, out, inputs, kind, clock_slew, data_slew, steps,
+                                            f"step_{pin_set}", held)
+        more += extra
+        for pin, result in third.items():
+            for edge, good in result.items():
+                if good and min(good) < min(second[pin][edge]):
+                    second[pin][edge] = good
     groups = {}
     contradictions = []
     marginal = []
