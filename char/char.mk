@@ -58,7 +58,7 @@ sram-char-design:
 
 # the Liberty views from the results above, each read and timed in OpenSTA
 sram-views:
-	$(PYTHON) char/sram_liberty.py --char $(CHAR) --out $(CHAR)/views
+	ROUTER_TIMER=$(firstword $(PNR)) $(PYTHON) char/sram_liberty.py --char $(CHAR) --out $(CHAR)/views
 
 # the views against fresh simulations between their grid points
 sram-views-check:

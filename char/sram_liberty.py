@@ -510,9 +510,10 @@ endmodule
 
 
 def sta_check(view, corner, folder, high):
-    """Reads the view with the kit's cells in OpenSTA (sta) and in laypnr
-    (which reads the LEFs too) and times the tiny netlist in each; returns
-    OpenSTA's report and a list of problems of either."""
+    """Reads the view with the kit's cells in OpenSTA (sta) and in the
+    router's timer (which reads the LEFs too, the command in ROUTER_TIMER)
+    and times the tiny netlist in each; returns OpenSTA's report and a list
+    of problems of either."""
     import subprocess
     folder = Path(folder)
     folder.mkdir(parents=True, exist_ok=True)
@@ -551,10 +552,15 @@ exit
 """
     problems = []
     reports = {}
-    for tool, head in (("sta", ""), ("laypnr", "".join(f"read_lef {lef}\n" for lef in lefs))):
+    router = os.environ.get("ROUTER_TIMER")
+    if not router:
+        problems.append("ROUTER_TIMER names no command for the router's timer")
+        return "", problems
+    for tool, command, head in (("sta", "sta", ""),
+                                ("router", router, "".join(f"read_lef {lef}\n" for lef in lefs))):
         script = folder / f"{tool}.tcl"
         script.write_text(head + body)
-        result = subprocess.run([tool, "-no_init", "-no_splash", "-exit", str(script.resolve())],
+        result = subprocess.run([command, "-no_init", "-no_splash", "-exit", str(script.resolve())],
                                 capture_output=True, text=True, cwd=folder, timeout=600)
         text = result.stdout + result.stderr
         (folder / f"{tool}.log").write_text(text)
@@ -614,7 +620,7 @@ def main():
             print(f"{path}: from {len(summary['sources'])} bench folders")
         text, problems = sta_check(path, corner, Path(args.out) / f"sta_{corner}", decks.SHAPED_HIGH[corner])
         slacks = re.findall(r"(-?[\d.]+)\s+slack \((MET|VIOLATED)\)", text)
-        print(f"  OpenSTA and laypnr: {'read and timed' if not problems else 'PROBLEMS'}; slacks of the tiny netlist: "
+        print(f"  OpenSTA and the router's timer: {'read and timed' if not problems else 'PROBLEMS'}; slacks of the tiny netlist: "
               + ", ".join(f"{value} {verdict}" for value, verdict in slacks))
         for problem in problems:
             print(f"  {problem}")

@@ -58,7 +58,7 @@ SRAM_CHAR_LIBS := $(foreach corner,ss tt ff,$(SRAM_CHAR_VIEWS)/$(SRAM)_$(corner)
 SRAM_RECORD := $(sort $(wildcard char/measured/*/measured.json))
 
 $(SRAM_CHAR_LIBS) &: char/sram_liberty.py char/sram_netlist.py char/sram_decks.py $(SRAM_RECORD)
-	$(PYTHON) char/sram_liberty.py --char char/measured --out $(SRAM_CHAR_VIEWS)
+	ROUTER_TIMER=$(firstword $(PNR)) $(PYTHON) char/sram_liberty.py --char char/measured --out $(SRAM_CHAR_VIEWS)
 
 ifeq ($(SRAM_VIEW),char)
 SRAM_LIB_SLOW := $(SRAM_CHAR_VIEWS)/$(SRAM)_ss.lib
