@@ -295,3 +295,28 @@ hold of the open item above.
 The register read's finder in ``memory_clocks.tcl`` also had to look up to
 ten cells behind the ``dout0`` pin: the new synthesis built one bit's hold
 from two levels of gates, and hold repair buffered the second.
+
+On the characterized views
+--------------------------
+
+With the record of R32 committed, the top was rebuilt with
+``SRAM_VIEW=char`` (the partition unchanged) and the sign-off command's
+slack and electrical groups were run on it with the committed
+configuration, which names the three views::
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.86391 ns (at least 0),
+         u_clk_reset.retime2$_DFF_P_/Q to u_quadrant1/rst_n; 3 of 8162 endpoints miss
+   figures: period_ns=9.259 setup_slack_ns=-0.86391 hold_slack_ns=0.096549
+
+Every memory path meets setup and hold at every corner on the views,
+hold at ff included, so the register read's hold miss on the kit's view
+is gone. The one miss is the reset branch to the partitions: the clock
+of its source register, the top's reset synchronizer, stands at 6.93 ns
+at ss behind an ECO delay cell, aimed with the partitions' port registers
+at their mean, and the branch's 3.6 ns of buffers no longer fit. The
+deeper tree of this change moved that mean from about 5.3 to 6.2 ns. The
+fix is to clock that register early, not at the partitions' mean, and it
+was not made in this run. Flat timing, the project's own checks and the
+rest of sign-off were not run on this layout.
