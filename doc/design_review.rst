@@ -646,9 +646,10 @@ shows yet stays open.
      - low
      - Measure the return to zero at ff and give it as a rising-edge arc
        in the characterized views.
-     - The views carry the return to zero as a rising-edge arc (R32);
-       capture hold at ss on the ss view +0.84 ns (R31). Open: the ff view
-       and the hold at ff on it are not done.
+     - The views carry the return to zero as a rising-edge arc at each
+       corner (R32), and every capture register meets hold on them at
+       every corner (R31, sign-off's slack group). Open until the block is
+       signed off on them.
 
 Testbench changes for the memory's clocking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -732,13 +733,14 @@ while the change was built.
        their own ``dout0`` pin.
      - R31: +1.66 ns at ss on the ss view.
    * - IM-10
-     - The layout's tt and ff timing still reads the kit's view of the
+     - The layout's tt and ff timing still read the kit's view of the
        memory, whose ``dout0`` returns to zero at once: hold at
-       ``read_word`` misses by 0.09 ns at ff (358 endpoints).
+       ``read_word`` missed by 0.09 ns at ff (358 endpoints).
      - medium
-     - Time tt and ff on the characterized views (``SRAM_VIEW=char``),
-       whose return to zero is 4.2 ns after the rise at ss.
-     - Open: the tt and ff views are not done.
+     - Time every corner on the characterized views (``SRAM_VIEW=char``),
+       whose return to zero on port 0 is 2.1 ns after the rise at ff.
+     - R31: hold +0.097 ns over all corners on the views (sign-off's slack
+       group).
    * - IM-11
      - The SDC now limits clock paths by ``set_max_transition
        -clock_path``, which asks for the project's own measurement of the
@@ -762,3 +764,20 @@ while the change was built.
      - A test that aims a write so that the extra slot would take it past
        10 cycles, or past a second hold.
      - Open.
+   * - IM-14
+     - On the characterized views the reset branch to the partitions
+       misses setup at ss by 0.86 ns: the ECO clocks the top's reset
+       synchronizer with the partitions' port registers, whose mean the
+       deeper tree moved from about 5.3 to 6.2 ns.
+     - medium
+     - Clock the reset synchronizer early rather than at the partitions'
+       mean.
+     - Open.
+   * - IM-15
+     - The routed netlists' simulation raced: 259 hold and clock delay
+       cells of the layout were of the two types that the simulation
+       models give delays for the shapers.
+     - high
+     - Those two cell types serve the shapers alone (``DONT_USE`` and the
+       tree's delay-cell lists).
+     - R31: gate-level simulation 24 of 24 runs at both levels.
