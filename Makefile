@@ -65,7 +65,7 @@ gate: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf
 	$(PYTHON) scripts/flow_gate.py kedougou_trf $(GATE_kedougou_trf)
 
 ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks gate \
-  trf_quadrant-equiv-final kedougou_trf-equiv-final
+  trf_quadrant-equiv-final kedougou_trf-equiv-final sram-views-selftest
 
 # SIGN-OFF of every level, partition first. SIGNOFF_ARGS=--record writes
 # the runs' figures to runs/signoff.csv instead of comparing them. The
