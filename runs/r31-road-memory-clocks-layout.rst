@@ -1,6 +1,10 @@
 R31: the road memories' port clocks in the layout
 =================================================
 
+The change's files stand in ``next/memory-clocks`` until it is signed off
+(``make NEXT=memory-clocks TARGETS``), and the paths below are relative to
+that tree.
+
 Both levels were rebuilt with ``make all`` (8 threads) on the RTL of commit
 ``50f6fd2``, in which each road memory's port 1 runs on a shaped copy of
 ``clk`` (a chain of four delay cells and a gate, ``u_shaper``), its port 0

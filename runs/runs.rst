@@ -431,3 +431,32 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 310,848
+
+   * - `R32 <r32-road-memory-views.rst>`_
+     - the road memory on the shaped and divided clocks, ngspice, reduced
+       netlist
+     - characterization at ss, tt and ff, Liberty views, their own check,
+       sign-off's models check started
+     - views written; every read and write passes at the design's phases;
+       own check 187 of 189 figures (port 1's rising hold at tt 0.056 ns
+       long); models check unfinished
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
+   * - `R31 <r31-road-memory-clocks-layout.rst>`_, on the views
+     - ``next/memory-clocks`` at ``1d207d0`` and after, ``SRAM_VIEW=char``
+     - top, ``make all``, sign-off slack and electrical, gate-level
+       simulation at both levels
+     - final; electrical and gate-level simulation pass; every memory path
+       met at every corner; setup misses on the reset branch to the
+       partitions
+     - -0.864 (sign-off)
+     - -2.424 (sign-off)
+     - +0.097 (sign-off)
+     - 0
+     - 0
+     - 290,576
