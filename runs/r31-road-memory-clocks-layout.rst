@@ -324,3 +324,25 @@ deeper tree of this change moved that mean from about 5.3 to 6.2 ns. The
 fix is to clock that register early, not at the partitions' mean, and it
 was not made in this run. Flat timing, the project's own checks and the
 rest of sign-off were not run on this layout.
+
+The memory paths of this layout, timed at the top on the characterized
+views (10% derate on the memory, 5% elsewhere, the partitions by their
+timing views, not flat), against R29 on the kit's view (flat, in the
+second budget version):
+
+=====================================  ===================  ==============================
+Worst slack (ns)                       R29, kit's view      R31, characterized views
+=====================================  ===================  ==============================
+``road_def`` setup at ss               +0.745               +2.76, +2.17, +2.28, +2.38
+                                                            (``u_quadrant0`` to ``3``)
+``road_def`` hold at ff                +0.218               +0.72
+Capture beside the memory, setup ss    --                   +0.86
+Capture beside the memory, hold ss/ff  --                   +0.70 / +0.43
+Register read, setup ss                half a cycle         +0.83
+Register read, hold ff                 --                   +0.25
+All paths, hold (sign-off, 3 corners)  +0.090               +0.097
+=====================================  ===================  ==============================
+
+``road_def`` now launches from the capture register a full cycle ahead of
+the partition's pin register, where in R29 it left the memory half a cycle
+after the falling edge, hence the larger setup figures.
