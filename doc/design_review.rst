@@ -654,8 +654,9 @@ shows yet stays open.
 Testbench changes for the memory's clocking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench follows the specification where the change moves it, and in
-nothing else. No check was removed.
+The testbench of the change (``next/memory-clocks/tb``) follows the
+specification where the change moves it, and in nothing else. No check was
+removed.
 
 .. list-table::
    :header-rows: 1
