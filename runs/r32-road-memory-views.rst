@@ -18,14 +18,19 @@ of load. The views are in ``build/char/views`` (``make sram-views``), read
 and timed by OpenSTA and the router's timer, and agree with fresh simulations between
 their grid points (``make sram-views-check``).
 
-The views' own check compares 189 figures with fresh simulations between
-the tables' points: 187 agree within their bounds, and two do not, the
-rising hold of port 1's pins at tt, where the table gives 0.236 ns and the
-simulation 0.180 ns. The table is the longer, which is the safe side for a
-hold check, but the check fails as it stands. The sign-off command's models
-check of the views had passed its liberty items at all three corners and
-was still running its logic decks when this record was written, so it gave
-no verdict.
+==========================================  ==============  ==============  ==============
+Design loads 5 to 20 fF, both clock edges   ss              tt              ff
+==========================================  ==============  ==============  ==============
+``clk1`` high phase (design) / need         2.93 / 2.2 ns   1.68 / 1.2 ns   1.12 / 0.8 ns
+Port 1 read after ``clk1`` falls            4.92-5.13 ns    3.38-3.51 ns    2.63-2.72 ns
+Port 1 word at 90%, before the capture      1.00-1.25 ns    3.92-4.11 ns    5.29-5.47 ns
+Port 1 earliest return after the capture    2.36-2.86 ns    1.54-1.71 ns    1.15-1.23 ns
+Port 0 read after ``clk0`` falls            5.27-5.32 ns    3.66-3.77 ns    2.91-2.97 ns
+Port 0 word at 90%, before the capture      3.62-3.93 ns    5.32-5.51 ns    6.17-6.33 ns
+Port 0 earliest return after the capture    4.18-4.73 ns    2.71-2.88 ns    2.10-2.18 ns
+Setup, all inputs                           -0.40..-0.16    -0.25..-0.09    -0.17..-0.04
+Hold, all inputs                            +0.20..+0.43    +0.11..+0.27    +0.06..+0.19
+==========================================  ==============  ==============  ==============
 
 Method
 ------
@@ -65,9 +70,9 @@ uncertainty stands as R30 measured it: with 16 rows whole the read moved by
 1% and the return to zero came 0.46 ns later, so the return-to-zero figures
 below are on the early side, which is the safe side for a hold check.
 
-Run time, each deck alone in ngspice 45 on up to six decks at once
-(5.4 GB each for the reduced netlist) on the 15-core machine, shared with
-others' place and route:
+Run time of each deck in ngspice 45, up to six decks at once (5.4 GB
+each for the reduced netlist) on the 15-core machine, shared with others'
+place and route:
 
 ============================================  ===========  ===========  ===========
 Bench (decks)                                 ss           tt           ff
@@ -156,23 +161,27 @@ port 0: 4.18 against 6.2 ns). R30's figures (a one above 90% for 4.0 ns
 after the edge at ss, 2.5 ns tt, 1.80 ns ff) came from reads that alternated
 between two words. The views take the earliest return of each load:
 
-Times in ns after the rising edge that captures the word:
+Times in ns after the rising edge that captures the word: when the word
+leaves 90% and when it passes 50% (earliest of each load), the latest pass
+at 50% for comparison, and the fall transition of the earliest returns,
+twice their time from 90% to 50% (below 50% a return may stall where the
+next read begins: once 10.9 ns from 90% to 10% at ff):
 
 ======  =====  ====  =======================  ========================  ===================  =================
 Corner  Clock  Port  Leaves 90% (5 / 100 fF)  At 50% (5 / 20 / 100 fF)  Latest at 50%, 5 fF  Fall (5 / 100 fF)
 ======  =====  ====  =======================  ========================  ===================  =================
-ss      0.05   1     2.16 / 2.68              2.36 / 2.76 / 4.72        4.52                 0.41 / 2.92      
-ss      0.05   0     3.94 / 4.52              4.18 / 4.62 / 6.70        6.21                 0.48 / 4.83      
-ss      0.4    1     2.26 / 2.77              2.46 / 2.86 / 4.81        4.74                 0.40 / 2.89      
-ss      0.4    0     4.05 / 4.63              4.28 / 4.73 / 6.81        6.31                 0.48 / 4.85      
-tt      0.05   1     1.47 / 1.66              1.54 / 1.68 / 2.37        3.03                 0.15 / 1.66      
-tt      0.05   0     2.64 / 2.82              2.71 / 2.83 / 3.43        5.07                 0.14 / 1.45      
-tt      0.4    1     1.50 / 1.69              1.57 / 1.71 / 2.39        3.04                 0.14 / 1.65      
-tt      0.4    0     2.69 / 2.86              2.75 / 2.88 / 3.48        5.09                 0.14 / 1.46      
-ff      0.05   1     1.12 / 1.21              1.15 / 1.22 / 1.55        2.27                 0.07 / 0.75      
-ff      0.05   0     2.07 / 2.17              2.11 / 2.18 / 2.47        3.47                 0.08 / 0.69      
-ff      0.4    1     1.12 / 1.22              1.16 / 1.23 / 1.56        2.19                 0.08 / 0.77      
-ff      0.4    0     2.05 / 2.15              2.10 / 2.16 / 2.44        3.47                 0.07 / 0.68      
+ss      0.05   1     2.16 / 2.68              2.36 / 2.76 / 4.72        4.52                 0.40 / 4.07      
+ss      0.05   0     3.94 / 4.52              4.18 / 4.62 / 6.70        6.21                 0.47 / 4.35      
+ss      0.4    1     2.26 / 2.77              2.46 / 2.86 / 4.81        4.74                 0.39 / 4.07      
+ss      0.4    0     4.05 / 4.63              4.28 / 4.73 / 6.81        6.31                 0.47 / 4.37      
+tt      0.05   1     1.47 / 1.66              1.54 / 1.68 / 2.37        3.03                 0.15 / 1.41      
+tt      0.05   0     2.64 / 2.82              2.71 / 2.83 / 3.43        5.07                 0.14 / 1.23      
+tt      0.4    1     1.50 / 1.69              1.57 / 1.71 / 2.39        3.04                 0.14 / 1.40      
+tt      0.4    0     2.69 / 2.86              2.75 / 2.88 / 3.48        5.09                 0.14 / 1.24      
+ff      0.05   1     1.12 / 1.21              1.15 / 1.22 / 1.55        2.27                 0.08 / 0.68      
+ff      0.05   0     2.07 / 2.17              2.11 / 2.18 / 2.47        3.47                 0.08 / 0.59      
+ff      0.4    1     1.12 / 1.22              1.16 / 1.23 / 1.56        2.19                 0.08 / 0.68      
+ff      0.4    0     2.05 / 2.15              2.10 / 2.16 / 2.44        3.47                 0.08 / 0.58      
 ======  =====  ====  =======================  ========================  ===================  =================
 
 Setup and hold
@@ -187,7 +196,7 @@ views carry each pin group on its own, on clock by data transition:
 ==================  =============  =============  =============  =============
 Pins (rise / fall)  ss 0.15/0.15   ss 0.15/0.5    ss 0.4/0.15    ss 0.4/0.5   
 ==================  =============  =============  =============  =============
-Setup, port 0       -0.31 / -0.27  -0.23 / -0.21  -0.30 / -0.34  -0.32 / -0.28
+Setup, port 0       -0.31 / -0.27  -0.23 / -0.21  -0.39 / -0.34  -0.32 / -0.28
 Setup, port 1       -0.24 / -0.24  -0.16 / -0.17  -0.32 / -0.32  -0.24 / -0.25
 Hold, port 0        +0.35 / +0.29  +0.28 / +0.23  +0.43 / +0.37  +0.36 / +0.31
 Hold, port 1        +0.29 / +0.26  +0.22 / +0.20  +0.37 / +0.34  +0.29 / +0.27
@@ -199,7 +208,7 @@ Pins (rise / fall)  tt 0.15/0.15   tt 0.15/0.5    tt 0.4/0.15    tt 0.4/0.5
 Setup, port 0       -0.22 / -0.17  -0.16 / -0.12  -0.24 / -0.19  -0.19 / -0.15
 Setup, port 1       -0.17 / -0.15  -0.12 / -0.09  -0.19 / -0.17  -0.14 / -0.12
 Hold, port 0        +0.24 / +0.19  +0.20 / +0.14  +0.27 / +0.22  +0.22 / +0.16
-Hold, port 1        +0.30 / +0.16  +0.15 / +0.11  +0.23 / +0.18  +0.17 / +0.13
+Hold, port 1        +0.21 / +0.16  +0.15 / +0.11  +0.23 / +0.18  +0.17 / +0.13
 ==================  =============  =============  =============  =============
 
 ==================  =============  =============  =============  =============
@@ -213,24 +222,27 @@ Hold, port 1        +0.14 / +0.12  +0.12 / +0.06  +0.15 / +0.11  +0.13 / +0.06
 
 The kit's view gives +0.103 ns setup and -0.056 ns hold for every pin. As in
 R30, every input register sits behind the memory's clock buffer: setups are
-negative and holds positive, 0.1 to 0.45 ns, the slowest at ss with a slow
-clock edge. A slower data edge eases both.
+negative (-0.04 to -0.40 ns) and holds positive (+0.06 to +0.43 ns), the
+largest at ss with a slow clock edge. A slower data edge eases both.
 
 R30 tested all pins in one deck, and at tt the rising hold of ``addr1`` and
 ``csb1`` came out at the scan's top (1.2 ns): the fine scan failed at an
-offset where the coarse one had passed. The chip selects now run in decks of
-their own and the other pins with both ports selected; a chip select that
-fails a trial leaves its port deselected, which changed what the port's
-other registers did in the trials after. The same rising hold of port 1 at
-tt and 0.15/0.15 ns still passed the coarse scan at +0.20 ns and failed the
-fine one there (no transition at all, then a clean pass at +0.30 ns), right
-at the register's window; the fine scan now also tries one coarse step above
-the coarse limit and takes that (+0.30 ns, conservative by up to 0.1 ns,
-against +0.15 to +0.23 ns at the other transitions). The same happened to the
-rising setup of port 0 at ss and 0.4/0.15 ns (taken at -0.30 ns where the
-coarse scan passed -0.40 ns). A fine result above that step would be a
-contradiction, which the Liberty writer refuses; none occurred. The scans
-step by 0.1 ns and then 0.01 ns.
+offset where the coarse one had passed, which R30 put down to the chip
+select that toggled beside them. The chip selects now run in decks of their
+own and the other pins with both ports selected, so that a chip select that
+fails a trial no longer changes what its port's registers do in the trials
+after. That was not the whole cause: the same rising hold at
+tt and 0.15/0.15 ns passed the coarse scan at +0.20 ns and failed the fine
+one there (no transition at all), right at the register's window, and the
+rising setup of port 0 at ss and 0.4/0.15 ns passed the coarse scan at
+-0.40 ns at its limit of push-out and failed the fine one there by a hair.
+The fine scan now also tries one coarse step above the coarse limit and, if
+only that passes, scans that step finely too: +0.21 and -0.39 ns. The first
+views, written before that, took +0.30 and -0.30 ns, and the check of the
+tt view caught the first (the table 0.056 ns above the simulation at a data
+transition of 0.3 ns). A fine result above the coarse limit's next step
+would be a contradiction, which the Liberty writer refuses; none occurred.
+The scans step by 0.1 ns and then 0.01 ns.
 
 Pulse widths
 ------------
@@ -327,8 +339,8 @@ Read, port 0 (5 fF to 0.1 pF)          5.27-5.89 ns    3.66-4.11 ns    2.91-3.25
 Rise transition                        1.28-1.84 ns    0.90-1.34 ns    0.69-1.17 ns    0.002-0.016 ns
 Return to zero at 50%, port 1          2.36-4.81 ns    1.54-2.39 ns    1.15-1.56 ns    --
 Return to zero at 50%, port 0          4.18-6.81 ns    2.71-3.48 ns    2.10-2.47 ns    --
-Setup                                  -0.34..-0.16    -0.24..-0.09    -0.17..-0.04    +0.103
-Hold                                   +0.20..+0.43    +0.11..+0.30    +0.06..+0.19    -0.056
+Setup                                  -0.40..-0.16    -0.25..-0.09    -0.17..-0.04    +0.103
+Hold                                   +0.20..+0.43    +0.11..+0.27    +0.06..+0.19    -0.056
 Input / clock capacitance              4.72 / 1.76 fF  4.78 / 1.81 fF  4.86 / 1.89 fF  6.9 / 6.9 fF
 ``clk1`` high / low pulse              2.2 / 5.3 ns    1.2 / 3.8 ns    0.8 / 3.0 ns    0.8955 ns
 ``clk0`` high / low pulse              4.0 / 5.6 ns    2.6 / 3.8 ns    2.2 / 3.0 ns    0.8955 ns
@@ -338,7 +350,7 @@ The read and its transition come from both clock transitions; the setup
 and hold from all four transition pairs. At tt the word comes seven to
 eleven times later than the kit's view says, and rises fifty to several
 hundred times slower; the inputs' hold is longer than the kit's by 0.17 to
-0.36 ns. The sign-off
+0.33 ns. The sign-off
 configuration states this at tt as ``unlike_kit``.
 
 The check of the views
@@ -360,18 +372,31 @@ fine scan). Loads above a view's ``max_capacitance`` are not judged, and the
 reads at the pulse widths are judged on the bits loaded as the phase scans
 load them (0.0075 pF here, 0.01 pF there).
 
-Results of ``make sram-views-check`` (the comparison), 187 of 189 figures
-within their bounds::
+Figures compared at each corner and the largest difference (table minus
+simulation) of each kind; every figure passed:
 
-   build/char/views/sky130_sram_1kbyte_1rw1r_32x256_8_tt.lib against build/char/check_tt
-     FAIL  addr1 hold rise at 0.15/0.3 ns: table 0.2357, ngspice 0.1800, difference +0.0557 (bound 0.0400)
-     FAIL  csb1 hold rise at 0.15/0.3 ns: table 0.2357, ngspice 0.1800, difference +0.0557 (bound 0.0400)
-   check_views: FAIL (2 figures)
+=============================  ======================  ======================  ======================
+Figure (count per corner)      ss                      tt                      ff
+=============================  ======================  ======================  ======================
+Read delay (8)                 0.071 ns (1.3%)         0.011 ns (0.3%)         0.020 ns (0.7%)
+Rise transition (8)            0.29 ns (24.4%)         0.067 ns (5.1%)         0.045 ns (6.1%)
+Return to zero, 50% (8)        0.037 ns (1.2%)         0.101 ns (4.9%)         0.019 ns (1.3%)
+Return's fall transition (8)   0.034 ns (2.2%)         0.211 ns (25.0%)        0.035 ns (7.3%)
+Reads at the pulse widths (4)  pass                    pass                    pass
+Setup and hold (28)            0.010 ns                0.014 ns                0.013 ns
+=============================  ======================  ======================  ======================
 
-Every read delay, transition, return to zero and pulse-width read agreed at
-the three corners, and every setup and hold at ss and ff. Port 1's rising
-hold at tt is the figure that R30 already found unreliable there: its fine
-scan passes and fails by turns near the limit.
+At ss the dout1 figures at 0.075 pF lie above that view's
+``max_capacitance`` (0.05 pF) and were not judged (7 figures of a kind). The
+largest differences sit at the edges of their bounds: the rise transitions
+at ss at 7.5 fF (the drift, above), and at tt port 1's return to zero at
+0.075 pF, whose table is 0.10 ns later than the simulation (bound 0.103)
+with a fall transition 25% slower: between 0.05 and 0.1 pF that return
+bends more than linear interpolation follows, on the unsafe side for a hold
+check. At the loads of the design's capture registers (5 to 20 fF; the
+check's points at 7.5 and 15 fF) the read and the return are within 1.3%
+at every corner, the return's fall transition within 5.4%, and the rise
+transition within 6.1% at tt and ff and 24.4% at ss.
 
 The first runs of the check failed, and the views changed for it:
 
@@ -385,7 +410,10 @@ The first runs of the check failed, and the views changed for it:
   return stalled at the start of the next read: it is now twice the time
   from 90% to 50%, and of the returns that come soonest;
 - the rise transitions differed by up to 25% at light loads (above), which
-  is why their bound is wider than the delays'.
+  is why their bound is wider than the delays';
+- the tt view's rising hold of port 1 was 0.056 ns above the simulation at
+  a data transition of 0.3 ns, from a table point taken a coarse step high;
+  that point was scanned again (setup and hold, above).
 
 The check's self-test (``make sram-views-selftest``, under a second, no
 ngspice) writes a view from a made-up characterization, compares it with
@@ -399,14 +427,35 @@ each corner.
 The sign-off command
 --------------------
 
-``signoff/sram_views.toml`` (kind models) judges the three views against
-fresh runs of the reduced netlist that the build writes, with
-``unlike_kit`` at tt stating the difference from the kit's view. It was
-started with a time limit of 170 minutes and four jobs. Its liberty items
-passed at every corner (pins, tables). Its logic and arcs checks were still
-simulating when this record was written, each logic deck 6 us of vectors
-on the reduced netlist, so the command gave no verdict on the views in this
-run, and the views' own check above stands in for it.
+``signoff/sram_views.toml`` (kind models) names the three views and, as
+``netlist``, the reduced netlist that ``char/sram_liberty.py`` writes beside
+them (``build/char/views/sky130_sram_1kbyte_1rw1r_32x256_8.reduced.sp``: the
+reduced flat copy wrapped in a subcircuit of the macro's name with the kit's
+port names), with ``patience = 2`` and tt's ``unlike_kit`` stating the
+measured difference from the kit's view. ``signoff run
+signoff/sram_views.toml --out build/char/signoff -j 4`` (nohup, an outer
+limit of 170 minutes) ended in 62 minutes with SIGNOFF FAIL:
+
+- lock: pass (2 items); liberty: pass, 18 of 18 items at the three corners
+  (OpenSTA reads each view with no complaint, Yosys reads it, conditions,
+  pins and tables agree), noting that senses and missing arcs were not
+  checked since the Liberty states no function for a memory;
+- reference: N/A, since the kit ships no view at ss or ff and tt sets
+  ``unlike_kit``; spec, rebuilt, goals, faults: N/A;
+- logic: error at each corner, "ngspice had not finished after 60 minutes"
+  (``build/char/signoff/models/sky130_sram_1kbyte_1rw1r_32x256_8/*/logic.log``).
+  Its decks drive sampled input vectors for 8.43 us at ss, 5.99 us at tt and
+  4.74 us at ff (``tran`` to that time, 3.3 ns a step at tt) on the reduced
+  netlist. At this netlist's pace (212 ns in 32, 36 and 60 minutes) that is
+  about 21, 17 and 22 hours a corner, beyond any time-out; the log shows
+  the operating point done and the transient under way when it was stopped;
+- arcs: the same error at each corner, pointing at the same logic run.
+
+Unlike R30's trial on the kit's whole netlist, the reduced netlist expands
+in minutes, so the run failed on the length of the logic check's vector
+walk, not on the expansion. The logic and arcs checks stay unjudged by the
+sign-off command for this memory; ``char/check_views.py`` stands in for the
+arcs (above).
 
 What was not run
 ----------------
@@ -438,5 +487,7 @@ What was not run
 - Setup and hold come from the input side of the memory alone, at four
   transition pairs, as in R30.
 - Leakage and internal energy were not simulated, so the views carry none.
-- The block was not timed on these views: the new clocking is being built
-  into the RTL and the flow now, and no layout has it yet.
+- This run did not time the block on the views; the layout on them is
+  recorded apart (run R31), from the
+  characterization record ``char/measured`` as it stood before the two
+  constraint points above were scanned again.

@@ -438,8 +438,8 @@ its coverage and mutants are at their bars.
      - characterization at ss, tt and ff, Liberty views, their own check,
        sign-off's models check started
      - views written; every read and write passes at the design's phases;
-       own check 187 of 189 figures (port 1's rising hold at tt 0.056 ns
-       long); models check unfinished
+       own check passes at every corner; sign-off's models check: liberty
+       passes, logic and arcs time out after 60 minutes (a tool item)
      - --
      - --
      - --
