@@ -122,14 +122,15 @@ dict for {name master} $synthesized {
 # KINDS
 # Prefixes of the tools as found in the stages' databases, and those of
 # flow/*/cts.tcl and eco.tcl. Clock branch cells take their macro's name,
-# tie cells their load's name and a number.
+# or their memory wrapper's for the capture registers' clock, tie cells
+# their load's name and a number.
 set macro_names {}
 foreach instance [$block getInsts] {
   if {[dict get $roles [[$instance getMaster] getName]] eq "block"} {
     lappend macro_names [regsub -all {[\[\].$^*+?(){}|\\]} [string map {\\ {}} [$instance getName]] {\\&}]
   }
 }
-set branch_pattern "^(([join $macro_names |])_(clock_delay|clk\[0-9\]+_clock)|reset_partitions)\[0-9\]*\$"
+set branch_pattern "^(([join $macro_names |])_(clock_delay|clk\[0-9\]+_clock)|u_road_ram_q\[0-9\]+_l\[0-9\]+\\.capture_(clock|delay)|reset_partitions)\[0-9\]*\$"
 
 set kinds [list \
   synthesized {synthesized logic} netlist same \
@@ -190,8 +191,10 @@ set group_rules {
   distribute         map        {^u_distribute\.}
   partition_road     road       {^u_quadrant[0-3]/(road_read|road_word\[[0-9]+\]|road_def\[[0-9]+\])$}
   memory_port1       road       {^u_road_ram_q[0-3]_l[0-2]\.u_sram/(csb1|addr1\[[0-9]+\]|dout1\[[0-9]+\])$}
+  memory_capture     road       {^u_road_ram_q[0-3]_l[0-2]\.road_word_q\[[0-9]+\]}
   road_port          road       {^u_road_port[0-3]\.}
   memory_port0       register   {^u_road_ram_q[0-3]_l[0-2]\.u_sram/(csb0|web0|(wmask0|addr0|din0|dout0)\[[0-9]+\])$}
+  memory_divider     register   {^u_road_ram_q[0-3]_l[0-2]\.u_divider\.}
   register_ports     register   {^cfg_(req|we|ack|(addr|wdata|rdata)\[[0-9]+\])$}
   register_logic     register   {^u_(cfg_port|regfile|mem_ctrl_q[0-3]_l[0-2])\.}
   partition_cand     candidates {^u_quadrant[0-3]/(cand_valid|cand_data\[[0-9]+\])$}

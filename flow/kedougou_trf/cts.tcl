@@ -19,6 +19,11 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 # partition's insertion delay from its timing view and clocks the
 # partition's pin that much ahead of the top's registers. The skew limit
 # keeps the builder from spending skew on timing.
+source [file join [file dirname [info script]] memory_clocks.tcl]
+order_capture_registers
+detailed_placement
+release_memory_regions
+isolate_divider_clocks
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -max_skew $clock_max_skew
@@ -48,7 +53,7 @@ puts [format "Clock clk: registers at %.3f ns" $target]
 # its registers then come early on average, a delay cell in front of its
 # pin brings them into line with the top's registers.
 set delay_cells {}
-foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
+foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend delay_cells sky130_fd_sc_hd__$name
 }
 set partitions {}
@@ -94,12 +99,15 @@ foreach partition $partitions {
 }
 
 # MEMORY BRANCHES
-# Each memory clock pin is aimed at the mean clock arrival of its
-# partition's registers, which the road_def budget assumes, and no later
-# than the top's registers, which take the register-read word beside it.
-# The builder treats the memory pins as registers, so a pin that misses its
-# aim gets a buffer of its own, placed beside the point of the tree that
-# feeds it, with the point and the size that come nearest to the aim.
+# The shaped clock rises at the memory one gate delay after clk reaches the
+# gate's B pin. Its rise is aimed at the mean clock arrival of the memory's
+# capture registers, so that the gate's input leads them by the gate's
+# delay: the read, launched at the fall, gains that much before the capture
+# edge. The builder balances the pins behind the gate and the divider as
+# its sinks, so most rises arrive on their aim. Where one misses it, a
+# buffer drives the gate's B pin and the chain's input together, so that
+# the high phase stays the chain's. It takes the point of the tree and the
+# size that come nearest to the aim.
 # Nets of the tree from a leaf net up towards the root
 proc tree_nets {net depth} {
   set nets [list $net]
@@ -123,77 +131,160 @@ proc remove_if_unloaded {net} {
   odb::dbNet_destroy $net
 }
 
+proc capture_pins {wrapper} {
+  set pins {}
+  foreach pin $::top_clock_pins {
+    if {[string match $wrapper.* $pin] && ![string match $wrapper.u_divider.* $pin]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "$wrapper: no capture register found"
+  }
+  return $pins
+}
+
+proc capture_arrival {wrapper} {
+  mean [lmap pin [capture_pins $wrapper] { arrival $pin }]
+}
+
+proc capture_early {wrapper} {
+  expr {[capture_arrival $wrapper] * $::capture_early_ratio}
+}
+
+proc divider_arrival {wrapper} {
+  set pins [lsearch -all -inline -glob $::top_clock_pins $wrapper.u_divider.*]
+  if {![llength $pins]} {
+    error "$wrapper: no divider register found"
+  }
+  mean [lmap pin $pins { arrival $pin }]
+}
+
+proc shaped_error {wrapper aim} {
+  set value [arrival $wrapper.u_sram/clk1]
+  expr {abs($value - $aim)}
+}
+
 set memory_buffers {}
 foreach name {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend memory_buffers sky130_fd_sc_hd__$name
 }
-set memories {}
-foreach inst [$block getInsts] {
-  if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
-    lappend memories [$inst getName]
-  }
-}
+set wrappers [memory_wrappers]
 
-foreach memory [lsort $memories] {
-  regexp {_q([0-9]+)_} $memory -> quadrant
-  set aim [expr {min($target, [partition_arrival u_quadrant$quadrant])}]
-  foreach pin {clk0 clk1} {
-    set before [arrival $memory/$pin]
-    if {abs($before - $aim) <= $memory_tolerance} {
-      puts [format "Memory %s/%s: at %.3f, aim %.3f" $memory $pin $before $aim]
-      continue
-    }
-    set leaf [[[$block findInst $memory] findITerm $pin] getNet]
-    set nets [tree_nets $leaf 5]
-    set cell [insert_buffer -buffer_cell [lindex $memory_buffers 0] -load_pins [get_pins $memory/$pin] \
-      -buffer_name ${memory}_${pin}_clock -net_name ${memory}_${pin}_clock -location [beside $memory $pin]]
-    set buffer [$block findInst [get_full_name $cell]]
-    set input [$buffer findITerm A]
-    set best {}
-    foreach net $nets {
-      set driver [driver_of $net]
-      if {$driver eq ""} continue
-      $input disconnect
-      $input connect $net
-      # Beside the driver, so that the branch adds little wire to the tree
-      # above the memory
-      lassign [[$driver getInst] getLocation] x y
-      $buffer setLocation $x $y
-      foreach master $memory_buffers {
-        replace_cell $cell $master
-        estimate_parasitics -placement
-        set value [arrival $memory/$pin]
-        set slew [get_property [get_pins $memory/$pin] slew_max_rise]
-        # Late costs the read data's setup, early only hold buffers.
-        set error [expr {$value > $aim ? 2.0 * ($value - $aim) : $aim - $value}]
-        if {$slew <= $memory_max_slew && ($best eq "" || $error < [lindex $best 2])} {
-          set best [list $net $master $error]
-        }
-      }
-    }
-    # The branch that the builder made stands if none comes nearer.
-    set error [expr {$before > $aim ? 2.0 * ($before - $aim) : $aim - $before}]
-    if {$best eq "" || [lindex $best 2] >= $error} {
-      set output [[$buffer findITerm X] getNet]
-      [[$block findInst $memory] findITerm $pin] disconnect
-      [[$block findInst $memory] findITerm $pin] connect $leaf
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      estimate_parasitics -placement
-      puts [format "Memory %s/%s: at %.3f, aim %.3f" $memory $pin [arrival $memory/$pin] $aim]
-      continue
-    }
-    lassign $best net master
+foreach wrapper $wrappers {
+  set aim [capture_arrival $wrapper]
+  set before [arrival $wrapper.u_sram/clk1]
+  if {abs($before - $aim) <= $memory_tolerance} {
+    puts [format "Memory %s: shaped rise at %.3f, aim %.3f" $wrapper $before $aim]
+    continue
+  }
+  set loads {}
+  foreach pin {u_shaper.u_gate/B u_shaper.u_delay0/A} {
+    set iterm [memory_clock_iterm $wrapper $pin]
+    lappend loads [list $iterm [$iterm getNet]]
+  }
+  set leaf [lindex $loads 0 1]
+  free_shaper_inputs $wrapper 1
+  set cell [insert_buffer -buffer_cell [lindex $memory_buffers 0] \
+    -load_pins [get_pins [list $wrapper.u_shaper.u_gate/B $wrapper.u_shaper.u_delay0/A]] \
+    -load_pins_on_diff_nets -buffer_name $wrapper.u_sram_clk1_clock -net_name $wrapper.u_sram_clk1_clock]
+  free_shaper_inputs $wrapper 0
+  set buffer [$block findInst [get_full_name $cell]]
+  set input [$buffer findITerm A]
+  set best {}
+  foreach net [tree_nets $leaf 5] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
     $input disconnect
     $input connect $net
-    lassign [[[driver_of $net] getInst] getLocation] x y
+    lassign [[$driver getInst] getLocation] x y
     $buffer setLocation $x $y
-    replace_cell $cell $master
-    remove_if_unloaded $leaf
-    estimate_parasitics -placement
-    puts [format "Memory %s/%s: from %.3f to %.3f, aim %.3f, %s on %s" $memory $pin $before \
-      [arrival $memory/$pin] $aim $master [$net getName]]
+    foreach master $memory_buffers {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set error [shaped_error $wrapper $aim]
+      set slew [get_property [get_pins $wrapper.u_shaper.u_gate/B] slew_max_rise]
+      if {$slew <= $memory_max_slew && ($best eq "" || $error < [lindex $best 2])} {
+        set best [list $net $master $error]
+      }
+    }
   }
+  # The builder's branch stands if none comes nearer.
+  if {$best eq "" || [lindex $best 2] >= abs($before - $aim)} {
+    set output [[$buffer findITerm X] getNet]
+    free_shaper_inputs $wrapper 1
+    foreach load $loads {
+      lassign $load iterm net
+      $iterm disconnect
+      $iterm connect $net
+    }
+    free_shaper_inputs $wrapper 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    puts [format "Memory %s: shaped rise at %.3f, aim %.3f" $wrapper [arrival $wrapper.u_sram/clk1] $aim]
+    continue
+  }
+  lassign $best net master
+  $input disconnect
+  $input connect $net
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  replace_cell $cell $master
+  foreach load $loads {
+    remove_if_unloaded [lindex $load 1]
+  }
+  estimate_parasitics -placement
+  puts [format "Memory %s: shaped rise from %.3f to %.3f, aim %.3f, %s on %s" $wrapper $before \
+    [arrival $wrapper.u_sram/clk1] $aim $master [$net getName]]
+}
+
+# CAPTURE SKEW
+# Each memory's capture registers are clocked later than its shaper's input
+# by the capture skew, so that the read of port 1 gains it before the next
+# edge of clk. A clock buffer at the registers' middle drives all 32, and a
+# delay cell ahead of it takes the size that comes nearest to the gap.
+set capture_delay_cells {}
+foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+  lappend capture_delay_cells sky130_fd_sc_hd__$name
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach wrapper $wrappers {
+  set pins [capture_pins $wrapper]
+  set shaper [arrival $wrapper.u_shaper.u_gate/B]
+  set before [capture_early $wrapper]
+  set gap [expr {$shaper + $capture_skew - $before}]
+  if {$gap <= $capture_tolerance} {
+    puts [format "Memory %s: capture registers' early clock %.3f ns after the shaper's input" $wrapper \
+      [expr {$before - $shaper}]]
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+    lappend xs [expr {double($x) / $dbu}]
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  set middle [list [mean $xs] [mean $ys]]
+  set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $pins] \
+    -load_pins_on_diff_nets -buffer_name $wrapper.capture_clock -net_name $wrapper.capture_clock -location $middle]
+  set cell [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] \
+    -load_pins [get_pins [get_full_name $driver]/A] \
+    -buffer_name $wrapper.capture_delay -net_name $wrapper.capture_delay -location $middle]
+  set best {}
+  foreach master $capture_delay_cells {
+    replace_cell $cell $master
+    estimate_parasitics -placement
+    set error [expr {abs($shaper + $capture_skew - [capture_early $wrapper])}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  replace_cell $cell [lindex $best 0]
+  estimate_parasitics -placement
+  puts [format "Memory %s: capture registers' early clock from %.3f to %.3f ns after the shaper's input, %s" \
+    $wrapper [expr {$before - $shaper}] [expr {[capture_early $wrapper] - $shaper}] [lindex $best 0]]
 }
 
 # BRANCH FIGURES
@@ -209,8 +300,11 @@ proc branch_report {file} {
     puts $out [format "partition %s pin %.3f registers %.3f" $partition [arrival $partition/clk] \
       [partition_arrival $partition]]
   }
-  foreach memory [lsort $::memories] {
-    puts $out [format "memory %s clk0 %.3f clk1 %.3f" $memory [arrival $memory/clk0] [arrival $memory/clk1]]
+  foreach wrapper $::wrappers {
+    puts $out [format "memory %s gate %.3f chain %.3f shaped %.3f %.3f capture %.3f divider %.3f divided %.3f" \
+      $wrapper [arrival $wrapper.u_shaper.u_gate/B] [arrival $wrapper.u_shaper.u_delay0/A] \
+      [arrival $wrapper.u_sram/clk1] [get_property [get_pins $wrapper.u_sram/clk1] arrival_max_fall] \
+      [capture_arrival $wrapper] [divider_arrival $wrapper] [arrival $wrapper.u_sram/clk0]]
   }
   close $out
 }
