@@ -2,14 +2,6 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# NEXT RELEASE
-# make NEXT=NAME TARGETS builds the work toward the next release, kept in
-# next/NAME as whole files laid over this checkout, in a build folder of
-# its own (next/next.mk).
-ifdef NEXT
-include next/next.mk
-else
-
 include tools/tools.mk
 include flow/flow.mk
 include flow/port_clocks.mk
@@ -86,4 +78,3 @@ pictures: trf_quadrant-gds kedougou_trf-gds
 clean:
 	rm -rf $(BUILD)/trf_quadrant $(BUILD)/kedougou_trf $(BUILD)/sram $(BUILD)/ci $(BUILD)/checks
 
-endif
