@@ -383,6 +383,51 @@ estimate_parasitics -placement
 puts [format "Reset branch from %s: partitions' pins at %s ns" [$root getName] \
   [join [lmap partition $partitions { format %.3f [arrival $partition/rst_n] }] " "]]
 
+# RESET SYNCHRONIZER CLOCK
+# The branch still crosses the die, and after a leaf of the tree it needs
+# more of the period than the partitions' reset budget leaves it. The
+# synchronizer's last register, which launches it, is clocked from further
+# up the tree instead, as many levels as the branch's setup slack asks, with
+# a margin for routing. The removal checks that it launches, at the top's
+# registers and at the partitions' pins, keep more than 2 ns behind the
+# branch and the top's reset tree.
+proc setup_slack {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$path eq ""} {
+    error "no setup path ends at [get_full_name $pin]"
+  }
+  get_property $path slack
+}
+
+set launch [get_cells -quiet $reset_launch]
+if {[llength $launch] != 1} {
+  error "reset synchronizer: [llength $launch] registers match $reset_launch"
+}
+set launch_name [get_full_name $launch]
+set launch_clock [[$block findInst $launch_name] findITerm CLK]
+set worst [tcl::mathfunc::min {*}[lmap partition $partitions { setup_slack [get_pins $partition/rst_n] }]]
+set before [arrival $launch_name/CLK]
+set needed [expr {$reset_margin - $worst}]
+if {$needed > 0} {
+  set chosen ""
+  foreach net [lrange [tree_nets [$launch_clock getNet] 8] 1 end] {
+    set driver [driver_of $net]
+    set time [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set chosen $net
+    if {$before - $time >= $needed} break
+  }
+  if {$chosen eq ""} {
+    error "reset synchronizer: no tree net above [[$launch_clock getNet] getName]"
+  }
+  $launch_clock disconnect
+  $launch_clock connect $chosen
+  estimate_parasitics -placement
+}
+puts [format "Reset synchronizer %s: clocked at %.3f ns, from %.3f, for a branch slack of %.3f ns" \
+  $launch_name [arrival $launch_name/CLK] $before $worst]
+puts [format "Reset branch: setup slack at the partitions' pins %s ns" \
+  [join [lmap partition $partitions { format %.3f [setup_slack [get_pins $partition/rst_n]] }] " "]]
+
 # TIMING REPAIR
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -275,6 +275,8 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
       if {$cell eq ""} continue
       set name [get_full_name $cell]/CLK
       if {![dict exists $top_clock_names $name]} continue
+      # The reset synchronizer is clocked early on purpose, for its branch.
+      if {[string match $reset_launch [get_full_name $cell]]} continue
       set clock_pin [lindex [get_pins -of_objects $cell -filter "direction == input"] \
         [lsearch [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_property $pin lib_pin_name }] CLK]]
       set gap [expr {$aim - [get_property $clock_pin arrival_max_rise]}]
@@ -338,6 +340,16 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
   set shaped_aims {}
   foreach wrapper $wrappers {
     set aim [expr {[capture_aim $wrapper] * $capture_early_ratio - $capture_skew}]
+    # Where the capture registers stand late, the shaped rise would lead the
+    # partition's registers too far for the partition's road outputs. It is
+    # then held to the lead limit, at the cost of some capture skew.
+    regexp {_q([0-9]+)_} $wrapper -> quadrant
+    set gate_delay [expr {[arrival $wrapper.u_sram/clk1] - [arrival $wrapper.u_shaper.u_gate/B]}]
+    set floor [expr {[dict get $partition_aims u_quadrant$quadrant] - $memory_lead_limit - $gate_delay}]
+    if {$floor > $aim} {
+      puts [format "Memory %s: shaper's aim %.3f raised to %.3f by the lead limit" $wrapper $aim $floor]
+      set aim $floor
+    }
     dict set shaped_aims $wrapper $aim
     set gap [expr {$aim - [arrival $wrapper.u_shaper.u_gate/B]}]
     puts [format "Memory %s: shaper's input %.3f ns before its aim of %.3f" $wrapper $gap $aim]

@@ -29,6 +29,16 @@ set memory_tolerance 0.03
 set register_tolerance 0.10
 set memory_max_slew 0.30
 
+# The register that launches the reset branch to the partitions, and the
+# setup slack that its earlier clock must leave on the branch, in ns
+set reset_launch {u_clk_reset.retime2*}
+set reset_margin 0.40
+
+# How far a memory's shaped rise may lead its partition's registers. The
+# partition's road outputs are budgeted from the mean of its registers, and
+# the boundary check allows the memory clock pins 0.50 ns.
+set memory_lead_limit 0.40
+
 # Useful skew of each memory's capture registers, in ns at ss, as the setup
 # check sees it: the registers' clock early, the shaper's input late. The
 # read of port 1 runs from that input through the chain and gate (3.42 ns
