@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/port_clocks.mk
+include flow/clock_slew.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include char/char.mk
@@ -63,7 +64,8 @@ ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf
 # the runs' figures to runs/signoff.csv instead of comparing them. The
 # clock arrivals and the cell census are records for the documents.
 signoff: all checks scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest flat-budgets \
-  flat-budgets-selftest sram-hold port-clocks port-clocks-selftest clock-arrivals census census-selftest
+  flat-budgets-selftest sram-hold port-clocks port-clocks-selftest clock-arrivals census census-selftest \
+  clock-slew clock-slew-selftest
 	$(SIGNOFF) run signoff/trf_quadrant.toml $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/kedougou_trf.toml $(SIGNOFF_ARGS)
 
