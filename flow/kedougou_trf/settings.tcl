@@ -36,8 +36,11 @@ set reset_margin 0.40
 
 # How far a memory's shaped rise may lead its partition's registers. The
 # partition's road outputs are budgeted from the mean of its registers, and
-# the boundary check allows the memory clock pins 0.50 ns.
-set memory_lead_limit 0.40
+# the boundary check allows the memory clock pins 0.50 ns. The partition's
+# view put its registers up to 0.1 ns earlier than the flat assembly did,
+# and the smallest delay cell adds about 0.23 ns, so a lead of 0.40 left
+# gaps too small to mend and three pins at 0.53 to 0.56 ns.
+set memory_lead_limit 0.25
 
 # Useful skew of each memory's capture registers, in ns at ss, as the setup
 # check sees it: the registers' clock early, the shaper's input late. The
