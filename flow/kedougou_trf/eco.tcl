@@ -327,14 +327,19 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
     return [mean $times]
   }
 
+  # The input pins of the capture registers' clock buffers, or the
+  # registers' own clock pins where the clock tree stage gave them none
   proc capture_clock_input {wrapper} {
     set pins [lsearch -all -inline -glob $::top_clock_pins $wrapper.road_word_q*]
-    set net [[[$::block findInst [string range [lindex $pins 0] 0 end-4]] findITerm CLK] getNet]
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match $wrapper.capture_clock* [[$driver getInst] getName]]} {
-      return [get_pins [[$driver getInst] getName]/A]
+    set buffers {}
+    foreach pin $pins {
+      set driver [driver_of [[[$::block findInst [string range $pin 0 end-4]] findITerm CLK] getNet]]
+      if {$driver eq "" || ![string match $wrapper.capture_clock* [[$driver getInst] getName]]} {
+        return [get_pins $pins]
+      }
+      dict set buffers [[$driver getInst] getName] 1
     }
-    return [get_pins $pins]
+    return [get_pins [lmap name [dict keys $buffers] { string cat $name /A }]]
   }
 
   set shaped_aims {}

@@ -17,6 +17,10 @@ if {[file exists $build/floorplan_plan.tcl]} {
 # stage of a synchronizer, which would then load from two domains.
 set scan_chains {clk {0 1 2} cfg_clk {3}}
 set scan_never_last {*stage1* *capture1*}
+# Registers whose clocks are skewed on purpose (the memories' dividers early,
+# the capture registers late, the register read beside dout0) never start or
+# end a chain, since sign-off holds port registers to the mean clock.
+set scan_never_end {*u_divider.* *road_word_q* *read_word*}
 set scan_band 20.0
 
 # CLOCK TREE AND REPAIR
