@@ -9,23 +9,6 @@ set_routing_layers -signal met1-$top_layer -clock met3-$top_layer
 foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-
-# CORRIDORS
-# Left free, the router took 70% of the plan's tracks east of the northwest
-# pair and 64% in the southeast top channel, where the plan allows 60%: the
-# road words of the southeast bank's top row came down past the northwest
-# pair. Those two channels keep only the plan's share of the layers that
-# cross their cuts, so that such nets go round.
-set corridor_share 0.6
-foreach {name layers} {{east of the northwest pair} {met2 met4} {southeast top channel} {met1 met3 met5}} {
-  set channel [lsearch -inline -index 0 $plan_channels $name]
-  if {$channel eq ""} {
-    error "the plan has no channel named $name"
-  }
-  foreach layer $layers {
-    set_global_routing_region_adjustment [lrange $channel 1 4] -layer $layer -adjustment [expr {1.0 - $corridor_share}]
-  }
-}
 global_route -congestion_report_file $build/reports/groute_congestion.rpt
 
 # TIMING REPAIR ON THE ROUTES
