@@ -808,3 +808,33 @@ while the change was built.
      - Those two cell types serve the shapers alone (``DONT_USE`` and the
        tree's delay-cell lists).
      - R31: gate-level simulation 24 of 24 runs at both levels.
+   * - IM-16
+     - Sign-off's antenna check: ``test_mode``'s met5 wire to three
+       partitions reads 5,414 against 3,487, where the flow read 3,134,
+       because the layout's copy of the partition's abstract gave the pin
+       a gate area that sign-off does not count.
+     - medium
+     - The copy gives no gate area to an input that the abstract leaves
+       without one.
+     - R33: sign-off's antenna check passes. Closed.
+   * - IM-17
+     - Sign-off's clocks group: the scan chains started or ended on a
+       divider, a capture register or a register-read flop, which the
+       scan ports make port registers (a divider 1.38 ns from the mean at
+       ss), and one clock buffer for a memory's 32 capture registers left
+       their clock pins at 183 ps at tt, against 150 ps.
+     - medium
+     - The stitch keeps those registers from the ends of a chain, and
+       each memory's capture registers get two clock buffers of 16.
+     - R33: the clocks group passes (16 of 16). Closed.
+   * - IM-18
+     - The router's count across the corridors: four cuts at 62 to 66% of
+       their tracks against the plan's 60%. The southeast bank's top-row
+       road words come down the northwest pair's east side, and the
+       memory wrappers' scan, clock and control nets are not in the
+       plan's count.
+     - medium
+     - Count the wrappers' nets in the corridor model and keep the top
+       row's road words east of the notch's edge, by their repeaters or
+       by the router's capacity where the plan takes them.
+     - Open (R33).
