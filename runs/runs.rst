@@ -432,6 +432,19 @@ its coverage and mutants are at their bars.
      - 0
      - 310,848
 
+   * - `R33 <r33-memory-views-top.rst>`_
+     - ``next/memory-clocks`` at ``c33dc70`` to ``55af654``, the memory's
+       characterized views
+     - top, four builds; sign-off at both levels on the last
+     - final; reset branch, clk1 lead, antenna and sign-off's clocks
+       group mended; four corridor cuts at 62 to 66% against 60%
+     - +0.189
+     - 0.000
+     - +0.104
+     - 0
+     - 0
+     - 293,002
+
    * - `R32 <r32-road-memory-views.rst>`_
      - the road memory on the shaped and divided clocks, ngspice, reduced
        netlist
