@@ -18,9 +18,11 @@ if {[file exists $build/floorplan_plan.tcl]} {
 set scan_chains {clk {0 1 2} cfg_clk {3}}
 set scan_never_last {*stage1* *capture1*}
 # Registers whose clocks are skewed on purpose (the memories' dividers early,
-# the capture registers late, the register read beside dout0) never start or
-# end a chain, since sign-off holds port registers to the mean clock.
-set scan_never_end {*u_divider.* *road_word_q* *read_word*}
+# the capture registers late, the memory controllers on the divided clock's
+# side) never start or end a chain, since sign-off holds port registers to
+# the mean clock. A chain that began on a controller's address register
+# stood 0.53 ns early at ss against 0.50.
+set scan_never_end {*u_divider.* *road_word_q* *u_mem_ctrl_q*}
 set scan_band 20.0
 
 # CLOCK TREE AND REPAIR
