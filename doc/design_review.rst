@@ -824,12 +824,15 @@ while the change was built.
        ss), and one clock buffer for a memory's 32 capture registers left
        their clock pins at 183 ps at tt, against 150 ps.
      - medium
-     - The stitch keeps those registers from the ends of a chain, and
-       each memory's capture registers get two clock buffers of 16.
-     - R33: the clocks group passes (16 of 16). Closed.
+     - The stitch keeps those registers, and the memory controllers'
+       (a chain that began on one stood 0.53 ns early), from the ends of a
+       chain, and each memory's capture registers get two clock buffers of
+       16.
+     - R33's fifth build: the clocks group passes (16 of 16). Closed.
    * - IM-18
-     - The router's count across the corridors: four cuts at 62 to 66% of
-       their tracks against the plan's 60%. The southeast bank's top-row
+     - The router's count across the corridors: four or five cuts at 62
+       to 70% of their tracks against the plan's 60%, moving from build to
+       build. The southeast bank's top-row
        road words come down the northwest pair's east side, and the
        memory wrappers' scan, clock and control nets are not in the
        plan's count.
@@ -837,4 +840,12 @@ while the change was built.
      - Count the wrappers' nets in the corridor model and keep the top
        row's road words east of the notch's edge, by their repeaters or
        by the router's capacity where the plan takes them.
+     - Open (R33).
+   * - IM-19
+     - Sign-off's electrical group on R33's fifth build: two pins of one
+       net that the antenna repair buffered read 0.762 ns of slew at ss,
+       against 0.75.
+     - low
+     - Repair slew once more after the last antenna repair, with the
+       ECO's margin.
      - Open (R33).

@@ -6,7 +6,7 @@ on its characterized views by default (``SRAM_VIEW=char``), on the views
 that the flow writes from the record after R32's rescan. The partition is
 R31's, and was rebuilt byte for byte. The run worked through the open
 rows of the review (IM-11, IM-12, IM-14), then through sign-off's groups
-that had never run on the change, in four builds of the top:
+that had never run on the change, in five builds of the top:
 
 =========  ==========================================  ===============================================
 Commit     Change                                      Found
@@ -17,11 +17,15 @@ ce62f7f    partition abstract's gate areas             antenna passes; a release
                                                        at the corridor check (3 cuts over 60%)
 e4fd16b    corridor capacity cut in global routing     2 other cuts over (62 to 68%); reverted
 5c8d417    scan chain ends, two capture clock buffers  clocks passes
-55af654    the capacity cut taken out                  4 corridor cuts over (62 to 66%)
+55af654    the capacity cut taken out                  full sign-off: clocks fails on one port
+                                                       register (0.53 ns against 0.50); 4 corridor
+                                                       cuts over (62 to 66%)
+4b76bec    controllers off the scan chains' ends       clocks passes; electrical fails on 2 pins
+                                                       (0.762 ns against 0.75); 5 cuts over
 =========  ==========================================  ===============================================
 
-The figures below are those of the last build unless a line says
-otherwise.
+The figures below are those of the fourth build (``55af654``), the last
+that ran the whole of sign-off, unless a line says otherwise.
 
 Reset branch to the partitions
 ------------------------------
@@ -126,7 +130,42 @@ half, behind one delay cell. On the last build the clocks group passes::
    figures: period_ns=9.259 setup_slack_ns=0.4723 hold_slack_ns=0.10783
 
 These are the figures of the build of ``5c8d417``, with the capacity cut
-of ``e4fd16b``. The last build's full sign-off is below.
+of ``e4fd16b``.
+
+Sign-off of the fourth build
+----------------------------
+
+Both levels were run whole on the fourth build, partition first. The
+partition failed only the comparison with the figures recorded for
+release 1.2 (latency 31 against 30), which a run with ``--record``
+rewrites, so every check of its own passed. The top::
+
+   PASS  drc          3 of 3 items passed, 1648 s
+   PASS  lvs          11 of 11 items passed, 1052 s
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      3 of 3 items passed
+   FAIL  clocks       15 of 16 items passed
+         fail port_skew/func/ss_100C_1v60/clk: 0.53446 ns (at most 0.5),
+         u_mem_ctrl_q1_l2.addr0[5]$_DFFE_PP_/CLK at 5.963, mean 6.497; 1 of 232 port registers over
+   FAIL  levels       0 of 1 items passed    (the partition's run said FAIL, on its record)
+   FAIL  record       10 of 17 items passed  (release 1.2's figures)
+   SIGNOFF FAIL kedougou_trf (not signed off): 28 passed; failed: clocks, levels, record
+   figures: ... setup_slack_ns=0.30862 hold_slack_ns=0.1059 power_mw=123.77 ...
+
+A chain now began on a memory controller's address register, which stands
+on the divided clock's side of the tree. The fifth build keeps the
+controllers' registers from the chains' ends as well, and there the
+clocks group passes, but two pins on one net that the antenna repair
+buffered read 0.762 ns of slew at ss, against 0.75::
+
+   PASS  clocks       16 of 16 items passed
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/ss_100C_1v60: 2 pins over; worst antbuf20267/A 0.762 ns (at most 0.75)
+   figures: period_ns=9.259 setup_slack_ns=0.43106 hold_slack_ns=0.093759
+
+The power figure, 123.8 mW against 167.9 mW in release 1.2, counts port 0
+of the memories at half the rate.
 
 Corridors
 ---------
@@ -149,12 +188,17 @@ the 61 road words, the scan chain through the capture registers and their
 clock and control nets take 15 more than the plan's 64. A capacity cut to
 60% in the two channels (``e4fd16b``) moved the load onto the southeast
 pair's side (1,343 nets, 68%) and was taken out. On the last build four
-cuts are over::
+cuts are over in the fourth build, and five in the fifth, the pair's own
+channel among them::
 
    FAIL: past the northwest pair: the router took 353 nets across 571 tracks (62%)
    FAIL: east of the northwest pair: the router took 237 nets across 362 tracks (66%)
    FAIL: southeast pair to the bank: the router took 1282 nets across 1976 tracks (65%)
    FAIL: southeast top channel: the router took 76 nets across 123 tracks (62%)
+
+   past the northwest pair 368 (64%), northwest pair channel 21 of 30 (70%),
+   east of the northwest pair 245 (68%), southeast pair to the bank 1229 (62%),
+   southeast top channel 78 (63%)
 
 The router completes every net without a violation, so this is the plan's
 sizing rule, not a fault of the layout. It stays open: the corridor model
