@@ -47,12 +47,13 @@ $(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py $(SRAM_KIT)/lib/$(notdir $(
 	  --lef $(SRAM_KIT)/lef/$(SRAM).lef --release dout1=$(SRAM_RELEASE) --out $(SRAM_VIEWS)
 
 # CHARACTERIZED MEMORY VIEWS
-# With SRAM_VIEW=char the memory is timed on its own views at ss, tt and ff,
+# The memory is timed on its own views at ss, tt and ff (SRAM_VIEW=kit
+# times it on the kit's typical view instead, as release 1.2 did),
 # written by char/sram_liberty.py from the characterization's record in
 # char/measured. make sram-char-record copies that record from the benches'
 # results in build/char (char/char.mk), which take hours of simulation and
 # run outside the flow.
-SRAM_VIEW ?= kit
+SRAM_VIEW ?= char
 SRAM_CHAR_VIEWS := $(SRAM_VIEWS)/char
 SRAM_CHAR_LIBS := $(foreach corner,ss tt ff,$(SRAM_CHAR_VIEWS)/$(SRAM)_$(corner).lib)
 SRAM_RECORD := $(sort $(wildcard char/measured/*/measured.json))
@@ -300,12 +301,13 @@ flat-budgets-selftest: flat-timing
 
 # MEMORY READ-DATA HOLD
 # build/kedougou_trf/sram_hold_CORNER.rpt: hold of the memories' read data
-# counted from the rising edge (flow/common/sram_hold.tcl)
+# counted from the rising edge (flow/common/sram_hold.tcl), on the kit's view
+# by the release time below, on the characterized views by their own arcs
 SRAM_HOLD_STAGE ?= final
 
 $(BUILD)/kedougou_trf/sram_hold_%.rpt: $(BUILD)/kedougou_trf/$(SRAM_HOLD_STAGE).odb flow/common/sram_hold.tcl
 	$(call flow_env,kedougou_trf) FLOW_CHECK_STAGE=$(SRAM_HOLD_STAGE) FLOW_CHECK_CORNER=$* FLOW_CHECK_OUT=$@ \
-	  FLOW_CHECK_SRAM_LIB=$(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) FLOW_CHECK_RELEASE=$(SRAM_RELEASE) \
+	  FLOW_CHECK_SRAM_LIB=$(if $(filter char,$(SRAM_VIEW)),,$(SRAM_KIT)/lib/$(notdir $(SRAM_LIB))) FLOW_CHECK_RELEASE=$(SRAM_RELEASE) \
 	  $(PNR) -log $(BUILD)/kedougou_trf/logs/sram_hold_$*.log flow/common/sram_hold.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(BUILD)/kedougou_trf/logs/sram_hold_$*.log; exit 1; }
 	@cat $@

@@ -16,6 +16,12 @@ if {[info exists ::env(PORT_CLOCKS_SDC)] && $::env(PORT_CLOCKS_SDC) ne ""} {
 # crossings between clk and cfg_clk are timed without clock latency.
 set register_limit 0.30
 set memory_limit 0.50
+
+# The register that launches the reset branch to the partitions is clocked
+# early on purpose, since the branch crosses the die, and is listed without
+# a limit. Its reset reaches the partitions' registers more than 2 ns after
+# their hold edge, which flat timing reports for each context.
+set reset_launch {u_clk_reset.retime2*/CLK}
 set clock [get_clocks clk]
 set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
 
@@ -100,6 +106,9 @@ proc kind {name pin inside} {
   if {[regexp {^u_road_ram_q[0-9]+_l[0-9]+\.road_word_q} $name]} {
     return capture
   }
+  if {[string match $::reset_launch $name]} {
+    return reset
+  }
   return top
 }
 
@@ -150,7 +159,7 @@ foreach instance $partitions {
   set reference [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
 
   # Boundary sinks by kind
-  set groups [dict create own $own port {} top {} capture {} memory {} gate {} other {}]
+  set groups [dict create own $own port {} top {} capture {} memory {} reset {} gate {} other {}]
   dict for {name pin} [clock_pins_of $ends] {
     set time [arrival $pin]
     if {$time eq ""} {
@@ -171,7 +180,7 @@ foreach instance $partitions {
 # shows. They are held to the limit on the early side only, where hold at
 # the partition's pins is at stake.
 set labels {own "own registers" port "port registers" top "top registers" capture "capture registers"
-  memory "memory clock pins" gate "clock gates" other "other registers"}
+  memory "memory clock pins" reset "reset launch" gate "clock gates" other "other registers"}
 set limits [dict create port $register_limit top $register_limit capture $register_limit memory $memory_limit]
 set report [open $out w]
 puts $report "port clocks $::env(FLAT_CORNER): clock arrival of clk in ns, midway between early and late"
@@ -186,7 +195,7 @@ set misses {}
 dict for {inside entry} $summary {
   lassign $entry reference groups inputs outputs
   set boundary 0
-  foreach group {own port top capture memory gate other} {
+  foreach group {own port top capture memory reset gate other} {
     set pins [dict get $groups $group]
     set times [lsearch -all -inline -not [dict values $pins] {}]
     if {$group in {port top capture memory}} {

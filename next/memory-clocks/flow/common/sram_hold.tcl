@@ -12,16 +12,19 @@ set stage $::env(FLOW_CHECK_STAGE)
 set corner $::env(FLOW_CHECK_CORNER)
 set out $::env(FLOW_CHECK_OUT)
 
-# The kit's own view of the memory, with its falling-edge arcs alone, so that
-# every path from a read-data pin starts at the falling edge. The layout
-# reads a copy that adds the rising-edge release, which this check stands
-# beside rather than relies on.
+# On the kit's view the check reads the kit's own file, with its
+# falling-edge arcs alone, so that every path from a read-data pin starts at
+# the falling edge. The layout reads a copy that adds the rising-edge
+# release, which this check stands beside rather than relies on. The
+# characterized views carry the word's return to zero as a rising-edge arc
+# of their own, so there the timer's hold slack is taken as it stands.
+set own_arcs [expr {$::env(FLOW_CHECK_SRAM_LIB) eq ""}]
 set name [string toupper $corner]
 foreach lib $::env(FLOW_LIB_$name) {
   read_liberty $lib
 }
 foreach lib $::env(FLOW_MACRO_LIBS_$name) {
-  if {[string match *sky130_sram_* [file tail $lib]]} {
+  if {!$own_arcs && [string match *sky130_sram_* [file tail $lib]]} {
     read_liberty $::env(FLOW_CHECK_SRAM_LIB)
   } else {
     read_liberty $lib
@@ -42,6 +45,21 @@ set checked 0
 foreach memory [get_cells -filter "ref_name == sky130_sram_1kbyte_1rw1r_32x256_8" *] {
   set name [get_full_name $memory]
   foreach pin [get_pins $name/dout*] {
+    if {$own_arcs} {
+      foreach path [find_timing_paths -path_delay min -from $pin -group_path_count 4 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        incr checked
+        if {$slack < $worst} {
+          set worst $slack
+          set worst_path "[get_full_name $pin] -> [get_full_name [get_property $path endpoint]]"
+        }
+        if {$slack < 0} {
+          puts $report [format "miss %.3f %s -> %s" $slack [get_full_name $pin] \
+            [get_full_name [get_property $path endpoint]]]
+        }
+      }
+      continue
+    }
     if {[string match */dout0* [get_full_name $pin]]} {
       set rise [get_property [get_pins $name/clk0] arrival_min_rise]
     } else {

@@ -242,8 +242,10 @@ foreach wrapper $wrappers {
 # CAPTURE SKEW
 # Each memory's capture registers are clocked later than its shaper's input
 # by the capture skew, so that the read of port 1 gains it before the next
-# edge of clk. A clock buffer at the registers' middle drives all 32, and a
-# delay cell ahead of it takes the size that comes nearest to the gap.
+# edge of clk. Two clock buffers, each at the middle of one half of the row,
+# drive 16 registers each, and a delay cell ahead of both takes the size
+# that comes nearest to the gap. One buffer for all 32 left their clock pins
+# at 183 ps at the typical corner, over sign-off's 150 ps.
 set capture_delay_cells {}
 foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend capture_delay_cells sky130_fd_sc_hd__$name
@@ -259,19 +261,28 @@ foreach wrapper $wrappers {
       [expr {$before - $shaper}]]
     continue
   }
-  set xs {}
-  set ys {}
+  set placed {}
   foreach pin $pins {
     lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
-    lappend xs [expr {double($x) / $dbu}]
-    lappend ys [expr {double($y) / $dbu}]
+    lappend placed [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
   set middle [list [mean $xs] [mean $ys]]
-  set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins $pins] \
-    -load_pins_on_diff_nets -buffer_name $wrapper.capture_clock -net_name $wrapper.capture_clock -location $middle]
-  set cell [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] \
-    -load_pins [get_pins [get_full_name $driver]/A] \
-    -buffer_name $wrapper.capture_delay -net_name $wrapper.capture_delay -location $middle]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -real -index $axis $placed]
+  set half [expr {[llength $placed] / 2}]
+  set inputs {}
+  foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] side {0 1} {
+    set location [list [mean [lmap entry $part { lindex $entry 1 }]] [mean [lmap entry $part { lindex $entry 2 }]]]
+    set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [lmap entry $part { lindex $entry 0 }]] \
+      -load_pins_on_diff_nets -buffer_name $wrapper.capture_clock$side -net_name $wrapper.capture_clock$side \
+      -location $location]
+    lappend inputs [get_full_name $driver]/A
+  }
+  set cell [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] -load_pins [get_pins $inputs] \
+    -load_pins_on_diff_nets -buffer_name $wrapper.capture_delay -net_name $wrapper.capture_delay -location $middle]
   set best {}
   foreach master $capture_delay_cells {
     replace_cell $cell $master
@@ -382,6 +393,51 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Reset branch from %s: partitions' pins at %s ns" [$root getName] \
   [join [lmap partition $partitions { format %.3f [arrival $partition/rst_n] }] " "]]
+
+# RESET SYNCHRONIZER CLOCK
+# The branch still crosses the die, and after a leaf of the tree it needs
+# more of the period than the partitions' reset budget leaves it. The
+# synchronizer's last register, which launches it, is clocked from further
+# up the tree instead, as many levels as the branch's setup slack asks, with
+# a margin for routing. The removal checks that it launches, at the top's
+# registers and at the partitions' pins, keep more than 2 ns behind the
+# branch and the top's reset tree.
+proc setup_slack {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$path eq ""} {
+    error "no setup path ends at [get_full_name $pin]"
+  }
+  get_property $path slack
+}
+
+set launch [get_cells -quiet $reset_launch]
+if {[llength $launch] != 1} {
+  error "reset synchronizer: [llength $launch] registers match $reset_launch"
+}
+set launch_name [get_full_name $launch]
+set launch_clock [[$block findInst $launch_name] findITerm CLK]
+set worst [tcl::mathfunc::min {*}[lmap partition $partitions { setup_slack [get_pins $partition/rst_n] }]]
+set before [arrival $launch_name/CLK]
+set needed [expr {$reset_margin - $worst}]
+if {$needed > 0} {
+  set chosen ""
+  foreach net [lrange [tree_nets [$launch_clock getNet] 8] 1 end] {
+    set driver [driver_of $net]
+    set time [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set chosen $net
+    if {$before - $time >= $needed} break
+  }
+  if {$chosen eq ""} {
+    error "reset synchronizer: no tree net above [[$launch_clock getNet] getName]"
+  }
+  $launch_clock disconnect
+  $launch_clock connect $chosen
+  estimate_parasitics -placement
+}
+puts [format "Reset synchronizer %s: clocked at %.3f ns, from %.3f, for a branch slack of %.3f ns" \
+  $launch_name [arrival $launch_name/CLK] $before $worst]
+puts [format "Reset branch: setup slack at the partitions' pins %s ns" \
+  [join [lmap partition $partitions { format %.3f [setup_slack [get_pins $partition/rst_n]] }] " "]]
 
 # TIMING REPAIR
 repair_timing -setup

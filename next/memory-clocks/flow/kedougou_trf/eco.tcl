@@ -275,6 +275,8 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
       if {$cell eq ""} continue
       set name [get_full_name $cell]/CLK
       if {![dict exists $top_clock_names $name]} continue
+      # The reset synchronizer is clocked early on purpose, for its branch.
+      if {[string match $reset_launch [get_full_name $cell]]} continue
       set clock_pin [lindex [get_pins -of_objects $cell -filter "direction == input"] \
         [lsearch [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_property $pin lib_pin_name }] CLK]]
       set gap [expr {$aim - [get_property $clock_pin arrival_max_rise]}]
@@ -325,19 +327,34 @@ for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
     return [mean $times]
   }
 
+  # The input pins of the capture registers' clock buffers, or the
+  # registers' own clock pins where the clock tree stage gave them none
   proc capture_clock_input {wrapper} {
     set pins [lsearch -all -inline -glob $::top_clock_pins $wrapper.road_word_q*]
-    set net [[[$::block findInst [string range [lindex $pins 0] 0 end-4]] findITerm CLK] getNet]
-    set driver [driver_of $net]
-    if {$driver ne "" && [string match $wrapper.capture_clock* [[$driver getInst] getName]]} {
-      return [get_pins [[$driver getInst] getName]/A]
+    set buffers {}
+    foreach pin $pins {
+      set driver [driver_of [[[$::block findInst [string range $pin 0 end-4]] findITerm CLK] getNet]]
+      if {$driver eq "" || ![string match $wrapper.capture_clock* [[$driver getInst] getName]]} {
+        return [get_pins $pins]
+      }
+      dict set buffers [[$driver getInst] getName] 1
     }
-    return [get_pins $pins]
+    return [get_pins [lmap name [dict keys $buffers] { string cat $name /A }]]
   }
 
   set shaped_aims {}
   foreach wrapper $wrappers {
     set aim [expr {[capture_aim $wrapper] * $capture_early_ratio - $capture_skew}]
+    # Where the capture registers stand late, the shaped rise would lead the
+    # partition's registers too far for the partition's road outputs. It is
+    # then held to the lead limit, at the cost of some capture skew.
+    regexp {_q([0-9]+)_} $wrapper -> quadrant
+    set gate_delay [expr {[arrival $wrapper.u_sram/clk1] - [arrival $wrapper.u_shaper.u_gate/B]}]
+    set floor [expr {[dict get $partition_aims u_quadrant$quadrant] - $memory_lead_limit - $gate_delay}]
+    if {$floor > $aim} {
+      puts [format "Memory %s: shaper's aim %.3f raised to %.3f by the lead limit" $wrapper $aim $floor]
+      set aim $floor
+    }
     dict set shaped_aims $wrapper $aim
     set gap [expr {$aim - [arrival $wrapper.u_shaper.u_gate/B]}]
     puts [format "Memory %s: shaper's input %.3f ns before its aim of %.3f" $wrapper $gap $aim]

@@ -17,6 +17,12 @@ if {[file exists $build/floorplan_plan.tcl]} {
 # stage of a synchronizer, which would then load from two domains.
 set scan_chains {clk {0 1 2} cfg_clk {3}}
 set scan_never_last {*stage1* *capture1*}
+# Registers whose clocks are skewed on purpose (the memories' dividers early,
+# the capture registers late, the memory controllers on the divided clock's
+# side) never start or end a chain, since sign-off holds port registers to
+# the mean clock. A chain that began on a controller's address register
+# stood 0.53 ns early at ss against 0.50.
+set scan_never_end {*u_divider.* *road_word_q* *u_mem_ctrl_q*}
 set scan_band 20.0
 
 # CLOCK TREE AND REPAIR
@@ -28,6 +34,19 @@ set partition_tolerance 0.03
 set memory_tolerance 0.03
 set register_tolerance 0.10
 set memory_max_slew 0.30
+
+# The register that launches the reset branch to the partitions, and the
+# setup slack that its earlier clock must leave on the branch, in ns
+set reset_launch {u_clk_reset.retime2*}
+set reset_margin 0.40
+
+# How far a memory's shaped rise may lead its partition's registers. The
+# partition's road outputs are budgeted from the mean of its registers, and
+# the boundary check allows the memory clock pins 0.50 ns. The partition's
+# view put its registers up to 0.1 ns earlier than the flat assembly did,
+# and the smallest delay cell adds about 0.23 ns, so a lead of 0.40 left
+# gaps too small to mend and three pins at 0.53 to 0.56 ns.
+set memory_lead_limit 0.25
 
 # Useful skew of each memory's capture registers, in ns at ss, as the setup
 # check sees it: the registers' clock early, the shaper's input late. The
