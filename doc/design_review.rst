@@ -533,8 +533,8 @@ register beside the memory and forwarded a cycle later, and port 0 on
 ``clk`` divided by two. The proposal was reviewed from the requirements,
 the plan, the specification and the figures of R30, with the RTL at hand
 for cases. The reviewer found the latency (31 cycles against 32) and the
-area as stated. The change is now built in ``next/memory-clocks`` (runs R31
-and R32), and each row says what shows its fix. A row that no test or run
+area as stated. The change is built in ``next/memory-clocks`` (runs R31
+to R33), and each row says what shows its fix. A row that no test or run
 shows yet stays open.
 
 .. list-table::
@@ -682,6 +682,15 @@ removed.
      - A port-1 read latched on the write's edge or on the next edge of
        port 1 now returns undefined data, as a read overlapping the write does
        on the memory (MC-3). The model now flags more reads, never fewer.
+   * - Aimed writes of the collision run
+     - fifth, sixth ``cfg_clk`` edge after ``cfg_ack`` fell; words 0 and
+       one later word, and 96 more writes to words 0 to 3
+     - The port may take a request at the fifth edge or only at the
+       sixth, and 29 of 492 aims landed one edge late. Port 0 takes a
+       write every other cycle, so the writes around ``map_last`` are aimed
+       from even and odd request cycles, and they reach the slots where
+       the two-cycle access meets the sweep's first reads (IM-13). No check
+       was removed, and words 1 to 3 are read back.
 
 Review of the change as built
 -----------------------------
@@ -748,7 +757,10 @@ while the change was built.
        slew at every clock-tree pin at each corner and mode.
      - medium
      - That check, failing ``make signoff`` where a pin is over.
-     - Open: not written.
+     - ``make clock-slew``: every pin of the 26 clocks' trees in the
+       assembly timed flat, both modes at ss and ff, worst 0.358 ns at ss
+       against 0.75 (R33). Its self-test fails on a loaded ``clk0`` net
+       and on a lowered ``cfg_clk`` limit, naming the pins. Closed.
    * - IM-12
      - ``make port-clocks`` at ss: three ``clk1`` pins stand 0.51 to
        0.53 ns ahead of their partition's registers, against 0.50 ns.
@@ -756,7 +768,9 @@ while the change was built.
      - Aim the shaped rise nearer the partition's mean, or give the
        capture registers' own aim to the memory clock pins, with the
        port-1 address setup (+1.39 ns) as the margin.
-     - Open.
+     - The ECO holds each shaped rise to 0.25 ns ahead of its partition's
+       registers. ``make port-clocks``: memory clock pins at most 0.388 ns
+       ahead at ss and 0.122 ns at ff (R33). Closed.
    * - IM-13
      - A mutant that holds a write after every ``map_last`` whatever its
        word (``word <= 1`` stuck at 1) survives: the extra slot stays
@@ -764,7 +778,16 @@ while the change was built.
      - low
      - A test that aims a write so that the extra slot would take it past
        10 cycles, or past a second hold.
-     - Open.
+     - The collision run aims ``ROAD_LANE`` writes at words 0 to 3 with
+       leads of word + 2 to word + 5, each from an even and an odd request
+       cycle, so that every controller gets a write to word 2 or 3 in the
+       slot right after ``map_last``. The mutant holds it there and again
+       at the next slot, when the sweep presents word 1, and the
+       controller's assertion stops the run in each of the 12 controllers
+       (3 before). At the pins the mutant stays inside the specification
+       (writes performed within 9 of 10 cycles, ``cfg_ack`` within 7 of
+       12), so sign-off's mutation check, whose netlists carry no
+       assertions, still counts it as a survivor. Open: listed.
    * - IM-14
      - On the characterized views the reset branch to the partitions
        misses setup at ss by 0.86 ns: the ECO clocks the top's reset
@@ -773,7 +796,10 @@ while the change was built.
      - medium
      - Clock the reset synchronizer early rather than at the partitions'
        mean.
-     - Open.
+     - The clock tree stage clocks the synchronizer's last register from
+       further up the tree where the branch's slack is under 0.40 ns, and
+       the ECO no longer aims it. Setup on the branch is met at every
+       corner in sign-off's slack group and in flat timing (R33). Closed.
    * - IM-15
      - The routed netlists' simulation raced: 259 hold and clock delay
        cells of the layout were of the two types that the simulation
@@ -782,3 +808,44 @@ while the change was built.
      - Those two cell types serve the shapers alone (``DONT_USE`` and the
        tree's delay-cell lists).
      - R31: gate-level simulation 24 of 24 runs at both levels.
+   * - IM-16
+     - Sign-off's antenna check: ``test_mode``'s met5 wire to three
+       partitions reads 5,414 against 3,487, where the flow read 3,134,
+       because the layout's copy of the partition's abstract gave the pin
+       a gate area that sign-off does not count.
+     - medium
+     - The copy gives no gate area to an input that the abstract leaves
+       without one.
+     - R33: sign-off's antenna check passes. Closed.
+   * - IM-17
+     - Sign-off's clocks group: the scan chains started or ended on a
+       divider, a capture register or a register-read flop, which the
+       scan ports make port registers (a divider 1.38 ns from the mean at
+       ss), and one clock buffer for a memory's 32 capture registers left
+       their clock pins at 183 ps at tt, against 150 ps.
+     - medium
+     - The stitch keeps those registers, and the memory controllers'
+       (a chain that began on one stood 0.53 ns early), from the ends of a
+       chain, and each memory's capture registers get two clock buffers of
+       16.
+     - R33's fifth build: the clocks group passes (16 of 16). Closed.
+   * - IM-18
+     - The router's count across the corridors: four or five cuts at 62
+       to 70% of their tracks against the plan's 60%, moving from build to
+       build. The southeast bank's top-row
+       road words come down the northwest pair's east side, and the
+       memory wrappers' scan, clock and control nets are not in the
+       plan's count.
+     - medium
+     - Count the wrappers' nets in the corridor model and keep the top
+       row's road words east of the notch's edge, by their repeaters or
+       by the router's capacity where the plan takes them.
+     - Open (R33).
+   * - IM-19
+     - Sign-off's electrical group on R33's fifth build: two pins of one
+       net that the antenna repair buffered read 0.762 ns of slew at ss,
+       against 0.75.
+     - low
+     - Repair slew once more after the last antenna repair, with the
+       ECO's margin.
+     - Open (R33).

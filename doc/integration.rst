@@ -402,14 +402,18 @@ For the chip it changes:
   ``cfg_clk`` cycles.
 - Port 1 of each memory runs on ``clk_sram_p1_q<q>_l<l>``, a copy of
   ``clk`` that rises with it and falls after a chain of delay cells, high
-  for 2.94 to 3.03 ns at ss, 1.67 to 1.72 ns at tt and 1.10 to 1.14 ns at
-  ff (extracted, R31). The word is captured at the next edge of ``clk``
+  for 2.95 to 3.01 ns at ss, 1.69 to 1.72 ns at tt and 1.12 to 1.14 ns at
+  ff (extracted, R33's fourth build). The word is captured at the next edge of ``clk``
   beside the memory and reaches the partition a cycle later. Port 0 runs on
   ``clk_sram_p0_q<q>_l<l>``, ``clk`` divided by two.
 - The memory is timed on its characterized views at ss, tt and ff, with
   the read arcs from the falling edge of each port clock, a rising-edge
   arc for the word's return to zero, the simulated setup and hold, minimum
-  pulse widths and pin capacitances.
+  pulse widths and pin capacitances. The hand-off carries those views.
+- The top's clock reaches its port registers about 1.2 ns later at ss
+  than in release 1.2 (``seg_*`` 6.29 to 6.41 ns, ``trk_*`` 6.53 to
+  6.58 ns in R33's fourth build), and the port delays count from those
+  registers as before.
 
 A timer that reads the block flat must model the shaped clock as the
 circuit makes it. The block's SDC does so with a generated clock on each
@@ -431,8 +435,27 @@ Open items
 The road memory's read at ss (above, ``sram-read`` in
 ``signoff/pending``). Every other target of the specification is met in
 R29, the box of at most 8.0 mm2 included, on the kit's view of the
-memory. The next release's state is in the README and in runs R31 and
-R32.
+memory. The next release's state is in the README and in runs R31 to
+R33. Its own open items:
+
+- The router's count across the corridors is over the plan's 60% at four
+  or five cuts (62 to 70%, review row IM-18), and on the last build two
+  pins are 12 ps over the slew limit (IM-19).
+- Sign-off's check of the memory views ends on its time-out, since its
+  logic run of the reduced netlist needs 17 to 22 hours a corner. The
+  project's own check of the views stands in (``make
+  sram-views-recorded``).
+- One mutant of the memory controller's write hold survives sign-off's
+  mutation check: the bench drives it into the controller's assertion,
+  but sign-off's mutants carry no assertions, and at the pins it stays
+  inside the specification (IM-13).
+- The two levels hold data paths to different slew limits: the top's
+  SDC to 0.75 ns, the partition to its cells' Liberty limit of 1.5 ns,
+  which its own sign-off checks. Timed flat with the top's constraints,
+  12,032 pins inside the partitions are over 0.75 ns at ss (worst
+  1.33 ns, ``map_data_q[17]``, R33).
+- The memory figures rest on a netlist reduced to two bit-cell rows, and
+  the needed clock phases in the views carry no margin.
 
 Changes since release 1.1
 -------------------------
