@@ -698,16 +698,20 @@ for {set round 1} {$round <= 3} {incr round} {
       puts "ECO: $name over the slew limit behind [get_full_name $cell], which is kept"
       continue
     }
-    if {[regexp {__(clk)?(buf|inv)_1[26]$} [get_property $cell ref_name]] && $load ne $pin} {
-      dict set far_pins $name [list $load [get_full_name $cell]]
-    } elseif {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
+    # The widest buffers, and the delay cells that hold repair leaves on a
+    # long wire (0.76 ns at sign-off behind a clkdlybuf4s25_2 in R33), get
+    # a repeater halfway to the far pin.
+    set master [get_property $cell ref_name]
+    if {[regexp {__(clk)?buf_[124]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_8
-    } elseif {[regexp {__(clk)?inv_[124]$} [get_property $cell ref_name]]} {
+    } elseif {[regexp {__(clk)?inv_[124]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_8
-    } elseif {[regexp {__(clk)?buf_[68]$} [get_property $cell ref_name]]} {
+    } elseif {[regexp {__(clk)?buf_[68]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_12
-    } elseif {[regexp {__(clk)?inv_[68]$} [get_property $cell ref_name]]} {
+    } elseif {[regexp {__(clk)?inv_[68]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_12
+    } elseif {$load ne $pin && ![[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+      dict set far_pins $name [list $load [get_full_name $cell]]
     }
   }
   close $report
