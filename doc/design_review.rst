@@ -843,9 +843,8 @@ while the change was built.
      - Open (R33).
    * - IM-19
      - Sign-off's electrical group on R33's fifth build: two pins of one
-       net that the antenna repair buffered read 0.762 ns of slew at ss,
-       against 0.75.
+       net read 0.762 ns of slew at ss, against 0.75.
      - low
-     - Repair slew once more after the last antenna repair, with the
-       ECO's margin.
-     - Open (R33).
+     - The pin is behind a hold delay cell, which the ECO's slew rounds
+       passed over. Such a pin now gets a repeater halfway.
+     - R33's sixth build: the electrical group passes. Closed.

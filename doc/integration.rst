@@ -438,9 +438,11 @@ R29, the box of at most 8.0 mm2 included, on the kit's view of the
 memory. The next release's state is in the README and in runs R31 to
 R33. Its own open items:
 
-- The router's count across the corridors is over the plan's 60% at four
-  or five cuts (62 to 70%, review row IM-18), and on the last build two
-  pins are 12 ps over the slew limit (IM-19).
+- The router's count across the corridors is over the plan's 60% at five
+  cuts (62 to 70%, review row IM-18).
+- No clean ``make signoff`` or release run has been made of the change.
+  Its last build passes every sign-off check at both levels but the
+  comparison with release 1.2's recorded figures (R33).
 - Sign-off's check of the memory views ends on its time-out, since its
   logic run of the reduced netlist needs 17 to 22 hours a corner. The
   project's own check of the views stands in (``make

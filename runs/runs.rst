@@ -433,18 +433,18 @@ its coverage and mutants are at their bars.
      - 310,848
 
    * - `R33 <r33-memory-views-top.rst>`_
-     - ``next/memory-clocks`` at ``c33dc70`` to ``4b76bec``, the memory's
+     - ``next/memory-clocks`` at ``c33dc70`` to ``dc57e3b``, the memory's
        characterized views
-     - top, five builds; sign-off at both levels on the fourth
-     - final; reset branch, clk1 lead, antenna and sign-off's clocks
-       group mended; last build: 2 pins over the slew limit by 12 ps,
-       five corridor cuts at 62 to 70% against 60%
+     - top, six builds; sign-off at both levels on the fourth and sixth
+     - final; every sign-off check passes at both levels on the sixth
+       build but the comparison with release 1.2's record; five corridor
+       cuts at 62 to 70% against 60%
      - +0.335
      - 0.000
      - +0.093
      - 0
      - 0
-     - 296,618
+     - 296,633
 
    * - `R32 <r32-road-memory-views.rst>`_
      - the road memory on the shaped and divided clocks, ngspice, reduced
