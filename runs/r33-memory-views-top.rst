@@ -47,13 +47,22 @@ reset budget by 0.86 ns::
 The clock tree stage now measures the branch's setup slack once the
 branch is built. Where it is under 0.40 ns, the synchronizer's last
 register is clocked from further up the tree, as many levels as the slack
-asks. The ECO leaves that register out of the boundary aims. In every build
-of this run the tree alone left the branch at +0.50 ns or more, so the
-register stayed on its leaf, and with no delay cell the routed branch
-meets setup in every context (flat slack +2.76 to +3.08 ns at ss against
-the partitions' own reset paths). The boundary check lists the register
-without a limit, 0.60 to 0.68 ns ahead of the partitions, since its reset
-reaches their registers 1.41 ns or more after the hold edge in flat timing.
+asks. The ECO leaves that register out of the boundary aims. In the first
+four builds the tree alone left the branch at +0.50 ns or more, so the
+register stayed on its leaf. In the fifth and sixth the branch read
++0.25 ns, and the register was clocked one level up the tree, at 6.45 ns
+in place of 6.80 ns at ss, which left +0.57 ns or more::
+
+   Reset synchronizer u_clk_reset.retime2$_DFF_P_: clocked at 6.446 ns, from 6.798, for a branch slack of 0.246 ns
+   Reset branch: setup slack at the partitions' pins 0.574 0.799 0.584 0.822 ns
+
+With no delay cell the routed branch meets setup in every context (flat
+slack +2.76 to +3.08 ns at ss in the fourth build, +2.48 to +2.85 ns in
+the sixth, against the partitions' own reset paths). The boundary check
+lists the register without a limit, 0.60 to 0.68 ns ahead of the
+partitions in the fourth build and 0.75 to 0.80 ns in the sixth, since its
+reset reaches their registers 1.41 ns or more after the hold edge in flat
+timing.
 
 Lead of the shaped rise
 -----------------------
@@ -67,7 +76,8 @@ partition's three pins at 0.53 to 0.56 ns: the partition's view put its
 registers up to 0.1 ns earlier than the flat assembly, and gaps of 0.05 to
 0.08 ns were below the smallest delay cell (0.23 ns), so the ECO left
 them. At 0.25 ns every shaper got its cell, and the worst memory clock pin
-leads by 0.387 ns at ss and 0.132 ns at ff.
+leads by 0.387 ns at ss and 0.132 ns at ff (0.332 ns at ss in the sixth
+build).
 
 Clock-tree slew
 ---------------
