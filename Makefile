@@ -2,17 +2,10 @@ BUILD ?= build
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-# NEXT RELEASE
-# make NEXT=NAME TARGETS builds the work toward the next release, kept in
-# next/NAME as whole files laid over this checkout, in a build folder of
-# its own (next/next.mk).
-ifdef NEXT
-include next/next.mk
-else
-
 include tools/tools.mk
 include flow/flow.mk
 include flow/port_clocks.mk
+include flow/clock_slew.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include char/char.mk
@@ -65,15 +58,23 @@ gate: trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf
 	$(PYTHON) scripts/flow_gate.py kedougou_trf $(GATE_kedougou_trf)
 
 ci: model-check bench mutants trf_quadrant-$(CI_STAGE_trf_quadrant) kedougou_trf-$(CI_STAGE_kedougou_trf) early checks gate \
-  trf_quadrant-equiv-final kedougou_trf-equiv-final sram-views-selftest
+  trf_quadrant-equiv-final kedougou_trf-equiv-final sram-views-recorded
 
-# SIGN-OFF of every level, partition first. SIGNOFF_ARGS=--record writes
-# the runs' figures to runs/signoff.csv instead of comparing them. The
-# clock arrivals and the cell census are records for the documents.
-signoff: all checks scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest flat-budgets \
-  flat-budgets-selftest sram-hold port-clocks port-clocks-selftest clock-arrivals census census-selftest
+# SIGN-OFF of every level, partition first, and of the memory's views.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv instead
+# of comparing them. The clock arrivals and the cell census are records for
+# the documents. The views' configuration ends on its listed tool items
+# after half an hour, so it is a prerequisite that make -j2 runs beside the
+# builds.
+signoff: signoff-views all checks scan-shift xcheck scan-shift-selftest xcheck-selftest flat-timing-selftest \
+  flat-budgets flat-budgets-selftest sram-hold port-clocks port-clocks-selftest clock-arrivals census \
+  census-selftest clock-slew clock-slew-selftest memory-clock-edges memory-clock-edges-selftest
 	$(SIGNOFF) run signoff/trf_quadrant.toml $(SIGNOFF_ARGS)
 	$(SIGNOFF) run signoff/kedougou_trf.toml $(SIGNOFF_ARGS)
+
+.PHONY: signoff-views
+signoff-views: sram-views-recorded
+	$(SIGNOFF) run signoff/sram_views.toml $(SIGNOFF_ARGS)
 
 # LAYOUT PICTURES in doc/images, which are committed as this rule makes them.
 # The partition's met4 pins are its supply straps. The top's blocks and notch
@@ -86,4 +87,3 @@ pictures: trf_quadrant-gds kedougou_trf-gds
 clean:
 	rm -rf $(BUILD)/trf_quadrant $(BUILD)/kedougou_trf $(BUILD)/sram $(BUILD)/ci $(BUILD)/checks
 
-endif

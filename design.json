@@ -5,6 +5,8 @@
     "rtl/trf_clock_gate.sv",
     "rtl/trf_sync.sv",
     "rtl/trf_reset_sync.sv",
+    "rtl/trf_clock_shaper.sv",
+    "rtl/trf_clock_divider.sv",
     "rtl/trf_road_ram.sv",
     "rtl/trf_slice_buffer.sv",
     "rtl/trf_sweep.sv",
@@ -87,7 +89,7 @@
   },
   "goal": {
     "figure": "bench_latency_cycles",
-    "claimed": 30
+    "claimed": 31
   },
   "lineage": {
     "kind": "own",

@@ -14,7 +14,7 @@ CHAR_QUEUE = $(PYTHON) char/char_queue.py --logs $(CHAR)/logs --limit $(CHAR_DEC
 CHAR_RUN = $(PYTHON) char/sram_char.py
 
 .PHONY: sram-char sram-char-period sram-char-phases sram-char-constraints sram-char-capacitance \
-  sram-char-design sram-views sram-views-check sram-views-selftest
+  sram-char-design sram-views sram-views-check sram-views-selftest sram-views-check-record sram-views-recorded
 
 sram-char: sram-char-period sram-char-phases sram-char-constraints sram-char-capacitance sram-char-design
 
@@ -69,6 +69,18 @@ sram-views-check:
 # a perturbed table must fail the comparison (seconds, no ngspice)
 sram-views-selftest:
 	$(PYTHON) char/check_views.py selftest --char $(CHAR) --views $(CHAR)/views
+
+# The check's simulations, copied into char/checked, which is committed, so
+# that the views that the flow builds from char/measured are compared with
+# them, and perturbed copies must fail, without a simulation
+sram-views-check-record:
+	for corner in $(CHAR_CORNERS); do \
+	  mkdir -p char/checked/check_$$corner && cp $(CHAR)/check_$$corner/check.json char/checked/check_$$corner/; \
+	done
+
+sram-views-recorded: $(SRAM_CHAR_LIBS)
+	$(PYTHON) char/check_views.py compare --char char/checked --views $(SRAM_CHAR_VIEWS)
+	$(PYTHON) char/check_views.py selftest --char char/checked --views $(SRAM_CHAR_VIEWS)
 
 # The record that the views are built from, copied from the benches'
 # results into char/measured, which is committed, so that a build needs no

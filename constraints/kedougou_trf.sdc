@@ -14,8 +14,45 @@ set clk_period [expr {$shift ? 40.0 : 9.259}]
 set cfg_period [expr {$shift ? 40.0 : 25.0}]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]
+
+# ROAD MEMORY CLOCKS
+# Port 1 of each memory runs on a shaped copy of clk that rises with clk
+# through the gate's B pin and falls after the delay chain through its
+# inverted A_N pin. Both edges are derived from the rising edge of clk
+# (-edges 1 1 3), so the timer takes the fall through the chain at every
+# corner and never from the falling edge of clk. The 1 ps shift only puts
+# the fall after the rise in the ideal waveform. Without it the timer pairs
+# the edges the wrong way round and reports a low pulse of -3.06 ns at the
+# memory pin.
+# Port 0 runs on clk divided by two. Its clock is defined on the buffer
+# after the phase register, since one on the register's own output stops
+# the tree builder.
+foreach quadrant {0 1 2 3} {
+  foreach lane {0 1 2} {
+    set memory u_road_ram_q${quadrant}_l${lane}
+    create_generated_clock -name clk_sram_p1_q${quadrant}_l${lane} -source [get_ports clk] \
+      -master_clock clk -edges {1 1 3} -edge_shift {0 0.001 0} [get_pins $memory.u_shaper.u_gate/X]
+    create_generated_clock -name clk_sram_p0_q${quadrant}_l${lane} -source [get_ports clk] \
+      -master_clock clk -divide_by 2 [get_pins $memory.u_divider.u_buffer/X]
+  }
+}
+
+# UNCERTAINTY
 set_clock_uncertainty -setup 0.27 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The kit's view of the memory is typical only, with an input hold of
+# -0.056 ns, while simulation gave up to +0.35 ns on port 0 and +0.29 ns on
+# port 1 at ss. Where the layout steps time the memory on that view, hold at
+# its pins is repaired with that difference in hand. The characterized views
+# carry the simulated hold themselves and need no margin. The port clocks
+# reach nothing but the memories, so their hold uncertainty covers exactly
+# those pins.
+set kit_memory_view [llength [get_libs -quiet *sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C*]]
+if {$mode eq "layout" && $kit_memory_view} {
+  set_clock_uncertainty -hold [expr {0.05 + 0.41}] [get_clocks clk_sram_p0_*]
+  set_clock_uncertainty -hold [expr {0.05 + 0.35}] [get_clocks clk_sram_p1_*]
+}
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay
@@ -23,14 +60,34 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The road memory has a typical view only, so it takes twice the derate.
+# The road memory takes twice the derate on every view. The kit's is
+# typical only, and the characterized ones come from a netlist without the
+# array's wires, reduced to two whole rows and not checked against the whole
+# netlist.
 set memory [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early 0.90 -cell_delay $memory
 set_timing_derate -late 1.10 -cell_delay $memory
 
-# The memory's address and mask pins have a 0.04 ns slew limit that no cell
-# meets. They are held to this limit instead, as every other pin is.
-set_max_transition 0.75 [current_design]
+# SLEW
+# Every clock and data path is held to 0.75 ns, the memory's address and
+# mask pins included, whose 0.04 ns limit in the kit's view no cell meets.
+# The read data are the exception. The memory's dout pins rise in 1.3 to
+# 1.8 ns at ss, its own edge, which no buffer can shorten, so the paths that
+# the port clocks launch are held to the capture flop's Liberty limit of
+# 1.5 ns instead. Each of those pins drives one gate or flop beside it, which
+# keeps the rise under that limit. OpenSTA only tightens a limit per clock,
+# so the design takes 1.5 ns and the clocks the rest. A net that no clock
+# reaches, such as the reset pins' own, keeps its cells' Liberty limit.
+# The layout steps hold every pin to 0.75 ns, since test_mode, held there by
+# case analysis, reaches its loads with no clock and would be left at 0.82
+# ns. Its read-data nets are kept from repair there and only reported.
+if {$mode eq "layout"} {
+  set_max_transition 0.75 [current_design]
+} else {
+  set_max_transition 1.5 [current_design]
+  set_max_transition -clock_path 0.75 [all_clocks]
+  set_max_transition -data_path 0.75 [get_clocks {clk cfg_clk}]
+}
 
 # TEST CONTROLS
 # Functional mode holds both scan controls low, shift holds them high. The

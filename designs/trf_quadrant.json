@@ -28,6 +28,8 @@
     "files": [
       "rtl/trf_sync.sv",
       "rtl/trf_reset_sync.sv",
+      "rtl/trf_clock_shaper.sv",
+      "rtl/trf_clock_divider.sv",
       "rtl/trf_road_ram.sv",
       "rtl/trf_input_stage.sv",
       "rtl/trf_distribute.sv",

@@ -137,7 +137,7 @@ Throughput and latency
 ----------------------
 
 With frames at the minimum spacing, one frame is output every 16 cycles. The
-first track beat of a frame is on ``trk_data`` in cycle 30, within the limit
+first track beat of a frame is on ``trk_data`` in cycle 31, within the limit
 of 16 + 48/LANES = 32 cycles. Outputs of frames leave in the
 order in which the frames were accepted.
 
@@ -162,7 +162,7 @@ The port takes a request at the first edge of ``cfg_clk`` that samples
 ``cfg_rst_n`` rises; a request raised earlier waits until then. With both clocks at
 their nominal rates and neither domain in reset, ``cfg_ack`` rises at most 12
 ``cfg_clk`` cycles after the edge that takes the request. A write is performed
-in the ``clk`` domain no earlier than that edge and no later than 8 ``clk``
+in the ``clk`` domain no earlier than that edge and no later than 10 ``clk``
 cycles after it.
 
 Register map
@@ -190,11 +190,13 @@ Requests that meet on one resource
 ----------------------------------
 
 Register write against a sweep read of the same word
-   A memory never performs a register write and a sweep read of the same word
-   in the same cycle: the write waits one cycle. The sweep sees the old word if
-   it reads before the write is performed and the new one after. A frame swept
-   while a word of its own page is written may therefore use either the old or
-   the new definition of that road, but never a mixture of two words.
+   A register write occupies a memory's port 0 for two ``clk`` cycles. It is
+   never performed while a sweep read of the same word is latched on either
+   of the two ``clk`` edges of its access, and waits instead for the port's
+   next slot, two cycles later. The sweep sees the old word if it reads
+   before the write and the new one after. A frame swept while a word of its
+   own page is written may therefore use either the old or the new
+   definition of that road, but never a mixture of two words.
 
 Broadcast write
    A ``ROAD_LANE`` write is performed in each of the four memories of the lane,
@@ -205,14 +207,14 @@ Register read against a sweep read
 
 Page change against a sweep
    Each partition takes the page at its read of word 0, so every road of one
-   frame in one partition comes from the same page. A frame uses the new page
-   when the write is performed before its word-0 read, which is in cycle 4.
+   frame in one partition comes from the same page. A frame uses the ``PAGE``
+   value held in cycle 4, in which word 0 is presented.
 
 Superlayer mask against a frame
    A frame uses the ``SL_MASK`` value held in cycle 2, for all of its roads.
 
 Sector mask against a frame
-   A frame uses the ``SECTOR_MASK`` value held in cycle 25.
+   A frame uses the ``SECTOR_MASK`` value held in cycle 26.
 
 Frame arriving too close
    Dropped whole and counted in ``DROPPED``; the frame before it and the next
@@ -289,6 +291,12 @@ are the top's own; chains ``4 + 2q`` and ``5 + 2q`` run through partition q.
 In the RTL the scan outputs are tied low; chains are inserted after the
 floorplan.
 
+The road memories' port clocks are made from ``clk`` inside the top and keep
+running in scan shift. The port-0 controls of every memory are scan
+registers, so shifting can write any word. Memory contents are therefore
+undefined after scan shift, and the road words must be written again through
+the register port before functional use.
+
 Partition ports (``trf_quadrant``)
 ----------------------------------
 
@@ -327,8 +335,9 @@ Timing at the partition pins, with ``map_last`` at the pin in cycle p:
 - ``road_read`` is high from cycle p + 2 for 16 consecutive cycles, with
   ``road_word`` counting 0 to 15. ``map_last`` comes at least 16 cycles after
   the previous one, and a sweep then follows the last one without a gap.
-- ``road_def`` carries the words of the address presented in cycle t from the
-  falling edge in cycle t + 1 and is captured at the end of that cycle.
-- ``cand_valid`` is high in cycle p + 23, and ``cand_data`` holds until the
+- ``road_def`` carries the words of the address presented in cycle t in
+  cycle t + 2, from a register at the top, and is captured at the end of that
+  cycle.
+- ``cand_valid`` is high in cycle p + 24, and ``cand_data`` holds until the
   next pulse (zero after reset).
 - Beats for the next frame may be written from cycle p + 2.

@@ -10,7 +10,7 @@ partition, ``trf_quadrant``, hardened once and placed four times, and a top,
 ``kedougou_trf``, that holds the twelve road memories and the hub logic.
 
 This plan is the specification. What is visible at the pins, with every
-number that verification needs, is in the interface note (``interface.rst``);
+number that verification needs, is in the Interface note;
 this note explains how the block is built and why.
 
 Sizes
@@ -33,7 +33,7 @@ Sectors per partition      8           8 seeds each
 Candidates at the top      32          4 partitions x 8 sectors
 Words per lane and frame   16          48 roads / 3 lanes
 Road memories              12          4 partitions x 3 lanes
-Latency                    30 cycles   limit 16 + 48/LANES = 32
+Latency                    31 cycles   limit 16 + 48/LANES = 32
 =========================  ==========  ========================================
 
 Data flow
@@ -52,18 +52,21 @@ Cycle     Step
 4         Sweep sequencer presents word 0 (``road_read``, ``road_word``); the
           top adds the page and the memory latches the address at the end of
           the cycle
-5         Memory read; ``road_def`` is valid after the falling edge and is
-          captured at the end of the cycle
-6 + w     Word w in the capture register; lane stage 1 (shift and window)
-7 + w     Stage 2 (majority, first seed per sector, hit mask)
-8 + w     Sector match updated
-24        Sector state final (w = 15 at cycle 23)
-25        Candidate port registers, ``cand_valid``
-26        Top capture of the 32 candidates, with the sector mask
-27        Duplicate removal
-28        Pairwise key comparisons (496 comparators), partial counts
-29        Ranks
-30        Selection into the serializer: first track beat on ``trk_data``
+5         Memory read (port-1 clock high for about 2.9 ns at ss, the word on
+          ``dout1`` after its fall); the word is captured beside the memory
+          at the end of the cycle
+6         ``road_def`` crosses to the partition from that register and is
+          captured in the partition's pin register at the end of the cycle
+7 + w     Word w in the capture register; lane stage 1 (shift and window)
+8 + w     Stage 2 (majority, first seed per sector, hit mask)
+9 + w     Sector match updated
+25        Sector state final (w = 15 at cycle 24)
+26        Candidate port registers, ``cand_valid``
+27        Top capture of the 32 candidates, with the sector mask
+28        Duplicate removal
+29        Pairwise key comparisons (496 comparators), partial counts
+30        Ranks
+31        Selection into the serializer: first track beat on ``trk_data``
 ========  =====================================================================
 
 Input stage
@@ -115,12 +118,15 @@ neighbours) are built once on the read side and shared by the lanes.
 
 The sweep sequencer starts on ``map_last`` and presents 16 consecutive words.
 A frame that follows at the minimum spacing continues the sweep without a
-gap. Each word carries a tag through the address, memory, capture and two lane
-stages: the slice half of its frame, its frame's superlayer mask, its word
-number and its first and last flags. The search therefore never needs to
-switch a half or a mask for the whole partition at one moment, and the last
-roads of one frame and the first roads of the next can be in the pipeline
-together (case 3 of the second review).
+gap. Each word carries a tag through the address, the memory, the relay from
+the register beside the memory, the capture register and two lane stages:
+the slice half of its frame, its frame's superlayer mask, its word number
+and its first and last flags. The lane pipeline's clock enable covers the
+relay stage as well, so every road is evaluated with its own word (Design
+review, section Review of the road memory's clocking, MC-5). The search
+therefore never needs to switch a half or a mask for the whole partition at
+one moment, and the last roads of one frame and the first roads of the next
+can be in the pipeline together (case 3 of the second review).
 
 Stage 1 of a road lane takes, per superlayer, the widened copy named by the
 half-width and shifts it by the offset with a logarithmic shifter, giving
@@ -146,42 +152,107 @@ Memories
 
 Each lane of each partition has its own memory, ``u_road_ram_q<q>_l<l>``, a
 ``sky130_sram_1kbyte_1rw1r_32x256_8`` behind the wrapper ``trf_road_ram``. Port
-1 serves the sweep; port 0 serves the register port. Both are clocked by
-``clk``.
+1 serves the sweep; port 0 serves the register port.
+
+The memory precharges while its clock is high and reads while it is low. At
+ss a port-1 read needs a low phase of 5.3 ns and a high phase of 2.2 ns, and
+``clk`` has 4.63 ns of each (R30). Each port therefore runs on a clock of its
+own, made from ``clk`` in the wrapper:
+
+- Port 1 runs on ``clk_sram_p1_q<q>_l<l>``, a shaped copy of ``clk``
+  (``u_shaper``). An ``and2b`` gate takes ``clk`` and, on its inverted input,
+  ``clk`` delayed by a chain of three ``clkdlybuf4s50`` cells and one
+  ``clkdlybuf4s25``. The clock rises with ``clk`` and falls when the delayed
+  copy rises, so its high phase is the chain's delay.
+- Port 0 runs on ``clk_sram_p0_q<q>_l<l>``, ``clk`` divided by two by one
+  phase register per memory (``u_divider``) and a clock buffer.
+
+Port 1's phases by the kit's cell views, against the memory's needs measured
+in R30, in ns. The extracted figures will follow from the layout. A need of
+4.63 or less means that the smallest step of R30's scan passed.
+
+======  ==========  =====  ==========  ============
+Corner  High phase  Needs  Low phase   Needs
+======  ==========  =====  ==========  ============
+ss      about 2.9   2.2    about 6.4   5.3
+tt      about 1.7   1.2    about 7.6   4.63 or less
+ff      about 1.1   0.8    about 8.2   4.63 or less
+======  ==========  =====  ==========  ============
+
+The chain's delay shrinks across the corners a little more slowly than port
+1's need (0.59 and 0.38 of its ss figure at tt and ff, against 0.55 and 0.36),
+so the margin holds at every corner (Design review, section Review of the
+road memory's clocking, MC-2). The high phase is bounded from above as well:
+at ss the word reaches 50% on ``dout1`` about 4.99 ns after the shaped
+clock's fall, and a high phase of more than about 3.4 ns would miss the
+setup of the register that takes it (MC-1). With the period split unevenly
+at ss, port 1 read correctly at every high phase from 2.4 to 3.6 ns (R30).
+Port 0 gets 9.259 ns in each phase, above its needs at every corner (5.6 ns
+low and 4.0 ns high at ss).
+
+Port 1 latches the address at the rising edge of ``clk``, as before, since the
+shaped clock rises with it, and reads in the shaped clock's long low phase.
+The word is taken at the next rising edge of ``clk`` into a 32-bit register
+beside the memory, and from there it crosses to the partition's ``road_def``
+pins in the following cycle. That crossing is a full-cycle path between
+registers, where the word used to have half a cycle from the memory's falling
+edge, and it adds one cycle to the latency.
 
 Port 1 is addressed by the partition's ``road_word`` and the page. The page
 comes from ``PAGE`` at the word-0 read and from a per-partition copy latched
 there for the rest of the sweep, so a page change takes effect for a whole
 sweep (DR-2).
 
-Port 0 registers ``csb0``, ``web0``, address and data. A write must not meet a
-sweep read of the same word in one memory cycle. The write controller decides
-in cycle c and the memory performs the write at the end of c + 1, so it has to
-compare with the read that the partition will present in c + 1, not the one
-it presents now (case 4 of the second review): it holds the write when
-``road_read`` is high and ``road_word + 1`` is the target word, or when
-``map_last`` reached the partition in the previous cycle and the target is
-word 0. It compares the word number only, not the page, which can cost a
-cycle but never misses. The hold always clears in the next cycle, because a
-sweep reads each word once. An assertion in the wrapper checks the memory pins
-in every simulation. A register read takes the memory's word into a register
-of its controller, beside the memory, since the read data are valid only
-from the falling edge and some memories stand 3 mm from the register file;
-the word crosses the die in the following cycle.
+Port 0 registers ``csb0``, ``web0``, address and data. The memory latches them
+at the ``clk`` edge where the phase register goes from 0 to 1, and the access
+takes the two ``clk`` cycles that follow, the divided clock's high phase and
+its low one. The write controller decides in a cycle c in which the phase
+register is high and changes the pins at the end of c, a fall of the divided
+clock, so they are steady across the rise at the end of c + 1 that latches
+them. Writes therefore go out in slots, one every other cycle.
 
-The memories' read data are valid from the falling edge until shortly after
-the next rising edge. Static timing launches them from the falling edge and so
-sees half a period of hold margin at the capture register. We also check hold
-with the data taken as invalid from the memory's rising clock edge (case 1 of
-the second review). The slack of that check is the memory's clock arrival
-plus the wire from its pin, less the capture register's clock arrival and
-hold, so a memory clocked early loses hold here while it gains setup on its
-read data. The layout reads the memory's view with a zero-delay arc from the
-rising edge beside each read arc, so hold repair adds delay where the wire
-does not cover it, and ``flow/common/sram_hold.tcl`` holds every read-data
-path to this launch on the kit's own view. Both capture points count: the
-partitions' ``road_def`` registers and the register-read word beside each
-memory.
+Port 1 latches a read at every edge of ``clk``. A read of the written word
+latched on the edge that latches the write (the end of c + 1) or on the next
+one (the end of c + 2) returns undefined data. The controller therefore
+compares with the reads that the partition will present in c + 1 and c + 2,
+not the one it presents now (case 4 of the second review, MC-3). It holds
+the write when the target word is:
+
+- ``road_word + 1`` or ``road_word + 2`` while ``road_read`` is high,
+- word 0 or 1 in the cycle after ``map_last`` reaches the partition, or
+- word 0 in the cycle in which ``map_last`` reaches it.
+
+A held write goes in the next slot, two cycles later. The page is not
+compared, which can cost a slot but never misses, and the hold always clears
+at the next slot, because a sweep reads each word once. The wrapper's
+assertion flags a read of the written word latched on either edge, and the
+testbench's memory model returns a wrong word for it.
+
+A register read goes out in a slot in the same way. Its word is valid on
+``dout0`` from after the divided clock's fall until shortly after its next
+rise, so the controller takes it into a register beside the memory at the
+``clk`` edge where the divided clock next rises, and stays busy until then
+(MC-4). Some memories stand 3 mm from the register file, and the word crosses
+the die in the following cycle.
+
+The phase register is reset synchronously to low, together with the memory
+controllers. A reset therefore never shortens a phase of the divided clock,
+and a write is either latched and completed whole or not latched at all
+(MC-7).
+
+In scan shift the shaped clock follows the scan clock, and every rising edge
+of ``clk`` gives a high phase of the chain's length. The phase register is on
+a scan chain and shifts scan data, so the divided clock's phases last whole
+scan cycles. The memory controls are scan registers too, which leaves the
+memories' contents undefined after scan shift. The shaping gate and chain are
+combinational and carry no scan register.
+
+R30 wrote no timing view of the memory. Its views will be characterized at
+these phases and will carry, beside the read arcs from the falling edge, a
+rising-edge arc for the word's return to zero after the next rising edge.
+That arc times the hold of the register beside the memory, which a view with
+the falling-edge arc alone would report with 3 ns or more of margin at ff
+(MC-8).
 
 Register port
 -------------
@@ -268,6 +339,17 @@ qualified data beside them. Clock gates (``trf_clock_gate``, the kit's
 and slots, each lane's pipeline, the sector match, the merge and the register
 file.
 
+Each road memory has two clocks generated from ``clk`` in its wrapper
+(section Memories). Static timing sees ``clk_sram_p1_q<q>_l<l>`` as a
+generated clock on the shaping gate's output with edges 1, 1 and 3 of
+``clk``. Both of its edges thus come from the rising edge of ``clk``, the rise
+through the gate and the fall through the chain, and its high phase is the
+chain's propagated delay at every corner. Propagated through the gate alone,
+the clock would take its fall from that of ``clk``, and a fixed edge shift
+would hide the short high phase at ff (MC-6). ``clk_sram_p0_q<q>_l<l>`` is a
+divide-by-two generated clock on the output of the divider's buffer, in
+every mode, so that the memory's port-0 pins are clocked.
+
 Clock tree of the top
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -282,11 +364,13 @@ boundary sees no skew of the tree's making:
   so clocks the pin about 2.2 ns ahead of the top's registers. Where the
   mean of those two paths then lies more than 30 ps ahead of the top's
   registers, a delay cell in front of the pin takes up the difference.
-- A memory's ``clk1`` is aimed at the mean arrival of its partition's
-  registers, since its word may change no earlier than they are clocked,
-  which the ``road_def`` budget assumes. Its ``clk0`` is aimed there too, but
-  no later than the top's registers, which take the register-read word
-  beside the memory half a cycle after the falling edge. A pin more than
+- In release 1.2 both ports of a memory ran on ``clk``. Its ``clk1`` was
+  aimed at the mean arrival of its partition's registers, since its word
+  could change no earlier than they were clocked, which the ``road_def``
+  budget assumed. Its ``clk0`` was aimed there too, but no later than the
+  top's registers, which took the register-read word beside the memory half
+  a cycle after the falling edge. The aims of the shapers and dividers that
+  now feed these pins are not yet set. A pin more than
   30 ps off its aim is fed by a buffer of its own from the point of the
   tree, and with the size, that come nearest.
 - The builder works to a skew limit of 0.15 ns, so that it does not spend
@@ -397,7 +481,7 @@ the one in force. The project's sign-off configuration of the partition
 states the same maxima.
 
 Every partition pin meets a register, so the first version followed what
-each side needs. The memory's data leave after the falling edge and may
+each side needs. The memory's data then left after the falling edge and could
 travel 2.2 mm at the top, while the partition needs about 1 ns to its
 capture register, so ``road_def`` got 85%. The map and mask cross a
 corridor of up to 3.2 mm from register to register and got 70%, as did the

@@ -27,8 +27,13 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # ROAD MEMORY
 # The flow reads copies of the memory's views: the Liberty without the
-# 0.04 ns slew limit of its address and mask pins, and the LEF with a gate
-# area on its inputs for antenna repair.
+# 0.04 ns slew limit of its address and mask pins and with an arc from the
+# rising edge beside each read-data arc, and the LEF with a gate area on its
+# inputs for antenna repair. The rising arc of dout1 has the word's return
+# to zero after the rising edge, 1.80 ns at ff in the memory's period bench
+# (4.02 at ss), so that hold repair does not delay the capture's data by
+# what the read needs for setup. That of dout0 is zero.
+SRAM_RELEASE := 1.80
 SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT := $(KIT)/libs.ref/sky130_sram_macros
 SRAM_VIEWS := $(BUILD)/sram
@@ -36,16 +41,46 @@ SRAM_LIB := $(SRAM_VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(SRAM_VIEWS)/$(SRAM).lef
 SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 
-$(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) $(SRAM_KIT)/lef/$(SRAM).lef
+$(SRAM_LIB) $(SRAM_LEF) &: flow/common/sram_views.py $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) $(SRAM_KIT)/lef/$(SRAM).lef \
+  flow/flow.mk
 	$(PYTHON) flow/common/sram_views.py --lib $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) \
-	  --lef $(SRAM_KIT)/lef/$(SRAM).lef --out $(SRAM_VIEWS)
+	  --lef $(SRAM_KIT)/lef/$(SRAM).lef --release dout1=$(SRAM_RELEASE) --out $(SRAM_VIEWS)
+
+# CHARACTERIZED MEMORY VIEWS
+# The memory is timed on its own views at ss, tt and ff (SRAM_VIEW=kit
+# times it on the kit's typical view instead, as release 1.2 did),
+# written by char/sram_liberty.py from the characterization's record in
+# char/measured. make sram-char-record copies that record from the benches'
+# results in build/char (char/char.mk), which take hours of simulation and
+# run outside the flow.
+SRAM_VIEW ?= char
+SRAM_CHAR_VIEWS := $(SRAM_VIEWS)/char
+SRAM_CHAR_LIBS := $(foreach corner,ss tt ff,$(SRAM_CHAR_VIEWS)/$(SRAM)_$(corner).lib)
+SRAM_RECORD := $(sort $(wildcard char/measured/*/measured.json))
+
+$(SRAM_CHAR_LIBS) &: char/sram_liberty.py char/sram_netlist.py char/sram_decks.py $(SRAM_RECORD)
+	ROUTER_TIMER=$(firstword $(PNR)) $(PYTHON) char/sram_liberty.py --char char/measured --out $(SRAM_CHAR_VIEWS)
+
+ifeq ($(SRAM_VIEW),char)
+SRAM_LIB_SLOW := $(SRAM_CHAR_VIEWS)/$(SRAM)_ss.lib
+SRAM_LIB_TYPICAL := $(SRAM_CHAR_VIEWS)/$(SRAM)_tt.lib
+SRAM_LIB_FAST := $(SRAM_CHAR_VIEWS)/$(SRAM)_ff.lib
+else
+SRAM_LIB_SLOW := $(SRAM_LIB)
+SRAM_LIB_TYPICAL := $(SRAM_LIB)
+SRAM_LIB_FAST := $(SRAM_LIB)
+endif
 
 # CELLS
 # The kit's probe and low-power cells are never used. Synthesis also leaves
 # out flops without a plain scan twin, latches, clock, delay and scan
-# cells, which the layout adds where it needs them.
+# cells, which the layout adds where it needs them. clkdlybuf4s50_1 and
+# clkdlybuf4s25_1 serve only the memories' clock shapers: simulations give
+# those two cells their delays (tb/clock_cells.v), so anywhere else they
+# would skew a clock or slow a path that every other cell passes at once.
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* \
-  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* \
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
 SYNTH_DONT_USE := $(DONT_USE) sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdl* sky130_fd_sc_hd__clk* \
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__df*bp_* sky130_fd_sc_hd__dfbbn_*
 
@@ -92,9 +127,9 @@ SDC_kedougou_trf := constraints/kedougou_trf.sdc
 VIEW_SDC_kedougou_trf := constraints/kedougou_trf.sdc
 CLOCKS_kedougou_trf := clk cfg_clk
 BLACKBOXES_kedougou_trf := trf_quadrant
-MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_ss.lib
-MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_tt.lib
-MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB) $(BUILD)/top_views/trf_quadrant_ff.lib
+MACRO_LIBS_SLOW_kedougou_trf := $(SRAM_LIB_SLOW) $(BUILD)/top_views/trf_quadrant_ss.lib
+MACRO_LIBS_TYPICAL_kedougou_trf := $(SRAM_LIB_TYPICAL) $(BUILD)/top_views/trf_quadrant_tt.lib
+MACRO_LIBS_FAST_kedougou_trf := $(SRAM_LIB_FAST) $(BUILD)/top_views/trf_quadrant_ff.lib
 MACRO_LEFS_kedougou_trf := $(SRAM_LEF) $(PART_LEF)
 MACRO_GDS_kedougou_trf := $(SRAM_GDS) $(PART)/final.gds
 
@@ -138,8 +173,9 @@ stage_scripts = $(stage_common) $(wildcard flow/$(1)/$(2).tcl) \
   $(if $(wildcard flow/$(1)/$(2).tcl),,flow/common/$(2).tcl) $(STAGE_SOURCES_$(1)_$(2))
 
 # Files that a level's stage sources beside its own script
-STAGE_SOURCES_kedougou_trf_cts := flow/kedougou_trf/clock_branches.tcl
-STAGE_SOURCES_kedougou_trf_eco := flow/kedougou_trf/clock_branches.tcl
+STAGE_SOURCES_kedougou_trf_floorplan := flow/kedougou_trf/memory_clocks.tcl flow/kedougou_trf/waypoints.tcl
+STAGE_SOURCES_kedougou_trf_cts := flow/kedougou_trf/clock_branches.tcl flow/kedougou_trf/memory_clocks.tcl
+STAGE_SOURCES_kedougou_trf_eco := flow/kedougou_trf/clock_branches.tcl flow/kedougou_trf/memory_clocks.tcl
 
 define level_rules
 $(BUILD)/$(1)/synth.sum: $(RTL_$(1)) tools/synth.tcl $(SDC_$(1)) $$(call synth_macro_libs,$(1)) FORCE
@@ -207,11 +243,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # The top's layout needs the memory's run-time views and the partition's.
-$(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) \
+$(BUILD)/kedougou_trf/floorplan.sum: $(SRAM_LIB) $(SRAM_LEF) $(sort $(SRAM_LIB_SLOW) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST)) \
   $(PART_LEF) $(addprefix $(BUILD)/top_views/trf_quadrant_,ss.lib tt.lib ff.lib)
 
 .PHONY: sram-views
-sram-views: $(SRAM_LIB) $(SRAM_LEF)
+sram-views: $(SRAM_LIB) $(SRAM_LEF) $(sort $(SRAM_LIB_SLOW) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST))
 
 # AUDIT
 # build/LEVEL/reports/STAGE.audit: what CI holds every stage to, besides
@@ -228,10 +264,12 @@ $(BUILD)/%.audit: FORCE
 FLAT := $(BUILD)/flat
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 
-$(FLAT)/%.rpt: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
+$(FLAT)/%.rpt: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/common/flat_timing.tcl flow/common/flat_load.tcl $(SDC_kedougou_trf) \
+  $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
 	@mkdir -p $(FLAT)
 	$(call flow_env,kedougou_trf) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$@ \
+	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_OUT=$@ \
+	  FLAT_SRAM_LIB=$(if $(filter %_fast,$*),$(SRAM_LIB_FAST),$(SRAM_LIB_SLOW)) \
 	  $(PNR) -log $(FLAT)/$*.log flow/common/flat_timing.tcl > /dev/null 2>&1 || { tail -30 $(FLAT)/$*.log; exit 1; }
 	@cat $@
 
@@ -243,7 +281,7 @@ flat-timing-selftest: $(BUILD)/kedougou_trf/final.odb $(PART)/final.odb flow/com
 	@mkdir -p $(FLAT)/fault
 	@echo 'set_clock_uncertainty -hold 1.0 [get_clocks clk]' > $(FLAT)/fault/hold.sdc
 	@if $(call flow_env,kedougou_trf) FLAT_MODE=func FLAT_CORNER=fast \
-	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) \
+	  FLAT_TOP_BUILD=$(BUILD)/kedougou_trf FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB_FAST) \
 	  FLAT_OUT=$(FLAT)/fault/func_fast.rpt FLAT_EXTRA_SDC=$(FLAT)/fault/hold.sdc \
 	  $(PNR) -log $(FLAT)/fault/func_fast.log flow/common/flat_timing.tcl > /dev/null 2>&1; then \
 	  echo "flat timing passed with 1 ns of hold uncertainty"; exit 1; fi
@@ -263,12 +301,13 @@ flat-budgets-selftest: flat-timing
 
 # MEMORY READ-DATA HOLD
 # build/kedougou_trf/sram_hold_CORNER.rpt: hold of the memories' read data
-# counted from the rising edge (flow/common/sram_hold.tcl)
+# counted from the rising edge (flow/common/sram_hold.tcl), on the kit's view
+# by the release time below, on the characterized views by their own arcs
 SRAM_HOLD_STAGE ?= final
 
 $(BUILD)/kedougou_trf/sram_hold_%.rpt: $(BUILD)/kedougou_trf/$(SRAM_HOLD_STAGE).odb flow/common/sram_hold.tcl
 	$(call flow_env,kedougou_trf) FLOW_CHECK_STAGE=$(SRAM_HOLD_STAGE) FLOW_CHECK_CORNER=$* FLOW_CHECK_OUT=$@ \
-	  FLOW_CHECK_SRAM_LIB=$(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) \
+	  FLOW_CHECK_SRAM_LIB=$(if $(filter char,$(SRAM_VIEW)),,$(SRAM_KIT)/lib/$(notdir $(SRAM_LIB))) FLOW_CHECK_RELEASE=$(SRAM_RELEASE) \
 	  $(PNR) -log $(BUILD)/kedougou_trf/logs/sram_hold_$*.log flow/common/sram_hold.tcl \
 	  > /dev/null 2>&1 || { tail -30 $(BUILD)/kedougou_trf/logs/sram_hold_$*.log; exit 1; }
 	@cat $@
@@ -276,3 +315,52 @@ $(BUILD)/kedougou_trf/sram_hold_%.rpt: $(BUILD)/kedougou_trf/$(SRAM_HOLD_STAGE).
 
 .PHONY: sram-hold
 sram-hold: $(BUILD)/kedougou_trf/sram_hold_fast.rpt $(BUILD)/kedougou_trf/sram_hold_slow.rpt
+
+# MEMORY CLOCK EDGES
+# build/kedougou_trf/memory_clock_edges_CORNER.rpt: the edges of the
+# memories' port clocks as the timer propagates them, against those that
+# clk makes through the routed cells, at every memory clock pin, one corner
+# in each session (flow/kedougou_trf/memory_clock_edges.tcl). A run that
+# fails leaves its report as NAME.rpt.run.
+EDGES_INPUTS = $(BUILD)/kedougou_trf/final.odb flow/kedougou_trf/memory_clock_edges.tcl \
+  flow/kedougou_trf/memory_clocks.tcl $(SDC_kedougou_trf) $(MACRO_LIBS_SLOW_kedougou_trf)
+EDGES_PINS := 24
+
+# corner, constraint file, report, log
+edges_run = $(call flow_env,kedougou_trf) FLOW_SDC=$(2) EDGES_CORNER=$(1) EDGES_OUT=$(3) \
+  $(PNR) -log $(4) flow/kedougou_trf/memory_clock_edges.tcl > /dev/null 2>&1
+
+$(BUILD)/kedougou_trf/memory_clock_edges_%.rpt: $(EDGES_INPUTS)
+	@rm -f $@ $@.run
+	@$(call edges_run,$*,$(SDC_kedougou_trf),$@.run,$(BUILD)/kedougou_trf/logs/memory_clock_edges_$*.log); \
+	  status=$$?; if [ -f $@.run ]; then cat $@.run; else tail -30 $(BUILD)/kedougou_trf/logs/memory_clock_edges_$*.log; fi; \
+	  [ $$status -eq 0 ] && tail -1 $@.run | grep -q "^PASS $(EDGES_PINS) memory clock pins at $*$$"
+	@mv $@.run $@
+
+.PHONY: memory-clock-edges memory-clock-edges-selftest
+memory-clock-edges: $(addprefix $(BUILD)/kedougou_trf/memory_clock_edges_,slow.rpt typical.rpt fast.rpt)
+
+# SELF-TEST
+# The shaped clocks' fall moved 0.5 ns late, and taken from the falling
+# edge of clk, must each fail the check on every clk1 pin.
+EDGES_FAULT := $(BUILD)/kedougou_trf/edges_fault
+
+memory-clock-edges-selftest: $(EDGES_INPUTS)
+	@mkdir -p $(EDGES_FAULT)
+	@for fault in shift edges; do \
+	  case $$fault in \
+	    shift) edit='s/-edge_shift {0 0.001 0}/-edge_shift {0 0.5 0}/' ;; \
+	    edges) edit='s/-edges {1 1 3}/-edges {1 2 3}/' ;; \
+	  esac; \
+	  sed "$$edit" $(SDC_kedougou_trf) > $(EDGES_FAULT)/$$fault.sdc; \
+	  if cmp -s $(SDC_kedougou_trf) $(EDGES_FAULT)/$$fault.sdc; then \
+	    echo "$(EDGES_FAULT)/$$fault.sdc: the fault did not change the constraints"; exit 1; fi; \
+	  rm -f $(EDGES_FAULT)/$$fault.rpt; \
+	  if $(call edges_run,slow,$(EDGES_FAULT)/$$fault.sdc,$(EDGES_FAULT)/$$fault.rpt,$(EDGES_FAULT)/$$fault.log); then \
+	    echo "$(EDGES_FAULT)/$$fault.rpt: passed with the $$fault fault"; exit 1; fi; \
+	  test -f $(EDGES_FAULT)/$$fault.rpt || { tail -30 $(EDGES_FAULT)/$$fault.log; exit 1; }; \
+	  misses=$$(grep -c "/clk1 .* miss$$" $(EDGES_FAULT)/$$fault.rpt); \
+	  [ "$$misses" -eq $$(($(EDGES_PINS) / 2)) ] || { echo "$(EDGES_FAULT)/$$fault.rpt: $$misses of $$(($(EDGES_PINS) / 2)) clk1 pins missed"; exit 1; }; \
+	  tail -1 $(EDGES_FAULT)/$$fault.rpt | grep -q "^FAIL" || { echo "$(EDGES_FAULT)/$$fault.rpt: no verdict"; exit 1; }; \
+	  echo "memory clock edges self-test: the $$fault fault failed $$misses clk1 pins"; \
+	done

@@ -14,7 +14,7 @@ STA ?= sta
 
 HANDOFF_LAYOUTS := $(foreach level,$(PART) $(HANDOFF_TOP),$(level)/final.odb $(level)/final.v $(level)/final.gds \
   $(level)/reports/scan_chains.txt) $(PART)/trf_quadrant.lef $(addprefix $(PART)/trf_quadrant_,ss.lib tt.lib ff.lib) \
-  $(HANDOFF_TOP)/kedougou_trf.lef $(HANDOFF_TOP)/final.def $(SRAM_LIB)
+  $(HANDOFF_TOP)/kedougou_trf.lef $(HANDOFF_TOP)/final.def $(SRAM_LIB) $(SRAM_LIB_SLOW) $(SRAM_LIB_TYPICAL) $(SRAM_LIB_FAST)
 
 .PHONY: handoff-layouts
 handoff-layouts:
@@ -87,6 +87,20 @@ endef
 
 $(foreach corner,ss tt ff,$(eval $(call handoff_timing_view,$(corner))))
 
+# ROAD MEMORY TIMING VIEWS
+# The memory's views at ss, tt and ff on the design's port clocks, which
+# the top is timed on, beside the kit's layout and abstract of it.
+define handoff_memory_view
+$(call handoff_view,kedougou_trf/$(SRAM)_$(1).lib,$(2))
+
+$(HANDOFF)/kedougou_trf/$(SRAM)_$(1).lib: $(2)
+	$$(call handoff_copy,$$<)
+endef
+
+$(eval $(call handoff_memory_view,ss,$(SRAM_LIB_SLOW)))
+$(eval $(call handoff_memory_view,tt,$(SRAM_LIB_TYPICAL)))
+$(eval $(call handoff_memory_view,ff,$(SRAM_LIB_FAST)))
+
 # ASSEMBLED LAYOUT
 # The top's GDS already holds the partitions' and the memories' drawn
 # layouts. The copy is made only once each macro is seen there as drawn.
@@ -133,10 +147,10 @@ $(HANDOFF)/kedougou_trf/kedougou_trf.lef: $(HANDOFF_TOP)/kedougou_trf.lef $(HAND
 HANDOFF_SDC := $(HANDOFF_WORK)/sdc
 HANDOFF_BUDGET_VERSIONS = $(shell awk '$$1 ~ /^[0-9]+$$/ && $$2 == "func" { print $$1 }' $(SDC_trf_quadrant) | sort -u)
 
-# The fresh session reads the kit's memory Liberty, as an integrator would,
-# and the partition's view from the hand-off.
+# The fresh session reads the memory's and the partition's views from the
+# hand-off, as an integrator would.
 READ_LIBS_trf_quadrant := $(LIB_SLOW)
-READ_LIBS_kedougou_trf := $(LIB_SLOW) $(SRAM_KIT)/lib/$(notdir $(SRAM_LIB)) $(HANDOFF)/trf_quadrant/trf_quadrant_ss.lib
+READ_LIBS_kedougou_trf := $(LIB_SLOW) $(HANDOFF)/kedougou_trf/$(SRAM)_ss.lib $(HANDOFF)/trf_quadrant/trf_quadrant_ss.lib
 
 # The partition's constraints with the budget version fixed
 $(HANDOFF_SDC)/trf_quadrant_budgets_v%.sdc: $(SDC_trf_quadrant)
@@ -196,10 +210,11 @@ HANDOFF_FLAT := $(HANDOFF)/flat
 
 $(HANDOFF_FLAT)/%.rpt $(HANDOFF_FLAT)/%.setup.txt $(HANDOFF_FLAT)/%.hold.txt: $(HANDOFF_TOP)/final.v $(PART)/final.v \
   $(HANDOFF_TOP)/final_slow.spef $(HANDOFF_TOP)/final_fast.spef $(PART)/final_slow.spef $(PART)/final_fast.spef \
-  flow/common/flat_timing.tcl flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
+  flow/common/flat_timing.tcl flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
 	@mkdir -p $(HANDOFF_FLAT) $(HANDOFF_WORK)/flat
 	$(call flow_env,kedougou_trf) FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
-	  FLAT_TOP_BUILD=$(HANDOFF_TOP) FLAT_PART_BUILD=$(PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$(HANDOFF_FLAT)/$*.rpt \
+	  FLAT_TOP_BUILD=$(HANDOFF_TOP) FLAT_PART_BUILD=$(PART) FLAT_OUT=$(HANDOFF_FLAT)/$*.rpt \
+	  FLAT_SRAM_LIB=$(if $(filter %_fast,$*),$(SRAM_LIB_FAST),$(SRAM_LIB_SLOW)) \
 	  $(PNR) -log $(HANDOFF_WORK)/flat/$*.log flow/common/flat_timing.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(HANDOFF_WORK)/flat/$*.log; rm -f $(addprefix $(HANDOFF_FLAT)/$*,.rpt .setup.txt .hold.txt); exit 1; }
 

@@ -7,11 +7,12 @@
 PORT_CLOCKS_TOP ?= $(BUILD)/kedougou_trf
 PORT_CLOCKS_PART ?= $(PART)
 PORT_CLOCKS_INPUTS = $(PORT_CLOCKS_TOP)/final.odb $(PORT_CLOCKS_PART)/final.odb flow/common/port_clocks.tcl \
-  flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB)
+  flow/common/flat_load.tcl $(SDC_kedougou_trf) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
 
 # corner, report, log, further constraint file
 port_clocks_run = $(call flow_env,kedougou_trf) FLAT_CORNER=$(1) FLAT_TOP_BUILD=$(PORT_CLOCKS_TOP) \
-  FLAT_PART_BUILD=$(PORT_CLOCKS_PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$(2) PORT_CLOCKS_SDC=$(4) \
+  FLAT_PART_BUILD=$(PORT_CLOCKS_PART) FLAT_SRAM_LIB=$(if $(filter fast,$(1)),$(SRAM_LIB_FAST),$(SRAM_LIB_SLOW)) \
+  FLAT_OUT=$(2) PORT_CLOCKS_SDC=$(4) \
   $(PNR) -log $(3) flow/common/port_clocks.tcl > /dev/null 2>&1
 
 $(FLAT)/port_clocks_%.rpt: $(PORT_CLOCKS_INPUTS)
@@ -68,7 +69,7 @@ $(FLAT)/clock_arrivals_%.rpt: $(CLOCK_ARRIVALS_INPUTS)
 	@mkdir -p $(FLAT)
 	@rm -f $@ $@.run
 	@$(call flow_env,kedougou_trf) FLAT_CORNER=$* FLAT_TOP_BUILD=$(PORT_CLOCKS_TOP) \
-	  FLAT_PART_BUILD=$(PORT_CLOCKS_PART) FLAT_SRAM_LIB=$(SRAM_LIB) FLAT_OUT=$@.run \
+	  FLAT_PART_BUILD=$(PORT_CLOCKS_PART) FLAT_SRAM_LIB=$(if $(filter fast,$*),$(SRAM_LIB_FAST),$(SRAM_LIB_SLOW)) FLAT_OUT=$@.run \
 	  $(PNR) -log $(FLAT)/clock_arrivals_$*.log flow/common/clock_arrivals.tcl > /dev/null 2>&1 \
 	  && grep -qx "CLOCK ARRIVALS $*" $@.run && tail -1 $@.run | grep -qx "CLOCK TREE $*" \
 	  || { tail -30 $(FLAT)/clock_arrivals_$*.log; exit 1; }

@@ -147,7 +147,8 @@ module kedougou_trf
 
   // PARTITIONS AND ROAD MEMORIES
   // Memory q*LANES + l is lane l of partition q. Its port 1 is addressed by
-  // the partition's sweep, and its dout1 goes to the partition unchanged.
+  // the partition's sweep, and the word read is captured beside the memory
+  // and goes to the partition in the next cycle.
   logic [QUADS-1:0]                         road_read;
   logic [QUADS-1:0][WORD_W-1:0]             road_word;
   logic [QUADS-1:0]                         csb1;
@@ -157,6 +158,7 @@ module kedougou_trf
   logic [MEMS-1:0]                          web0;
   logic [MEMS-1:0][PAGE_W+WORD_W-1:0]       addr0;
   logic [MEMS-1:0][DEF_W-1:0]               din0;
+  logic [MEMS-1:0]                          mem_phase;
   logic [QUADS-1:0]                         cand_valid;
   logic [QUADS*SECTORS*CAND_W-1:0]          cand_data;
 
@@ -193,6 +195,7 @@ module kedougou_trf
   trf_mem_ctrl u_mem_ctrl_q0_l0 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[0]),
     .start         (mem_start),
     .write_request (mem_write[0]),
     .read_request  (mem_read[0]),
@@ -212,20 +215,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q0_l0 (
-    .clk   (clk),
-    .csb0  (csb0[0]),
-    .web0  (web0[0]),
-    .addr0 (addr0[0]),
-    .din0  (din0[0]),
-    .dout0 (mem_dout0[31:0]),
-    .csb1  (csb1[0]),
-    .addr1 (addr1[0]),
-    .dout1 (road_def[0])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[0]),
+    .csb0     (csb0[0]),
+    .web0     (web0[0]),
+    .addr0    (addr0[0]),
+    .din0     (din0[0]),
+    .dout0    (mem_dout0[31:0]),
+    .csb1     (csb1[0]),
+    .addr1    (addr1[0]),
+    .road_def (road_def[0])
   );
 
   trf_mem_ctrl u_mem_ctrl_q0_l1 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[1]),
     .start         (mem_start),
     .write_request (mem_write[1]),
     .read_request  (mem_read[1]),
@@ -245,20 +251,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q0_l1 (
-    .clk   (clk),
-    .csb0  (csb0[1]),
-    .web0  (web0[1]),
-    .addr0 (addr0[1]),
-    .din0  (din0[1]),
-    .dout0 (mem_dout0[63:32]),
-    .csb1  (csb1[0]),
-    .addr1 (addr1[0]),
-    .dout1 (road_def[1])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[1]),
+    .csb0     (csb0[1]),
+    .web0     (web0[1]),
+    .addr0    (addr0[1]),
+    .din0     (din0[1]),
+    .dout0    (mem_dout0[63:32]),
+    .csb1     (csb1[0]),
+    .addr1    (addr1[0]),
+    .road_def (road_def[1])
   );
 
   trf_mem_ctrl u_mem_ctrl_q0_l2 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[2]),
     .start         (mem_start),
     .write_request (mem_write[2]),
     .read_request  (mem_read[2]),
@@ -278,15 +287,17 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q0_l2 (
-    .clk   (clk),
-    .csb0  (csb0[2]),
-    .web0  (web0[2]),
-    .addr0 (addr0[2]),
-    .din0  (din0[2]),
-    .dout0 (mem_dout0[95:64]),
-    .csb1  (csb1[0]),
-    .addr1 (addr1[0]),
-    .dout1 (road_def[2])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[2]),
+    .csb0     (csb0[2]),
+    .web0     (web0[2]),
+    .addr0    (addr0[2]),
+    .din0     (din0[2]),
+    .dout0    (mem_dout0[95:64]),
+    .csb1     (csb1[0]),
+    .addr1    (addr1[0]),
+    .road_def (road_def[2])
   );
 
   // PARTITION 1
@@ -322,6 +333,7 @@ module kedougou_trf
   trf_mem_ctrl u_mem_ctrl_q1_l0 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[3]),
     .start         (mem_start),
     .write_request (mem_write[3]),
     .read_request  (mem_read[3]),
@@ -341,20 +353,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q1_l0 (
-    .clk   (clk),
-    .csb0  (csb0[3]),
-    .web0  (web0[3]),
-    .addr0 (addr0[3]),
-    .din0  (din0[3]),
-    .dout0 (mem_dout0[127:96]),
-    .csb1  (csb1[1]),
-    .addr1 (addr1[1]),
-    .dout1 (road_def[3])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[3]),
+    .csb0     (csb0[3]),
+    .web0     (web0[3]),
+    .addr0    (addr0[3]),
+    .din0     (din0[3]),
+    .dout0    (mem_dout0[127:96]),
+    .csb1     (csb1[1]),
+    .addr1    (addr1[1]),
+    .road_def (road_def[3])
   );
 
   trf_mem_ctrl u_mem_ctrl_q1_l1 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[4]),
     .start         (mem_start),
     .write_request (mem_write[4]),
     .read_request  (mem_read[4]),
@@ -374,20 +389,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q1_l1 (
-    .clk   (clk),
-    .csb0  (csb0[4]),
-    .web0  (web0[4]),
-    .addr0 (addr0[4]),
-    .din0  (din0[4]),
-    .dout0 (mem_dout0[159:128]),
-    .csb1  (csb1[1]),
-    .addr1 (addr1[1]),
-    .dout1 (road_def[4])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[4]),
+    .csb0     (csb0[4]),
+    .web0     (web0[4]),
+    .addr0    (addr0[4]),
+    .din0     (din0[4]),
+    .dout0    (mem_dout0[159:128]),
+    .csb1     (csb1[1]),
+    .addr1    (addr1[1]),
+    .road_def (road_def[4])
   );
 
   trf_mem_ctrl u_mem_ctrl_q1_l2 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[5]),
     .start         (mem_start),
     .write_request (mem_write[5]),
     .read_request  (mem_read[5]),
@@ -407,15 +425,17 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q1_l2 (
-    .clk   (clk),
-    .csb0  (csb0[5]),
-    .web0  (web0[5]),
-    .addr0 (addr0[5]),
-    .din0  (din0[5]),
-    .dout0 (mem_dout0[191:160]),
-    .csb1  (csb1[1]),
-    .addr1 (addr1[1]),
-    .dout1 (road_def[5])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[5]),
+    .csb0     (csb0[5]),
+    .web0     (web0[5]),
+    .addr0    (addr0[5]),
+    .din0     (din0[5]),
+    .dout0    (mem_dout0[191:160]),
+    .csb1     (csb1[1]),
+    .addr1    (addr1[1]),
+    .road_def (road_def[5])
   );
 
   // PARTITION 2
@@ -451,6 +471,7 @@ module kedougou_trf
   trf_mem_ctrl u_mem_ctrl_q2_l0 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[6]),
     .start         (mem_start),
     .write_request (mem_write[6]),
     .read_request  (mem_read[6]),
@@ -470,20 +491,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q2_l0 (
-    .clk   (clk),
-    .csb0  (csb0[6]),
-    .web0  (web0[6]),
-    .addr0 (addr0[6]),
-    .din0  (din0[6]),
-    .dout0 (mem_dout0[223:192]),
-    .csb1  (csb1[2]),
-    .addr1 (addr1[2]),
-    .dout1 (road_def[6])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[6]),
+    .csb0     (csb0[6]),
+    .web0     (web0[6]),
+    .addr0    (addr0[6]),
+    .din0     (din0[6]),
+    .dout0    (mem_dout0[223:192]),
+    .csb1     (csb1[2]),
+    .addr1    (addr1[2]),
+    .road_def (road_def[6])
   );
 
   trf_mem_ctrl u_mem_ctrl_q2_l1 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[7]),
     .start         (mem_start),
     .write_request (mem_write[7]),
     .read_request  (mem_read[7]),
@@ -503,20 +527,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q2_l1 (
-    .clk   (clk),
-    .csb0  (csb0[7]),
-    .web0  (web0[7]),
-    .addr0 (addr0[7]),
-    .din0  (din0[7]),
-    .dout0 (mem_dout0[255:224]),
-    .csb1  (csb1[2]),
-    .addr1 (addr1[2]),
-    .dout1 (road_def[7])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[7]),
+    .csb0     (csb0[7]),
+    .web0     (web0[7]),
+    .addr0    (addr0[7]),
+    .din0     (din0[7]),
+    .dout0    (mem_dout0[255:224]),
+    .csb1     (csb1[2]),
+    .addr1    (addr1[2]),
+    .road_def (road_def[7])
   );
 
   trf_mem_ctrl u_mem_ctrl_q2_l2 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[8]),
     .start         (mem_start),
     .write_request (mem_write[8]),
     .read_request  (mem_read[8]),
@@ -536,15 +563,17 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q2_l2 (
-    .clk   (clk),
-    .csb0  (csb0[8]),
-    .web0  (web0[8]),
-    .addr0 (addr0[8]),
-    .din0  (din0[8]),
-    .dout0 (mem_dout0[287:256]),
-    .csb1  (csb1[2]),
-    .addr1 (addr1[2]),
-    .dout1 (road_def[8])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[8]),
+    .csb0     (csb0[8]),
+    .web0     (web0[8]),
+    .addr0    (addr0[8]),
+    .din0     (din0[8]),
+    .dout0    (mem_dout0[287:256]),
+    .csb1     (csb1[2]),
+    .addr1    (addr1[2]),
+    .road_def (road_def[8])
   );
 
   // PARTITION 3
@@ -580,6 +609,7 @@ module kedougou_trf
   trf_mem_ctrl u_mem_ctrl_q3_l0 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[9]),
     .start         (mem_start),
     .write_request (mem_write[9]),
     .read_request  (mem_read[9]),
@@ -599,20 +629,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q3_l0 (
-    .clk   (clk),
-    .csb0  (csb0[9]),
-    .web0  (web0[9]),
-    .addr0 (addr0[9]),
-    .din0  (din0[9]),
-    .dout0 (mem_dout0[319:288]),
-    .csb1  (csb1[3]),
-    .addr1 (addr1[3]),
-    .dout1 (road_def[9])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[9]),
+    .csb0     (csb0[9]),
+    .web0     (web0[9]),
+    .addr0    (addr0[9]),
+    .din0     (din0[9]),
+    .dout0    (mem_dout0[319:288]),
+    .csb1     (csb1[3]),
+    .addr1    (addr1[3]),
+    .road_def (road_def[9])
   );
 
   trf_mem_ctrl u_mem_ctrl_q3_l1 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[10]),
     .start         (mem_start),
     .write_request (mem_write[10]),
     .read_request  (mem_read[10]),
@@ -632,20 +665,23 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q3_l1 (
-    .clk   (clk),
-    .csb0  (csb0[10]),
-    .web0  (web0[10]),
-    .addr0 (addr0[10]),
-    .din0  (din0[10]),
-    .dout0 (mem_dout0[351:320]),
-    .csb1  (csb1[3]),
-    .addr1 (addr1[3]),
-    .dout1 (road_def[10])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[10]),
+    .csb0     (csb0[10]),
+    .web0     (web0[10]),
+    .addr0    (addr0[10]),
+    .din0     (din0[10]),
+    .dout0    (mem_dout0[351:320]),
+    .csb1     (csb1[3]),
+    .addr1    (addr1[3]),
+    .road_def (road_def[10])
   );
 
   trf_mem_ctrl u_mem_ctrl_q3_l2 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .phase         (mem_phase[11]),
     .start         (mem_start),
     .write_request (mem_write[11]),
     .read_request  (mem_read[11]),
@@ -665,15 +701,17 @@ module kedougou_trf
   );
 
   trf_road_ram u_road_ram_q3_l2 (
-    .clk   (clk),
-    .csb0  (csb0[11]),
-    .web0  (web0[11]),
-    .addr0 (addr0[11]),
-    .din0  (din0[11]),
-    .dout0 (mem_dout0[383:352]),
-    .csb1  (csb1[3]),
-    .addr1 (addr1[3]),
-    .dout1 (road_def[11])
+    .clk      (clk),
+    .rst_n    (clk_rst_n),
+    .phase    (mem_phase[11]),
+    .csb0     (csb0[11]),
+    .web0     (web0[11]),
+    .addr0    (addr0[11]),
+    .din0     (din0[11]),
+    .dout0    (mem_dout0[383:352]),
+    .csb1     (csb1[3]),
+    .addr1    (addr1[3]),
+    .road_def (road_def[11])
   );
 
   // MERGE

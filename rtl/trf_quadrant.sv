@@ -75,6 +75,7 @@ module trf_quadrant
 
   // SWEEP
   logic               mem_valid;
+  logic               relay_valid;
   logic               cap_valid;
   logic               s1_valid;
   logic [SL-1:0]      s1_mask;
@@ -84,22 +85,23 @@ module trf_quadrant
   logic               s2_last;
 
   trf_sweep u_sweep (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (map_last_q),
-    .load_half (load_half),
-    .sl_mask   (sl_mask_q),
-    .road_read (road_read),
-    .road_word (road_word),
-    .mem_valid (mem_valid),
-    .cap_valid (cap_valid),
-    .cap_half  (cap_half),
-    .s1_valid  (s1_valid),
-    .s1_mask   (s1_mask),
-    .s2_valid  (s2_valid),
-    .s2_word   (s2_word),
-    .s2_first  (s2_first),
-    .s2_last   (s2_last)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .start       (map_last_q),
+    .load_half   (load_half),
+    .sl_mask     (sl_mask_q),
+    .road_read   (road_read),
+    .road_word   (road_word),
+    .mem_valid   (mem_valid),
+    .relay_valid (relay_valid),
+    .cap_valid   (cap_valid),
+    .cap_half    (cap_half),
+    .s1_valid    (s1_valid),
+    .s1_mask     (s1_mask),
+    .s2_valid    (s2_valid),
+    .s2_word     (s2_word),
+    .s2_first    (s2_first),
+    .s2_last     (s2_last)
   );
 
   // ROAD LANES
@@ -108,7 +110,7 @@ module trf_quadrant
   logic [LANES-1:0][SECTORS-1:0][SEED_W-1:0]  seed;
   logic [LANES-1:0][SECTORS-1:0][SL-1:0]      hit;
 
-  assign lane_enable = mem_valid || cap_valid || s1_valid;
+  assign lane_enable = mem_valid || relay_valid || cap_valid || s1_valid;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     trf_road_lane u_lane (

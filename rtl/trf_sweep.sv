@@ -14,6 +14,7 @@ module trf_sweep
   output logic [WORD_W-1:0]  road_word,
 
   output logic               mem_valid,
+  output logic               relay_valid,
   output logic               cap_valid,
   output logic               cap_half,
   output logic               s1_valid,
@@ -61,23 +62,32 @@ module trf_sweep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_valid <= 1'b0;
+      relay_valid <= 1'b0;
       cap_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
     end else begin
       mem_valid <= road_read;
-      cap_valid <= mem_valid;
+      relay_valid <= mem_valid;
+      cap_valid <= relay_valid;
       s1_valid <= cap_valid;
       s2_valid <= s1_valid;
     end
   end
 
   // TAG FIELDS
+  // The relay stage is the cycle in which the word crosses from its capture
+  // register beside the memory to the partition.
   logic               mem_half;
   logic [SL-1:0]      mem_mask;
   logic [INDEX_W-1:0] mem_word;
   logic               mem_first;
   logic               mem_last;
+  logic               relay_half;
+  logic [SL-1:0]      relay_mask;
+  logic [INDEX_W-1:0] relay_word;
+  logic               relay_first;
+  logic               relay_last;
   logic [SL-1:0]      cap_mask;
   logic [INDEX_W-1:0] cap_word;
   logic               cap_first;
@@ -93,11 +103,17 @@ module trf_sweep
     mem_first <= road_word == '0;
     mem_last <= road_word == WORD_W'(WORDS - 1);
 
-    cap_half <= mem_half;
-    cap_mask <= mem_mask;
-    cap_word <= mem_word;
-    cap_first <= mem_first;
-    cap_last <= mem_last;
+    relay_half <= mem_half;
+    relay_mask <= mem_mask;
+    relay_word <= mem_word;
+    relay_first <= mem_first;
+    relay_last <= mem_last;
+
+    cap_half <= relay_half;
+    cap_mask <= relay_mask;
+    cap_word <= relay_word;
+    cap_first <= relay_first;
+    cap_last <= relay_last;
 
     s1_mask <= cap_mask;
     s1_word <= cap_word;

@@ -122,14 +122,15 @@ dict for {name master} $synthesized {
 # KINDS
 # Prefixes of the tools as found in the stages' databases, and those of
 # flow/*/cts.tcl and eco.tcl. Clock branch cells take their macro's name,
-# tie cells their load's name and a number.
+# or their memory wrapper's for the capture registers' clock, tie cells
+# their load's name and a number.
 set macro_names {}
 foreach instance [$block getInsts] {
   if {[dict get $roles [[$instance getMaster] getName]] eq "block"} {
     lappend macro_names [regsub -all {[\[\].$^*+?(){}|\\]} [string map {\\ {}} [$instance getName]] {\\&}]
   }
 }
-set branch_pattern "^(([join $macro_names |])_(clock_delay|clk\[0-9\]+_clock)|reset_partitions)\[0-9\]*\$"
+set branch_pattern "^(([join $macro_names |])_(clock_delay|clk\[0-9\]+_clock)|u_road_ram_q\[0-9\]+_l\[0-9\]+\\.capture_(clock|delay)|reset_partitions)\[0-9\]*\$"
 
 set kinds [list \
   synthesized {synthesized logic} netlist same \
@@ -142,6 +143,7 @@ set kinds [list \
   hold {hold buffers} {^hold[0-9]+$} buffer \
   tree {clock tree buffers} {^clkbuf_} buffer \
   branch {clock branch buffers} $branch_pattern buffer \
+  waypoint {road word waypoints} {^u_road_ram_q[0-9]+_l[0-9]+\.waypoint[0-9]+$} buffer \
   eco_clock {ECO clock delay cells} {^eco_clock_delay[0-9]+$} buffer \
   eco_hold {ECO hold delay cells} {^eco[a-z0-9]*_hold[0-9]+$} buffer \
   eco_antenna {ECO memory pin buffers} {^eco_antenna[0-9]+$} buffer \
@@ -160,7 +162,7 @@ set rows [concat $kinds {other other {} {}}]
 # The buffers and inverters of these kinds are also counted by the signal
 # group that they serve. One that serves several groups is counted in the
 # first of them in this list.
-set grouped_kinds {port design timing hold eco_hold eco_antenna eco_repeater antenna_buffer antenna_load}
+set grouped_kinds {port design timing waypoint hold eco_hold eco_antenna eco_repeater antenna_buffer antenna_load}
 set groups {
   map {map and mask}
   road {road words}
@@ -170,6 +172,7 @@ set groups {
   segment {segment input}
   resets {resets}
   test {test}
+  clock {clock loads}
 }
 
 # A pin at either end of a buffer chain, as instance/pin or as a port's
@@ -190,8 +193,10 @@ set group_rules {
   distribute         map        {^u_distribute\.}
   partition_road     road       {^u_quadrant[0-3]/(road_read|road_word\[[0-9]+\]|road_def\[[0-9]+\])$}
   memory_port1       road       {^u_road_ram_q[0-3]_l[0-2]\.u_sram/(csb1|addr1\[[0-9]+\]|dout1\[[0-9]+\])$}
+  memory_capture     road       {^u_road_ram_q[0-3]_l[0-2]\.road_word_q\[[0-9]+\]}
   road_port          road       {^u_road_port[0-3]\.}
   memory_port0       register   {^u_road_ram_q[0-3]_l[0-2]\.u_sram/(csb0|web0|(wmask0|addr0|din0|dout0)\[[0-9]+\])$}
+  memory_divider     register   {^u_road_ram_q[0-3]_l[0-2]\.u_divider\.}
   register_ports     register   {^cfg_(req|we|ack|(addr|wdata|rdata)\[[0-9]+\])$}
   register_logic     register   {^u_(cfg_port|regfile|mem_ctrl_q[0-3]_l[0-2])\.}
   partition_cand     candidates {^u_quadrant[0-3]/(cand_valid|cand_data\[[0-9]+\])$}
@@ -518,6 +523,19 @@ foreach {instance kind} $grouped_buffers {
   set loads {}
   if {[$output getNet] ne "NULL"} {
     set loads [chain_loads [$output getNet]]
+  }
+
+  # An antenna load gate on a clock net only adds gate area to it, so it
+  # serves the clock. Any other layout buffer that reaches a clock port
+  # stands in the clock's path and fails.
+  if {$kind eq "antenna_load" && [regexp {^(clk|cfg_clk)$} $driver] && ![llength $loads]} {
+    dict incr group_cells [list clock eco]
+    dict incr group_cells [list total eco]
+    set area [dict get $areas [[$instance getMaster] getName]]
+    foreach key {clock total} {
+      dict set group_areas $key [expr {[value_or $group_areas $key 0.0] + $area}]
+    }
+    continue
   }
 
   # Group

@@ -4,6 +4,10 @@ SRAM_MODEL := $(SRAM_KIT)/verilog/$(SRAM).v
 MODEL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 MODEL_FILES := $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
+# The memory clock shapers' delay cells with their delays. A list names them
+# after the kit's models, whose definitions they replace.
+CLOCK_CELL_MODELS := tb/clock_cells.v
+
 .PHONY: scan-shift scan-shift-trf_quadrant scan-shift-kedougou_trf scan-shift-selftest \
   xcheck xcheck-rtl xcheck-netlist xcheck-top-netlist xcheck-selftest
 
@@ -20,12 +24,13 @@ scan_shift_args = --top $(1) --design $(call design_json,$(1)) --hold test_mode=
 SCAN_NETLISTS_trf_quadrant := --netlist $(PART)/final.v --chains $(PART)/reports/scan_chains.txt
 SCAN_NETLISTS_kedougou_trf := --netlist $(BUILD)/kedougou_trf/final.v \
   --chains $(BUILD)/kedougou_trf/reports/scan_chains.txt \
-  --netlist $(PART)/final.v --chains $(PART)/reports/scan_chains.txt@4,6,8,10 --model $(SRAM_MODEL)
+  --netlist $(PART)/final.v --chains $(PART)/reports/scan_chains.txt@4,6,8,10 --model $(SRAM_MODEL) \
+  --model $(CLOCK_CELL_MODELS)
 
 $(CHECK_DIR)/scan_shift_trf_quadrant.f: scripts/scan_shift.py $(PART)/final.v
 	$(PYTHON) scripts/scan_shift.py $(call scan_shift_args,trf_quadrant) $(SCAN_NETLISTS_trf_quadrant) --out $@
 
-$(CHECK_DIR)/scan_shift_kedougou_trf.f: scripts/scan_shift.py $(BUILD)/kedougou_trf/final.v $(PART)/final.v
+$(CHECK_DIR)/scan_shift_kedougou_trf.f: scripts/scan_shift.py $(BUILD)/kedougou_trf/final.v $(PART)/final.v $(CLOCK_CELL_MODELS)
 	$(PYTHON) scripts/scan_shift.py $(call scan_shift_args,kedougou_trf) $(SCAN_NETLISTS_kedougou_trf) --out $@
 
 scan-shift: scan-shift-trf_quadrant scan-shift-kedougou_trf
@@ -56,9 +61,9 @@ XCHECK_TB_trf_quadrant := tests/xcheck/trf_quadrant_xcheck_tb.sv
 xcheck_list = printf '%s\n' '// top $(basename $(notdir $(1)))' $(MODEL_DEFINES) $(MODEL_FILES) \
   $(abspath $(2) $(1)) > $@
 
-$(CHECK_DIR)/xcheck_kedougou_trf_rtl.f: $(RTL_kedougou_trf) $(XCHECK_TB_kedougou_trf) scripts/checks.mk
+$(CHECK_DIR)/xcheck_kedougou_trf_rtl.f: $(RTL_kedougou_trf) $(XCHECK_TB_kedougou_trf) $(CLOCK_CELL_MODELS) scripts/checks.mk
 	@mkdir -p $(@D)
-	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) $(RTL_kedougou_trf))
+	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) $(CLOCK_CELL_MODELS) $(RTL_kedougou_trf))
 
 $(CHECK_DIR)/xcheck_trf_quadrant_rtl.f: $(RTL_trf_quadrant) $(XCHECK_TB_trf_quadrant) scripts/checks.mk
 	@mkdir -p $(@D)
@@ -72,9 +77,10 @@ $(CHECK_DIR)/xcheck_trf_quadrant_%.f: $(PART)/%.v $(XCHECK_TB_trf_quadrant) scri
 
 # The top's final netlist, with the partition's and the memory's model
 $(CHECK_DIR)/xcheck_kedougou_trf_final.f: $(BUILD)/kedougou_trf/final.v $(PART)/final.v \
-  $(XCHECK_TB_kedougou_trf) scripts/checks.mk
+  $(XCHECK_TB_kedougou_trf) $(CLOCK_CELL_MODELS) scripts/checks.mk
 	@mkdir -p $(@D)
-	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) rtl/trf_pkg.sv $(BUILD)/kedougou_trf/final.v $(PART)/final.v)
+	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) $(CLOCK_CELL_MODELS) rtl/trf_pkg.sv \
+	  $(BUILD)/kedougou_trf/final.v $(PART)/final.v)
 	printf '%s\n' $(SIM_NETLIST_OPTIONS) >> $@
 
 XCHECK_RUNS_RTL := kedougou_trf_rtl trf_quadrant_rtl
@@ -102,8 +108,8 @@ $(XCHECK_FAULT)/trf_merge.sv: rtl/trf_merge.sv
 	@test $$(diff $< $@.new | grep -c '^<') -eq 1 || { echo "$@: not exactly one line taken out"; exit 1; }
 	@mv $@.new $@
 
-$(XCHECK_FAULT)/xcheck.f: $(XCHECK_FAULT)/trf_merge.sv $(RTL_kedougou_trf) $(XCHECK_TB_kedougou_trf)
-	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) \
+$(XCHECK_FAULT)/xcheck.f: $(XCHECK_FAULT)/trf_merge.sv $(RTL_kedougou_trf) $(XCHECK_TB_kedougou_trf) $(CLOCK_CELL_MODELS)
+	$(call xcheck_list,$(XCHECK_TB_kedougou_trf),$(SRAM_MODEL) $(CLOCK_CELL_MODELS) \
 	  $(patsubst rtl/trf_merge.sv,$(XCHECK_FAULT)/trf_merge.sv,$(RTL_kedougou_trf)))
 
 xcheck-selftest: $(XCHECK_FAULT)/xcheck.f

@@ -21,6 +21,7 @@ PHYSICAL_CELLS = re.compile(r"__(fill|decap|tapvpwrvgnd)_\d+$")
 
 # Drawn layers of the picture: (layer, fill, frame, dither pattern). Cells
 # of odd rows are one layer up, a shade darker, so that the rows show.
+REGIONS = 0
 ROWS = 1
 LOGIC = 3
 STRAPS = 5
@@ -30,6 +31,7 @@ DIE = 8
 LABELS = 9
 BLOCKS = 10
 STYLE = {
+    REGIONS: ("#e07000", "#e07000", 1),
     ROWS: ("#e4e4e4", "#e4e4e4", 0),
     ROWS + 1: ("#cfcfcf", "#cfcfcf", 0),
     LOGIC: ("#4a7cc4", "#4a7cc4", 0),
@@ -54,7 +56,7 @@ def layer_spec(text):
 
 # DEF QUERIES
 def read_def(path):
-    """Components, die box and placement blockages of a DEF, in microns.
+    """Components, die box, placement blockages and regions of a DEF, in microns.
 
     Reading stops before the wiring, which is most of the file.
     """
@@ -62,6 +64,7 @@ def read_def(path):
     die = None
     components = []
     blockages = []
+    regions = []
     section = None
     statement = ""
     with open(path) as stream:
@@ -76,7 +79,7 @@ def read_def(path):
                     numbers = [float(word) for word in words if re.fullmatch(r"-?\d+", word)]
                     xs, ys = numbers[0::2], numbers[1::2]
                     die = db.DBox(min(xs) / units, min(ys) / units, max(xs) / units, max(ys) / units)
-                elif words[0] in ("COMPONENTS", "BLOCKAGES"):
+                elif words[0] in ("COMPONENTS", "BLOCKAGES", "REGIONS"):
                     section = words[0]
                 elif words[0] in ("SPECIALNETS", "NETS"):
                     break
@@ -96,13 +99,18 @@ def read_def(path):
                         x, y = float(words[at + 2]) / units, float(words[at + 3]) / units
                         components.append((words[1], words[2], x, y))
                         break
+            elif section == "REGIONS":
+                corners = words[:words.index("+")] if "+" in words else words
+                numbers = [float(word) / units for word in corners if re.fullmatch(r"-?\d+", word)]
+                for at in range(0, len(numbers) - 3, 4):
+                    regions.append((words[1], db.DBox(*numbers[at:at + 4])))
             elif words[1] == "PLACEMENT" and "+" not in words:
                 numbers = [float(word) / units for word in words if re.fullmatch(r"-?\d+", word)]
                 for at in range(0, len(numbers) - 3, 4):
                     blockages.append(db.DBox(*numbers[at:at + 4]))
     if die is None:
         sys.exit(f"layout picture: no DIEAREA in {path}")
-    return die, components, blockages
+    return die, components, blockages, regions
 
 
 def group_blocks(components, patterns, placed):
@@ -235,7 +243,7 @@ def main():
     # BLOCKS AND NOTCH
     labels = []
     if args.def_file:
-        def_die, components, blockages = read_def(args.def_file)
+        def_die, components, blockages, regions = read_def(args.def_file)
         if def_die != die:
             sys.exit(f"layout picture: the DEF's die {def_die} is not the GDS's {die}")
         for index, label, box in group_blocks(components, args.outline, placed):
@@ -252,6 +260,11 @@ def main():
             draw(NOTCH, notch)
             labels.append(("notch", notch))
             print(f"notch: {notch} um, {inside} cells inside")
+        # Regions that keep a group of cells in place are framed.
+        for name, box in regions:
+            draw(REGIONS, box)
+        if regions:
+            print(f"regions: {len(regions)} boxes of {len({name for name, box in regions})} regions")
     draw(DIE, die)
 
     # One size for every label, the largest at which each fits its box
@@ -276,7 +289,7 @@ def main():
     view.max_hier()
     view.clear_layers()
     blocks = sorted(layer for layer in layers if layer >= BLOCKS)
-    order = [ROWS, ROWS + 1, LOGIC, LOGIC + 1] + blocks + [NOTCH, STRAPS, PINS, DIE, LABELS]
+    order = [ROWS, ROWS + 1, LOGIC, LOGIC + 1] + blocks + [NOTCH, REGIONS, STRAPS, PINS, DIE, LABELS]
     for layer in order:
         if layer not in layers:
             continue
@@ -290,7 +303,7 @@ def main():
         props.fill_color = int(fill[1:], 16)
         props.frame_color = int(frame[1:], 16)
         props.dither_pattern = dither
-        props.width = 2 if layer >= BLOCKS or layer == NOTCH else 1
+        props.width = 2 if layer >= BLOCKS or layer in (NOTCH, REGIONS) else 1
         view.insert_layer(view.end_layers(), props)
 
     margin = 2 * PIN_PIXELS * microns_per_pixel

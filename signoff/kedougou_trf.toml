@@ -17,10 +17,12 @@ name = "shift"
 sdc = ["constraints/kedougou_trf.sdc"]
 
 # MACROS
+# The road memory is timed on its characterized views (make SRAM_VIEW=char).
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/sram_model.v"]
+lib = { slow = "build/sram/char/sky130_sram_1kbyte_1rw1r_32x256_8_ss.lib", typical = "build/sram/char/sky130_sram_1kbyte_1rw1r_32x256_8_tt.lib", fast = "build/sram/char/sky130_sram_1kbyte_1rw1r_32x256_8_ff.lib" }
 
 [[macro]]
 name = "trf_quadrant"
@@ -62,3 +64,14 @@ reason = "scan flops are swapped in after the floorplan and chained after global
 [[timing.macro_pin]]
 name = ["u_road_ram_q*_l*.u_sram/addr0*", "u_road_ram_q*_l*.u_sram/addr1*", "u_road_ram_q*_l*.u_sram/wmask0*"]
 reason = "the memory's view asks 0.04 ns of input slew, which no kit cell gives; the SDC holds these pins to its own limit"
+
+# SIMULATION MODELS
+# The delay cells of each memory's port-1 clock shaper need their delays,
+# or the shaped clock never rises in a simulation without timing.
+[sim]
+models = ["tb/clock_cells.v"]
+
+# MUTANTS
+[[mutants.keep]]
+module = "trf_clock_shaper"
+reason = "its delays are its function: read without them, the gate's output is always low, so a mutant inside says nothing about the design"

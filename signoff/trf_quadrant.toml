@@ -110,3 +110,9 @@ reason = "the partition's interface carries test_mode, but its reset comes alrea
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/sram_model.v"]
+
+# SIMULATION MODELS
+# The bench runs the top, whose memory clock shapers need their delay cells'
+# delays.
+[sim]
+models = ["tb/clock_cells.v"]

@@ -1,7 +1,8 @@
 # CLOCK ARRIVALS AT THE BLOCK'S SINKS
 # The table of clock arrivals in the integration notes, from the assembly
 # timed flat at one corner: port registers, top registers, partition clock
-# pins and registers, memory clock pins, and cfg_clk at its registers.
+# pins and registers, the memories' shaping and dividing cells, capture
+# registers and clock pins, and cfg_clk at its registers.
 set ::env(FLAT_MODE) func
 source $::env(FLOW_COMMON)/flat_load.tcl
 set out $::env(FLAT_OUT)
@@ -9,14 +10,20 @@ set corner $::env(FLAT_CORNER)
 
 # Midway between the early and the late arrival of the rising edge, after
 # the edge at the clock's pin, as port_clocks.tcl counts it; empty where
-# that edge does not arrive
+# that edge does not arrive. The falling edge of a clock is asked for as
+# CLOCK/fall, and counts from the same rising edge.
 set arrivals {}
 proc arrival {pin {clock clk}} {
   global arrivals
   set name [get_full_name $pin]
   if {![dict exists $arrivals $clock $name]} {
-    set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
-    set pattern [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock]
+    lassign [split $clock /] clock_name edge
+    set rise [sta::time_sta_ui [lindex [[get_clocks $clock_name] waveform] 0]]
+    if {$edge eq "fall"} {
+      set pattern [format {\(%s v\) r \S+ f (-?[0-9.]+):(-?[0-9.]+)} $clock_name]
+    } else {
+      set pattern [format {\(%s \^\) r (-?[0-9.]+):(-?[0-9.]+)} $clock_name]
+    }
     with_output_to_variable text {report_arrival -digits 6 $pin}
     if {[regexp $pattern $text -> early late]} {
       dict set arrivals $clock $name [expr {($early + $late) / 2.0 - $rise}]
@@ -28,16 +35,25 @@ proc arrival {pin {clock clk}} {
 }
 
 # A row without sinks, or with a sink that the rising edge misses, fails
-# the run rather than print a zero.
+# the run rather than print a zero. A memory's port clock is named by the
+# memory: port1 and port0 stand for the generated clock of the pin's own
+# memory.
 proc times_at {row pins {clock clk}} {
   if {![llength $pins]} {
     error "$row: no sink found"
   }
   set times {}
   foreach pin $pins {
-    set time [arrival $pin $clock]
+    set pin_clock $clock
+    if {[regexp {^port([01])(/fall)?$} $clock -> port edge]} {
+      if {![regexp {^(u_road_ram_q[0-9]+_l[0-9]+)\.} [get_full_name $pin] -> wrapper]} {
+        error "$row: [get_full_name $pin] belongs to no road memory"
+      }
+      set pin_clock clk_sram_p${port}_[string range $wrapper 11 end]$edge
+    }
+    set time [arrival $pin $pin_clock]
     if {$time eq ""} {
-      error "$row: no arrival of the rising edge of $clock at [get_full_name $pin]"
+      error "$row: no arrival of $pin_clock at [get_full_name $pin]"
     }
     lappend times $time
   }
@@ -78,20 +94,47 @@ foreach instance $partitions {
 }
 set registers {}
 set top {}
-set memory {}
+set capture {}
+set divider {}
 foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
-  if {[get_property [get_property $pin instance] ref_name] in $memory_cells} {
-    lappend memory $pin
-    continue
-  }
+  # The memory pins count under their port clocks, below.
+  if {[get_property [get_property $pin instance] ref_name] in $memory_cells} continue
   dict set registers $name $pin
   set owner [lindex [split $name /] 0]
   if {[dict exists $inside $owner]} {
     dict lappend inside $owner $pin
   } else {
     lappend top $pin
+    if {[string match u_road_ram_q*_l*.u_divider.* $name]} {
+      lappend divider $pin
+    } elseif {[string match u_road_ram_q*_l*.* $name]} {
+      lappend capture $pin
+    }
   }
+}
+
+# MEMORY PORT CLOCKS
+# Each memory's clk1 pin behind its shaping gate and clk0 pin behind its
+# divider, and the gate's and the chain's inputs on the tree of clk
+set shaped {}
+set divided {}
+set divider_clocks {}
+set shaper_inputs {}
+foreach instance [get_cells *] {
+  if {[get_property $instance ref_name] ni $memory_cells} continue
+  set name [get_full_name $instance]
+  if {![regexp {^(u_road_ram_q[0-9]+_l[0-9]+)\.u_sram$} $name -> wrapper]} {
+    error "memory $name stands outside a wrapper"
+  }
+  lappend shaped [get_pins $name/clk1]
+  lappend divided [get_pins $name/clk0]
+  set registers_of_divider [lsearch -all -inline -glob [lmap pin $divider {get_full_name $pin}] $wrapper.u_divider.*]
+  if {[llength $registers_of_divider] != 1} {
+    error "$wrapper: [llength $registers_of_divider] divider registers, not one"
+  }
+  lappend divider_clocks [get_pins [lindex $registers_of_divider 0]]
+  lappend shaper_inputs [get_pins $wrapper.u_shaper.u_gate/B] [get_pins $wrapper.u_shaper.u_delay0/A]
 }
 
 # PORT REGISTERS
@@ -160,10 +203,31 @@ lappend rows "Partition clock pins ([llength $times])" [span $times]
 lappend rows "Partition registers, mean of each ([llength $means])" [span $means]
 lappend rows "Partition registers, spread within one" [format %.3f [tcl::mathfunc::max {*}$spreads]]
 
-set label "Memory clock pins"
-set times [times_at $label $memory]
+set label "Shaping gate and chain inputs"
+set times [times_at $label $shaper_inputs]
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+set label "Capture registers"
+set times [times_at $label $capture]
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+set label "Divider registers"
+set times [times_at $label $divider]
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+set label "Memory clk1 pins, shaped rise"
+set times [times_at $label $shaped port1]
 lappend all_times {*}$times
-lappend rows "$label ([llength $times])" [span $times]
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+set label "Memory clk1 pins, shaped fall"
+set times [times_at $label $shaped port1/fall]
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
+
+set label "Memory clk0 pins, divided rise"
+set times [times_at $label $divided port0]
+lappend all_times {*}$times
+lappend rows "$label ([llength $times])" [format "%s, mean %.3f" [span $times] [mean $times]]
 
 # cfg_clk
 set label "cfg_clk at its registers"
@@ -235,33 +299,29 @@ proc sink_levels {pin} {
   return [dict get $driver_levels $name]
 }
 
-# Memory pins by port
-set memory_ports {clk0 {} clk1 {}}
-foreach pin $memory {
-  set port [get_name [get_property $pin liberty_port]]
-  if {![dict exists $memory_ports $port]} {
-    error "memory clock pin [get_full_name $pin] is neither clk0 nor clk1"
-  }
-  dict lappend memory_ports $port $pin
-}
-
+# The memory pins' insertion delay is that of their port clock's rise. The
+# cells to a clk1 pin count the gate, and those through the chain, and the
+# cells to a clk0 pin the divider's register and buffer after the tree.
 set tree_groups [list \
-  "Partition clock pins" $clock_pins \
-  "Memory clk0 pins" [dict get $memory_ports clk0] \
-  "Memory clk1 pins" [dict get $memory_ports clk1] \
-  "Top registers" $top \
-  "Input registers of seg_*" [dict values $input_registers] \
-  "Output registers of trk_*" [dict values $output_registers] \
+  "Partition clock pins" $clock_pins clk $clock_pins 0 \
+  "Shaping gate and chain inputs" $shaper_inputs clk $shaper_inputs 0 \
+  "Memory clk1 pins" $shaped port1 $shaped 0 \
+  "Divider registers" $divider clk $divider 0 \
+  "Memory clk0 pins" $divided port0 $divider_clocks 2 \
+  "Capture registers" $capture clk $capture 0 \
+  "Top registers" $top clk $top 0 \
+  "Input registers of seg_*" [dict values $input_registers] clk [dict values $input_registers] 0 \
+  "Output registers of trk_*" [dict values $output_registers] clk [dict values $output_registers] 0 \
 ]
 set tree_rows {}
-foreach {label pins} $tree_groups {
-  set times [times_at $label $pins]
+foreach {label pins clock level_pins cells_after} $tree_groups {
+  set times [times_at $label $pins $clock]
   set lows {}
   set highs {}
-  foreach pin $pins {
+  foreach pin $level_pins {
     lassign [sink_levels $pin] low high
-    lappend lows $low
-    lappend highs $high
+    lappend lows [expr {$low + $cells_after}]
+    lappend highs [expr {$high + $cells_after}]
   }
   lappend tree_rows [format "%-28s %6d %6d %6d %8.3f %8.3f %8.3f" $label [llength $pins] \
     [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] \

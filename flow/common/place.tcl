@@ -21,6 +21,16 @@ repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
 # LEGAL PLACEMENT
+# Repair puts a buffer on a group member's net into the member's group, and
+# such buffers filled a region before its own flops stood legally in it.
+# Buffers and inverters leave their groups before the legalizer runs.
+foreach group [[ord::get_db_block] getGroups] {
+  foreach inst [$group getInsts] {
+    if {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $group removeInst $inst
+    }
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement

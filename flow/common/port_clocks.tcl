@@ -16,6 +16,12 @@ if {[info exists ::env(PORT_CLOCKS_SDC)] && $::env(PORT_CLOCKS_SDC) ne ""} {
 # crossings between clk and cfg_clk are timed without clock latency.
 set register_limit 0.30
 set memory_limit 0.50
+
+# The register that launches the reset branch to the partitions is clocked
+# early on purpose, since the branch crosses the die, and is listed without
+# a limit. Its reset reaches the partitions' registers more than 2 ns after
+# their hold edge, which flat timing reports for each context.
+set reset_launch {u_clk_reset.retime2*/CLK}
 set clock [get_clocks clk]
 set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
 
@@ -45,14 +51,15 @@ if {![llength $memory_cells]} {
 
 # Midway between the early and the late arrival of the rising edge, as the
 # partition's own budgets count it; "other" where only another clock or the
-# falling edge arrives, and empty where no clock does
+# falling edge arrives, and empty where no clock does. A memory's port clocks
+# rise with clk, so their rise counts as clk's.
 set arrivals {}
 proc arrival {pin} {
   global arrivals rise
   set name [get_full_name $pin]
   if {![dict exists $arrivals $name]} {
     with_output_to_variable text {report_arrival -digits 6 $pin}
-    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    if {[regexp {\((?:clk|clk_sram_p[01]_q[0-9]+_l[0-9]+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
       dict set arrivals $name [expr {($early + $late) / 2.0 - $rise}]
     } elseif {[regexp { [rf] -?[0-9.]+:-?[0-9.]+} $text]} {
       dict set arrivals $name other
@@ -95,6 +102,12 @@ proc kind {name pin inside} {
   }
   if {[string first $inside/ $name] == 0} {
     return port
+  }
+  if {[regexp {^u_road_ram_q[0-9]+_l[0-9]+\.road_word_q} $name]} {
+    return capture
+  }
+  if {[string match $::reset_launch $name]} {
+    return reset
   }
   return top
 }
@@ -146,7 +159,7 @@ foreach instance $partitions {
   set reference [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
 
   # Boundary sinks by kind
-  set groups [dict create own $own port {} top {} memory {} gate {} other {}]
+  set groups [dict create own $own port {} top {} capture {} memory {} reset {} gate {} other {}]
   dict for {name pin} [clock_pins_of $ends] {
     set time [arrival $pin]
     if {$time eq ""} {
@@ -161,9 +174,14 @@ foreach instance $partitions {
 }
 
 # REPORT
-set labels {own "own registers" port "port registers" top "top registers" memory "memory clock pins"
-  gate "clock gates" other "other registers"}
-set limits [dict create port $register_limit top $register_limit memory $memory_limit]
+# The memories' capture registers are clocked late on purpose, for the read
+# of port 1 (the capture skew of the layout), and their road words reach the
+# partitions with most of the period to spare, as the flat budgets check
+# shows. They are held to the limit on the early side only, where hold at
+# the partition's pins is at stake.
+set labels {own "own registers" port "port registers" top "top registers" capture "capture registers"
+  memory "memory clock pins" reset "reset launch" gate "clock gates" other "other registers"}
+set limits [dict create port $register_limit top $register_limit capture $register_limit memory $memory_limit]
 set report [open $out w]
 puts $report "port clocks $::env(FLAT_CORNER): clock arrival of clk in ns, midway between early and late"
 puts $report "limits: registers on boundary paths within $register_limit ns of the reference, memory clock pins within $memory_limit ns"
@@ -177,10 +195,10 @@ set misses {}
 dict for {inside entry} $summary {
   lassign $entry reference groups inputs outputs
   set boundary 0
-  foreach group {own port top memory gate other} {
+  foreach group {own port top capture memory reset gate other} {
     set pins [dict get $groups $group]
     set times [lsearch -all -inline -not [dict values $pins] {}]
-    if {$group in {port top memory}} {
+    if {$group in {port top capture memory}} {
       incr boundary [dict size $pins]
     }
     if {![llength $times]} {
@@ -197,7 +215,7 @@ dict for {inside entry} $summary {
         set deviation $off
       }
       if {[dict exists $limits $group]} {
-        set excess [expr {abs($off) - [dict get $limits $group]}]
+        set excess [expr {($group eq "capture" ? -$off : abs($off)) - [dict get $limits $group]}]
         if {$excess > 0} {
           lappend misses [list [expr {abs($off)}] $off $inside [dict get $labels $group] $name]
         }
@@ -210,7 +228,8 @@ dict for {inside entry} $summary {
     }
     if {[dict exists $limits $group]} {
       set limit [format %.2f [dict get $limits $group]]
-      set result [expr {abs($deviation) > [dict get $limits $group] ? "miss" : "met"}]
+      set early [tcl::mathfunc::min {*}[lmap time $times { expr {$time - $reference} }]]
+      set result [expr {($group eq "capture" ? -$early : abs($deviation)) > [dict get $limits $group] ? "miss" : "met"}]
     } else {
       set limit -
       set result -

@@ -3,7 +3,7 @@
 # columns of equal count, one chain each, and a chain runs down one half of
 # its column and back up the other, so that it starts and ends near the
 # pins. The caller sets scan_chains (clock port and its chain numbers),
-# scan_never_last (name patterns) and scan_band (um).
+# scan_never_last and scan_never_end (name patterns) and scan_band (um).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -142,16 +142,27 @@ dict for {port chains} $scan_chains {
       }
     }
 
-    # A chain must not end on a synchronizer's first stage.
+    # A chain must not end on a synchronizer's first stage, and neither
+    # starts nor ends on a register whose clock is skewed on purpose: the
+    # scan ports make the chain's ends port registers.
     for {set end [expr {[llength $order] - 1}]} {$end > 0} {incr end -1} {
       set name [[lindex $order $end 0] getName]
       set blocked 0
-      foreach pattern $scan_never_last {
+      foreach pattern [concat $scan_never_last $scan_never_end] {
         if {[string match $pattern $name]} { set blocked 1 }
       }
       if {!$blocked} break
     }
     set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+    for {set start 0} {$start < [llength $order] - 1} {incr start} {
+      set name [[lindex $order $start 0] getName]
+      set blocked 0
+      foreach pattern $scan_never_end {
+        if {[string match $pattern $name]} { set blocked 1 }
+      }
+      if {!$blocked} break
+    }
+    set order [concat [list [lindex $order $start]] [lreplace $order $start $start]]
 
     # WIRING
     set chain [lindex $chains $column]

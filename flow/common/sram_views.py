@@ -21,25 +21,27 @@ def liberty_without_pin_limit(text):
     return "".join(kept), dropped
 
 
-def liberty_with_rising_release(text):
-    """Add a rising-edge arc of zero delay beside each read-data arc.
+def liberty_with_rising_release(text, releases):
+    """Add a rising-edge arc beside each read-data arc.
 
     The memory drives its read data after the falling edge, but they stay
-    valid only until the next rising edge. A second arc from the rising edge
-    lets hold analysis and hold repair count from there, while setup still
-    takes the later, falling-edge arc.
+    valid only until shortly after the next rising edge. A second arc from
+    the rising edge, with the delay given for its port (zero where none is
+    given), lets hold analysis and hold repair count from there, while setup
+    still takes the later, falling-edge arc.
     """
     arcs = re.compile(r"(timing\(\)\s*\{[^{}]*?timing_type\s*:\s*falling_edge\s*;(?:[^{}]*\{[^{}]*\})*[^{}]*\})")
     out = []
     added = 0
     position = 0
-    for pin in re.finditer(r"pin\(dout[01]\[31:0\]\)\s*\{", text):
+    for pin in re.finditer(r"pin\((dout[01])\[31:0\]\)\s*\{", text):
         arc = arcs.search(text, pin.end())
         if arc is None:
             sys.exit("a read-data pin of the memory's Liberty has no falling-edge arc")
+        delay = "%.3f" % releases.get(pin.group(1), 0.0)
         rising = arc.group(1).replace("falling_edge", "rising_edge")
         rising = re.sub(r"(cell_(?:rise|fall)\(\w+\)\s*\{\s*values\()([^)]*)\)",
-                        lambda m: m.group(1) + re.sub(r"[0-9.]+", "0.000", m.group(2)) + ")", rising)
+                        lambda m: m.group(1) + re.sub(r"[0-9.]+", delay, m.group(2)) + ")", rising)
         out.append(text[position:arc.end()])
         out.append("\n        " + rising)
         position = arc.end()
@@ -77,13 +79,21 @@ def main():
     parser.add_argument("--lib", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True, help="folder for the copies")
+    parser.add_argument("--release", action="append", default=[], metavar="PIN=NS",
+                        help="delay of the rising-edge arc of read-data pins dout0 or dout1")
     args = parser.parse_args()
+    releases = {}
+    for item in args.release:
+        pin, _, value = item.partition("=")
+        if pin not in ("dout0", "dout1") or not value:
+            parser.error(f"--release {item}: give dout0=NS or dout1=NS")
+        releases[pin] = float(value)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
     liberty, dropped = liberty_without_pin_limit(Path(args.lib).read_text())
-    liberty, released = liberty_with_rising_release(liberty)
+    liberty, released = liberty_with_rising_release(liberty, releases)
     (out / Path(args.lib).name).write_text(liberty)
     lef, pins = lef_with_gate_area(Path(args.lef).read_text())
     (out / Path(args.lef).name).write_text(lef)

@@ -19,6 +19,11 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 # partition's insertion delay from its timing view and clocks the
 # partition's pin that much ahead of the top's registers. The skew limit
 # keeps the builder from spending skew on timing.
+source [file join [file dirname [info script]] memory_clocks.tcl]
+order_capture_registers
+detailed_placement
+release_memory_regions
+isolate_divider_clocks
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -max_skew $clock_max_skew
@@ -48,7 +53,7 @@ puts [format "Clock clk: registers at %.3f ns" $target]
 # its registers then come early on average, a delay cell in front of its
 # pin brings them into line with the top's registers.
 set delay_cells {}
-foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_1 clkdlybuf4s50_1} {
+foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend delay_cells sky130_fd_sc_hd__$name
 }
 set partitions {}
@@ -94,12 +99,15 @@ foreach partition $partitions {
 }
 
 # MEMORY BRANCHES
-# Each memory clock pin is aimed at the mean clock arrival of its
-# partition's registers, which the road_def budget assumes, and no later
-# than the top's registers, which take the register-read word beside it.
-# The builder treats the memory pins as registers, so a pin that misses its
-# aim gets a buffer of its own, placed beside the point of the tree that
-# feeds it, with the point and the size that come nearest to the aim.
+# The shaped clock rises at the memory one gate delay after clk reaches the
+# gate's B pin. Its rise is aimed at the mean clock arrival of the memory's
+# capture registers, so that the gate's input leads them by the gate's
+# delay: the read, launched at the fall, gains that much before the capture
+# edge. The builder balances the pins behind the gate and the divider as
+# its sinks, so most rises arrive on their aim. Where one misses it, a
+# buffer drives the gate's B pin and the chain's input together, so that
+# the high phase stays the chain's. It takes the point of the tree and the
+# size that come nearest to the aim.
 # Nets of the tree from a leaf net up towards the root
 proc tree_nets {net depth} {
   set nets [list $net]
@@ -123,77 +131,181 @@ proc remove_if_unloaded {net} {
   odb::dbNet_destroy $net
 }
 
+proc capture_pins {wrapper} {
+  set pins {}
+  foreach pin $::top_clock_pins {
+    if {[string match $wrapper.* $pin] && ![string match $wrapper.u_divider.* $pin]} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    error "$wrapper: no capture register found"
+  }
+  return $pins
+}
+
+proc capture_arrival {wrapper} {
+  mean [lmap pin [capture_pins $wrapper] { arrival $pin }]
+}
+
+proc capture_early {wrapper} {
+  expr {[capture_arrival $wrapper] * $::capture_early_ratio}
+}
+
+proc divider_arrival {wrapper} {
+  set pins [lsearch -all -inline -glob $::top_clock_pins $wrapper.u_divider.*]
+  if {![llength $pins]} {
+    error "$wrapper: no divider register found"
+  }
+  mean [lmap pin $pins { arrival $pin }]
+}
+
+proc shaped_error {wrapper aim} {
+  set value [arrival $wrapper.u_sram/clk1]
+  expr {abs($value - $aim)}
+}
+
 set memory_buffers {}
 foreach name {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkdlybuf4s15_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend memory_buffers sky130_fd_sc_hd__$name
 }
-set memories {}
-foreach inst [$block getInsts] {
-  if {[string match sky130_sram_* [[$inst getMaster] getName]]} {
-    lappend memories [$inst getName]
-  }
-}
+set wrappers [memory_wrappers]
 
-foreach memory [lsort $memories] {
-  regexp {_q([0-9]+)_} $memory -> quadrant
-  set aim [expr {min($target, [partition_arrival u_quadrant$quadrant])}]
-  foreach pin {clk0 clk1} {
-    set before [arrival $memory/$pin]
-    if {abs($before - $aim) <= $memory_tolerance} {
-      puts [format "Memory %s/%s: at %.3f, aim %.3f" $memory $pin $before $aim]
-      continue
-    }
-    set leaf [[[$block findInst $memory] findITerm $pin] getNet]
-    set nets [tree_nets $leaf 5]
-    set cell [insert_buffer -buffer_cell [lindex $memory_buffers 0] -load_pins [get_pins $memory/$pin] \
-      -buffer_name ${memory}_${pin}_clock -net_name ${memory}_${pin}_clock -location [beside $memory $pin]]
-    set buffer [$block findInst [get_full_name $cell]]
-    set input [$buffer findITerm A]
-    set best {}
-    foreach net $nets {
-      set driver [driver_of $net]
-      if {$driver eq ""} continue
-      $input disconnect
-      $input connect $net
-      # Beside the driver, so that the branch adds little wire to the tree
-      # above the memory
-      lassign [[$driver getInst] getLocation] x y
-      $buffer setLocation $x $y
-      foreach master $memory_buffers {
-        replace_cell $cell $master
-        estimate_parasitics -placement
-        set value [arrival $memory/$pin]
-        set slew [get_property [get_pins $memory/$pin] slew_max_rise]
-        # Late costs the read data's setup, early only hold buffers.
-        set error [expr {$value > $aim ? 2.0 * ($value - $aim) : $aim - $value}]
-        if {$slew <= $memory_max_slew && ($best eq "" || $error < [lindex $best 2])} {
-          set best [list $net $master $error]
-        }
-      }
-    }
-    # The branch that the builder made stands if none comes nearer.
-    set error [expr {$before > $aim ? 2.0 * ($before - $aim) : $aim - $before}]
-    if {$best eq "" || [lindex $best 2] >= $error} {
-      set output [[$buffer findITerm X] getNet]
-      [[$block findInst $memory] findITerm $pin] disconnect
-      [[$block findInst $memory] findITerm $pin] connect $leaf
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      estimate_parasitics -placement
-      puts [format "Memory %s/%s: at %.3f, aim %.3f" $memory $pin [arrival $memory/$pin] $aim]
-      continue
-    }
-    lassign $best net master
+foreach wrapper $wrappers {
+  set aim [capture_arrival $wrapper]
+  set before [arrival $wrapper.u_sram/clk1]
+  if {abs($before - $aim) <= $memory_tolerance} {
+    puts [format "Memory %s: shaped rise at %.3f, aim %.3f" $wrapper $before $aim]
+    continue
+  }
+  set loads {}
+  foreach pin {u_shaper.u_gate/B u_shaper.u_delay0/A} {
+    set iterm [memory_clock_iterm $wrapper $pin]
+    lappend loads [list $iterm [$iterm getNet]]
+  }
+  set leaf [lindex $loads 0 1]
+  free_shaper_inputs $wrapper 1
+  set cell [insert_buffer -buffer_cell [lindex $memory_buffers 0] \
+    -load_pins [get_pins [list $wrapper.u_shaper.u_gate/B $wrapper.u_shaper.u_delay0/A]] \
+    -load_pins_on_diff_nets -buffer_name $wrapper.u_sram_clk1_clock -net_name $wrapper.u_sram_clk1_clock]
+  free_shaper_inputs $wrapper 0
+  set buffer [$block findInst [get_full_name $cell]]
+  set input [$buffer findITerm A]
+  set best {}
+  foreach net [tree_nets $leaf 5] {
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
     $input disconnect
     $input connect $net
-    lassign [[[driver_of $net] getInst] getLocation] x y
+    lassign [[$driver getInst] getLocation] x y
     $buffer setLocation $x $y
-    replace_cell $cell $master
-    remove_if_unloaded $leaf
-    estimate_parasitics -placement
-    puts [format "Memory %s/%s: from %.3f to %.3f, aim %.3f, %s on %s" $memory $pin $before \
-      [arrival $memory/$pin] $aim $master [$net getName]]
+    foreach master $memory_buffers {
+      replace_cell $cell $master
+      estimate_parasitics -placement
+      set error [shaped_error $wrapper $aim]
+      set slew [get_property [get_pins $wrapper.u_shaper.u_gate/B] slew_max_rise]
+      if {$slew <= $memory_max_slew && ($best eq "" || $error < [lindex $best 2])} {
+        set best [list $net $master $error]
+      }
+    }
   }
+  # The builder's branch stands if none comes nearer.
+  if {$best eq "" || [lindex $best 2] >= abs($before - $aim)} {
+    set output [[$buffer findITerm X] getNet]
+    free_shaper_inputs $wrapper 1
+    foreach load $loads {
+      lassign $load iterm net
+      $iterm disconnect
+      $iterm connect $net
+    }
+    free_shaper_inputs $wrapper 0
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    puts [format "Memory %s: shaped rise at %.3f, aim %.3f" $wrapper [arrival $wrapper.u_sram/clk1] $aim]
+    continue
+  }
+  lassign $best net master
+  $input disconnect
+  $input connect $net
+  lassign [[[driver_of $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  replace_cell $cell $master
+  foreach load $loads {
+    remove_if_unloaded [lindex $load 1]
+  }
+  estimate_parasitics -placement
+  puts [format "Memory %s: shaped rise from %.3f to %.3f, aim %.3f, %s on %s" $wrapper $before \
+    [arrival $wrapper.u_sram/clk1] $aim $master [$net getName]]
+}
+
+# CAPTURE SKEW
+# Each memory's capture registers are clocked later than its shaper's input
+# by the capture skew, so that the read of port 1 gains it before the next
+# edge of clk. Two clock buffers, each at the middle of one half of the row,
+# drive 16 registers each, and a delay cell beside each buffer takes the
+# size that comes nearest to the gap. One buffer for all 32 left their clock
+# pins at 183 ps at the typical corner, over sign-off's 150 ps, and one
+# delay cell ahead of both buffers left their inputs at 0.45 to 0.56 ns
+# here and at 0.7 ns once routed, where the ECO's slew repair then put data
+# buffers into the branch. A size whose slew at the buffers passes the
+# delay cells' limit is taken first.
+set capture_delay_cells {}
+foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+  lappend capture_delay_cells sky130_fd_sc_hd__$name
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach wrapper $wrappers {
+  set pins [capture_pins $wrapper]
+  set shaper [arrival $wrapper.u_shaper.u_gate/B]
+  set before [capture_early $wrapper]
+  set gap [expr {$shaper + $capture_skew - $before}]
+  if {$gap <= $capture_tolerance} {
+    puts [format "Memory %s: capture registers' early clock %.3f ns after the shaper's input" $wrapper \
+      [expr {$before - $shaper}]]
+    continue
+  }
+  set placed {}
+  foreach pin $pins {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]] getLocation] x y
+    lappend placed [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  set xs [lmap entry $placed { lindex $entry 1 }]
+  set ys [lmap entry $placed { lindex $entry 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set placed [lsort -real -index $axis $placed]
+  set half [expr {[llength $placed] / 2}]
+  set inputs {}
+  set cells {}
+  foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] side {0 1} {
+    set location [list [mean [lmap entry $part { lindex $entry 1 }]] [mean [lmap entry $part { lindex $entry 2 }]]]
+    set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [lmap entry $part { lindex $entry 0 }]] \
+      -load_pins_on_diff_nets -buffer_name $wrapper.capture_clock$side -net_name $wrapper.capture_clock$side \
+      -location $location]
+    lappend inputs [get_full_name $driver]/A
+    lappend cells [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] -load_pins [get_pins [get_full_name $driver]/A] \
+      -buffer_name $wrapper.capture_delay$side -net_name $wrapper.capture_delay$side -location $location]
+  }
+  set best {}
+  foreach master $capture_delay_cells {
+    foreach cell $cells {
+      replace_cell $cell $master
+    }
+    estimate_parasitics -placement
+    set error [expr {abs($shaper + $capture_skew - [capture_early $wrapper])}]
+    set slew [tcl::mathfunc::max {*}[lmap pin $inputs { get_property [get_pins $pin] slew_max_rise }]]
+    set over [expr {$slew > $clock_delay_max_slew}]
+    if {$best eq "" || $over < [lindex $best 2] || ($over == [lindex $best 2] && $error < [lindex $best 3])} {
+      set best [list $master $slew $over $error]
+    }
+  }
+  foreach cell $cells {
+    replace_cell $cell [lindex $best 0]
+  }
+  estimate_parasitics -placement
+  puts [format "Memory %s: capture registers' early clock from %.3f to %.3f ns after the shaper's input, %s, slew %.3f" \
+    $wrapper [expr {$before - $shaper}] [expr {[capture_early $wrapper] - $shaper}] [lindex $best 0] [lindex $best 1]]
 }
 
 # BRANCH FIGURES
@@ -209,8 +321,11 @@ proc branch_report {file} {
     puts $out [format "partition %s pin %.3f registers %.3f" $partition [arrival $partition/clk] \
       [partition_arrival $partition]]
   }
-  foreach memory [lsort $::memories] {
-    puts $out [format "memory %s clk0 %.3f clk1 %.3f" $memory [arrival $memory/clk0] [arrival $memory/clk1]]
+  foreach wrapper $::wrappers {
+    puts $out [format "memory %s gate %.3f chain %.3f shaped %.3f %.3f capture %.3f divider %.3f divided %.3f" \
+      $wrapper [arrival $wrapper.u_shaper.u_gate/B] [arrival $wrapper.u_shaper.u_delay0/A] \
+      [arrival $wrapper.u_sram/clk1] [get_property [get_pins $wrapper.u_sram/clk1] arrival_max_fall] \
+      [capture_arrival $wrapper] [divider_arrival $wrapper] [arrival $wrapper.u_sram/clk0]]
   }
   close $out
 }
@@ -288,6 +403,51 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Reset branch from %s: partitions' pins at %s ns" [$root getName] \
   [join [lmap partition $partitions { format %.3f [arrival $partition/rst_n] }] " "]]
+
+# RESET SYNCHRONIZER CLOCK
+# The branch still crosses the die, and after a leaf of the tree it needs
+# more of the period than the partitions' reset budget leaves it. The
+# synchronizer's last register, which launches it, is clocked from further
+# up the tree instead, as many levels as the branch's setup slack asks, with
+# a margin for routing. The removal checks that it launches, at the top's
+# registers and at the partitions' pins, keep more than 2 ns behind the
+# branch and the top's reset tree.
+proc setup_slack {pin} {
+  set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$path eq ""} {
+    error "no setup path ends at [get_full_name $pin]"
+  }
+  get_property $path slack
+}
+
+set launch [get_cells -quiet $reset_launch]
+if {[llength $launch] != 1} {
+  error "reset synchronizer: [llength $launch] registers match $reset_launch"
+}
+set launch_name [get_full_name $launch]
+set launch_clock [[$block findInst $launch_name] findITerm CLK]
+set worst [tcl::mathfunc::min {*}[lmap partition $partitions { setup_slack [get_pins $partition/rst_n] }]]
+set before [arrival $launch_name/CLK]
+set needed [expr {$reset_margin - $worst}]
+if {$needed > 0} {
+  set chosen ""
+  foreach net [lrange [tree_nets [$launch_clock getNet] 8] 1 end] {
+    set driver [driver_of $net]
+    set time [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    set chosen $net
+    if {$before - $time >= $needed} break
+  }
+  if {$chosen eq ""} {
+    error "reset synchronizer: no tree net above [[$launch_clock getNet] getName]"
+  }
+  $launch_clock disconnect
+  $launch_clock connect $chosen
+  estimate_parasitics -placement
+}
+puts [format "Reset synchronizer %s: clocked at %.3f ns, from %.3f, for a branch slack of %.3f ns" \
+  $launch_name [arrival $launch_name/CLK] $before $worst]
+puts [format "Reset branch: setup slack at the partitions' pins %s ns" \
+  [join [lmap partition $partitions { format %.3f [setup_slack [get_pins $partition/rst_n]] }] " "]]
 
 # TIMING REPAIR
 repair_timing -setup

@@ -47,7 +47,8 @@ proc path_buffers {pin} {
     if {$path eq ""} continue
     foreach point [get_property $path points] {
       set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$inst ne "" && [get_property $inst ref_name] in $::buffer_cells} {
+      if {$inst ne "" && [get_property $inst ref_name] in $::buffer_cells
+          && ![[$::block findInst [get_full_name $inst]] isDoNotTouch]} {
         lappend cells $inst
       }
     }
@@ -90,6 +91,11 @@ proc balance {pin} {
 # A delay cell in front of a pin that misses hold, with the buffers around it
 # resized; taken out again if that does not raise the pin's slack.
 proc add_delay_cell {pin name} {
+  # The nets into the memories' capture registers are kept.
+  if {[[$::block findNet [get_full_name [get_nets -of_objects $pin]]] isDoNotTouch]} {
+    puts [format "ECO: %s left at hold %.3f on a kept net" [get_full_name $pin] [slack_at $pin min]]
+    return
+  }
   set start [score $pin]
   set cell [insert_buffer -buffer_cell $::delay_cell -load_pins $pin \
     -buffer_name $name -net_name $name]
@@ -148,8 +154,12 @@ proc legalize_changed {snapshot} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    # Tie cells stay free, since the legalizer keeps a locked cell's
+    # padding from a new neighbour only by moving the tie cell.
+    if {$master eq "sky130_fd_sc_hd__conb_1"} continue
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        [dict get $masters $name] eq $master} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -199,232 +209,324 @@ file delete $build/reports/eco_drc.rpt
 # CLOCKS AT THE PARTITIONS' BOUNDARIES
 # The port budgets of a partition count from the mean clock arrival at its
 # registers. The tree was balanced on estimated wires, which price the clock
-# as met3. Routed on met3 to met5, the long branches to the memories come
-# out faster, so most memory clock pins are early, and a few of the top's
-# leaves near the root clock their registers early as well. A memory clock
-# pin early by more than its tolerance, or a top register on a partition's
-# port path early by more than its own, gets a delay cell in front of its
-# clock pin. The cell is chosen by the delay that it adds on estimated
-# wires, against the gap on the extracted ones.
+# as met3. Routed on met3 to met5, the long branches come out faster, so a
+# few of the top's leaves near the root clock their registers early. A top
+# register on a partition's port path early by more than its tolerance, or
+# a memory's shaped clock early against its capture registers by more than
+# its own, gets a delay cell in front of its clock pins. The cell is chosen
+# by the delay that it adds on estimated wires, against the gap on the
+# extracted ones.
 source [file join [file dirname [info script]] clock_branches.tcl]
 set top_clock_pins [register_clock_pins]
 set target [register_arrival]
 set clock_delay_cells {}
 foreach name {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkdlybuf4s15_1 clkdlybuf4s15_2 clkdlybuf4s18_1
-              clkdlybuf4s18_2 clkdlybuf4s25_1 clkdlybuf4s25_2 clkdlybuf4s50_1 clkdlybuf4s50_2} {
+              clkdlybuf4s18_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend clock_delay_cells sky130_fd_sc_hd__$name
 }
-set memories {}
 set partitions {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match sky130_sram_* $master]} {
-    lappend memories [$inst getName]
-  } elseif {$master eq "trf_quadrant"} {
+  if {[[$inst getMaster] getName] eq "trf_quadrant"} {
     lappend partitions [$inst getName]
   }
 }
-set memories [lsort $memories]
+source [file join [file dirname [info script]] memory_clocks.tcl]
+set wrappers [memory_wrappers]
 set partitions [lsort $partitions]
 
-# Each entry: name, clock pins, gap to its aim in ns, place for the cell
-set clock_gaps {}
+# A cell chosen on the estimated wires can fall short of its gap, so the
+# boundaries are judged again on the new routes, and what is still early
+# gets a second cell.
+for {set boundary_pass 1} {$boundary_pass <= 2} {incr boundary_pass} {
+  set target [register_arrival]
+  # Each entry: name, clock pins, gap to its aim in ns, place for the cell
+  set clock_gaps {}
 
-# A partition whose registers come more than its tolerance ahead of the
-# top's is delayed as a whole; its memories and port registers are then
-# aimed at the top's registers.
-set partition_aims {}
-foreach partition $partitions {
-  set gap [expr {$target - [partition_arrival $partition]}]
-  puts [format "Partition %s: registers %.3f ns before the top's" $partition $gap]
-  if {$gap > $partition_tolerance} {
-    lappend clock_gaps [list $partition/clk [get_pins $partition/clk] $gap [beside $partition clk]]
-    dict set partition_aims $partition $target
-  } else {
-    dict set partition_aims $partition [partition_arrival $partition]
-  }
-}
-
-# Port 1 reads for the partition, and its word may change no earlier than
-# the partition's registers are clocked, so clk1 is aimed at the partition.
-# Port 0 serves the top's controller beside the memory and is aimed no later
-# than the top's registers, since its read data have half a cycle.
-proc memory_aim {memory pin} {
-  regexp {_q([0-9]+)_} $memory -> quadrant
-  set partition [dict get $::partition_aims u_quadrant$quadrant]
-  if {$pin eq "clk1"} {
-    return $partition
-  }
-  expr {min($::target, $partition)}
-}
-
-foreach memory $memories {
-  foreach pin {clk0 clk1} {
-    set aim [memory_aim $memory $pin]
-    set gap [expr {$aim - [arrival $memory/$pin]}]
-    puts [format "Memory %s/%s: %.3f ns before its aim of %.3f" $memory $pin $gap $aim]
-    if {$gap > $memory_tolerance} {
-      lappend clock_gaps [list $memory/$pin [get_pins $memory/$pin] $gap [beside $memory $pin]]
-    }
-  }
-}
-
-# A top register that launches into a partition or captures from it, with
-# the least gap over the partitions that it meets
-set top_clock_names {}
-foreach name $top_clock_pins {
-  dict set top_clock_names $name 1
-}
-set register_gaps {}
-foreach partition $partitions {
-  set aim [dict get $partition_aims $partition]
-  set inputs {}
-  foreach pin [get_pins -filter "direction == input" $partition/*] {
-    if {[get_property $pin lib_pin_name] ne "clk"} {
-      lappend inputs $pin
-    }
-  }
-  set outputs [get_pins -filter "direction == output" $partition/*]
-  set ends [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]]
-  foreach end $ends {
-    set cell [get_cells -of_objects $end]
-    if {$cell eq ""} continue
-    set name [get_full_name $cell]/CLK
-    if {![dict exists $top_clock_names $name]} continue
-    set clock_pin [lindex [get_pins -of_objects $cell -filter "direction == input"] \
-      [lsearch [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_property $pin lib_pin_name }] CLK]]
-    set gap [expr {$aim - [get_property $clock_pin arrival_max_rise]}]
-    if {![dict exists $register_gaps $name]} {
-      dict set register_gaps $name [list $clock_pin $gap $partition $gap]
+  # A partition whose registers come more than its tolerance ahead of the
+  # top's is delayed as a whole; its memories and port registers are then
+  # aimed at the top's registers.
+  set partition_aims {}
+  foreach partition $partitions {
+    set gap [expr {$target - [partition_arrival $partition]}]
+    puts [format "Partition %s: registers %.3f ns before the top's" $partition $gap]
+    if {$gap > $partition_tolerance} {
+      lappend clock_gaps [list $partition/clk [get_pins $partition/clk] $gap [beside $partition clk]]
+      dict set partition_aims $partition $target
     } else {
-      lassign [dict get $register_gaps $name] pin least nearest greatest
-      if {$gap < $least} {
-        set least $gap
-        set nearest $partition
-      }
-      dict set register_gaps $name [list $clock_pin $least $nearest [expr {max($greatest, $gap)}]]
+      dict set partition_aims $partition [partition_arrival $partition]
     }
   }
-}
 
-# A register that meets partitions with different aims, such as map_last,
-# is aimed midway between the nearest and the furthest, so that it stands
-# within the tolerance of both where it can.
-dict for {name entry} $register_gaps {
-  lassign $entry clock_pin least nearest greatest
-  dict set register_gaps $name [list $clock_pin [expr {($least + $greatest) / 2.0}] $nearest]
-}
-# Early registers on one leaf share a delay cell, placed at their middle and
-# sized for the least of their gaps. Registers whose gaps spread wider than
-# the tolerance get a cell for each band of gaps, since one cell sized for
-# the least would leave the others early.
-set leaves {}
-dict for {name entry} $register_gaps {
-  lassign $entry clock_pin gap partition
-  if {$gap > $register_tolerance} {
-    puts [format "Register %s: %.3f ns before %s's registers" $name $gap $partition]
-    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] [list $name $clock_pin $gap]
+  # A top register that launches into a partition or captures from it, with
+  # the least gap over the partitions that it meets
+  set top_clock_names {}
+  foreach name $top_clock_pins {
+    dict set top_clock_names $name 1
   }
-}
-set dbu [$block getDbUnitsPerMicron]
-dict for {leaf registers} $leaves {
-  set bands {}
-  foreach register [lsort -real -index 2 $registers] {
-    if {![llength $bands] || [lindex $register 2] - [lindex $bands end 0 2] > $register_tolerance} {
-      lappend bands {}
-    }
-    lset bands end [concat [lindex $bands end] [list $register]]
-  }
-  foreach band $bands {
-    set pins {}
-    set gaps {}
-    set xs {}
-    set ys {}
-    foreach register $band {
-      lassign $register name clock_pin gap
-      lappend pins $clock_pin
-      lappend gaps $gap
-      lassign [[$block findInst [string range $name 0 end-4]] getLocation] x y
-      lappend xs [expr {double($x) / $dbu}]
-      lappend ys [expr {double($y) / $dbu}]
-    }
-    lappend clock_gaps [list "$leaf ([llength $pins] registers)" $pins [tcl::mathfunc::min {*}$gaps] \
-      [list [mean $xs] [mean $ys]]]
-  }
-}
-puts "Clocks at the boundaries: [llength $clock_gaps] pins to delay"
-
-# The router takes the short nets behind these cells on met1 and met2,
-# whose resistance is nearly six times that of met3, on which the estimates
-# price clock wires. A cell chosen on met3 wires read 157 ps of slew at the
-# typical corner once routed, so the cells are chosen on met1 wires.
-if {[llength $clock_gaps]} {
-  set snapshot [take_snapshot]
-  global_route -start_incremental
-  set_wire_rc -clock -layer met1
-  estimate_parasitics -placement
-  set count 0
-  foreach entry $clock_gaps {
-    lassign $entry label loads gap location
-    set load [lindex $loads 0]
-    set before [get_property $load arrival_max_rise]
-    set name eco_clock_delay$count
-    incr count
-    set cell [insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins $loads \
-      -buffer_name $name -net_name $name -location $location]
-    set best {}
-    foreach master $clock_delay_cells {
-      replace_cell $cell $master
-      estimate_parasitics -placement
-      set added [expr {[get_property $load arrival_max_rise] - $before}]
-      set slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max_rise }]]
-      # Early breaks the earliest arrival that the budgets allow, late
-      # only costs some of the slack of the paths that the pin launches.
-      set error [expr {$added < $gap ? 2.0 * ($gap - $added) : $added - $gap}]
-      if {$slew <= $clock_delay_max_slew && ($best eq "" || $error < [lindex $best 1])} {
-        set best [list $master $error $added]
+  set register_gaps {}
+  foreach partition $partitions {
+    set aim [dict get $partition_aims $partition]
+    set inputs {}
+    foreach pin [get_pins -filter "direction == input" $partition/*] {
+      if {[get_property $pin lib_pin_name] ne "clk"} {
+        lappend inputs $pin
       }
     }
-    if {$best eq "" || [lindex $best 1] >= 2.0 * $gap} {
-      set buffer [$block findInst [get_full_name $cell]]
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm X] getNet]
-      foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-          $iterm disconnect
-          $iterm connect $input
+    set outputs [get_pins -filter "direction == output" $partition/*]
+    set ends [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]]
+    foreach end $ends {
+      set cell [get_cells -of_objects $end]
+      if {$cell eq ""} continue
+      set name [get_full_name $cell]/CLK
+      if {![dict exists $top_clock_names $name]} continue
+      # The reset synchronizer is clocked early on purpose, for its branch.
+      if {[string match $reset_launch [get_full_name $cell]]} continue
+      set clock_pin [lindex [get_pins -of_objects $cell -filter "direction == input"] \
+        [lsearch [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_property $pin lib_pin_name }] CLK]]
+      set gap [expr {$aim - [get_property $clock_pin arrival_max_rise]}]
+      if {![dict exists $register_gaps $name]} {
+        dict set register_gaps $name [list $clock_pin $gap $partition $gap]
+      } else {
+        lassign [dict get $register_gaps $name] pin least nearest greatest
+        if {$gap < $least} {
+          set least $gap
+          set nearest $partition
+        }
+        dict set register_gaps $name [list $clock_pin $least $nearest [expr {max($greatest, $gap)}]]
+      }
+    }
+  }
+
+  # A register that meets partitions with different aims, such as map_last,
+  # is aimed midway between the nearest and the furthest, so that it stands
+  # within the tolerance of both where it can.
+  dict for {name entry} $register_gaps {
+    lassign $entry clock_pin least nearest greatest
+    dict set register_gaps $name [list $clock_pin [expr {($least + $greatest) / 2.0}] $nearest]
+  }
+  # The shaper's input is aimed the capture skew ahead of its capture
+  # registers' early clock, where they will stand once their own delay
+  # cells are in. An
+  # early input is mended by a cell that drives the gate's B pin and the
+  # chain's input together, a late one by a cell ahead of the registers'
+  # clock buffer from the clock tree stage. The divided clock has no aim:
+  # its same-edge hold at the memory is met by hold repair.
+  proc capture_aim {wrapper} {
+    global top_clock_pins register_gaps register_tolerance
+    set times {}
+    foreach name $top_clock_pins {
+      if {![string match $wrapper.* $name] || [string match $wrapper.u_divider.* $name]} continue
+      set time [arrival $name]
+      if {[dict exists $register_gaps $name]} {
+        set gap [lindex [dict get $register_gaps $name] 1]
+        if {$gap > $register_tolerance} {
+          set time [expr {$time + $gap}]
         }
       }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
-      puts [format "Clock %s: left %.3f ns early" $label $gap]
-      continue
+      lappend times $time
     }
-    replace_cell $cell [lindex $best 0]
-    puts [format "Clock %s: %s adds %.3f ns for a gap of %.3f" $label [lindex $best 0] [lindex $best 2] $gap]
+    if {![llength $times]} {
+      error "$wrapper: no capture register found"
+    }
+    return [mean $times]
   }
-  set_wire_rc -clock -layer met3
-  estimate_parasitics -placement
-  legalize_changed $snapshot
-  puts "ECO boundary clocks: [release_changed_nets $snapshot] nets to route again"
-  route_again
-  extract_corners eco
-  read_constraints 1
-  foreach partition $partitions {
-    puts [format "Partition %s: registers %.3f ns before the top's once routed" $partition \
-      [expr {$target - [partition_arrival $partition]}]]
+
+  # The input pins of the capture registers' clock buffers, or the
+  # registers' own clock pins where the clock tree stage gave them none
+  proc capture_clock_input {wrapper} {
+    set pins [lsearch -all -inline -glob $::top_clock_pins $wrapper.road_word_q*]
+    set buffers {}
+    foreach pin $pins {
+      set driver [driver_of [[[$::block findInst [string range $pin 0 end-4]] findITerm CLK] getNet]]
+      if {$driver eq "" || ![string match $wrapper.capture_clock* [[$driver getInst] getName]]} {
+        return [get_pins $pins]
+      }
+      dict set buffers [[$driver getInst] getName] 1
+    }
+    return [get_pins [lmap name [dict keys $buffers] { string cat $name /A }]]
   }
-  foreach memory $memories {
-    foreach pin {clk0 clk1} {
-      puts [format "Memory %s/%s: %.3f ns before its aim once routed" $memory $pin \
-        [expr {[memory_aim $memory $pin] - [arrival $memory/$pin]}]]
+
+  set shaped_aims {}
+  foreach wrapper $wrappers {
+    set aim [expr {[capture_aim $wrapper] * $capture_early_ratio - $capture_skew}]
+    # Where the capture registers stand late, the shaped rise would lead the
+    # partition's registers too far for the partition's road outputs. It is
+    # then held to the lead limit, at the cost of some capture skew.
+    regexp {_q([0-9]+)_} $wrapper -> quadrant
+    set gate_delay [expr {[arrival $wrapper.u_sram/clk1] - [arrival $wrapper.u_shaper.u_gate/B]}]
+    set floor [expr {[dict get $partition_aims u_quadrant$quadrant] - $memory_lead_limit - $gate_delay}]
+    if {$floor > $aim} {
+      puts [format "Memory %s: shaper's aim %.3f raised to %.3f by the lead limit" $wrapper $aim $floor]
+      set aim $floor
+    }
+    dict set shaped_aims $wrapper $aim
+    set gap [expr {$aim - [arrival $wrapper.u_shaper.u_gate/B]}]
+    puts [format "Memory %s: shaper's input %.3f ns before its aim of %.3f" $wrapper $gap $aim]
+    if {$gap > $memory_tolerance} {
+      lappend clock_gaps [list "$wrapper shaper" \
+        [get_pins [list $wrapper.u_shaper.u_gate/B $wrapper.u_shaper.u_delay0/A]] $gap \
+        [beside $wrapper.u_sram clk1]]
+    } elseif {$gap < -$capture_tolerance} {
+      set loads [capture_clock_input $wrapper]
+      set cell [get_cells -of_objects [lindex $loads 0]]
+      lassign [[$block findInst [get_full_name $cell]] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      lappend clock_gaps [list "$wrapper capture" $loads [expr {-$gap}] \
+        [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
     }
   }
+
+  # Early registers on one leaf share a delay cell, placed at their middle and
+  # sized for the least of their gaps. Registers whose gaps spread wider than
+  # the tolerance get a cell for each band of gaps, since one cell sized for
+  # the least would leave the others early. A leaf can serve the capture
+  # registers of two memories across a word channel, and one cell for both
+  # found no size within its slew limit, so each memory's are taken apart.
+  set leaves {}
   dict for {name entry} $register_gaps {
     lassign $entry clock_pin gap partition
     if {$gap > $register_tolerance} {
-      puts [format "Register %s: %.3f ns before %s's registers once routed" $name \
-        [expr {[partition_arrival $partition] - [get_property $clock_pin arrival_max_rise]}] $partition]
+      puts [format "Register %s: %.3f ns before %s's registers" $name $gap $partition]
+      set leaf [get_full_name [get_nets -of_objects $clock_pin]]
+      if {[regexp {^(u_road_ram_q[0-9]+_l[0-9]+)\.} $name -> wrapper]} {
+        append leaf " $wrapper"
+      }
+      dict lappend leaves $leaf [list $name $clock_pin $gap]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {leaf registers} $leaves {
+    set bands {}
+    foreach register [lsort -real -index 2 $registers] {
+      if {![llength $bands] || [lindex $register 2] - [lindex $bands end 0 2] > $register_tolerance} {
+        lappend bands {}
+      }
+      lset bands end [concat [lindex $bands end] [list $register]]
+    }
+    foreach band $bands {
+      set pins {}
+      set gaps {}
+      set xs {}
+      set ys {}
+      foreach register $band {
+        lassign $register name clock_pin gap
+        lappend pins $clock_pin
+        lappend gaps $gap
+        lassign [[$block findInst [string range $name 0 end-4]] getLocation] x y
+        lappend xs [expr {double($x) / $dbu}]
+        lappend ys [expr {double($y) / $dbu}]
+      }
+      lappend clock_gaps [list "$leaf ([llength $pins] registers)" $pins [tcl::mathfunc::min {*}$gaps] \
+        [list [mean $xs] [mean $ys]]]
+    }
+  }
+  puts "Clocks at the boundaries: [llength $clock_gaps] pins to delay"
+
+  # The router takes the short nets behind these cells on met1 and met2,
+  # whose resistance is nearly six times that of met3, on which the estimates
+  # price clock wires. A cell chosen on met3 wires read 157 ps of slew at the
+  # typical corner once routed, so the cells are chosen on met1 wires.
+  if {[llength $clock_gaps]} {
+    set snapshot [take_snapshot]
+    global_route -start_incremental
+    set_wire_rc -clock -layer met1
+    estimate_parasitics -placement
+    set count 0
+    for {set index 0} {$index < [llength $clock_gaps]} {incr index} {
+      lassign [lindex $clock_gaps $index] label loads gap location
+      set load [lindex $loads 0]
+      set before [get_property $load arrival_max_rise]
+      set name eco_clock_delay$count
+      incr count
+      # A memory's shaper is freed for the new cell's wiring and kept again.
+      set shaper [regexp {^(u_road_ram_q[0-9]+_l[0-9]+) shaper$} $label -> wrapper]
+      if {$shaper} {
+        free_shaper_inputs $wrapper 1
+      }
+      set cell [insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins $loads \
+        -load_pins_on_diff_nets -buffer_name $name -net_name $name -location $location]
+      set best {}
+      foreach master $clock_delay_cells {
+        replace_cell $cell $master
+        estimate_parasitics -placement
+        set added [expr {[get_property $load arrival_max_rise] - $before}]
+        set slew [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max_rise }]]
+        # Early breaks the earliest arrival that the budgets allow, late
+        # only costs some of the slack of the paths that the pin launches.
+        set error [expr {$added < $gap ? 2.0 * ($gap - $added) : $added - $gap}]
+        if {$slew <= $clock_delay_max_slew && ($best eq "" || $error < [lindex $best 1])} {
+          set best [list $master $error $added]
+        }
+      }
+      if {$best eq "" || [lindex $best 1] >= 2.0 * $gap} {
+        set buffer [$block findInst [get_full_name $cell]]
+        set input [[$buffer findITerm A] getNet]
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+          }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        if {$shaper} {
+          free_shaper_inputs $wrapper 0
+        }
+        # Registers spread over a leaf can be too far apart for any cell's
+        # slew; they are then tried again in two halves, split across the
+        # wider side of their spread.
+        if {$best eq "" && !$shaper && [llength $loads] > 3} {
+          set placed {}
+          foreach pin $loads {
+            lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+            lappend placed [list $pin $x $y]
+          }
+          set xs [lmap entry $placed { lindex $entry 1 }]
+          set ys [lmap entry $placed { lindex $entry 2 }]
+          set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+          set placed [lsort -integer -index $axis $placed]
+          set half [expr {[llength $placed] / 2}]
+          foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] side {1 2} {
+            set dbu [$block getDbUnitsPerMicron]
+            set centre [list [expr {[mean [lmap entry $part { lindex $entry 1 }]] / $dbu}] \
+              [expr {[mean [lmap entry $part { lindex $entry 2 }]] / $dbu}]]
+            lappend clock_gaps [list "$label, part $side" [lmap entry $part { lindex $entry 0 }] $gap $centre]
+          }
+          puts [format "Clock %s: no cell within the slew limit, tried again in two parts" $label]
+          continue
+        }
+        puts [format "Clock %s: left %.3f ns early" $label $gap]
+        continue
+      }
+      replace_cell $cell [lindex $best 0]
+      if {$shaper} {
+        free_shaper_inputs $wrapper 0
+      }
+      puts [format "Clock %s: %s adds %.3f ns for a gap of %.3f" $label [lindex $best 0] [lindex $best 2] $gap]
+    }
+    set_wire_rc -clock -layer met3
+    estimate_parasitics -placement
+    legalize_changed $snapshot
+    puts "ECO boundary clocks: [release_changed_nets $snapshot] nets to route again"
+    route_again
+    extract_corners eco
+    read_constraints 1
+    foreach partition $partitions {
+      puts [format "Partition %s: registers %.3f ns before the top's once routed" $partition \
+        [expr {$target - [partition_arrival $partition]}]]
+    }
+    foreach wrapper $wrappers {
+      puts [format "Memory %s: shaper's input %.3f ns before its aim once routed" $wrapper \
+        [expr {[dict get $shaped_aims $wrapper] - [arrival $wrapper.u_shaper.u_gate/B]}]]
+    }
+    dict for {name entry} $register_gaps {
+      lassign $entry clock_pin gap partition
+      if {$gap > $register_tolerance} {
+        puts [format "Register %s: %.3f ns before %s's registers once routed" $name \
+          [expr {[partition_arrival $partition] - [get_property $clock_pin arrival_max_rise]}] $partition]
+      }
     }
   }
 }
@@ -572,33 +674,64 @@ for {set round 1} {$round <= 3} {incr round} {
   set report [open $build/reports/eco_slew.rpt]
   set drivers {}
   set far_pins {}
+  set stranded {}
   foreach line [split [read $report] \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
     # Antenna diodes and load gates on a long wire follow its other pins.
-    if {[regexp {^(ANTENNA_|antload)} $name]} continue
-    set load [get_pins [string map {[ \\[ ] \\]} $name]]
+    # Once repeaters have taken those pins, one left over the limit guards
+    # only the wire that leads to it: it is taken out, and the antenna
+    # check after routing puts in what the new wires need.
+    if {[regexp {^(ANTENNA_|antload)} $name]} {
+      if {$round > 1} {
+        dict set stranded [string range $name 0 [expr {[string last / $name] - 1}]] 1
+      }
+      continue
+    }
+    # A port over the limit has no driver here to widen.
+    set load [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$load eq ""} continue
     set pin $load
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell eq ""} continue
-    if {[regexp {__(clk)?(buf|inv)_1[26]$} [get_property $cell ref_name]] && $load ne $pin} {
-      dict set far_pins $name [list $load [get_full_name $cell]]
-    } elseif {[regexp {__(clk)?buf_[124]$} [get_property $cell ref_name]]} {
+    # The memory clock cells and their nets stay as they are.
+    if {[[$block findInst [get_full_name $cell]] isDoNotTouch]
+        || [[$block findNet [get_full_name [get_nets -of_objects $pin]]] isDoNotTouch]} {
+      puts "ECO: $name over the slew limit behind [get_full_name $cell], which is kept"
+      continue
+    }
+    # The widest buffers, and the delay cells that hold repair leaves on a
+    # long wire (0.76 ns at sign-off behind a clkdlybuf4s25_2 in R33), get
+    # a repeater halfway to the far pin.
+    set master [get_property $cell ref_name]
+    if {[regexp {__(clk)?buf_[124]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_8
-    } elseif {[regexp {__(clk)?inv_[124]$} [get_property $cell ref_name]]} {
+    } elseif {[regexp {__(clk)?inv_[124]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_8
-    } elseif {[regexp {__(clk)?buf_[68]$} [get_property $cell ref_name]]} {
+    } elseif {[regexp {__(clk)?buf_[68]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__buf_12
-    } elseif {[regexp {__(clk)?inv_[68]$} [get_property $cell ref_name]]} {
+    } elseif {[regexp {__(clk)?inv_[68]$} $master]} {
       dict set drivers [get_full_name $cell] sky130_fd_sc_hd__inv_12
+    } elseif {$load ne $pin && ![[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+      dict set far_pins $name [list $load [get_full_name $cell]]
     }
   }
   close $report
-  if {![llength $drivers] && ![dict size $far_pins]} break
+  if {![llength $drivers] && ![dict size $far_pins] && ![dict size $stranded]} break
   set snapshot [take_snapshot]
   global_route -start_incremental
+  foreach name [dict keys $stranded] {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    puts "ECO: $name taken out, over the slew limit at the end of a repeated wire"
+  }
   dict for {name master} $drivers {
     puts "ECO: $name widened to $master"
     replace_cell [get_cells $name] $master
@@ -621,8 +754,9 @@ for {set round 1} {$round <= 3} {incr round} {
   route_again
   # A repeater's new wire to a partition pin broke the met4 antenna ratio
   # by 1% at sign-off while the flow's check passed, so such wires are
-  # repaired with the margin of global routing.
-  if {[dict size $far_pins]} {
+  # repaired with the margin of global routing, as are wires that lost
+  # their antenna cells.
+  if {[dict size $far_pins] || [dict size $stranded]} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     detailed_route -output_drc $build/reports/eco_drc.rpt \
       -bottom_routing_layer met1 -top_routing_layer $top_layer -verbose 1
@@ -641,6 +775,9 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # CHECKS
+# The memories' clock cells are the last stage's to change, so they are
+# checked here, before the database is saved.
+check_memory_clock_cells
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 save_stage eco
 set report [open $build/reports/eco_drc.rpt]

@@ -164,6 +164,185 @@ source [file join [file dirname [info script]] pins.tcl]
 set scan_enable scan_en
 source $::env(FLOW_COMMON)/scan_swap.tcl
 
+# MEMORY CLOCK CELLS
+source [file join [file dirname [info script]] memory_clocks.tcl]
+keep_memory_clock_cells
+
+# MEMORY CLOCK REGIONS
+# Each memory's road word capture stands in a region along its dout1 pins,
+# its delay chain and gate in one beside its port-1 clock pin on the same
+# edge, its register read in one along its dout0 pins on the other edge,
+# and its divider in one beside its port-0 clock pin there. A region takes
+# the first three rows beyond the halo, four for the register read, whose
+# gates come with its flops, so that the
+# channel's other rows take the buffers of the nets that leave it: the
+# legalizer keeps every cell outside a group out of the group's region. The
+# scan swap builds the flops anew, so the regions are filled after it.
+set region_rows 3
+set row_height 2.72
+set row_base [microns [[$block getCoreArea] yMin]]
+
+# The box of a region beside the given pins of a memory, which must lie on
+# its top or bottom edge, in microns
+proc region_beside {memory pins reach {depth_rows 0}} {
+  global row_height region_rows row_base
+  if {$depth_rows == 0} {
+    set depth_rows $region_rows
+  }
+  set inst [$::block findInst $memory]
+  set box [$inst getBBox]
+  set x0 1e9
+  set x1 -1e9
+  set edges {}
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    set pin_box [$iterm getBBox]
+    set x0 [expr {min($x0, [microns [$pin_box xMin]])}]
+    set x1 [expr {max($x1, [microns [$pin_box xMax]])}]
+    if {[$pin_box yMax] == [$box yMax]} {
+      lappend edges top
+    } elseif {[$pin_box yMin] == [$box yMin]} {
+      lappend edges bottom
+    } else {
+      error "$memory/$pin lies on neither the top nor the bottom edge"
+    }
+  }
+  if {[llength [lsort -unique $edges]] != 1} {
+    error "$memory: the pins $pins lie on different edges"
+  }
+  set x0 [expr {max($x0 - $reach, [microns [$box xMin]])}]
+  set x1 [expr {min($x1 + $reach, [microns [$box xMax]])}]
+  set depth [expr {$depth_rows * $row_height}]
+  if {[lindex $edges 0] eq "top"} {
+    set rows [expr {ceil(([microns [$box yMax]] + 10.0 - $row_base) / $row_height)}]
+    set y0 [expr {$row_base + $rows * $row_height}]
+    set y1 [expr {$y0 + $depth}]
+  } else {
+    set rows [expr {floor(([microns [$box yMin]] - 10.0 - $row_base) / $row_height)}]
+    set y1 [expr {$row_base + $rows * $row_height}]
+    set y0 [expr {$y1 - $depth}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# Row area inside a box, in um2
+proc row_area {x0 y0 x1 y1} {
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set width [expr {min($x1, [microns [$box xMax]]) - max($x0, [microns [$box xMin]])}]
+    set height [expr {min($y1, [microns [$box yMax]]) - max($y0, [microns [$box yMin]])}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + $width * $height}]
+    }
+  }
+  return $area
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+set region_boxes {}
+foreach wrapper [memory_wrappers] {
+  set read_pins {}
+  set register_pins {}
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend read_pins "dout1\[$bit\]"
+    lappend register_pins "dout0\[$bit\]"
+  }
+  set register {}
+  foreach entry [register_read_cells $wrapper] {
+    lappend register [lindex $entry 1] [lindex $entry 2]
+  }
+  set read {}
+  set shaper {}
+  set divider {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "$wrapper.u_divider.*" $name]} {
+      lappend divider $inst
+    } elseif {[string match "$wrapper.u_shaper.*" $name]} {
+      lappend shaper $inst
+    } elseif {[string match "$wrapper.*" $name] && $name ne "$wrapper.u_sram"} {
+      lappend read $inst
+    }
+  }
+  # Reach along the edge beyond the pins, in um
+  foreach {suffix pins reach rows members} [list read $read_pins 15.0 3 $read shaper {clk1} 30.0 3 $shaper \
+      register $register_pins 15.0 4 $register port0 {clk0} 30.0 3 $divider] {
+    set name ${wrapper}_$suffix
+    lassign [region_beside $wrapper.u_sram $pins $reach $rows] x0 y0 x1 y1
+    set free [row_area $x0 $y0 $x1 $y1]
+    set used [cell_area $members]
+    # Half the rows stay free for the repairs' buffers, which join no group.
+    if {$used > 0.5 * $free} {
+      error [format "region %s: %.0f um2 of cells in %.0f um2 of rows" $name $used $free]
+    }
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+    lappend region_boxes [list $x0 $y0 $x1 $y1]
+    puts [format "Region %s: %d cells, %.0f of %.0f um2, (%.2f %.2f) (%.2f %.2f)" $name \
+      [llength $members] $used $free $x0 $y0 $x1 $y1]
+  }
+}
+
+source [file join [file dirname [info script]] waypoints.tcl]
+
+# The read regions lie in channels under soft blockages, in which the
+# placer puts no cell of a group. Each blockage gives up the regions'
+# boxes and keeps the rest of its area.
+proc cut_box {piece box} {
+  lassign $piece a0 b0 a1 b1
+  lassign $box x0 y0 x1 y1
+  if {$x0 >= $a1 || $x1 <= $a0 || $y0 >= $b1 || $y1 <= $b0} {
+    return [list $piece]
+  }
+  set pieces {}
+  if {$y0 > $b0} { lappend pieces [list $a0 $b0 $a1 $y0] }
+  if {$y1 < $b1} { lappend pieces [list $a0 $y1 $a1 $b1] }
+  set low [expr {max($b0, $y0)}]
+  set high [expr {min($b1, $y1)}]
+  if {$x0 > $a0} { lappend pieces [list $a0 $low $x0 $high] }
+  if {$x1 < $a1} { lappend pieces [list $x1 $low $a1 $high] }
+  return $pieces
+}
+
+proc overlaps {a b} {
+  lassign $a a0 b0 a1 b1
+  lassign $b x0 y0 x1 y1
+  expr {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0}
+}
+
+set cut 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set whole [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  set inside [lmap region_box $region_boxes { if {![overlaps $whole $region_box]} continue; set region_box }]
+  if {![llength $inside]} continue
+  set pieces [list $whole]
+  foreach region_box $inside {
+    set pieces [concat {*}[lmap piece $pieces { cut_box $piece $region_box }]]
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    create_blockage -region $piece -soft
+  }
+  incr cut
+}
+puts "Soft blockages cut around the memory clock regions: $cut"
+
 # TAPS
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 

@@ -12,6 +12,7 @@ set place_density 0.72
 # Two chains on clk, one for each half of the core
 set scan_chains {clk {0 1}}
 set scan_never_last {}
+set scan_never_end {}
 set scan_band 20.0
 
 # CLOCK TREE AND REPAIR
