@@ -350,7 +350,7 @@ Review of the smallest box
 The specification's limits hold the box to 8.0 mm2. The section of the
 floorplan notes that derives the smallest box was reviewed from the
 requirements, that section and the release outline alone, while the first
-candidates of arrangement B were placed (R24). The reviewer tried square
+candidates of arrangement B were placed (R24). The review tried square
 and oblong corners from about 1,330 to 1,950 um and found no complete
 arrangement under 8.0 mm2 either, each attempt failing by tens of
 micrometres on the south pin window, a word's length or the channel past
@@ -431,7 +431,7 @@ Review of the banks outline
 
 The floorplan section of the banks outline was reviewed from the
 requirements and that section alone, while its candidates were placed
-(R27). The reviewer re-added every stack, checked the macros for overlap
+(R27). The review re-added every stack, checked the macros for overlap
 and spacing, recomputed the track densities, the drop and the words, and
 found the box, the notch, the pin edges, the channels between partitions
 and the drop estimate as stated. The faults below changed the section and
@@ -532,10 +532,10 @@ a high phase of about a third of the period, the road word captured in a
 register beside the memory and forwarded a cycle later, and port 0 on
 ``clk`` divided by two. The proposal was reviewed from the requirements,
 the plan, the specification and the figures of R30, with the RTL at hand
-for cases. The reviewer found the latency (31 cycles against 32) and the
-area as stated. The change is built in ``next/memory-clocks`` (runs R31
-to R33), and each row says what shows its fix. A row that no test or run
-shows yet stays open.
+for cases. The review found the latency (31 cycles against 32) and the
+area as stated. The change was built beside release 1.2 (runs R31 to
+R34) and is release 1.3 (run R35). Each row says what shows its fix, and
+a row that no test or run shows stays open.
 
 .. list-table::
    :header-rows: 1
@@ -559,8 +559,9 @@ shows yet stays open.
        the read time from it.
      - Extracted high phase 2.94 to 3.03 ns at ss (R31). The design bench
        reads at 2.93 ns and at 85% and 70% of it at ss (R32). Capture setup
-       at ss on the ss view, 10% derate: +0.80 ns (R31). Open until the
-       block is signed off on all three views.
+       at ss on the ss view, 10% derate: +0.80 ns (R31). Release run
+       R35, signed off at both levels on the three views: high phase 2.96
+       to 3.05 ns at ss, capture setup +0.46 ns at ss. Closed.
    * - MC-2
      - Delay cells speed up across the corners more than the memory does:
        dlygate4sd3 takes 0.52 of its ss delay at tt and 0.36 at ff, the
@@ -648,14 +649,15 @@ shows yet stays open.
        in the characterized views.
      - The views carry the return to zero as a rising-edge arc at each
        corner (R32), and every capture register meets hold on them at
-       every corner (R31, sign-off's slack group). Open until the block is
-       signed off on them.
+       every corner (R31, sign-off's slack group). Release run R35, signed
+       off on the views: capture hold +0.44 ns at ff (``make sram-hold``).
+       Closed.
 
 Testbench changes for the memory's clocking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The testbench of the change (``next/memory-clocks/tb``) follows the
-specification where the change moves it, and in nothing else. No check was
+The testbench of release 1.3 (``tb/``) follows the specification where the
+change moves it, and in nothing else. No check was
 removed.
 
 .. list-table::
@@ -837,10 +839,13 @@ while the change was built.
        memory wrappers' scan, clock and control nets are not in the
        plan's count.
      - medium
-     - Count the wrappers' nets in the corridor model and keep the top
-       row's road words east of the notch's edge, by their repeaters or
-       by the router's capacity where the plan takes them.
-     - Open (R33).
+     - The top row's words pass a box of repeaters each between the pair
+       and the bank. The channel inside the northwest pair widens to
+       21.16 um and carries both partitions' port-1 addresses in the
+       model, the band's east end beyond the southeast bank's traffic line
+       holds no logic, and the southeast top channel widens to 35.32 um.
+     - R34: every cut at or under 60% routed, worst 59%; the same in the
+       release run (R35). Closed.
    * - IM-19
      - Sign-off's electrical group on R33's fifth build: two pins of one
        net read 0.762 ns of slew at ss, against 0.75.
@@ -848,3 +853,22 @@ while the change was built.
      - The pin is behind a hold delay cell, which the ECO's slew rounds
        passed over. Such a pin now gets a repeater halfway.
      - R33's sixth build: the electrical group passes. Closed.
+   * - IM-20
+     - The cell census on R34's eighth build: the ECO's slew repair put two
+       ``buf_8`` repeaters between a capture delay cell and its two capture
+       clock buffers, whose inputs one delay cell ahead of both left at
+       0.45 to 0.56 ns at placement for every size and 0.7 ns once routed.
+     - medium
+     - A delay cell beside each capture clock buffer, of a size whose slew
+       there is within the delay cells' 0.20 ns at ss.
+     - R34: ``clkdlybuf4s50_2`` at 0.078 ns, capture skew 0.78 to 0.89 ns
+       against 0.80, the census passes; capture setup at ss +0.46 ns.
+       Closed.
+   * - IM-21
+     - The ECO's boundary clock step stopped on DPL-0033: a locked tie cell
+       against a new clock buffer kept its padding only by failing the
+       placement check.
+     - low
+     - The ECO's legalization leaves tie cells free.
+     - R34: the legalizer moved the tie cell by 2.76 um and the ECO
+       completed. Closed.

@@ -1,6 +1,6 @@
-The top is an L in a box of 2,697.44 x 2,964.80 um (7.997 mm2). The
-serializer's notch is the box's northeast quarter, above y = 1,482.40 um and
-east of x = 1,348.72 um, so the die's L is 5.998 mm2 (the core's 5.910 mm2).
+The top is an L in a box of 2,692.84 x 2,970.24 um (7.998 mm2). The
+serializer's notch is the box's northeast quarter, above y = 1,485.12 um and
+east of x = 1,346.42 um, so the die's L is 5.999 mm2 (the core's 5.910 mm2).
 The twelve memories take 2.29 mm2 and the four partitions 1.12 mm2, 58% of
 the core between them:
 
@@ -46,9 +46,9 @@ Box and notch
 =========  ========  ========  ========  ========
 Item       x0        y0        x1        y1
 =========  ========  ========  ========  ========
-Die        0         0         2,697.44  2,964.80
-Core       10.12     10.88     2,687.32  2,953.92
-Notch      1,348.72  1,482.40  2,697.44  2,964.80
+Die        0         0         2,692.84  2,970.24
+Core       10.12     10.88     2,682.72  2,959.36
+Notch      1,346.42  1,485.12  2,692.84  2,970.24
 =========  ========  ========  ========  ========
 
 The notch's corner is the middle of the box, so each outer quarter is as
@@ -68,38 +68,41 @@ Bottom row                      397.50    dout1 up
 Word channel                    78.60     words of the bottom and middle rows, level
                                           with the southeast pair's pins
 Middle row                      397.50    dout1 down
-Shared strip                    92.40     port 0 of the middle and top rows
+Shared strip                    85.50     port 0 of the middle and top rows, one
+                                          memory step less than the northwest
+                                          bank's
 Top row                         397.50    dout1 up
-Top channel                     25.70     top row's words, west to the gap
-Corner's y                      1,482.40  from the core's edge at 10.88
+Top channel                     35.32     top row's words, capture registers and
+                                          shapers, west to the gap
+Corner's y                      1,485.12  from the core's edge at 10.88
 **Width: the box**
-Corner's x                      1,348.72  2.0 mm2 over 1,482.40, down to a site
+Corner's x                      1,346.42  2.0 mm2 over 1,485.12, down to a site
 **West half, south to north**
 u_quadrant2 and 3               530.40    on the core's bottom edge
-Hub band                        408.00    windows of both pairs, 50 um of pin
+Hub band                        416.16    windows of both pairs, 50 um of pin
                                           channel along each pair
 u_quadrant0 and 1               530.40
-Back channel                    41.82     bottom row's words, to the pair's sides
+Back channel                    40.56     bottom row's words, to the pair's sides
 Northwest bank                  1,349.70  bottom row (dout1 down), shared strip
                                           92.40, middle row (dout1 up), word
                                           channel 64.80, top row (dout1 down)
-Top strip                       82.72     port 0 of the top row, to the core's edge
+Top strip                       81.26     port 0 of the top row, to the core's edge
 **At the northwest pair**
-West channel                    88.32     u_quadrant0's words and port-1 address
-u_quadrant0, pair channel,      1,071.80  the channel 14.72
-u_quadrant1
-East channel                    178.48    u_quadrant1's words and port-1 address,
-                                          the bank's port 0, clock, reset and
-                                          scan, half the track pins
+West channel                    87.40     u_quadrant0's words
+u_quadrant0, pair channel,      1,078.24  the channel 21.16, with both partitions'
+u_quadrant1                               port-1 addresses
+East channel                    170.66    u_quadrant1's words, the bank's port 0,
+                                          clock, reset and scan, half the track
+                                          pins
 **Northwest bank**
 West column                     116.38    words and port 0 of the west column
 Two memories and their gap      1,029.94  gap 70.38: both columns' port-0 side pins
-East column                     192.28    the same for the east column
+East column                     189.98    the same for the east column
 **Southeast arm**
-Gap from u_quadrant3            351.90    the register port's corner of the hub and
+Gap from u_quadrant3            350.52    the register port's corner of the hub and
                                           the south pins, the bank's traffic west
 Two memories and their gap      1,019.82  gap 60.26: port-1 side pins
-East edge                       98.44
+East edge                       96.14
 ==============================  ========  ===========================================
 
 Partitions
@@ -115,17 +118,18 @@ MY.
 =============  ======  ========  ========  ==============================================
 Instance       Orient  x         y         Pin edge and reason
 =============  ======  ========  ========  ==============================================
-u_quadrant0    MX      98.44     949.28    south, road pins at its west end, window east
-u_quadrant1    R180    641.70    949.28    south, window at its west end, road pins east
-u_quadrant2    MY      141.22    10.88     north, window west, road pins at its east end
-u_quadrant3    MY      688.62    10.88     north, window west, road pins at its east end
+u_quadrant0    MX      97.52     957.44    south, road pins at its west end, window east
+u_quadrant1    R180    647.22    957.44    south, window at its west end, road pins east
+u_quadrant2    MY      139.38    10.88     north, window west, road pins at its east end
+u_quadrant3    MY      687.70    10.88     north, window west, road pins at its east end
 =============  ======  ========  ========  ==============================================
 
-- The northwest pair stands 45 um west of the quarter's middle, because
+- The northwest pair stands 42 um west of the quarter's middle, because
   its east channel also carries the bank's port 0, clock, reset and scan
-  and half the track pins. The channel inside it is 14.72 um, since the
-  router takes that way too. The southeast pair is centred, with a channel
-  of 18.86 um.
+  and half the track pins. The channel inside it is 21.16 um, since both
+  partitions' port-1 address pins stand at their inner ends and the
+  addresses come up there (run R34). The southeast pair is centred, with a
+  channel of 19.78 um.
 - In the southeast pair u_quadrant3's window meets u_quadrant2's road
   pins in the middle. Both windows open into the band, and the map bus of
   the pair reaches both.
@@ -145,18 +149,18 @@ side pins a column shows to its neighbour.
 ================  ======  ===========================  ========  ========
 Instance          Orient  Slot                         x         y
 ================  ======  ===========================  ========  ========
-u_road_ram_q0_l0  R180    northwest bank, bottom west  126.50    1,521.50
-u_road_ram_q0_l1  MY      northwest bank, middle west  126.50    2,011.40
-u_road_ram_q0_l2  R180    northwest bank, top west     126.50    2,473.70
-u_road_ram_q1_l0  MX      northwest bank, bottom east  676.66    1,521.50
-u_road_ram_q1_l1  R0      northwest bank, middle east  676.66    2,011.40
-u_road_ram_q1_l2  MX      northwest bank, top east     676.66    2,473.70
-u_road_ram_q2_l0  R0      southeast bank, bottom west  1,569.06  93.20
-u_road_ram_q2_l1  MX      southeast bank, middle west  1,569.06  569.30
-u_road_ram_q2_l2  R0      southeast bank, top west     1,569.06  1,059.20
-u_road_ram_q3_l0  MY      southeast bank, bottom east  2,109.10  93.20
-u_road_ram_q3_l1  R180    southeast bank, middle east  2,109.10  569.30
-u_road_ram_q3_l2  MY      southeast bank, top east     2,109.10  1,059.20
+u_road_ram_q0_l0  R180    northwest bank, bottom west  126.50    1,528.40
+u_road_ram_q0_l1  MY      northwest bank, middle west  126.50    2,018.30
+u_road_ram_q0_l2  R180    northwest bank, top west     126.50    2,480.60
+u_road_ram_q1_l0  MX      northwest bank, bottom east  676.66    1,528.40
+u_road_ram_q1_l1  R0      northwest bank, middle east  676.66    2,018.30
+u_road_ram_q1_l2  MX      northwest bank, top east     676.66    2,480.60
+u_road_ram_q2_l0  R0      southeast bank, bottom west  1,566.76  93.20
+u_road_ram_q2_l1  MX      southeast bank, middle west  1,566.76  569.30
+u_road_ram_q2_l2  R0      southeast bank, top west     1,566.76  1,052.30
+u_road_ram_q3_l0  MY      southeast bank, bottom east  2,106.80  93.20
+u_road_ram_q3_l1  R180    southeast bank, middle east  2,106.80  569.30
+u_road_ram_q3_l2  MY      southeast bank, top east     2,106.80  1,052.30
 ================  ======  ===========================  ========  ========
 
 - In the northwest bank each partition's memories form the column on its
@@ -171,17 +175,20 @@ u_road_ram_q3_l2  MY      southeast bank, top east     2,109.10  1,059.20
   and middle rows face each other across the word channel, which lies
   level with the pair's pin edge, so their words run straight west into
   the band. The top row's words run west along the top channel to the gap
-  east of the pair and come down it. The east column is mirrored, so both
-  columns show their port-1 side pins to each other.
+  east of the pair and come down it, each through a repeater in a box of
+  its memory's under the northwest pair's pin channel (Waypoints, below).
+  The east column is mirrored, so both columns show their port-1 side pins
+  to each other.
 - Every top edge lies 0.8 um above a multiple of 6.9 um, an offset at which
   this kit's memories are known to route, while 2.5 and 3.6 um
   overflowed.
 - Memories are at least 60 um apart. Every port-0 edge has at least 80 um
   beyond it to the next macro or the core's edge, as in release 1.0, for
-  its controller, which takes the read word beside the memory: 82 um at
-  the core's edges and 92.4 um in the shared strips, where two
-  controllers stand back to back. Rows end 10 um short of the macros, so
-  a strip holds about 72 um of rows.
+  its controller, which takes the read word beside the memory: 81 to
+  82 um at the core's edges, 92.4 um in the northwest bank's shared strip
+  and 85.5 um in the southeast bank's, where two controllers stand back to
+  back. Rows end 10 um short of the macros, so a strip holds 65 to 72 um
+  of rows.
 
 Road words and the second budget version
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,24 +200,24 @@ middle of the dout1 span to the middle of the lane's pins.
 ================  =====  ==========  ==========  ==========================  ======
 Memory            Lane   dout1 (x)   Pins (x)    Route                       Length
 ================  =====  ==========  ==========  ==========================  ======
-u_road_ram_q0_l0  0      271-466     221-278     down the pair's west side   1,082
-u_road_ram_q0_l1  1      271-466     162-219     down the pair's west side   1,910
-u_road_ram_q0_l2  2      271-466     103-160     down the pair's west side   1,916
-u_road_ram_q1_l0  0      817-1012    991-1048    down the pair's east side   1,158
-u_road_ram_q1_l1  1      817-1012    1049-1107   down the pair's east side   1,986
-u_road_ram_q1_l2  2      817-1012    1108-1165   down the pair's east side   1,992
-u_road_ram_q2_l0  0      1710-1904   490-547     along the word channel      1,339
-u_road_ram_q2_l1  1      1710-1904   549-606     along the word channel      1,257
-u_road_ram_q2_l2  2      1710-1904   608-665     along the top channel,      2,112
+u_road_ram_q0_l0  0      271-466     220-277     down the pair's west side   1,080
+u_road_ram_q0_l1  1      271-466     161-218     down the pair's west side   1,909
+u_road_ram_q0_l2  2      271-466     102-159     down the pair's west side   1,915
+u_road_ram_q1_l0  0      817-1012    996-1053    down the pair's east side   1,154
+u_road_ram_q1_l1  1      817-1012    1055-1112   down the pair's east side   1,983
+u_road_ram_q1_l2  2      817-1012    1114-1171   down the pair's east side   1,988
+u_road_ram_q2_l0  0      1708-1902   488-545     along the word channel      1,338
+u_road_ram_q2_l1  1      1708-1902   547-604     along the word channel      1,257
+u_road_ram_q2_l2  2      1708-1902   606-663     along the top channel,      2,114
                                                  down the gap, then west
-u_road_ram_q3_l0  0      2254-2448   1038-1095   along the word channel      1,336
-u_road_ram_q3_l1  1      2254-2448   1096-1153   along the word channel      1,254
-u_road_ram_q3_l2  2      2254-2448   1155-1212   along the top channel,      2,108
+u_road_ram_q3_l0  0      2252-2446   1037-1094   along the word channel      1,334
+u_road_ram_q3_l1  1      2252-2446   1095-1153   along the word channel      1,253
+u_road_ram_q3_l2  2      2252-2446   1154-1211   along the top channel,      2,110
                                                  down the gap, then west
 ================  =====  ==========  ==========  ==========================  ======
 
 - Each route runs along the middle of its channels, the top row's words
-  along the middle of the top channel. The longest word runs 2,112 um.
+  along the middle of the top channel. The longest word runs 2,114 um.
   The script fails on any word over 2,125 um, the longest word on which
   the second version was measured: in R16 it arrived at 70.7% of the
   period against the version's 80%. The southeast bank stands 220 um
@@ -241,29 +248,29 @@ south pins, so the northwest bank's port 0 passes the pair on its east
 side, with the bank's two clock branches, the controllers' reset and a
 scan chain in and out. The routed count is the number of nets whose
 global-route guides cross the same line, measured by ``make corridors``.
-Figures are from run R29.
+Figures are from run R35, the release run of release 1.3.
 
 ==========================  =================================  ================================  ======  =====  ====  ======  ====
 Cut                         Line                               Stretch (um)                      Tracks  Model  Use   Routed  Use
 ==========================  =================================  ================================  ======  =====  ====  ======  ====
-Past the northwest pair     y 1,214.48, x 10.12 to 1,348.72    88 channel, 529 partition, 15     571     321    56%   324     57%
-                                                               channel, 529 partition, 178
+Past the northwest pair     y 1,222.64, x 10.12 to 1,346.42    87 channel, 529 partition, 21     566     321    57%   322     57%
+                                                               channel, 529 partition, 171
                                                                channel
-West of the northwest pair  y 1,214.48, x 10.12 to 98.44       88 channel                        179     105    59%   96      54%
-Northwest pair channel      y 1,214.48, x 626.98 to 641.70     15 channel                        30      0      0%    15      50%
-East of the northwest pair  y 1,214.48, x 1,170.24 to          178 channel                       362     216    60%   213     59%
-                            1,348.72
-West of the northwest bank  y 2,210.15, x 10.12 to 126.50      116 channel                       236     141    60%   74      31%
-East of the northwest bank  y 2,210.15, x 1,156.44 to          192 channel                       390     141    36%   135     35%
-                            1,348.72
-Northwest bank gap          y 2,210.15, x 606.28 to 676.66     70 channel                        143     18     13%   66      46%
-Over the northwest pair     x 126.50, y 1,479.68 to 1,919.00   42 channel, 398 memory            159     32     20%   43      27%
-Southeast pair to the bank  x 1,393.11, y 10.88 to 1,482.40    1,472 hub                         1,976   315    16%   1,047   53%
-Southeast word channel      x 1,669.06, y 93.20 to 966.80      398 memory, 79 channel, 398       307     128    42%   179     58%
+West of the northwest pair  y 1,222.64, x 10.12 to 97.52       87 channel                        177     96     54%   98      55%
+Northwest pair channel      y 1,222.64, x 626.06 to 647.22     21 channel                        43      18     42%   19      44%
+East of the northwest pair  y 1,222.64, x 1,175.76 to          171 channel                       346     207    60%   205     59%
+                            1,346.42
+West of the northwest bank  y 2,217.05, x 10.12 to 126.50      116 channel                       236     141    60%   73      31%
+East of the northwest bank  y 2,217.05, x 1,156.44 to          190 channel                       385     141    37%   144     37%
+                            1,346.42
+Northwest bank gap          y 2,217.05, x 606.28 to 676.66     70 channel                        143     18     13%   74      52%
+Over the northwest pair     x 126.50, y 1,487.84 to 1,925.90   41 channel, 398 memory            157     32     20%   53      34%
+Southeast pair to the bank  x 1,391.50, y 10.88 to 1,485.12    530 hub, 416 channel, 528 hub     2,347   315    13%   912     39%
+Southeast word channel      x 1,666.76, y 93.20 to 966.80      398 memory, 79 channel, 398       307     128    42%   165     54%
                                                                memory
-Southeast bank gap          y 768.05, x 2,048.84 to 2,109.10   60 channel                        122     8      7%    32      26%
-Southeast top channel       x 1,669.06, y 1,059.20 to          398 memory, 26 channel            123     64     52%   64      52%
-                            1,482.40
+Southeast bank gap          y 768.05, x 2,046.54 to 2,106.80   60 channel                        122     8      7%    56      46%
+Southeast top channel       x 1,666.76, y 1,052.30 to          398 memory, 35 channel            145     64     44%   86      59%
+                            1,485.12
 ==========================  =================================  ================================  ======  =====  ====  ======  ====
 
 Level lines (a fixed y) count upright wires, on met2 and met4 (2.027
@@ -273,9 +280,8 @@ met3 and met5 (2.225 a um), or met5 alone over a memory (0.167 a um).
 - Every net between the northwest bank and the hub passes the northwest
   pair. The first line counts them all against the tracks of the three
   channels beside and inside the pair, and the three lines after it hold
-  each channel to its own share. The channel inside the pair has no
-  planned traffic, but the router takes it for part of the port-1
-  addresses and port 0, so it is held to the same share.
+  each channel to its own share. Both partitions' port-1 addresses come up
+  the channel inside the pair, from pins at their inner ends.
 - Beside the bank the middle and top rows' words and the top row's port 0
   come down. The bottom row's port 0 leaves by the shared strip and its
   words over the pair's back.
@@ -283,16 +289,24 @@ met3 and met5 (2.225 a um), or met5 alone over a memory (0.167 a um).
   memories on either side, and the top row's over the top row, so those
   lines cross the memories too.
 - The southeast bank's traffic leaves westwards across the gap east of the
-  pair. That line crosses the hub's rows there, so its routed count
-  includes nets of the register file and the merge that never leave them.
+  pair. That line crosses the hub's rows south of the band and north of
+  it, so its routed count includes nets of the register file and the merge
+  that never leave them. In the band the gap beyond the line is a channel
+  without logic: with the hub's rows there, over 900 of the hub's own nets
+  crossed the line and the count reached 62 to 65% (run R34).
+- The top row's words of the southeast bank come down between the pair and
+  the bank through the waypoint boxes, not down the northwest pair's east
+  side, which the router took for 42 of them while the plan counts that
+  channel full with the pair's own traffic (run R34).
 - The hub band is the hub itself: both pairs' windows open into it and
   its rows hold the logic that they feed. Global routing and detailed
   routing judge it.
-- At the ceiling the channels past the northwest pair have 571 tracks for
+- At the ceiling the channels past the northwest pair have 566 tracks for
   about 320 nets, and the routed count of a single channel moved by up to
-  5 points from one candidate to the next (run R27). The pair's place and
-  the channel inside it are set so that each channel holds with that
-  spread measured.
+  5 points from one candidate to the next in run R27 and up to 8 points in
+  run R34, mostly with where the placer puts the northwest bank's
+  register-port logic. East of the northwest pair stands at 60% in the
+  model and 59% routed, the least margin of any cut.
 
 Channels, halos and blockages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,12 +317,29 @@ Channels, halos and blockages
   channels beside and inside the northwest pair, the back channel over it,
   the columns and word channel of the northwest bank and its gap, the
   southeast pair's channel, the southeast bank's word and top channels and
-  its gap, and a 50 um pin channel along each pair's pin edge in the band.
+  its gap, the band's east end beyond the southeast bank's traffic line,
+  and a 50 um pin channel along each pair's pin edge in the band.
   Without the pin channels the hub's cells stood against the partitions'
   pins, and detailed routing did not converge (run R27, candidate 3).
-- The hub has the rest: the band, the gap east of the southeast pair with
-  the register port and the south pins, and the strips with the memory
-  controllers.
+- The hub has the rest: the band, the gap east of the southeast pair south
+  of the band with the register port and the south pins, and north of it
+  up to the notch, and the strips with the memory controllers.
+- The memory clock regions (the capture registers along dout1, the shaper
+  beside clk1, the register read along dout0 and the divider beside clk0)
+  and the waypoint boxes are cut out of the soft blockages that they meet.
+
+Waypoints
+~~~~~~~~~
+
+Each top-row memory of the southeast bank has a box of 32 repeaters,
+51.52 x 21.76 um, 25 um east of the southeast bank's traffic line and
+under the northwest pair's pin channel: (1,416.80, 881.28) for
+u_road_ram_q2_l2 and (1,416.80, 856.80) for u_road_ram_q3_l2, lower-left
+corners. The floorplan puts one ``buf_8`` on every road word of the
+memory, between its capture register and the partition pin, in a region of
+the box's own, and keeps it from resizing and removal, so that later
+repair cannot take the word another way. The boxes hold eight rows of four
+repeaters at about 60% of their rows.
 
 Pins
 ~~~~
@@ -349,9 +380,9 @@ met5   10.0    102.0      level straps over the whole L, partitions and memories
   from the outer edges of the L only.
 - The northwest quarter holds only its bank and is fed from the west alone.
   For a uniform load of 38 mW there (six memories at 6 mW and a tenth of
-  the hub), its met5 straps drop 2.8 mV over 1,349 um. South of the notch,
+  the hub), its met5 straps drop 2.8 mV over 1,346 um. South of the notch,
   154 mW (four partitions at 25 mW, six memories and the rest of the hub)
-  over straps fed from both ends of 2,697 um drop 5.7 mV. The top's share
+  over straps fed from both ends of 2,693 um drop 5.6 mV. The top's share
   is 21.6 mV for each rail. The partition and hub figures are estimates,
   and sign-off measures the drop on the routed layout.
 - Where a met5 strap only grazes the end of a memory's supply bar, no via
@@ -361,10 +392,11 @@ met5   10.0    102.0      level straps over the whole L, partitions and memories
 Checks before placing
 ~~~~~~~~~~~~~~~~~~~~~
 
-- Words: the longest is 2,112 um, under the 2,125 um that the second
+- Words: the longest is 2,114 um, under the 2,125 um that the second
   budget version was measured on (table above).
 - Port 0: every controller's strip lies against its memory's port-0 edge,
-  82 um at the core's edges and 92.4 um where two controllers share one.
+  81 to 82 um at the core's edges and 85.5 to 92.4 um where two
+  controllers share one.
 - Map: the segment bus enters the band's west end. The input stage and the
   distribution stand in the band, and the 255-to-0 wrap is made there.
 - Tracks: the merge stands at the band's east end. The south half of the
@@ -375,7 +407,7 @@ Checks before placing
   far corner of the northwest bank. The tree balances each memory to its
   partition's registers as before, and the port-clocks check holds the
   arrival at the boundary registers.
-- Supply: the estimate above, 2.8 and 5.7 mV against 21.6 mV.
+- Supply: the estimate above, 2.8 and 5.6 mV against 21.6 mV.
 
 How the outline came about
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -418,3 +450,12 @@ outline:
   320 nets on 571 tracks. The shared strips at 90 um, not 100, lowered the
   notch's line by 13.6 um and gave these channels the 12.4 um without
   which one of them stayed over 60%.
+
+Release 1.3 put a capture register beside every dout1 pin, a shaper
+beside every clk1 and a divider beside every clk0, and the router's count
+then took five cuts over 60% (run R33). Run R34 kept the outline and its
+banks, and changed four things: the waypoint boxes, the channel inside
+the northwest pair at 21.16 um, the band's east end free of logic, and the
+southeast top channel 35.32 um wide, one memory step taken from the
+southeast shared strip and 2.72 um from the box's height, which moved the
+notch's corner to (1,346.42, 1,485.12).

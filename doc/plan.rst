@@ -469,8 +469,9 @@ Timing budgets
 --------------
 
 The period is 9.259 ns at ss, 1.60 V, 100 C with 5% OCV, setup uncertainty
-0.27 ns and hold uncertainty 0.05 ns, and hold also at ff. The memories have a
-typical view only and carry 10% derate. Top-level port delays are the
+0.27 ns and hold uncertainty 0.05 ns, and hold also at ff. The memories are
+timed on their characterized views at ss, tt and ff and carry 10% derate,
+since the views come from a reduced netlist. Top-level port delays are the
 specification's and count from the mean clock arrival at the port registers.
 
 A partition's port budgets are fractions of the mode's period, counted from

@@ -474,3 +474,29 @@ its coverage and mutants are at their bars.
      - 0
      - 0
      - 290,576
+
+   * - `R34 <r34-corridors.rst>`_
+     - the change in place (work branch, ``158f064`` to ``6356207``), the
+       memory's characterized views
+     - top, ten builds to global routing, two to the end; project checks;
+       sign-off at the top on two builds
+     - final; every corridor cut at or under 60% routed (worst 59%); the
+       clock leaf split in the ECO mends sign-off's clocks group
+     - +0.331
+     - 0.000
+     - +0.115
+     - 0
+     - 0
+     - 294,781
+
+   * - `R35 <r35-release-1-3.rst>`_
+     - ``ba9e9aa`` (release 1.3), clean checkout
+     - both, ``make -j2 signoff``, ``--release``, ``make handoff``
+     - SIGNOFF PASS at both levels in both runs, the box goal met; memory
+       views open on their two tool items; 40 hand-off views
+     - +0.445 (flat +0.331)
+     - 0
+     - +0.108 (flat +0.115)
+     - 0
+     - 0
+     - 294,781
