@@ -6,7 +6,9 @@ build folder that nothing else touched: ``make -j2 signoff
 SIGNOFF_ARGS=--record``, then ``signoff run --release`` at both levels, each
 into a folder of its own once the level's own run had passed, then ``make
 handoff``. The commit moves the memory clocking of runs R30 to R33 into
-place, with the corridors of R34, and release 1.2's files go.
+place, with the corridors of R34, and release 1.2's files go. Continuous
+integration (``.ci/run``) passed on a clean clone of ``a4f751e``, whose
+code is that of ``ba9e9aa``, in 22 minutes.
 
 Two earlier candidates did not become the release:
 
@@ -28,7 +30,8 @@ Two earlier candidates did not become the release:
 
 ``make -j2 signoff`` rebuilt both levels from the RTL to GDS, ran every
 check of the project's own and then sign-off at both levels and on the
-memory views. Every project check passed and every self-test failed as it
+memory views, in 70 minutes. Both levels' DEF are those of the stopped
+candidates and of R34's final build, byte for byte. Every project check passed and every self-test failed as it
 must: the scan shift through all 12 chains, the four-state simulation,
 flat timing, both budget versions (the second holds, the first must not),
 the memories' read-data hold on the views, the port clocks, the clock
@@ -38,13 +41,14 @@ partition check, the floorplan check and the corridor counts::
 
    SIGNOFF OPEN sram_views (not signed off): 2 passed; open: logic, arcs
    SIGNOFF PASS trf_quadrant: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
-   PASS  mutants      2 of 2 items passed, 504 s
-   PASS  drc          3 of 3 items passed, 547 s
+   PASS  mutants      2 of 2 items passed, 531 s
+   PASS  drc          3 of 3 items passed, 557 s
    SIGNOFF PASS kedougou_trf: 30 passed; not applicable: frozen, rebuilt, faults, record
-   PASS  clocks       16 of 16 items passed, 462 s
-   PASS  ir           2 of 2 items passed, 691 s
-   PASS  mutants      3 of 3 items passed, 807 s
-   PASS  lvs          11 of 11 items passed, 1270 s
+   PASS  clocks       16 of 16 items passed, 641 s
+   PASS  ir           2 of 2 items passed, 953 s
+   PASS  mutants      3 of 3 items passed, 1057 s
+   PASS  lvs          11 of 11 items passed, 1296 s
+   PASS  drc          3 of 3 items passed, 1774 s
    figures: ... die_area_um2=7.9984e+06 ... wire_length_um=3.6224e+06 power_mw=124
             period_ns=9.259 setup_slack_ns=0.44493 hold_slack_ns=0.1079 ...
 
@@ -73,7 +77,7 @@ from the layouts as they stood, the memory's ss, tt and ff views among
 them, and its self-test found every fault::
 
    hand-off self-test: every fault found
-   HAND-OFF PASS: 40 views in build/handoff/MANIFEST.txt
+   HAND-OFF PASS: 40 views in build/handoff/MANIFEST.txt, commit ba9e9aa7520e (dirty)
 
 The manifest marks the checkout dirty because ``make signoff
 SIGNOFF_ARGS=--record`` had rewritten ``runs/signoff.csv`` with this run's
