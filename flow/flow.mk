@@ -173,7 +173,7 @@ stage_scripts = $(stage_common) $(wildcard flow/$(1)/$(2).tcl) \
   $(if $(wildcard flow/$(1)/$(2).tcl),,flow/common/$(2).tcl) $(STAGE_SOURCES_$(1)_$(2))
 
 # Files that a level's stage sources beside its own script
-STAGE_SOURCES_kedougou_trf_floorplan := flow/kedougou_trf/memory_clocks.tcl
+STAGE_SOURCES_kedougou_trf_floorplan := flow/kedougou_trf/memory_clocks.tcl flow/kedougou_trf/waypoints.tcl
 STAGE_SOURCES_kedougou_trf_cts := flow/kedougou_trf/clock_branches.tcl flow/kedougou_trf/memory_clocks.tcl
 STAGE_SOURCES_kedougou_trf_eco := flow/kedougou_trf/clock_branches.tcl flow/kedougou_trf/memory_clocks.tcl
 

@@ -143,6 +143,7 @@ set kinds [list \
   hold {hold buffers} {^hold[0-9]+$} buffer \
   tree {clock tree buffers} {^clkbuf_} buffer \
   branch {clock branch buffers} $branch_pattern buffer \
+  waypoint {road word waypoints} {^u_road_ram_q[0-9]+_l[0-9]+\.waypoint[0-9]+$} buffer \
   eco_clock {ECO clock delay cells} {^eco_clock_delay[0-9]+$} buffer \
   eco_hold {ECO hold delay cells} {^eco[a-z0-9]*_hold[0-9]+$} buffer \
   eco_antenna {ECO memory pin buffers} {^eco_antenna[0-9]+$} buffer \
@@ -161,7 +162,7 @@ set rows [concat $kinds {other other {} {}}]
 # The buffers and inverters of these kinds are also counted by the signal
 # group that they serve. One that serves several groups is counted in the
 # first of them in this list.
-set grouped_kinds {port design timing hold eco_hold eco_antenna eco_repeater antenna_buffer antenna_load}
+set grouped_kinds {port design timing waypoint hold eco_hold eco_antenna eco_repeater antenna_buffer antenna_load}
 set groups {
   map {map and mask}
   road {road words}

@@ -18,15 +18,18 @@ DEFAULTS = {
     "bank_shared_strip": 90.0,   # two port-0 edges and their controllers
     "bank_word_channel": 60.0,   # two dout1 edges facing each other, northwest
     "bank_se_word_channel": 76.0,  # the same in the southeast bank, with four memories' words
-    "bank_top_channel": 25.0,    # one dout1 edge under the notch's line
+    "bank_se_shared_strip": 83.1,  # the same in the southeast bank, one memory step less than the northwest's
+    "bank_top_channel": 34.6,    # one dout1 edge under the notch's line, with its capture registers
     "bank_north_gap": 40.0,      # northwest bank's lowest dout1 over the northwest pair's back
     "bank_east_gap": 220.0,      # notch's line to the southeast bank
-    "bank_north_shift": -45.0,   # the northwest pair west of the quarter's middle
-    "bank_north_channel": 16.0,  # inside the northwest pair, which the router also uses
+    "bank_north_shift": -42.0,   # the northwest pair west of the quarter's middle
+    "bank_north_channel": 22.0,  # inside the northwest pair, with both partitions' port-1 address
     "bank_nw_gap": 70.0,         # between the northwest columns, with both columns' port-0 side pins
     "bank_west_spare": 116.0,    # west of the northwest bank: the west column's words and port 0
     "bank_pin_channel": 50.0,    # free of cells along both pairs' pin edges
     "bank_place_density": 0.50,  # the hub's rows, in the band and east of the southeast pair
+    "bank_waypoint_offset": 25.0,  # the top row's repeater boxes east of the bank's traffic line
+    "bank_waypoint_pitch": 12.88,  # one repeater and its share of the box, four to a row
 }
 base.REQUIRED_SETTINGS = ["margin_x", "margin_y", "memory_gap", "pair_channel"]
 
@@ -102,7 +105,7 @@ def derive(s, sram, partition, lanes):
     # middle row, shared strip, top row, top channel.
     se_bottom = sram_top(y0 + strip + sram_height)
     se_middle = sram_top(se_bottom + setting(s, "bank_se_word_channel") + sram_height)
-    se_top = sram_top(se_middle + shared + sram_height)
+    se_top = sram_top(se_middle + setting(s, "bank_se_shared_strip") + sram_height)
     notch_y = y0 + up(se_top + setting(s, "bank_top_channel") - y0, ROW_HEIGHT)
     core_y1 = round(2 * notch_y - y0, 4)
 
@@ -177,14 +180,42 @@ def derive(s, sram, partition, lanes):
     g["settings"] = s
     g["place_density"] = setting(s, "bank_place_density")
     g["channels"] = channels(g, s)
+    g["waypoints"] = waypoints(g, s)
     return g
+
+
+def waypoints(g, s):
+    """The top row's words come down between the pair and the bank. Each
+    of the two memories gets a box of repeaters there, east of the line
+    that counts the bank's traffic and under the northwest pair's pin
+    channel, so that no word can take the shorter way down the northwest
+    pair's east side, whose corridor the plan fills with that pair's own
+    traffic. A box holds eight rows of four repeaters, at about 60% of its
+    rows."""
+    p = g["by_name"]
+    m = g["by_slot"]
+    gap_x = (p["u_quadrant3"].right + m["southeast bank, bottom west"].x) / 2
+    x0 = up(gap_x + setting(s, "bank_waypoint_offset"), SITE_WIDTH)
+    x1 = x0 + 4 * setting(s, "bank_waypoint_pitch")
+    top = p["u_quadrant0"].y - setting(s, "bank_pin_channel") - ROW_HEIGHT
+    boxes = []
+    for slot in ("southeast bank, top west", "southeast bank, top east"):
+        y1 = down(top, ROW_HEIGHT)
+        y0 = y1 - 8 * ROW_HEIGHT
+        boxes.append((m[slot].name, round(x0, 4), round(y0, 4), round(x1, 4), round(y1, 4)))
+        top = y0 - ROW_HEIGHT
+    return boxes
 
 
 def channels(g, s):
     """Soft blockages: the channels beside the northwest pair and its bank,
     the strips along both pairs' pin edges, the word channels and the gaps
     between columns carry wires and the router's buffers only. The band,
-    the strips and the southeast quarter's free columns keep their rows."""
+    the strips and the southeast quarter's free columns keep their rows,
+    but for the band's east end beyond the line that counts the southeast
+    bank's traffic: the hub's logic, placed there, put up to 900 of its
+    own nets across that line, and the bank's nets then passed 60% of its
+    tracks."""
     m = g["by_slot"]
     p = g["by_name"]
     core_x0, core_y0, core_x1, core_y1 = g["core"]
@@ -209,6 +240,7 @@ def channels(g, s):
         ("southeast word channel", sbw.x, sbw.top, core_x1, smw.y),
         ("southeast bank gap", sbw.right, sbw.y, sbe.x, stw.top),
         ("southeast top channel", sbw.x, stw.top, core_x1, notch_y),
+        ("southeast corridor", (q3.right + sbw.x) / 2, q2.top, sbw.x, q0.y),
     ]
     return [(name, round(a, 4), round(b, 4), round(c, 4), round(d, 4))
             for name, a, b, c, d in boxes if c - a > 1.0 and d - b > 1.0]
@@ -313,15 +345,17 @@ def cuts(g, settings, groups, counts, sram_pins, package):
 
     # NORTH
     # Every net between the northwest bank and the hub passes the
-    # northwest pair: each column's words and port-1 address on its own
-    # side, and on the east, towards the register file, the bank's port 0,
-    # its clock, reset and scan, and the track pins of the notch's west
-    # edge. The first line counts them all against the tracks of the three
-    # channels beside and inside the pair.
+    # northwest pair: each column's words on its own side, both
+    # partitions' port-1 addresses up the channel inside the pair, since
+    # their pins stand at the partitions' inner ends, and on the east
+    # side, towards the register file, the bank's port 0, its clock, reset
+    # and scan, and the track pins of the notch's west edge. The first
+    # line counts them all against the tracks of the three channels
+    # beside and inside the pair.
     middle = (q0.y + q0.top) / 2
-    west_fixed = [("road_def of u_quadrant0", 3 * word), ("port-1 address of u_quadrant0", road_port)]
-    middle_fixed = []
-    east_fixed = [("road_def of u_quadrant1", 3 * word), ("port-1 address of u_quadrant1", road_port),
+    west_fixed = [("road_def of u_quadrant0", 3 * word)]
+    middle_fixed = [("port-1 address of u_quadrant0", road_port), ("port-1 address of u_quadrant1", road_port)]
+    east_fixed = [("road_def of u_quadrant1", 3 * word),
                   ("track pins on the notch's west edge", tracks // 2 + 1), ("port 0 of the northwest bank", merged()),
                   ("clock, reset and scan of the bank", bank_service)]
     add("past the northwest pair", ("y", middle, core_x0, notch_x), west_fixed + middle_fixed + east_fixed)

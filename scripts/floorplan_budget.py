@@ -816,7 +816,9 @@ def def_faults(path, g):
         placed[name.replace("\\", "")] = (status, float(x) / units, float(y) / units, orient)
     names = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY"}
     for box in g["partitions"] + g["memories"]:
-        found = [key for key in placed if key == box.name or key.startswith(box.name + ".") or key.startswith(box.name + "/")]
+        # A memory stands in its wrapper, whose other cells (the road
+        # words' waypoints) may already be placed.
+        found = [key for key in placed if key in (box.name, box.name + ".u_sram", box.name + "/u_sram")]
         if len(found) != 1:
             faults.append("%s: %d placed instances match" % (box.name, len(found)))
             continue
@@ -897,6 +899,11 @@ def write_tcl(path, g, anchors):
         out.write("set plan_south_span {%.4f %.4f}\n" % anchors["south_span"])
         if "place_density" in g:
             out.write("set plan_place_density %.2f\n" % g["place_density"])
+        if g.get("waypoints"):
+            out.write("set plan_waypoints {\n")
+            for name, x0, y0, x1, y1 in g["waypoints"]:
+                out.write("  {%s %.4f %.4f %.4f %.4f}\n" % (name, x0, y0, x1, y1))
+            out.write("}\n")
         if g.get("fences"):
             out.write("set plan_fences {\n")
             for name, x0, y0, x1, y1 in g["fences"]:

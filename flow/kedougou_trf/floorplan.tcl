@@ -297,6 +297,8 @@ foreach wrapper [memory_wrappers] {
   }
 }
 
+source [file join [file dirname [info script]] waypoints.tcl]
+
 # The read regions lie in channels under soft blockages, in which the
 # placer puts no cell of a group. Each blockage gives up the regions'
 # boxes and keeps the rest of its area.
