@@ -243,9 +243,13 @@ foreach wrapper $wrappers {
 # Each memory's capture registers are clocked later than its shaper's input
 # by the capture skew, so that the read of port 1 gains it before the next
 # edge of clk. Two clock buffers, each at the middle of one half of the row,
-# drive 16 registers each, and a delay cell ahead of both takes the size
-# that comes nearest to the gap. One buffer for all 32 left their clock pins
-# at 183 ps at the typical corner, over sign-off's 150 ps.
+# drive 16 registers each, and a delay cell beside each buffer takes the
+# size that comes nearest to the gap. One buffer for all 32 left their clock
+# pins at 183 ps at the typical corner, over sign-off's 150 ps, and one
+# delay cell ahead of both buffers left their inputs at 0.45 to 0.56 ns
+# here and at 0.7 ns once routed, where the ECO's slew repair then put data
+# buffers into the branch. A size whose slew at the buffers passes the
+# delay cells' limit is taken first.
 set capture_delay_cells {}
 foreach name {clkbuf_1 clkbuf_2 clkdlybuf4s15_1 clkdlybuf4s18_1 clkdlybuf4s25_2 clkdlybuf4s50_2} {
   lappend capture_delay_cells sky130_fd_sc_hd__$name
@@ -268,34 +272,40 @@ foreach wrapper $wrappers {
   }
   set xs [lmap entry $placed { lindex $entry 1 }]
   set ys [lmap entry $placed { lindex $entry 2 }]
-  set middle [list [mean $xs] [mean $ys]]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set placed [lsort -real -index $axis $placed]
   set half [expr {[llength $placed] / 2}]
   set inputs {}
+  set cells {}
   foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] side {0 1} {
     set location [list [mean [lmap entry $part { lindex $entry 1 }]] [mean [lmap entry $part { lindex $entry 2 }]]]
     set driver [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [get_pins [lmap entry $part { lindex $entry 0 }]] \
       -load_pins_on_diff_nets -buffer_name $wrapper.capture_clock$side -net_name $wrapper.capture_clock$side \
       -location $location]
     lappend inputs [get_full_name $driver]/A
+    lappend cells [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] -load_pins [get_pins [get_full_name $driver]/A] \
+      -buffer_name $wrapper.capture_delay$side -net_name $wrapper.capture_delay$side -location $location]
   }
-  set cell [insert_buffer -buffer_cell [lindex $capture_delay_cells 0] -load_pins [get_pins $inputs] \
-    -load_pins_on_diff_nets -buffer_name $wrapper.capture_delay -net_name $wrapper.capture_delay -location $middle]
   set best {}
   foreach master $capture_delay_cells {
-    replace_cell $cell $master
+    foreach cell $cells {
+      replace_cell $cell $master
+    }
     estimate_parasitics -placement
     set error [expr {abs($shaper + $capture_skew - [capture_early $wrapper])}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $master $error]
+    set slew [tcl::mathfunc::max {*}[lmap pin $inputs { get_property [get_pins $pin] slew_max_rise }]]
+    set over [expr {$slew > $clock_delay_max_slew}]
+    if {$best eq "" || $over < [lindex $best 2] || ($over == [lindex $best 2] && $error < [lindex $best 3])} {
+      set best [list $master $slew $over $error]
     }
   }
-  replace_cell $cell [lindex $best 0]
+  foreach cell $cells {
+    replace_cell $cell [lindex $best 0]
+  }
   estimate_parasitics -placement
-  puts [format "Memory %s: capture registers' early clock from %.3f to %.3f ns after the shaper's input, %s" \
-    $wrapper [expr {$before - $shaper}] [expr {[capture_early $wrapper] - $shaper}] [lindex $best 0]]
+  puts [format "Memory %s: capture registers' early clock from %.3f to %.3f ns after the shaper's input, %s, slew %.3f" \
+    $wrapper [expr {$before - $shaper}] [expr {[capture_early $wrapper] - $shaper}] [lindex $best 0] [lindex $best 1]]
 }
 
 # BRANCH FIGURES

@@ -68,8 +68,8 @@ set capture_tolerance 0.10
 # before the late one.
 set capture_early_ratio [expr {0.95 / 1.05}]
 
-# Slew of a clock pin behind a delay cell that the ECO adds, at ss, so that
-# it stays within 150 ps at the typical corner
+# Slew of a clock pin behind a delay cell that the clock tree stage or the
+# ECO adds, at ss, so that it stays within 150 ps at the typical corner
 set clock_delay_max_slew 0.20
 
 # The ECO widens the drivers of pins within this share of the slew limit,
