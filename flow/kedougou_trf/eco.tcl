@@ -154,8 +154,12 @@ proc legalize_changed {snapshot} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    # Tie cells stay free, since the legalizer keeps a locked cell's
+    # padding from a new neighbour only by moving the tie cell.
+    if {$master eq "sky130_fd_sc_hd__conb_1"} continue
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        [dict get $masters $name] eq $master} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
