@@ -172,6 +172,7 @@ set groups {
   segment {segment input}
   resets {resets}
   test {test}
+  clock {clock loads}
 }
 
 # A pin at either end of a buffer chain, as instance/pin or as a port's
@@ -522,6 +523,19 @@ foreach {instance kind} $grouped_buffers {
   set loads {}
   if {[$output getNet] ne "NULL"} {
     set loads [chain_loads [$output getNet]]
+  }
+
+  # An antenna load gate on a clock net only adds gate area to it, so it
+  # serves the clock. Any other layout buffer that reaches a clock port
+  # stands in the clock's path and fails.
+  if {$kind eq "antenna_load" && [regexp {^(clk|cfg_clk)$} $driver] && ![llength $loads]} {
+    dict incr group_cells [list clock eco]
+    dict incr group_cells [list total eco]
+    set area [dict get $areas [[$instance getMaster] getName]]
+    foreach key {clock total} {
+      dict set group_areas $key [expr {[value_or $group_areas $key 0.0] + $area}]
+    }
+    continue
   }
 
   # Group
