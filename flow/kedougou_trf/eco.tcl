@@ -206,6 +206,82 @@ foreach {layer share} $layer_adjustments {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file delete $build/reports/eco_drc.rpt
 
+# LONG CLOCK LEAVES
+# A leaf of the tree whose route came out long can leave its registers'
+# clock pins over sign-off's 150 ps at the typical corner (0.31 ns at ss on
+# 11 pins in R34, behind a leaf that reached round u_quadrant3's corner).
+# The leaf's sinks nearer its farthest one move to a copy of its buffer,
+# driven from the same net and placed among them, so that their clock
+# keeps its depth in the tree.
+proc sink_slew {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])} }]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set snapshot [take_snapshot]
+global_route -start_incremental
+set leaves 0
+foreach net [$block getNets] {
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_leaf_* [[$driver getInst] getName]] || [llength $sinks] < 2} continue
+  set names [lmap iterm $sinks { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+  set pins [get_pins [lmap name $names { string map {[ \\[ ] \\]} $name }]]
+  set slew [sink_slew $pins]
+  if {$slew <= $clock_delay_max_slew} continue
+
+  # Sinks nearer the farthest one than the buffer
+  lassign [[$driver getInst] getLocation] x0 y0
+  set distance -1
+  foreach iterm $sinks name $names {
+    lassign [[$iterm getInst] getLocation] x y
+    set d [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$d > $distance} {
+      set distance $d
+      lassign [list $x $y] x1 y1
+    }
+  }
+  set moved {}
+  set xs {}
+  set ys {}
+  foreach iterm $sinks name $names {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $x1) + abs($y - $y1) < abs($x - $x0) + abs($y - $y0)} {
+      lappend moved [string map {[ \\[ ] \\]} $name]
+      lappend xs [expr {double($x) / $dbu}]
+      lappend ys [expr {double($y) / $dbu}]
+    }
+  }
+  if {[llength $moved] == [llength $sinks]} {
+    puts [format "ECO clock leaf %s: %.3f ns at its sinks, which stand together" [$net getName] $slew]
+    continue
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  set master [[[$driver getInst] getMaster] getName]
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $moved] -load_pins_on_diff_nets \
+    -buffer_name [[$driver getInst] getName]_far -net_name [$net getName]_far -location $location]
+  set copy [$block findInst [get_full_name $cell]]
+  [$copy findITerm A] disconnect
+  [$copy findITerm A] connect $input
+  puts [format "ECO clock leaf %s: %.3f ns at its sinks, %d of %d moved to %s" [$net getName] $slew \
+    [llength $moved] [llength $sinks] [$copy getName]]
+  incr leaves
+}
+legalize_changed $snapshot
+puts "ECO clock leaves: $leaves split, [release_changed_nets $snapshot] nets to route again"
+route_again
+extract_corners eco
+read_constraints 1
+
 # CLOCKS AT THE PARTITIONS' BOUNDARIES
 # The port budgets of a partition count from the mean clock arrival at its
 # registers. The tree was balanced on estimated wires, which price the clock
