@@ -48,8 +48,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # carry the simulated hold themselves and need no margin. The port clocks
 # reach nothing but the memories, so their hold uncertainty covers exactly
 # those pins.
-set kit_memory_view [llength [get_libs -quiet *sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C*]]
-if {$mode eq "layout" && $kit_memory_view} {
+if {$mode eq "layout" && [llength [get_libs -quiet *sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C*]]} {
   set_clock_uncertainty -hold [expr {0.05 + 0.41}] [get_clocks clk_sram_p0_*]
   set_clock_uncertainty -hold [expr {0.05 + 0.35}] [get_clocks clk_sram_p1_*]
 }

@@ -75,9 +75,12 @@ def tcl_problems(line):
 
 def constraints(path):
     """The commands of a file written by a timer, with numbers in one form and
-    without the library names that only say which corner was loaded. With two
-    corners loaded a library cell is written once for each, so the commands
-    are compared as a set."""
+    without the library names that only say which corner was loaded, in
+    -library or in a library cell's name. With two corners loaded a library
+    cell is written once for each, so the commands are compared as a set. A
+    slew limit on both the clock and the data paths of a clock is written
+    by one timer as two commands and by another as one without either flag,
+    so the two are taken as that one."""
     lines = set()
     with open(path) as text:
         for line in text:
@@ -97,7 +100,16 @@ def constraints(path):
                     kept.append(f"{float(word):.5f}")
                 except ValueError:
                     kept.append(word)
-            lines.add(" ".join(kept))
+            line = " ".join(kept)
+            line = re.sub(r"(\[get_lib_(?:cells|pins) \{)[^/{} ]+/", r"\1*/", line)
+            lines.add(line)
+    for line in list(lines):
+        clock_path = re.match(r"set_max_transition -clock_path (\S+) (.*)$", line)
+        if clock_path:
+            data_path = f"set_max_transition -data_path {clock_path.group(1)} {clock_path.group(2)}"
+            if data_path in lines:
+                lines -= {line, data_path}
+                lines.add(f"set_max_transition {clock_path.group(1)} {clock_path.group(2)}")
     return lines
 
 
