@@ -250,7 +250,7 @@ Resets
 Both resets are active low and asserted asynchronously. Each is taken by
 its domain's reset synchronizer, so its clock must run. The internal
 reset follows the pin within 3 edges and is released 4 edges after the
-pin rises.
+pin rises, and the domain samples its inputs from the fifth edge.
 
 ==============  ========================  =====================================================
 Reset           Minimum length            Alone

@@ -31,14 +31,16 @@ Port                      Dir    Clock    Function
 ``cfg_addr[15:0]``        in     cfg_clk  Word address
 ``cfg_wdata[31:0]``       in     cfg_clk  Write data
 ``cfg_ack``               out    cfg_clk  Register-port acknowledge
-``cfg_rdata[31:0]``       out    cfg_clk  Read data, valid while ``cfg_ack`` is high, else zero
+``cfg_rdata[31:0]``       out    cfg_clk  Read data while a read's ``cfg_ack`` is high, else zero
 ``test_mode``             in     static   0 in functional mode, 1 in scan shift
 ``scan_en``               in     clk      Scan shift enable, 0 in functional mode
 ``scan_in[11:0]``         in     clk      Scan chain inputs
 ``scan_out[11:0]``        out    clk      Scan chain outputs
 ========================  =====  =======  ===============================================
 
-In functional mode ``test_mode`` and ``scan_en`` are held at 0.
+The figures in this note hold with both clocks at their nominal rates, at any
+phase to each other. In functional mode ``test_mode`` and ``scan_en`` are held
+at 0.
 
 Segment frames
 --------------
@@ -58,11 +60,13 @@ The input stage accepts a frame when both hold:
 A frame that breaks off before its eighth beat, or that starts too early, is
 dropped whole: it produces no tracks, and the ``DROPPED`` counter counts it. A
 ninth and later consecutive valid beat belongs to no frame and is ignored
-without being counted. A dropped frame is counted once, at the latest in the
-cycle after its last beat. After a reset of the ``clk`` domain ends, beats are
-ignored until the first cycle with ``seg_valid`` low, so that a reset released
-in mid-frame cannot shift the beat count. Each accepted frame increments
-``FRAMES``.
+without being counted. A dropped frame is counted once. After a reset of the
+``clk`` domain ends, beats are ignored until the first cycle with ``seg_valid``
+low, so that a reset released in mid-frame cannot shift the beat count.
+
+A register read taken after the edge that samples a frame's eighth beat, or
+for a frame that breaks off the first low cycle after its last beat, sees the
+frame in ``FRAMES`` or ``DROPPED``; an earlier read may or may not.
 
 Road definitions
 ----------------
@@ -158,12 +162,16 @@ The port is a four-phase handshake, synchronous to ``cfg_clk`` at the pins:
 
 The port takes a request at the first edge of ``cfg_clk`` that samples
 ``cfg_req`` high and comes at least 6 edges after the edge at which
-``cfg_ack`` fell (it may take it at the fifth), or at least 5 edges after
-``cfg_rst_n`` rises; a request raised earlier waits until then. With both clocks at
-their nominal rates and neither domain in reset, ``cfg_ack`` rises at most 12
-``cfg_clk`` cycles after the edge that takes the request. A write is performed
-in the ``clk`` domain no earlier than that edge and no later than 10 ``clk``
-cycles after it.
+``cfg_ack`` fell (it may take it at the fifth, and as early as the third if a
+reset of the ``clk`` domain began while ``cfg_ack`` was high), or at least 5
+edges after ``cfg_rst_n`` rises; a request raised earlier waits until then.
+With both clocks at their nominal rates and neither domain in reset,
+``cfg_ack`` rises at most 12 ``cfg_clk`` cycles after the edge that takes the
+request. A write is performed in the ``clk`` domain no earlier than that edge
+and no later than 10 ``clk`` cycles after it.
+
+``cfg_clk`` may stop while ``cfg_req`` and ``cfg_ack`` are low; frames do not
+depend on it.
 
 Register map
 ------------
@@ -226,9 +234,10 @@ Resets
 Both resets are asserted asynchronously. Each domain's internal reset is
 asserted and released on edges of its own clock, so the clock must run: the
 internal reset follows the pin within 3 edges of assertion and is released 4
-edges after the pin rises. A domain is in reset from that third edge until
-that fourth edge; in the edges before, it runs on, and an access or an
-output beat due in them still happens.
+edges after the pin rises, and the domain samples its inputs from the fifth
+edge. A domain is in reset from that third edge until that fourth edge; in the
+edges before, it runs on, and an access or an output beat due in them still
+happens.
 
 ==============  =========================  ======================================================
 Reset           Minimum length             Effect
@@ -245,7 +254,9 @@ Reset           Minimum length             Effect
 The minimum lengths cover the register-port handshake: within 8 cycles of
 ``cfg_clk``, any access that the ``clk`` domain has begun ends and its
 acknowledge has passed back; within 16 cycles of ``clk``, the request level
-seen by the ``clk`` domain settles.
+seen by the ``clk`` domain settles. At power-up both resets are asserted
+together, before or after the clocks start; each minimum length counts from
+the first edge of its clock.
 
 A reset pulse shorter than its minimum length is outside this specification,
 in functional and in test mode. After such a pulse the state of the design and
@@ -279,8 +290,9 @@ that was completed before the ``clk`` domain entered reset, at most 3 cycles
 of ``cfg_clk`` after it did, since that acknowledge is already on its way
 through the synchronizer. A register write completed so is acknowledged and
 then cleared by the reset. A request raised during a ``clk`` reset is carried out after
-it. A master that keeps ``cfg_req`` high through a ``cfg_rst_n`` reset has its
-transfer carried out again after the reset.
+it. A master that keeps ``cfg_req`` high through a ``cfg_rst_n`` reset has it
+taken after the reset as a new request, with ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` as they then stand.
 
 Test mode
 ---------
