@@ -162,8 +162,8 @@ The port is a four-phase handshake, synchronous to ``cfg_clk`` at the pins:
 
 The port takes a request at the first edge of ``cfg_clk`` that samples
 ``cfg_req`` high and comes at least 6 edges after the edge at which
-``cfg_ack`` fell (it may take it at the fifth, and as early as the third if a
-reset of the ``clk`` domain began while ``cfg_ack`` was high), or at least 5
+``cfg_ack`` fell (it may take it at the fifth, and as early as the third if
+the ``clk`` domain was in reset while ``cfg_ack`` was high), or at least 5
 edges after ``cfg_rst_n`` rises; a request raised earlier waits until then.
 With both clocks at their nominal rates and neither domain in reset,
 ``cfg_ack`` rises at most 12 ``cfg_clk`` cycles after the edge that takes the
